@@ -86,5 +86,12 @@ run_case chains_no_openroad "missing tool openroad" \
 run_case slvt_heavy "SLVT share 100.0% is over 35%" scripts/check_slvt "$work/slvt_heavy.v"
 run_case slvt_no_design "missing database or netlist" scripts/check_slvt "$work/absent.odb"
 
+# SRAM power views
+kit_views=$FLOW_HOME/platforms/asap7/lib/NLDM
+run_case macro_power_control PASS python3 scripts/strip_macro_power.py "$work/macro_power" "$kit_views/fakeregfile_64x64.lib"
+run_case macro_power_stripped "has no internal_power group" \
+    python3 scripts/strip_macro_power.py "$work/macro_power_again" "$work/macro_power/fakeregfile_64x64.lib"
+run_case macro_power_no_view "missing view" python3 scripts/strip_macro_power.py "$work/macro_power" "$work/absent.lib"
+
 echo "run_bad_inputs: $passed passed, $failed failed"
 [ $failed -eq 0 ]
