@@ -132,11 +132,11 @@ ci-flow: $(BUILD)/4_global_place.odb $(BUILD)/5_detail_place.odb
 # Sign-off's function checks, as CI runs them
 SIGNOFF_CONFIG := signoff/greywacke_psp.toml
 SIGNOFF_CORES ?= 8
-ci-function:
+ci-function: macro-views
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_function
 
 # Sign-off's constraint and tap checks on the placed database
-ci-early: $(BUILD)/4_global_place.odb
+ci-early: $(BUILD)/4_global_place.odb macro-views
 	signoff run $(SIGNOFF_CONFIG) --early $< -j $(SIGNOFF_CORES) --out build/signoff/ci_early
 
 # The project's own checks: each must fail on its bad input, then the reset check on the synthesized netlist
@@ -147,8 +147,25 @@ ci-checks: $(BUILD)/synth.v
 ci: ci-function ci-flow ci-early ci-checks
 	@echo "ci: every check ran"
 
+# SRAM views for sign-off's power
+# The configuration reads these copies of the kit views, without internal power or leakage, from a fixed folder.
+.PHONY: macro-views check-bump-sources
+MACRO_VIEWS := build/greywacke_psp/macro_views
+MACRO_NAMES := fakeregfile_128x64 fakeregfile_64x64 fakeram7_64x256
+kit_macro_libs := $(foreach name,$(MACRO_NAMES),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(name).lib)
+macro_views := $(foreach name,$(MACRO_NAMES),$(MACRO_VIEWS)/$(name).lib)
+
+$(macro_views) &: scripts/strip_macro_power.py $(kit_macro_libs)
+	$(PYTHON_EXE) scripts/strip_macro_power.py $(MACRO_VIEWS) $(kit_macro_libs)
+
+macro-views: $(macro_views)
+
+# Compare the bump feed points with a fresh list and the built grid
+check-bump-sources: $(BUILD)/3_pdn.odb
+	$(OPENROAD) -python -exit scripts/bump_sources.py --check $(SIGNOFF_CONFIG) --database $<
+
 # Whole sign-off from a clean checkout: the flow to GDS, sign-off at this level and the project's own scripts
-signoff: place
+signoff: place macro-views check-bump-sources
 	$(MAKE) -f flow/backend.mk backend
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/greywacke_psp
 	scripts/check_reset_x $(BUILD)/final.v

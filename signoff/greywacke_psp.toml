@@ -25,17 +25,22 @@ name = "mbist"
 sdc = ["constraints/greywacke_psp.sdc"]
 
 # Memories, with the project's own models since the kit ships none that fit
+# Power and timing read run-time copies of the kit views without internal power or leakage (make
+# macro-views), so that each memory counts exactly its power under [power] and the timing tables stay the kit's.
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
+lib = "build/greywacke_psp/macro_views/fakeregfile_128x64.lib"
 
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
+lib = "build/greywacke_psp/macro_views/fakeregfile_64x64.lib"
 
 [[macro]]
 name = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.sv"]
+lib = "build/greywacke_psp/macro_views/fakeram7_64x256.lib"
 
 # Drivers and loads
 # Every input is driven like a neighbor's BUFx4 port buffer, and an abutting link-layer input takes
@@ -108,3 +113,78 @@ reason = "DLLx1 lockup latches hold each scan bit for half a shift cycle where a
 
 [power]
 workload = "test=workload"
+
+# Feed points under the bumps, written by scripts/bump_sources.py
+# The 50 um bump array is centred on the die in 6 columns and 3 rows, with VDD at the south-west site (27.604, 11.695 um).
+# VDD and VSS alternate in a checkerboard. Each 16 um pad feeds its net where an M9 strap crosses an M8 strap beneath it.
+sources.VDD = [
+    # bump at (27.604, 11.695)
+    ["M9", 25.48, 4.68], ["M9", 25.48, 9.88], ["M9", 25.48, 15.08],
+    ["M9", 30.68, 4.68], ["M9", 30.68, 9.88], ["M9", 30.68, 15.08],
+    # bump at (127.604, 11.695)
+    ["M9", 124.28, 4.68], ["M9", 124.28, 9.88], ["M9", 124.28, 15.08],
+    ["M9", 129.48, 4.68], ["M9", 129.48, 9.88], ["M9", 129.48, 15.08],
+    ["M9", 134.68, 4.68], ["M9", 134.68, 9.88], ["M9", 134.68, 15.08],
+    # bump at (227.604, 11.695)
+    ["M9", 223.08, 4.68], ["M9", 223.08, 9.88], ["M9", 223.08, 15.08],
+    ["M9", 228.28, 4.68], ["M9", 228.28, 9.88], ["M9", 228.28, 15.08],
+    ["M9", 233.48, 4.68], ["M9", 233.48, 9.88], ["M9", 233.48, 15.08],
+    # bump at (77.604, 61.695)
+    ["M9", 72.28, 56.68], ["M9", 72.28, 61.88], ["M9", 72.28, 67.08],
+    ["M9", 77.48, 56.68], ["M9", 77.48, 61.88], ["M9", 77.48, 67.08],
+    ["M9", 82.68, 56.68], ["M9", 82.68, 61.88], ["M9", 82.68, 67.08],
+    # bump at (177.604, 61.695)
+    ["M9", 171.08, 56.68], ["M9", 171.08, 61.88], ["M9", 171.08, 67.08],
+    ["M9", 176.28, 56.68], ["M9", 176.28, 61.88], ["M9", 176.28, 67.08],
+    ["M9", 181.48, 56.68], ["M9", 181.48, 61.88], ["M9", 181.48, 67.08],
+    # bump at (277.604, 61.695)
+    ["M9", 275.08, 56.68], ["M9", 275.08, 61.88], ["M9", 275.08, 67.08],
+    ["M9", 280.28, 56.68], ["M9", 280.28, 61.88], ["M9", 280.28, 67.08],
+    # bump at (27.604, 111.695)
+    ["M9", 25.48, 108.68], ["M9", 25.48, 113.88],
+    ["M9", 30.68, 108.68], ["M9", 30.68, 113.88],
+    # bump at (127.604, 111.695)
+    ["M9", 124.28, 108.68], ["M9", 124.28, 113.88],
+    ["M9", 129.48, 108.68], ["M9", 129.48, 113.88],
+    ["M9", 134.68, 108.68], ["M9", 134.68, 113.88],
+    # bump at (227.604, 111.695)
+    ["M9", 223.08, 108.68], ["M9", 223.08, 113.88],
+    ["M9", 228.28, 108.68], ["M9", 228.28, 113.88],
+    ["M9", 233.48, 108.68], ["M9", 233.48, 113.88],
+]
+sources.VSS = [
+    # bump at (77.604, 11.695)
+    ["M9", 74.88, 7.28], ["M9", 74.88, 12.48], ["M9", 74.88, 17.68],
+    ["M9", 80.08, 7.28], ["M9", 80.08, 12.48], ["M9", 80.08, 17.68],
+    # bump at (177.604, 11.695)
+    ["M9", 173.68, 7.28], ["M9", 173.68, 12.48], ["M9", 173.68, 17.68],
+    ["M9", 178.88, 7.28], ["M9", 178.88, 12.48], ["M9", 178.88, 17.68],
+    ["M9", 184.08, 7.28], ["M9", 184.08, 12.48], ["M9", 184.08, 17.68],
+    # bump at (277.604, 11.695)
+    ["M9", 272.48, 7.28], ["M9", 272.48, 12.48], ["M9", 272.48, 17.68],
+    ["M9", 277.68, 7.28], ["M9", 277.68, 12.48], ["M9", 277.68, 17.68],
+    ["M9", 282.88, 7.28], ["M9", 282.88, 12.48], ["M9", 282.88, 17.68],
+    # bump at (27.604, 61.695)
+    ["M9", 22.88, 59.28], ["M9", 22.88, 64.48],
+    ["M9", 28.08, 59.28], ["M9", 28.08, 64.48],
+    ["M9", 33.28, 59.28], ["M9", 33.28, 64.48],
+    # bump at (127.604, 61.695)
+    ["M9", 121.68, 59.28], ["M9", 121.68, 64.48],
+    ["M9", 126.88, 59.28], ["M9", 126.88, 64.48],
+    ["M9", 132.08, 59.28], ["M9", 132.08, 64.48],
+    # bump at (227.604, 61.695)
+    ["M9", 220.48, 59.28], ["M9", 220.48, 64.48],
+    ["M9", 225.68, 59.28], ["M9", 225.68, 64.48],
+    ["M9", 230.88, 59.28], ["M9", 230.88, 64.48],
+    # bump at (77.604, 111.695)
+    ["M9", 74.88, 106.08], ["M9", 74.88, 111.28], ["M9", 74.88, 116.48],
+    ["M9", 80.08, 106.08], ["M9", 80.08, 111.28], ["M9", 80.08, 116.48],
+    # bump at (177.604, 111.695)
+    ["M9", 173.68, 106.08], ["M9", 173.68, 111.28], ["M9", 173.68, 116.48],
+    ["M9", 178.88, 106.08], ["M9", 178.88, 111.28], ["M9", 178.88, 116.48],
+    ["M9", 184.08, 106.08], ["M9", 184.08, 111.28], ["M9", 184.08, 116.48],
+    # bump at (277.604, 111.695)
+    ["M9", 272.48, 106.08], ["M9", 272.48, 111.28], ["M9", 272.48, 116.48],
+    ["M9", 277.68, 106.08], ["M9", 277.68, 111.28], ["M9", 277.68, 116.48],
+    ["M9", 282.88, 106.08], ["M9", 282.88, 111.28], ["M9", 282.88, 116.48],
+]
