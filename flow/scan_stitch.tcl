@@ -88,6 +88,28 @@ foreach inst [$block getInsts] {
 if {![llength $flops]} {
     error "scan: the database holds no scan flops"
 }
+
+# Keep each synchronizer's first stage beside its second
+# The chain takes the two stages as one step, so stages that placement left far apart make a long hop.
+# The first stage's input comes from another clock domain under a one-period bound, so it loses nothing by
+# moving, and a short wire between the stages helps their settling time.
+set moved 0
+foreach flop $flops {
+    if {![string match *stage1_reg [$flop getName]]} continue
+    set second [second_stage $flop]
+    lassign [$flop getLocation] x1 y1
+    lassign [$second getLocation] x2 y2
+    if {(abs($x1 - $x2) + abs($y1 - $y2)) / double($dbu) > $sync_pair_distance} {
+        $flop setLocation $x2 $y2
+        $flop setPlacementStatus PLACED
+        incr moved
+    }
+}
+if {$moved} {
+    detailed_placement
+    puts "scan: moved $moved synchronizer first stages beside their second stages"
+}
+
 set flop_table $build_dir/scan_flops.tsv
 set table [open $flop_table w]
 puts $table "name\tx\ty\tbranch\tfollower"

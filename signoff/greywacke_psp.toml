@@ -2,9 +2,13 @@ include = "signoff/greywacke_psp.limits.toml"
 design = "design.json"
 patience = 4
 
+# The layout under judgement, the final one unless -D stage names an earlier database
+[vars]
+stage = "final"
+
 [files]
 synth = "build/greywacke_psp/synth.v"
-odb = "build/greywacke_psp/final.odb"
+odb = "build/greywacke_psp/$stage.odb"
 gds = "build/greywacke_psp/final.gds"
 
 # Modes, one SDC read with SIGNOFF_MODE
