@@ -44,6 +44,16 @@ for name in scan_small chains_unbalanced chains_long_hop chains_no_lockup chains
 done
 grep -v "^31," "$work/scan_small.chains.csv" >"$work/missing_chain.chains.csv"
 
+# Make the memory models with a stuck cell in queue header high
+# MBIST needs the whole block, so its cases run on the synthesized netlist, about a minute each.
+synth_netlist=${BUILD_DIR:-build/greywacke_psp}/synth.v
+stuck_models=$work/mbist_stuck_models
+python3 scripts/plain_models.py "$stuck_models" >/dev/null &&
+    python3 tests/cases/stuck_sram_model.py "$stuck_models/fakeregfile_64x64.sv" "$stuck_models/fakeregfile_64x64.sv" \
+        "g_header[1]" 5 3 1 ||
+    { echo "run_bad_inputs: stuck memory model not built"; exit 1; }
+mkdir -p "$work/no_models"
+
 # Keep a PATH without the simulators and OpenROAD
 bare_path=$work/bare_bin
 mkdir -p "$bare_path"
@@ -56,6 +66,7 @@ run_case reset_x_control PASS scripts/check_reset_x "$work/scan_small.v"
 run_case scan_shift_control PASS scripts/check_scan_shift "$work/scan_small.v" "$work/scan_small.chains.csv"
 run_case chains_control PASS scripts/check_chains "$work/scan_small.odb" "$work/scan_small.chains.csv"
 run_case slvt_control PASS scripts/check_slvt "$work/scan_small.odb"
+run_case mbist_tap_control PASS scripts/check_mbist_tap "$synth_netlist"
 
 # Four-state reset
 run_case reset_x_stuck "a control output is unknown after reset" scripts/check_reset_x "$work/reset_x_stuck.v"
@@ -92,6 +103,13 @@ run_case macro_power_control PASS python3 scripts/strip_macro_power.py "$work/ma
 run_case macro_power_stripped "has no internal_power group" \
     python3 scripts/strip_macro_power.py "$work/macro_power_again" "$work/macro_power/fakeregfile_64x64.lib"
 run_case macro_power_no_view "missing view" python3 scripts/strip_macro_power.py "$work/macro_power" "$work/absent.lib"
+
+# MBIST through the TAP
+run_case mbist_tap_stuck "MBIST reported a failure in queue header high" \
+    scripts/check_mbist_tap "$synth_netlist" "$stuck_models"
+run_case mbist_tap_no_netlist "missing netlist" scripts/check_mbist_tap "$work/absent.v"
+run_case mbist_tap_no_model "missing model" scripts/check_mbist_tap "$synth_netlist" "$work/no_models"
+run_case mbist_tap_no_iverilog "missing tool iverilog" env PATH=$bare_path scripts/check_mbist_tap "$synth_netlist"
 
 echo "run_bad_inputs: $passed passed, $failed failed"
 [ $failed -eq 0 ]
