@@ -10,7 +10,7 @@ PYTHON_EXE ?= python3
 SHELL := /bin/bash
 
 .PHONY: all synth floorplan scan pdn place-global place timing-place picture check-floorplan \
-	check-floorplan-fault ci-flow ci-function ci-early ci-checks ci signoff model force
+	check-floorplan-fault check-mbist-tap ci-flow ci-function ci-early ci-checks ci signoff model force
 
 all: place
 
@@ -110,6 +110,10 @@ check-floorplan-fault: $(BUILD)/4_global_place.odb
 	fi
 	@grep "^check_floorplan: FAIL" $(LOGS)/check_floorplan_fault.log
 	@echo "check-floorplan-fault: the swapped pins were caught"
+
+# MBIST through the TAP on the final netlist
+check-mbist-tap:
+	scripts/check_mbist_tap $(BUILD)/final.v
 
 # Flow through placement, as CI runs it
 # Fails on an unconstrained endpoint or an SDC name that matches nothing in any mode, a memory that is not
