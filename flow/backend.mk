@@ -9,19 +9,20 @@ BACKEND_VIEWS := $(BACKEND_BUILD)/views
 OPENROAD ?= openroad
 PYTHON_EXE ?= python3
 SHELL := /bin/bash
-# Every stage runs on the same eight cores, so that runs repeat and never take more
+# Every stage runs on the same eight cores, and detailed routing on twelve, so that runs repeat
 BACKEND_CPUS ?= 0-7
+BACKEND_ROUTE_CPUS ?= 0-11
 BACKEND_PLATFORM := $(FLOW_HOME)/platforms/asap7
 BACKEND_COMMON := flow/settings.tcl flow/backend_settings.tcl constraints/greywacke_psp.sdc
 BACKEND_MODES := func shift capture mbist
 BACKEND_CORNERS := slow fast
 
 # Run one OpenROAD stage with its log
-# $(1) stage name, $(2) script, $(3) environment
+# $(1) stage name, $(2) script, $(3) environment, $(4) cores when not the usual eight
 define backend_run
 	@mkdir -p $(BACKEND_LOGS)
 	@echo "backend: $(1)"
-	@SECONDS=0; $(3) taskset -c $(BACKEND_CPUS) $(OPENROAD) -exit -no_init $(2) > $(BACKEND_LOGS)/$(1).log 2>&1 || \
+	@SECONDS=0; $(3) taskset -c $(or $(4),$(BACKEND_CPUS)) $(OPENROAD) -exit -no_init $(2) > $(BACKEND_LOGS)/$(1).log 2>&1 || \
 		{ tail -n 30 $(BACKEND_LOGS)/$(1).log; echo "backend: $(1) failed, see $(BACKEND_LOGS)/$(1).log"; exit 1; }; \
 		echo "backend: $(1) took $$SECONDS s"
 endef
@@ -63,7 +64,7 @@ $(BACKEND_BUILD)/8_global_route.odb: $(BACKEND_STAMPS)/global_route.sum
 	$(call backend_run,global_route,flow/route.tcl,ROUTE_STEP=global)
 
 $(BACKEND_BUILD)/9_route.odb $(BACKEND_BUILD)/9_route.spef &: $(BACKEND_STAMPS)/detail_route.sum
-	$(call backend_run,detail_route,flow/route.tcl,ROUTE_STEP=detail)
+	$(call backend_run,detail_route,flow/route.tcl,ROUTE_STEP=detail,$(BACKEND_ROUTE_CPUS))
 
 $(BACKEND_BUILD)/10_eco.odb: $(BACKEND_STAMPS)/eco.sum
 	$(call backend_run,eco,flow/eco.tcl)

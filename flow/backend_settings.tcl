@@ -44,6 +44,8 @@ proc read_constraints {{mode ""}} {
 set chain_count 32
 set scan_max_hop 40.0
 set scan_hop_target 38.0
+# Farthest that a synchronizer's two stages may stand apart before the first moves, in um
+set sync_pair_distance 10.0
 # Extra um that the chain order counts for a change of clock branch, which costs a lockup latch
 set scan_branch_penalties {30 20 40 25 35 15 50 60}
 set lockup_cell DLLx1_ASAP7_75t_L
@@ -62,6 +64,10 @@ set memory_clock_buffer BUFx12f_ASAP7_75t_L
 set port_skew_limit 30.0
 set port_skew_target 20.0
 set port_skew_buffer BUFx2_ASAP7_75t_L
+# A BUFx2 adds about two thirds at the fast corner of what it adds at the slow one
+set fast_share 0.65
+# Lead of the memory clocks over the mean register clock at the fast corner, in ps
+set memory_clock_lead 30.0
 
 # Timing repair
 # Setup repair after the tree is held to one pass over the worst 5% of the failing endpoints and 100
@@ -71,12 +77,13 @@ set setup_margin 0
 set setup_repair_tns 5
 set setup_passes 1
 set setup_iterations 100
-set hold_margin 12
+set hold_margin 6
 set hold_buffer BUFx2_ASAP7_75t_L
 set repair_max_utilization 75
 
 # Routing
-set route_threads 8
+# Detailed routing, the longest stage, runs on twelve cores
+set route_threads 12
 set layer_adjustment 0.25
 
 # Fill with plain fillers only, since decaps placed after routing can break spacing to the wires. Each Vt
@@ -163,4 +170,35 @@ proc report_port_skew {limit} {
         puts [format "port skew: %.1f ps exceeds the %.0f ps limit" $worst $limit]
     }
     return $worst
+}
+
+# Count the hold violations by the kind of pin that they end on
+proc report_hold_classes {} {
+    set classes {}
+    foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+        set pin [$path_end pin]
+        set slack [expr {[$path_end slack] * 1e12}]
+        set port [get_name [$pin port]]
+        if {[$pin is_top_level_port]} {
+            set class port
+        } elseif {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+            set class memory
+        } elseif {$port in {SI}} {
+            set class scan_in
+        } elseif {[string match *lockup* [get_name [$pin instance]]]} {
+            set class lockup
+        } elseif {$port in {D}} {
+            set class data
+        } else {
+            set class $port
+        }
+        if {![dict exists $classes $class]} {
+            dict set classes $class [list 0 0.0]
+        }
+        lassign [dict get $classes $class] count worst
+        dict set classes $class [list [expr {$count + 1}] [expr {min($worst, $slack)}]]
+    }
+    dict for {class figures} $classes {
+        puts [format "hold classes: %-10s %6d endpoints, worst %.1f ps" $class {*}$figures]
+    }
 }

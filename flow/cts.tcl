@@ -119,6 +119,65 @@ foreach net_name [lsort -unique [lmap entry $memory_clocks {lindex $entry 2}]] {
         -load_pins [get_pins [string map {\\ ""} $loads]] -buffer_name [$gate getName]_driver
 }
 puts "cts: clocked [llength $memory_gates] memory gates beside their wrappers' gates"
+estimate_parasitics -placement
+
+# Clock the memories ahead of the registers
+# A memory input needs 55 ps of hold with the typical view's derate, and the gate and its buffer clock the
+# memory about 50 ps after the leaf that its wrapper's gates share. Each memory gate moves up the tree, one
+# buffer at a time, until its memory's clock at the fast corner leads the mean of all registers by the
+# target. Memory inputs then need little hold repair, and the read paths gain what the write paths give.
+proc pin_arrival {pin corner} {
+    sta::worst_slack_cmd max
+    set times [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
+    return [expr {[dict get $times core_clk $corner] * 1e12}]
+}
+set register_means {}
+dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+    dict for {corner seconds} $corners {
+        dict lappend register_means $corner [expr {$seconds * 1e12}]
+    }
+}
+set register_means [dict map {corner values} $register_means {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+foreach entry $memory_clocks {
+    dict set memory_pins [string map {\\ ""} [lindex $entry 0]/[lindex $entry 1]] [lrange $entry 0 1]
+}
+foreach gate_name $memory_gates {
+    set gate [$block findInst $gate_name]
+    set probe ""
+    dict for {pin place} $memory_pins {
+        set buffer [net_driver_inst [[[$block findInst [lindex $place 0]] findITerm [lindex $place 1]] getNet]]
+        if {$buffer ne "NULL" && [net_driver_inst [[$buffer findITerm A] getNet]] eq $gate} {
+            set probe $pin
+            break
+        }
+    }
+    if {$probe eq ""} {
+        error "cts: no memory clock pin found below $gate_name"
+    }
+    set insertion [expr {[pin_arrival $probe fast] - [pin_arrival [string map {\\ ""} $gate_name]/CLK fast]}]
+    set goal [expr {[dict get $register_means fast] - $memory_clock_lead - $insertion}]
+    set steps 0
+    set net [[$gate findITerm CLK] getNet]
+    while {1} {
+        set driver [net_driver_inst $net]
+        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} break
+        if {[pin_arrival [string map {\\ ""} [$driver getName]]/Y fast] <= $goal} break
+        set net [[$driver findITerm A] getNet]
+        incr steps
+    }
+    if {$steps} {
+        [$gate findITerm CLK] disconnect
+        [$gate findITerm CLK] connect $net
+    }
+    lappend memory_moves [list $gate_name $probe $steps]
+}
+estimate_parasitics -placement
+foreach move $memory_moves {
+    lassign $move gate_name probe steps
+    puts [format "cts: %s up %d buffers, memory clock %.1f ps fast and %.1f ps slow, registers %.1f and %.1f ps" \
+        $gate_name $steps [pin_arrival $probe fast] [pin_arrival $probe slow] \
+        [dict get $register_means fast] [dict get $register_means slow]]
+}
 
 # Clock the scan-out latches from the root, one buffer for every eight latches along the west edge
 set clock_root [[$block findBTerm core_clk] getNet]
@@ -165,13 +224,14 @@ report_tns
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns -max_passes $setup_passes \
     -max_iterations $setup_iterations -max_utilization $repair_max_utilization
+report_hold_classes
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
 detailed_placement
 estimate_parasitics -placement
 
 # Balance the port registers
 # A port register that the tree clocks more than the target ahead of the mean of all registers at the slow
-# corner gets a clock buffer of its own on its leaf net, which delays it toward the mean. A second round
+# corner, or more than the target's fast share ahead at the fast corner, gets a clock buffer of its own on its leaf net, which delays it toward the mean. A second round
 # stacks another buffer where one was not enough. This comes after the repairs, whose legalization moves
 # the clock buffers and shifts the arrivals.
 for {set round 1} {$round <= 3} {incr round} {
@@ -182,11 +242,14 @@ for {set round 1} {$round <= 3} {incr round} {
     foreach name [port_registers] {
         dict set ports [string map {\\ ""} $name] 1
     }
+    set fast_times [lmap {pin corners} $latencies {dict get $corners fast}]
+    set fast_mean [expr {[tcl::mathop::+ {*}$fast_times] / [llength $fast_times]}]
     set early {}
     dict for {pin corners} $latencies {
         set name [sta::get_full_name $pin]
         if {![dict exists $ports [lindex [split $name /] 0]]} continue
-        if {($mean - [dict get $corners slow]) * 1e12 > $port_skew_target} {
+        if {($mean - [dict get $corners slow]) * 1e12 > $port_skew_target
+            || ($fast_mean - [dict get $corners fast]) * 1e12 > $port_skew_target * $fast_share} {
             dict lappend early [get_full_name [get_nets -of_objects [get_pins $name]]] $name
         }
     }

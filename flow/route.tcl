@@ -122,6 +122,7 @@ if {$step eq "global"} {
     write_db $build_dir/8_global_route.odb
 } else {
     read_db $build_dir/8_global_route.odb
+    set_thread_count $route_threads
     set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
     # Check antennas
