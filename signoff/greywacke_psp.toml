@@ -115,6 +115,59 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "DLLx1 lockup latches hold each scan bit for half a shift cycle where a chain crosses from one clock-gate branch to another or into the TCK domain, and at each scan-out"
 
+# Header bits the block drives constant or never reads, as the interface gives them
+[[allow]]
+what = "constant_output"
+names = ["bis_hdr[0]", "bis_hdr[1]", "bis_hdr[2]", "bis_hdr[3]"]
+reason = "the BISnp opcode field always carries BISnpInv (4'h1), the only snoop the block sends"
+
+[[allow]]
+what = "unread_input"
+names = ["bir_hdr[0]", "bir_hdr[1]", "bir_hdr[2]", "bir_hdr[3]"]
+reason = "every BIRsp opcode is taken as BIRspI, so the opcode field is not decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["xrs_hdr[32]", "xrs_hdr[33]", "xrs_hdr[34]", "xrs_hdr[35]"]
+reason = "the source device field of a crossbar response is not forwarded to the host and selects nothing"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["core_reset_sync.stage1_reg"]
+modes = ["func", "mbist"]
+reason = "the core reset is asserted asynchronously and released through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["tap.control_reg"]
+to = ["start_sync.stage1_reg"]
+reason = "the MBIST start bit is a level held in the TAP control register and synchronized into core_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["tap.control_reg"]
+to = ["mbist.mbist_select_reg"]
+reason = "the memory select is loaded only on the rising edge of the synchronized start bit, and the TAP holds it while the start bit is high"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["mbist.done_reg"]
+reason = "the MBIST done level is synchronized into tck for the status register"
+
+[[crossing]]
+scheme = "qualified"
+from = ["mbist.fail_reg", "mbist.first_fail_address_reg"]
+to = ["tap.dr_shift_reg"]
+reason = "the status register captures the fail mask and address only while the synchronized done bit is high, and they do not change until the next start"
+
+[[crossing]]
+scheme = "other"
+from = ["tap.control_reg"]
+to = ["scan_lockup_*"]
+reason = "a chain that ends on a TAP register passes it to its core_clk scan-out latch, which feeds only the scan_out port, and the tester reads that port in shift, where test_mode puts the TAP registers on core_clk"
+
 [power]
 workload = "test=workload"
 
