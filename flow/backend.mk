@@ -2,7 +2,8 @@
 # Run from the repository root: make -f flow/backend.mk <target>. A stage runs again when the content of its
 # inputs changes, whatever their dates.
 
-BACKEND_BUILD := build/greywacke_psp
+BACKEND_BUILD ?= build/greywacke_psp
+export BUILD_DIR := $(BACKEND_BUILD)
 BACKEND_STAMPS := $(BACKEND_BUILD)/stamps
 BACKEND_LOGS := $(BACKEND_BUILD)/logs
 BACKEND_VIEWS := $(BACKEND_BUILD)/views
