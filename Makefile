@@ -171,12 +171,18 @@ check-bump-sources: $(BUILD)/3_pdn.odb
 # Whole sign-off from a clean checkout: the flow to GDS, sign-off at this level and the project's own scripts
 signoff: place macro-views check-bump-sources
 	$(MAKE) -f flow/backend.mk backend
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/greywacke_psp
-	scripts/check_reset_x $(BUILD)/final.v
-	scripts/check_scan_shift $(BUILD)/final.v flow/scan_chains.csv
-	scripts/check_chains $(BUILD)/final.odb flow/scan_chains.csv
-	scripts/check_slvt $(BUILD)/final.odb
-	DB=$(BUILD)/final.odb $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/greywacke_psp || status=1; \
+	for check in "scripts/check_reset_x $(BUILD)/final.v" \
+		"scripts/check_scan_shift $(BUILD)/final.v flow/scan_chains.csv" \
+		"scripts/check_chains $(BUILD)/final.odb flow/scan_chains.csv" \
+		"scripts/check_mbist_tap $(BUILD)/final.v" \
+		"scripts/check_slvt $(BUILD)/final.odb" \
+		"env DB=$(BUILD)/final.odb $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl"; do \
+		echo "signoff: $$check"; $$check || { echo "signoff: FAIL $$check"; status=1; }; \
+	done; \
+	grep -h "^port skew\|^insertion delay" build/greywacke_psp/logs/timing_func_*.log; \
+	exit $$status
 
 model:
 	$(MAKE) -C model

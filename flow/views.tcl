@@ -54,6 +54,12 @@ if {$step eq "timing"} {
         $stage $mode $corner [sta::time_sta_ui $setup] [sta::time_sta_ui $setup_tns] [sta::time_sta_ui $hold] [sta::time_sta_ui $hold_tns]]
     if {$mode eq "func"} {
         report_port_skew $port_skew_limit
+        set insertion [lmap {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+            expr {[lindex [dict values $corners] 0] * 1e12}
+        }]
+        puts [format "insertion delay: %s: %d registers, %.1f to %.1f ps, mean %.1f ps" $corner [llength $insertion] \
+            [tcl::mathfunc::min {*}$insertion] [tcl::mathfunc::max {*}$insertion] \
+            [expr {[tcl::mathop::+ {*}$insertion] / [llength $insertion]}]]
     }
 
     # Write the constraints of the mode, with the port budgets' reference pins resolved
