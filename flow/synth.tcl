@@ -42,7 +42,8 @@ chformal -remove
 delete t:\$print
 
 # Name each register bit after the net that it drives
-splitnets -ports
+# Ports stay buses, so the netlists keep the RTL's port names and the RTL testbench binds to them.
+splitnets
 renames -wire t:*DFF*
 opt -purge
 
