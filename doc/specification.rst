@@ -414,9 +414,19 @@ Floorplan
 ---------
 
 The outline is a rectangle of about 2.5:1 with the long edge south. Its area follows from 52%
-utilization of standard cells, tap cells and macros over the core. The outline and the pin order are
-frozen at RTL freeze, which has not yet been declared, and the figures below are estimates until
-then.
+utilization of standard cells, tap cells and macros over the core, counted with the clock tree, the
+hold buffers and the port balancing. The RTL is frozen, and with it the outline and the pin order.
+After the freeze an RTL change needs a reason from a report, a review or a failing test.
+
+===================================  ==============================================================
+Item                                 Frozen value
+===================================  ==============================================================
+Measured area                        20,201 um2 after the clock tree (run cts_3), about 20,350 um2
+                                     with the hold repair at global routing
+Core                                 20,350 / 0.52 = 39,135 um2, so 313.038 x 125.010 um (2.50:1)
+Die                                  315.198 x 127.170 um, the core with a 1.08 um margin
+Share at detailed placement          about 46%, which the floorplan rules hold to 42 to 50%
+===================================  ==============================================================
 
 ::
 

@@ -3,10 +3,12 @@
 # Outline
 # The core is frozen with the RTL at 52% utilization, about 2.5:1 with the long edge south.
 set site asap7sc7p5t
-set core_width 303.048
-set core_height 121.23
+set core_width 313.038
+set core_height 125.01
 set core_margin 1.08
 set target_utilization 0.52
+# Share at detailed placement, before the clock tree, hold repair and port balancing add their cells
+set placed_utilization 0.46
 
 # Macro row along the north edge
 # Tracker ways stand in mirrored pairs around a compare channel, the queue memories east of them face west.
