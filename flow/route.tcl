@@ -102,11 +102,22 @@ if {$step eq "global"} {
     repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
 
     # Legalize the repair and route it again
-    global_route -start_incremental
+    # The router's incremental mode ran over 35 minutes without an end once legalization had moved most
+    # cells, so the whole design is routed again, which takes about ten.
     detailed_placement
-    global_route -end_incremental -congestion_report_file $congestion_report
     check_placement -verbose
+    file delete $congestion_report
+    global_route -congestion_iterations 100 -congestion_report_file $congestion_report -allow_congestion -verbose
+    if {[file exists $congestion_report]} {
+        set report [open $congestion_report]
+        set overflow [regexp -all -line {^\s*violation type} [read $report]]
+        close $report
+    }
     write_congestion_map $build_dir/congestion_map.txt 10.0
+    if {$overflow} {
+        write_db $build_dir/8_global_route_congested.odb
+        error "route: global routing after repair overflows in $overflow places, see $congestion_report"
+    }
 
     # Report timing at global route
     estimate_parasitics -global_routing
