@@ -116,3 +116,54 @@ Open points
   registers all add to it; none has been measured apart yet.
 - The per-mode timing after the tree (``make -f flow/backend.mk cts_reports``) was not run on this
   database.
+
+Memory clocks ahead of the registers (runs cts_2 and cts_3)
+-----------------------------------------------------------
+
+Both trees ran on the placement of commit 687c59c (run place_6). The first tree of this placement
+counted its hold misses by the kind of pin they end on, before repair, at both corners with the flow
+constraints::
+
+    hold classes: memory        556 endpoints, worst -90.0 ps
+    hold classes: scan_in        46 endpoints, worst -74.3 ps
+    hold classes: data         5452 endpoints, worst -68.7 ps
+    hold classes: SE              8 endpoints, worst -45.2 ps
+
+So shift hold was never the bulk. Each memory gate now hangs one to three buffers nearer the root than
+its wrapper's other gates, chosen from the fast-corner arrivals so that the memory clock leads the mean
+register clock by about 30 ps::
+
+    cts: snoop_tracker.g_way\[4\].ram.macro_gate.gate up 2 buffers, memory clock 287.5 ps fast and 477.2 ps slow, registers 320.3 and 528.1 ps
+
+The hold margin went from 12 to 6 ps, since the routed database is repaired again by the ECO stage.
+
+Run cts_2 kept the chain order of the earlier placement. Its worst setup paths ended on the scan
+outputs, 92 ps short at the slow corner. The chain's last flop stood at x = 269 um, and the transparent
+lockup latch passed the late bit through five repeaters to the west edge::
+
+    111.15  857.86 v scan_lockup_18_out/Q (DLLx1_ASAP7_75t_L)
+     51.19 1116.82 v scan_out_buffer_18/Y (BUFx4_ASAP7_75t_L)
+            -92.03   slack (VIOLATED)
+
+The chain order now sweeps the south half of each band east and the north half back west, and keeps
+the order whose last flop lies within 40 um of the band's west end. 29 of the 32 chains now end within
+33 um of the edge and the other three within 50 um. Lockups rose from 2,489 to 3,235, and hop wire from
+47,072 to 60,106 um. Run cts_3 is the tree on these chains.
+
+======================================  =============  =============  =============
+Figure, flow constraints, both corners  cts_1          cts_2          cts_3
+======================================  =============  =============  =============
+Setup WNS after repair                  -126.4 ps      -113.8 ps      -111.9 ps
+Setup TNS after repair                  -14.1 ns       -8.5 ns        -2.2 ns
+Hold WNS after repair                   +5.7 ps        -1.4 ps        +0.1 ps
+Hold endpoints before repair            9,384          6,959          5,064
+Hold buffers                            16,100         4,658          7,478
+Port registers, worst (slow / fast)     33.4 / 40.3    47.8 / 31.5    36.3 / 26.9
+Utilization                             56%            55%            55%
+======================================  =============  =============  =============
+
+Run cts_1 was on the earlier placement of 18:47 with its 12 ps margin. In cts_3, 3,938 of the hold
+buffers came after the port balancing, which now also delays a port register that is 13 ps early at
+the fast corner and so delayed 4,075 registers. The clock gates' enables are the worst setup paths
+left (``response_path.data_gate.gate/ENA``, -111.9 ps): a gate is clocked about 100 ps ahead of the
+registers below it, and its enable comes from registers at the mean.
