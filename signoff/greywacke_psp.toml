@@ -2,14 +2,16 @@ include = "signoff/greywacke_psp.limits.toml"
 design = "design.json"
 patience = 4
 
-# The layout under judgement, the final one unless -D stage names an earlier database
+# The layout under judgement, the final one unless -D stage names an earlier database, and -D build
+# another build folder
 [vars]
+build = "build/greywacke_psp"
 stage = "final"
 
 [files]
-synth = "build/greywacke_psp/synth.v"
-odb = "build/greywacke_psp/$stage.odb"
-gds = "build/greywacke_psp/final.gds"
+synth = "$build/synth.v"
+odb = "$build/$stage.odb"
+gds = "$build/final.gds"
 
 # Modes, one SDC read with SIGNOFF_MODE
 [[mode]]
