@@ -132,3 +132,17 @@ shift      met          met
 That placement holds 82,956 cells with its taps at 48.6% utilization, with 9.5% SLVT cells, and passes the
 floorplan rules (``make check-floorplan``). The picture ``place_layout.png`` and ``place_timing.txt`` come
 from it.
+
+Frozen outline (run place_7)
+----------------------------
+
+The RTL of commit 687c59c was synthesized again with its ports kept as buses, to the same 74,015 cells,
+and placed on the frozen outline of 313.038 x 125.010 um. The two worst endpoints meet the period to
+within 0.1 ps at the slow corner::
+
+    func     setup WNS     -0.0 ps  TNS       -0.0 ps  hold WNS      0.0 ps  violations 2
+    address_decoder.granule_copies_reg[28]/D (SDFHx1_ASAP7_75t_L)  823.0  823.1    0.0 (VIOLATED)
+
+The placement holds 83,439 cells with its taps at 45.7% utilization and passes the floorplan rules, which
+hold a placement without its clock tree to 46%. ``place_timing.txt`` now comes from this run, and
+``place_layout.png`` still from run place_6.

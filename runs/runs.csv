@@ -7,3 +7,7 @@ place_5,detail_place,427619d (c17ffc0 with the walk snapshot fix),75056,,48.9,-4
 place_6,detail_place,687c59c,74015,82956,48.6,0.0,0.0,0.0,,,,place.rst
 cts_1,cts,18:47 placement,,102047,56.0,-126.4,-14100.0,5.7,,,,cts.rst
 route_1,global_route,18:47 placement after cts_1,,,,,,,not converged after 25 extra iterations,,,route.rst
+place_7,detail_place,b564f96 (RTL of 687c59c on the frozen outline),74015,83439,45.7,-0.0,-0.0,0.0,,,,place.rst
+cts_2,cts,687c59c placement (place_6),,,55.0,-113.8,-8497.9,-1.4,,,20240,cts.rst
+cts_3,cts,687c59c placement with chains ending west,,,55.0,-111.9,-2168.7,0.1,,,20201,cts.rst
+route_2,global_route,cts_2,,,,-191.9,-23984.2,-22.8,none before repair; stopped in the incremental reroute after 35 minutes,,,route.rst
