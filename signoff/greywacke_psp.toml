@@ -166,8 +166,8 @@ reason = "the status register captures the fail mask and address only while the 
 
 [[crossing]]
 scheme = "other"
-from = ["tap.control_reg"]
-to = ["scan_lockup_*"]
+from = ["tap.*"]
+to = ["scan_lockup_*_out"]
 reason = "a chain that ends on a TAP register passes it to its core_clk scan-out latch, which feeds only the scan_out port, and the tester reads that port in shift, where test_mode puts the TAP registers on core_clk"
 
 [power]
