@@ -67,3 +67,24 @@ Not run
 Antenna check, detailed routing, fill, the final checks, GDS, the hand-off views and the ECO stage have not
 run on a routed database. Fill and the final writes ran once on the unrouted database, and the timing model
 and a per-mode timing report on an unrouted copy, to check the scripts.
+
+Repair at global routing (runs route_2 and route_3)
+---------------------------------------------------
+
+Run route_2 routed the tree of run cts_2 after ten extra iterations, with no overflow and M2 the
+busiest layer at 49.1%. The demand map showed the south third busiest, where the port registers and
+their buffers sit. Timing on the routed estimate was worse than on the placement estimate::
+
+    worst slack max -191.92
+    worst slack min -22.77
+    tns max -23984.15
+
+Repair then added 1,015 hold buffers, and the router's incremental mode, asked to route the repaired
+and legalized design again, printed nothing for 35 minutes on one core. The run was stopped there.
+Legalization had moved most cells by a fraction of a um, so nearly every net was dirty, and the
+stage now routes the whole design again after the repair instead.
+
+Run route_3 did so on the tree of run cts_3. Its first route ended after 11 extra iterations, and the
+repair added 983 hold buffers. The second route was still in extra iteration 26 after 40 minutes, and
+the run was stopped to give its cores to the frozen outline (run route_4). The repair's buffers sit in
+the busiest rows, so the second route needs more iterations than the first.

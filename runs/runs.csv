@@ -11,3 +11,5 @@ place_7,detail_place,b564f96 (RTL of 687c59c on the frozen outline),74015,83439,
 cts_2,cts,687c59c placement (place_6),,,55.0,-113.8,-8497.9,-1.4,,,20240,cts.rst
 cts_3,cts,687c59c placement with chains ending west,,,55.0,-111.9,-2168.7,0.1,,,20201,cts.rst
 route_2,global_route,cts_2,,,,-191.9,-23984.2,-22.8,none before repair; stopped in the incremental reroute after 35 minutes,,,route.rst
+route_3,global_route,cts_3,,,,-193.2,-12879.2,-32.2,none before repair; second route stopped at extra iteration 26,,,route.rst
+cts_4,cts,place_7 (frozen outline),,,51.0,-120.0,-4140.8,2.1,,,20042,cts.rst
