@@ -91,33 +91,10 @@ if {$step eq "global"} {
     }
     puts "route: global routing has no overflow"
 
-    # Repair timing on the routed estimate
-    estimate_parasitics -global_routing
-    report_worst_slack -max
-    report_worst_slack -min
-    report_tns
-    repair_design
-    repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns -max_passes $setup_passes \
-        -max_iterations $setup_iterations -max_utilization $repair_max_utilization
-    repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
-
-    # Legalize the repair and route it again
-    # The router's incremental mode ran over 35 minutes without an end once legalization had moved most
-    # cells, so the whole design is routed again, which takes about ten.
-    detailed_placement
-    check_placement -verbose
-    file delete $congestion_report
-    global_route -congestion_iterations 100 -congestion_report_file $congestion_report -allow_congestion -verbose
-    if {[file exists $congestion_report]} {
-        set report [open $congestion_report]
-        set overflow [regexp -all -line {^\s*violation type} [read $report]]
-        close $report
-    }
-    write_congestion_map $build_dir/congestion_map.txt 10.0
-    if {$overflow} {
-        write_db $build_dir/8_global_route_congested.odb
-        error "route: global routing after repair overflows in $overflow places, see $congestion_report"
-    }
+    # Leave the repair to the ECO stage
+    # A repair here put about 1,000 hold buffers into the busiest rows, and the route after it was still
+    # in its 26th extra iteration after 40 minutes. The ECO stage repairs on the extracted wires and
+    # routes only the nets it changes.
 
     # Report timing at global route
     estimate_parasitics -global_routing
