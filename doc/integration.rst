@@ -23,8 +23,8 @@ The south edge follows the neighbours' order. The west half carries the link lay
 transmit byte-interleaved with byte 0 at the west corner, then the link header and handshake pins,
 then ``bis_`` and ``bir_`` at the centre. The east half carries the crossbar, request and response
 byte-interleaved and mirrored, with byte 0 at the east corner. The pin order view gives every pin's
-position. The outline (about 255 x 102 um, an estimate) and the pin order are frozen at RTL freeze,
-which has not yet been declared.
+position. The RTL is frozen, and with it the pin order and the outline: a core of 313.038 x 125.010 um
+inside a die of 315.198 x 127.170 um.
 
 The block routes signals on M1 to M7. M8 and M9 carry power only and are fed from the chip's 50 um
 bump array over the block, so keep chip signal routing off the block and bring the bumps down onto
