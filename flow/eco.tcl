@@ -96,13 +96,11 @@ proc clear_wires {names} {
 # Route the changed nets
 clear_wires [dict keys $touched]
 global_route -end_incremental
-set bottom_layer [lindex $signal_layers 0]
-set top_layer [lindex $signal_layers 1]
 
 # Clear the nets of any pin that the router finds no access to, and route again
 # A routed block can stop the router with DRT-1231 on nets that the ECO never touched.
 for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $eco_drc -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1} message]} {
+    if {![catch {detailed_route -output_drc $eco_drc -verbose 1} message]} {
         break
     }
     if {$attempt > 2 || ![string match *DRT-1231* $message]} {

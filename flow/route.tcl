@@ -121,10 +121,7 @@ if {$step eq "global"} {
     }
 
     # Route in detail
-    set bottom_layer [lindex $signal_layers 0]
-    set top_layer [lindex $signal_layers 1]
-    detailed_route -output_drc $build_dir/route_drc.rpt -bottom_routing_layer $bottom_layer \
-        -top_routing_layer $top_layer -save_guide_updates -verbose 1
+    detailed_route -output_drc $build_dir/route_drc.rpt -save_guide_updates -verbose 1
     if {[check_antennas]} {
         error "route: antenna violations after detailed routing"
     }
