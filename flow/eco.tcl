@@ -10,6 +10,38 @@ read_constraints
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]
 
+# Record every cell's place and every net's pins
+proc snapshot {} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set cells [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+    }
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        dict set nets [$net getName] [lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
+    }
+    return [list $cells $nets]
+}
+lassign [snapshot] cells_before nets_before
+
+# Strengthen the port-balancing buffers
+# Each BUFx2 that the tree stage put on a leaf net drives up to 18 port registers, and on routed wires its
+# slew passed 140 ps and its registers came up to 140 ps late. A BUFx4 keeps part of the delay and the
+# clock slew within the limit. The swap is routed globally on its own, before the parasitics are read,
+# since repair refuses to run on an estimate that edits have left stale (EST-0104) and the router's
+# incremental mode stops on a pin that its routes do not reach (GRT-0703).
+set port_skew_eco_buffer BUFx4_ASAP7_75t_L
+set strengthened 0
+global_route -start_incremental
+foreach inst [$block getInsts] {
+    if {[string match port_skew_* [$inst getName]] && [[$inst getMaster] getName] ne $port_skew_eco_buffer} {
+        replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$port_skew_eco_buffer] 0]
+        incr strengthened
+    }
+}
+global_route -end_incremental
+puts "eco: strengthened $strengthened port-balancing buffers to $port_skew_eco_buffer"
+
 # Time the routed wires
 # The routing stage extracted them after writing its database, since extraction drops the router's patches.
 # One extraction serves both corners, because the kit has a single set of rules.
@@ -26,37 +58,36 @@ set hold_before [sta::worst_slack_cmd min]
 # Stop here when nothing is left to fix
 set eco_drc $build_dir/eco_drc.rpt
 file delete $eco_drc
-if {$setup_before >= 0 && $hold_before >= 0} {
+if {$setup_before >= 0 && $hold_before >= 0 && !$strengthened} {
     puts "eco: no setup or hold violations, the routed database goes on unchanged"
     file copy -force $build_dir/9_route.odb $build_dir/10_eco.odb
     return
 }
 
-# Record every cell's place and every net's pins
-proc snapshot {} {
-    set cells {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        dict set cells [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
-    }
-    set nets {}
-    foreach net [[ord::get_db_block] getNets] {
-        dict set nets [$net getName] [lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
-    }
-    return [list $cells $nets]
-}
-lassign [snapshot] cells_before nets_before
-
-# Repair on the extracted wires, moving only new and resized cells
+# Repair on the extracted wires
 # Global routing tracks the edits from here, so that only the changed nets are routed again.
 global_route -start_incremental
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
+
+# Repair slew, then setup over a fifth of the failing endpoints in one pass, then hold
+set eco_repair_tns 20
+set eco_passes 1
+set eco_iterations 150
+repair_design
+# Buffer removal is left out, since the router's incremental mode stopped on the merged net with GRT-0703.
+repair_timing -setup -setup_margin $setup_margin -repair_tns $eco_repair_tns -max_passes $eco_passes \
+    -max_iterations $eco_iterations -max_utilization $repair_max_utilization -skip_buffer_removal
+repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
+
+# Legalize only the new and resized cells
+lassign [snapshot] cells_repaired
+dict for {name place} $cells_repaired {
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $place} {
+        set inst [$block findInst $name]
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
     }
 }
-repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns -max_passes $setup_passes \
-    -max_iterations $setup_iterations -max_utilization $repair_max_utilization
-repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
 detailed_placement
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
