@@ -88,3 +88,37 @@ Run route_3 did so on the tree of run cts_3. Its first route ended after 11 extr
 repair added 983 hold buffers. The second route was still in extra iteration 26 after 40 minutes, and
 the run was stopped to give its cores to the frozen outline (run route_4). The repair's buffers sit in
 the busiest rows, so the second route needs more iterations than the first.
+
+Frozen outline (run route_4)
+----------------------------
+
+The tree of run cts_4 on the frozen outline routed globally in 629 s with nine extra iterations and no
+overflow, over 94,565 nets and 1.20 m of wire. Every layer is less busy than on the old outline:
+
+=====  ===========  ===========
+Layer  route_2      route_4
+=====  ===========  ===========
+M2     49.1%        45.7%
+M3     43.4%        39.8%
+M4     47.6%        44.5%
+M5     26.1%        21.2%
+M6     42.4%        39.4%
+M7     6.1%         4.0%
+=====  ===========  ===========
+
+The stage no longer repairs, so the figures on the routed estimate are those of the tree::
+
+    address_decoder.granule_copies_reg[20]/D (SDFHx1_ASAP7_75t_L) 1289.05 1470.56 -181.51 (VIOLATED)
+    response_path.g_buffer[1].gate.gate/ENA (ICGx1_ASAP7_75t_R) 1076.42 1252.90 -176.49 (VIOLATED)
+    ltx_data_reg[348]/SI (SDFHx1_ASAP7_75t_L)  457.41  376.41  -81.01 (VIOLATED)
+    port skew: slow: 4256 port registers, arrival 498.9 to 668.0 ps, mean 559.2 ps, all registers 527.3 ps, worst 140.7 ps
+
+The late port registers hang on the tree's port-balancing buffers. One of them, a ``BUFx2`` whose leaf
+buffer lay far from it, drove 18 registers at 141 ps of slew::
+
+     7   13.89   30.53  169.20  628.22 ^ clkbuf_leaf_12_response_path.data_clk/Y (BUFx16f_ASAP7_75t_L)
+    18   22.01  141.02   81.12  709.35 ^ port_skew_2_628308/Y (BUFx2_ASAP7_75t_L)
+
+The placement estimate of the tree stage put these wires on M5 and missed that. The ECO stage now
+swaps every port-balancing buffer for a ``BUFx4`` before it repairs, and the tree stage should size them
+so in the next pass. The detailed route of this database ended its first pass with 45,225 markers.
