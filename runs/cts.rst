@@ -167,3 +167,12 @@ buffers came after the port balancing, which now also delays a port register tha
 the fast corner and so delayed 4,075 registers. The clock gates' enables are the worst setup paths
 left (``response_path.data_gate.gate/ENA``, -111.9 ps): a gate is clocked about 100 ps ahead of the
 registers below it, and its enable comes from registers at the mean.
+
+Frozen outline (run cts_4)
+--------------------------
+
+Run cts_4 is the tree on the placement of run place_7, with the chain order that ends each chain near
+the west edge. It needed 8,021 hold buffers (6,836 before and 1,185 after the port balancing), missed
+setup by 120.0 ps (4.1 ns TNS) and met hold by 2.1 ps on the placement estimate, at 20,042 um2 and 51%
+utilization. Port registers came to 43.1 ps (slow) and 30.4 ps (fast) from the mean. The worst setup
+paths are again the clock-gate enables of the response path and the decoder's granule registers.
