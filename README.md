@@ -11,32 +11,37 @@ run through an IEEE 1149.1 TAP.
 
 ![Placed greywacke_psp, 303.0 x 121.2 um core, SRAM row along the north edge](runs/place_layout.png)
 
-The block is **not signed off**. It is placed, and its slow-corner placed timing meets the period in every
-mode. The clock tree and routing stages run but have not yet given a routed database, so no whole sign-off
-run has been made. The open items are listed below.
+The block is **not signed off**. The RTL is frozen, and the outline with it (core 313.038 x 125.010 um).
+It is placed on that outline and its placed timing meets the period in every mode. Its clock tree is
+built and it routes globally with no overflow, but the first detailed route on it has not ended yet, so no
+final GDS and no whole sign-off run exist. The sign-off checks that need no layout pass on the netlist
+of the clock tree stage. The open items are listed below.
 
 ## Targets and results
 
 | Target | Bar | Measured | Run |
 |---|---|---|---|
-| Placed setup slack at SS, func, capture, mbist (ideal clocks, 5% OCV) | at least -44 ps before routing | met, worst +1.9 ps | `runs/place.rst`, run place_6, commit 687c59c |
-| Placed setup slack at SS, shift | at least -44 ps | met | `runs/place.rst`, run place_6, commit 687c59c |
+| Placed setup slack at SS, every mode (ideal clocks, 5% OCV) | met before the clock tree | met to 0.1 ps | `runs/place.rst`, run place_7 |
 | Decisions per cycle (bench `test=workload`) | 1.0 | 1.000 | sign-off bench, commit 9305fac |
 | Write throughput (bench `test=workload`) | 72 GB/s | 72.0 GB/s | sign-off bench, commit 9305fac |
 | Read throughput over 2,048 lines (bench `test=read`) | 72 GB/s | 72.0 GB/s | sign-off bench, commit 9305fac |
 | Ingress to egress register, no contention | at most 8 cycles | 5 cycles (6th cycle after transfer on `xrq_`) | bench latency checks |
 | Bench runs on the RTL | all pass | 12 of 12 | sign-off bench, commit 9305fac |
-| RTL line and branch coverage | 90% | 99.6% of lines, 99.6% of branches | sign-off coverage, commit 9305fac |
+| Bench on the synthesized and a clock-tree netlist | all pass | 24 of 24 | sign-off gatesim on the tree of run cts_4 |
+| RTL line and branch coverage (in CI) | 90% | 99.6% of lines, 99.6% of branches | sign-off coverage, commit 9305fac |
 | Mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | sign-off mutants, commit 9305fac |
-| Cells as placed | about 50,000 (ceiling 100,000) | 82,956 with taps, before the clock tree and hold repair | `runs/place.rst`, `runs/way_count.rst` |
+| Equivalence, structure, size, crossings | pass | pass | sign-off on the stitched netlist of run cts_4 |
+| Cells | about 50,000 (ceiling 100,000) | 83,439 placed with taps, 97,593 with taps after the clock tree and hold repair (run cts_4) | `runs/place.rst` |
 | SRAMs | 12 | 12 | floorplan |
-| Utilization | 52% at RTL freeze | 48.6% placed, before the clock tree | `runs/place.rst`, run place_6 |
-| SLVT share | at most 35% | 9.5% placed | `scripts/check_slvt`, run place_6 |
-| Scan chains | 32, lengths within 1%, hops at most 40 um | 32 chains of 490 or 491 flops, hops under 38 um | `runs/scan_stitch.rst` |
-| Port-register clock arrival | within 30 ps of the mean | 30.3 ps at SS on an earlier placement | `runs/cts.rst` |
-| MBIST length | under 20,000 cycles | 1,308 cycles | MBIST unit bench |
+| Utilization | 52% at RTL freeze | 45.7% placed, 51% after the clock tree | runs place_7 and cts_4 |
+| SLVT share | at most 35% | 9.5% placed on the earlier outline | `scripts/check_slvt` |
+| Scan chains | 32, lengths within 1%, hops at most 40 um | 32 chains of 496 or 497 flops, hops at most 38.0 um | `runs/cts.rst` |
+| Port-register clock arrival | within 30 ps of the mean | 43.1 ps slow, 30.4 ps fast after the tree, 140.7 ps on the routed estimate | `runs/cts.rst`, `runs/route.rst`, runs cts_4 and route_4 |
+| MBIST through the TAP on a netlist | passes | passes on the synthesized netlist (1,308-cycle March C-) | `scripts/check_mbist_tap` |
 | Protocol models | no error, each under 5 minutes | both pass, 40 s and 162 s | `doc/protocol_models.rst` |
-| Setup and hold with parasitics, every mode, SS and FF | met | not yet measured | |
+| Global routing | no overflow | none, after nine extra iterations | `runs/route.rst`, run route_4 |
+| Setup and hold after the clock tree, flow constraints, SS and FF | met | setup -120.0 ps (4.1 ns TNS), hold +2.1 ps | `runs/cts.rst`, run cts_4 |
+| Setup and hold with extracted parasitics, every mode | met | not yet measured | |
 | Static IR drop per rail | at most 2.4% at the workload | not yet measured | |
 | DRC and LVS | clean | not yet measured | |
 
@@ -74,8 +79,17 @@ OpenROAD-flow-scripts under `$FLOW_HOME`, and Debian's `rumur` for the protocol 
 
 ## Open items
 
-- Clock tree, routing, GDS and the whole sign-off run have not been made on the final RTL. The clock tree
-  on an earlier placement needed 16,100 hold buffers, most of them at the SRAM inputs, and its global route
-  did not converge (`runs/cts.rst`, `runs/route.rst`).
-- The placed cell count is about 60% above the planned 50,000 (`runs/way_count.rst`).
-- The RTL is not yet frozen, so the outline of 303.0 x 121.2 um is not yet final.
+- The first detailed route of the frozen outline is still running, so the block has no final GDS, no
+  whole sign-off run, no IR or power figure and no ECO on a routed database yet (`runs/route.rst`).
+- Setup after the clock tree misses by 120 ps on the placement estimate and by 182 ps on the routed
+  estimate. The worst paths are the clock-gate enables of the response path, whose gates are clocked
+  about 100 ps ahead of their registers, and the decoder's granule registers. Both call for RTL changes
+  (an enable registered a cycle earlier, and one more split of the granule sum), which the freeze now
+  requires a report for, and these runs are that report.
+- The port-balancing buffers of the clock tree stage are too weak. On the routed estimate port registers
+  spread 140.7 ps from the mean against 30 ps, and one buffer drives 141 ps of clock slew against the
+  limit of 60 ps at the typical corner. The ECO stage swaps them for BUFx4, and the tree stage should
+  place and size them so itself.
+- Hold repair took 8,021 buffers on the frozen outline, 1,185 of them for the port balancing, so the
+  block holds 97,593 cells with its taps against the planned 50,000 (ceiling 100,000).
+- The layout picture is still the placement of the earlier outline.
