@@ -35,7 +35,7 @@ of the clock tree stage. The open items are listed below.
 | SRAMs | 12 | 12 | floorplan |
 | Utilization | 52% at RTL freeze | 45.7% placed, 51% after the clock tree | runs place_7 and cts_4 |
 | SLVT share | at most 35% | 9.5% placed on the earlier outline | `scripts/check_slvt` |
-| Scan chains | 32, lengths within 1%, hops at most 40 um | 32 chains of 496 or 497 flops, hops at most 38.0 um | `runs/cts.rst` |
+| Scan chains | 32, lengths within 1%, hops at most 40 um | 32 chains of 496 or 497 flops, hops at most 39.3 um, 3,118 lockup latches | stitch of run cts_4 |
 | Port-register clock arrival | within 30 ps of the mean | 43.1 ps slow, 30.4 ps fast after the tree, 140.7 ps on the routed estimate | `runs/cts.rst`, `runs/route.rst`, runs cts_4 and route_4 |
 | MBIST through the TAP on a netlist | passes | passes on the synthesized netlist (1,308-cycle March C-) | `scripts/check_mbist_tap` |
 | Protocol models | no error, each under 5 minutes | both pass, 40 s and 162 s | `doc/protocol_models.rst` |
