@@ -121,4 +121,26 @@ buffer lay far from it, drove 18 registers at 141 ps of slew::
 
 The placement estimate of the tree stage put these wires on M5 and missed that. The ECO stage now
 swaps every port-balancing buffer for a ``BUFx4`` before it repairs, and the tree stage should size them
-so in the next pass. The detailed route of this database ended its first pass with 45,225 markers.
+so in the next pass.
+
+Detailed routing of the frozen outline
+--------------------------------------
+
+The detailed route of this database started at 01:59 on twelve cores, after a first attempt stopped at
+once on a flag that the router no longer takes (``DRT-0509 -bottom_routing_layer is deprecated``). Its
+markers by pass:
+
+==========  ========  ==========
+Pass        Markers   Minutes
+==========  ========  ==========
+initial     45,225    29
+1           8,799     about 28
+2           7,171     about 19
+3           668
+4 to 8      344 to 205
+9 to 14     195 to 115  about 3 each
+==========  ========  ==========
+
+It was still running when this record was written, in its 15th pass with 115 markers left, so no
+routed database, extraction, ECO, fill or GDS of the frozen outline exists yet. The router writes the
+markers' rules and places only when it ends, so where they lie has not been read.

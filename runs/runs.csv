@@ -14,3 +14,4 @@ route_2,global_route,cts_2,,,,-191.9,-23984.2,-22.8,none before repair; stopped 
 route_3,global_route,cts_3,,,,-193.2,-12879.2,-32.2,none before repair; second route stopped at extra iteration 26,,,route.rst
 cts_4,cts,place_7 (frozen outline),,,51.0,-120.0,-4140.8,2.1,,,20042,cts.rst
 route_4,global_route,cts_4 (frozen outline),,,51.0,-181.5,-12897.7,-81.0,none after 9 extra iterations,,20042,route.rst
+route_4_detail,detail_route,route_4,,,51.0,,,,none (global),115 markers in pass 15 and still running,20042,route.rst
