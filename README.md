@@ -13,9 +13,10 @@ run through an IEEE 1149.1 TAP.
 
 The block is **not signed off**. The RTL is frozen, and the outline with it (core 313.038 x 125.010 um).
 It is placed on that outline and its placed timing meets the period in every mode. Its clock tree is
-built and it routes globally with no overflow, but the first detailed route on it has not ended yet, so no
-final GDS and no whole sign-off run exist. The sign-off checks that need no layout pass on the netlist
-of the clock tree stage. The open items are listed below.
+built and it routes globally with no overflow. Its first detailed route had 115 markers left in its 15th
+pass and had not ended, so no routed database, final GDS or whole sign-off run exists. Sign-off's size,
+structure, equivalence, RTL and gate-level bench checks pass on the netlist of the clock tree stage. The
+known misses stand in `signoff/pending` with their figures, and the open items are listed below.
 
 ## Targets and results
 
@@ -41,6 +42,8 @@ of the clock tree stage. The open items are listed below.
 | Protocol models | no error, each under 5 minutes | both pass, 40 s and 162 s | `doc/protocol_models.rst` |
 | Global routing | no overflow | none, after nine extra iterations | `runs/route.rst`, run route_4 |
 | Setup and hold after the clock tree, flow constraints, SS and FF | met | setup -120.0 ps (4.1 ns TNS), hold +2.1 ps | `runs/cts.rst`, run cts_4 |
+| Setup and hold on the global-route estimate, flow constraints, SS and FF | met | setup -181.5 ps (12.9 ns TNS), hold -81.0 ps | `runs/route.rst`, run route_4 |
+| Detailed routing | no marker | 115 markers in pass 15, not ended | `runs/route.rst` |
 | Setup and hold with extracted parasitics, every mode | met | not yet measured | |
 | Static IR drop per rail | at most 2.4% at the workload | not yet measured | |
 | DRC and LVS | clean | not yet measured | |
@@ -79,8 +82,9 @@ OpenROAD-flow-scripts under `$FLOW_HOME`, and Debian's `rumur` for the protocol 
 
 ## Open items
 
-- The first detailed route of the frozen outline is still running, so the block has no final GDS, no
-  whole sign-off run, no IR or power figure and no ECO on a routed database yet (`runs/route.rst`).
+- The first detailed route of the frozen outline had not ended (115 markers in pass 15), so the block has
+  no final GDS, no whole sign-off run, no IR or power figure and no ECO on a routed database yet
+  (`runs/route.rst`). `make signoff` has therefore not been run from a clean checkout.
 - Setup after the clock tree misses by 120 ps on the placement estimate and by 182 ps on the routed
   estimate. The worst paths are the clock-gate enables of the response path, whose gates are clocked
   about 100 ps ahead of their registers, and the decoder's granule registers. Both call for RTL changes
