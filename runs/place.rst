@@ -144,5 +144,6 @@ within 0.1 ps at the slow corner::
     address_decoder.granule_copies_reg[28]/D (SDFHx1_ASAP7_75t_L)  823.0  823.1    0.0 (VIOLATED)
 
 The placement holds 83,439 cells with its taps at 45.7% utilization and passes the floorplan rules, which
-hold a placement without its clock tree to 46%. ``place_timing.txt`` now comes from this run, and
-``place_layout.png`` still from run place_6.
+hold a placement without its clock tree to 46%. ``place_timing.txt`` and ``place_layout.png`` now come
+from this run. The picture shows the east end of the core and the corners beside the SRAM row nearly
+empty, with the logic packed toward the port pins along the south edge.

@@ -9,7 +9,7 @@ request and 64 bytes each way per cycle. The block is one flat level, `greywacke
 1.125 GHz (888.8 ps) at the slow corner (SS, 0.63 V, 100 C), with 12 SRAM macros, full scan, and MBIST
 run through an IEEE 1149.1 TAP.
 
-![Placed greywacke_psp, 303.0 x 121.2 um core, SRAM row along the north edge](runs/place_layout.png)
+![Placed greywacke_psp on the frozen outline (run place_7), 313.0 x 125.0 um core, SRAM row along the north edge](runs/place_layout.png)
 
 The block is **not signed off**. The RTL is frozen, and the outline with it (core 313.038 x 125.010 um).
 It is placed on that outline and its placed timing meets the period in every mode. Its clock tree is
@@ -96,4 +96,5 @@ OpenROAD-flow-scripts under `$FLOW_HOME`, and Debian's `rumur` for the protocol 
   place and size them so itself.
 - Hold repair took 8,021 buffers on the frozen outline, 1,185 of them for the port balancing, so the
   block holds 97,593 cells with its taps against the planned 50,000 (ceiling 100,000).
-- The layout picture is still the placement of the earlier outline.
+- The layout picture is the placement of run place_7, since no routed layout exists yet. Its east end and
+  the corners beside the SRAM row hold few cells, as the placer packs the logic toward the port pins.
