@@ -97,4 +97,4 @@ OpenROAD-flow-scripts under `$FLOW_HOME`, and Debian's `rumur` for the protocol 
 - Hold repair took 8,021 buffers on the frozen outline, 1,185 of them for the port balancing, so the
   block holds 97,593 cells with its taps against the planned 50,000 (ceiling 100,000).
 - The layout picture is the placement of run place_7, since no routed layout exists yet. Its east end and
-  the corners beside the SRAM row hold few cells, as the placer packs the logic toward the port pins.
+  the corners beside the SRAM row hold few cells, with the logic packed toward the south edge.
