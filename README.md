@@ -15,7 +15,7 @@ The block is **not signed off**. The RTL is frozen, and the outline with it (cor
 It is placed on that outline and its placed timing meets the period in every mode. Its clock tree is
 built and it routes globally with no overflow. Its first detailed route had 115 markers left in its 15th
 pass and had not ended, so no routed database, final GDS or whole sign-off run exists. Sign-off's size,
-structure, equivalence, RTL and gate-level bench checks pass on the netlist of the clock tree stage. The
+structure, crossing, equivalence, RTL and gate-level bench checks pass on the netlist of the clock tree stage. The
 known misses stand in `signoff/pending` with their figures, and the open items are listed below.
 
 ## Targets and results
@@ -31,7 +31,7 @@ known misses stand in `signoff/pending` with their figures, and the open items a
 | Bench on the synthesized and a clock-tree netlist | all pass | 24 of 24 | sign-off gatesim on the tree of run cts_4 |
 | RTL line and branch coverage (in CI) | 90% | 99.6% of lines, 99.6% of branches | sign-off coverage, commit 9305fac |
 | Mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | sign-off mutants, commit 9305fac |
-| Equivalence, structure, size, crossings | pass | pass | sign-off on the stitched netlist of run cts_4 |
+| Equivalence, RTL match, structure, size, crossings | pass | pass | sign-off on the clock-tree netlist of run cts_4 |
 | Cells | about 50,000 (ceiling 100,000) | 83,439 placed with taps, 97,593 with taps after the clock tree and hold repair (run cts_4) | `runs/place.rst` |
 | SRAMs | 12 | 12 | floorplan |
 | Utilization | 52% at RTL freeze | 45.7% placed, 51% after the clock tree | runs place_7 and cts_4 |
