@@ -121,7 +121,9 @@ if {$step eq "global"} {
     }
 
     # Route in detail
-    detailed_route -output_drc $build_dir/route_drc.rpt -save_guide_updates -verbose 1
+    # The router stops after 20 passes. On the frozen outline the markers fell to 105 by the 18th pass, all of
+    # them on fixed shapes alone ("Rect Only"), which no later pass can move, and each pass took 3 to 6 minutes.
+    detailed_route -output_drc $build_dir/route_drc.rpt -save_guide_updates -verbose 1 -droute_end_iter 20
     if {[check_antennas]} {
         error "route: antenna violations after detailed routing"
     }
