@@ -11,12 +11,15 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]
 
 # Record every cell's place and every net's pins
-proc snapshot {} {
+proc snapshot {{with_nets 1}} {
     set cells {}
     foreach inst [[ord::get_db_block] getInsts] {
         dict set cells [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
     }
     set nets {}
+    if {!$with_nets} {
+        return [list $cells $nets]
+    }
     foreach net [[ord::get_db_block] getNets] {
         dict set nets [$net getName] [lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
     }
@@ -79,7 +82,7 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns $eco_repair_tns -ma
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
 
 # Legalize only the new and resized cells
-lassign [snapshot] cells_repaired
+lassign [snapshot 0] cells_repaired
 dict for {name place} $cells_repaired {
     if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $place} {
         set inst [$block findInst $name]
@@ -129,9 +132,11 @@ clear_wires [dict keys $touched]
 global_route -end_incremental
 
 # Clear the nets of any pin that the router finds no access to, and route again
-# A routed block can stop the router with DRT-1231 on nets that the ECO never touched.
+# A routed block can stop the router with DRT-1231 on nets that the ECO never touched. The passes are
+# capped because markers on fixed shapes alone stay through every pass, as in the main route.
+set eco_route_passes 15
 for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $eco_drc -verbose 1} message]} {
+    if {![catch {detailed_route -output_drc $eco_drc -verbose 1 -droute_end_iter $eco_route_passes} message]} {
         break
     }
     if {$attempt > 2 || ![string match *DRT-1231* $message]} {
