@@ -60,7 +60,7 @@ set high {}
 set routed {}
 set net ""
 foreach line [split [string range $text $start $end] "\n"] {
-    if {[regexp {^- (\S+)} $line -> net]} continue
+    if {[regexp {^\s*- (\S+)} $line -> net]} continue
     if {[string match "*+ ROUTED *" $line]} {
         dict set routed $net 1
     }
