@@ -9,7 +9,7 @@ YOSYS ?= yosys
 PYTHON_EXE ?= python3
 SHELL := /bin/bash
 
-.PHONY: all synth floorplan scan pdn place-global place timing-place picture check-floorplan \
+.PHONY: all synth floorplan scan pdn place-global place timing-place picture routed-picture check-floorplan \
 	check-floorplan-fault check-mbist-tap ci-flow ci-function ci-early ci-checks ci signoff model force
 
 all: place
@@ -94,6 +94,11 @@ picture: runs/place_layout.png
 runs/place_layout.png: $(BUILD)/5_detail_place.odb scripts/layout_picture.py scripts/write_def.tcl
 	$(call stage,picture_def,DB=$(BUILD)/5_detail_place.odb DEF=$(BUILD)/picture.def $(OPENROAD) -exit -no_init scripts/write_def.tcl)
 	$(call stage,picture,$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/picture.def $@)
+
+# Layout picture of the routed design, its signal wires by layer
+routed-picture: runs/route_layout.png
+runs/route_layout.png: $(BUILD)/final.def scripts/layout_picture.py
+	$(call stage,routed_picture,$(PYTHON_EXE) scripts/layout_picture.py $< $@ --routed)
 
 # Floorplan and scan rules on the placed design
 check-floorplan: $(BUILD)/5_detail_place.odb

@@ -1,4 +1,4 @@
-"""Layout picture of a placed database."""
+"""Layout picture of a placed or routed database."""
 
 import os
 import sys
@@ -19,11 +19,23 @@ STYLE = {
     "M6.PIN": (0x20a040, 0),
 }
 
+# Signal wires by layer, for a routed database
+ROUTED_STYLE = {
+    "M2": (0x3060c0, 2),
+    "M3": (0x30a060, 2),
+    "M4": (0xc08020, 2),
+    "M5": (0xc03030, 2),
+    "M6": (0x8040c0, 2),
+    "M7": (0x20a0b0, 2),
+}
+
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: layout_picture.py DEF PNG")
-    def_path, png_path = sys.argv[1:]
+    if len(sys.argv) not in (3, 4) or sys.argv[3:] not in ([], ["--routed"]):
+        sys.exit("usage: layout_picture.py DEF PNG [--routed]")
+    def_path, png_path = sys.argv[1:3]
+    routed = sys.argv[3:] == ["--routed"]
+    styles = ROUTED_STYLE if routed else STYLE
     if not os.path.exists(def_path):
         sys.exit(f"layout_picture: {def_path} is missing")
 
@@ -39,8 +51,8 @@ def main():
     config.obstructions_suffix = ".OBS"
     config.produce_pins = True
     config.pins_suffix = ".PIN"
-    config.produce_regular_routing = False
-    config.produce_special_routing = True
+    config.produce_regular_routing = routed
+    config.produce_special_routing = not routed
     config.produce_via_geometry = False
     config.produce_blockages = False
     config.produce_labels = False
@@ -59,7 +71,7 @@ def main():
     while not layers.at_end():
         node = layers.current()
         name = node.source_name or node.source.split("@")[0]
-        style = STYLE.get(name)
+        style = styles.get(name)
         node.visible = style is not None
         if style:
             color, dither = style
