@@ -142,12 +142,23 @@ for {set attempt 1} {1} {incr attempt} {
     if {$attempt > 2 || ![string match *DRT-1231* $message]} {
         error $message
     }
+    # Read the pins from the stage's log, since the Tcl error holds only the message's code
+    set log [open $build_dir/logs/eco.log]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
+    close $log
     set blocked {}
-    foreach {- pin} [regexp -all -inline {([^\s]+/[^\s/]+)} $message] {
-        set iterm [$block findITerm $pin]
+    foreach {- pin} $pins {
+        set split [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+        if {$inst eq "NULL"} continue
+        set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
         if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
             lappend blocked [[$iterm getNet] getName]
         }
+    }
+    set blocked [lsort -unique $blocked]
+    if {![llength $blocked]} {
+        error "eco: DRT-1231 named no pin on a net that could be cleared"
     }
     puts "eco: clearing [llength $blocked] nets behind DRT-1231 and routing again"
     clear_wires $blocked
