@@ -60,10 +60,11 @@ set macros {}
 set cells {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master isFiller]} continue
     set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
     if {[$master isBlock]} {
         lappend macros $inst
-    } elseif {![$master isFiller]} {
+    } else {
         lappend cells $inst
     }
 }
@@ -269,20 +270,25 @@ dict for {name where} $placed {
         fail "port $name is on [lindex $where 1]"
     }
 }
+# Walk each routed net's paths with the wire decoder
 set high_wires 0
+set decoder [odb::dbWireDecoder]
+set path_codes [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+    $odb::dbWireDecoder_VWIRE $odb::dbWireDecoder_POINT]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        set layer [$shape getTechLayer]
-        if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+    $decoder begin $wire
+    while {[set code [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$code in $path_codes && [[$decoder getLayer] getRoutingLevel] > $top_level} {
             incr high_wires
+            break
         }
     }
 }
 if {$high_wires} {
-    fail "$high_wires signal wire shapes lie above M7"
+    fail "$high_wires signal nets are routed above M7"
 }
 pass "signals on M1 to $signal_top, clocks up to $clock_top"
 
