@@ -126,21 +126,60 @@ so in the next pass.
 Detailed routing of the frozen outline
 --------------------------------------
 
-The detailed route of this database started at 01:59 on twelve cores, after a first attempt stopped at
-once on a flag that the router no longer takes (``DRT-0509 -bottom_routing_layer is deprecated``). Its
-markers by pass:
+The first detailed route of this database ran to its 15th pass and stopped with the session. The
+markers it left then lay on fixed shapes alone (``Rect Only``) and fell by a few a pass, so the route
+now stops after 20 passes (``-droute_end_iter 20``). Run again from the same global route on twelve
+cores, it took 8,510 s with extraction, and the markers fell as before, pass for pass:
 
 ==========  ========  ==========
 Pass        Markers   Minutes
 ==========  ========  ==========
-initial     45,225    29
-1           8,799     about 28
-2           7,171     about 19
-3           668
-4 to 8      344 to 205
-9 to 14     195 to 115  about 3 each
+0           45,225    24.5
+1           8,799     24.7
+2           7,171     19.1
+3           668       10.2
+4 to 9      344 to 181  1.5 to 3.3 each
+10 to 19    165 to 96   2.1 to 6.2 each
+20          57        1.3
 ==========  ========  ==========
 
-It was still running when this record was written, in its 15th pass with 115 markers left, so no
-routed database, extraction, ECO, fill or GDS of the frozen outline exists yet. The router writes the
-markers' rules and places only when it ends, so where they lie has not been read.
+The route holds 1,009,373 um of wire and 1,188,128 vias. The 57 markers are 39 on M4 and 18 on M5,
+three at each of 19 places on 15 nets. Read back from the database, each of the 15 is a trunk net of
+the clock tree with the non-default rule of double width and spacing, and each drives ``BUFx16f``
+inputs::
+
+    violation type: Rect Only
+        srcs: net:clknet_4_13__leaf_core_clk_regs
+        bbox = (128.9280, 117.1090) - (128.9520, 117.1360) on Layer M5
+
+Sign-off's routing check found the same 57 and nothing else (see below). Why the
+router cannot clear them was not examined. Since they lie only on the double-width nets, the next pass
+should try the rule with double spacing and the LEF's width.
+
+Sign-off on the routed database
+-------------------------------
+
+Sign-off's layout and timing checks ran on the routed database before the ECO, with its own
+extraction (``--only placement,macros,routing,antenna,corners,parasitics,slack,clocks,electrical``,
+``-D stage=9_route``). Placement, macros, parasitics and corners passed, routing failed on the 57
+markers above, and the clock check had not ended after 45 minutes when the run was stopped to free
+its cores for the whole run. Slack at the slow corner, with the worst path of each item:
+
+=============================  ==========  =======================================================
+Item                           Slack (ps)  Worst path
+=============================  ==========  =======================================================
+setup, func, SS                -220.7      ``xrs_valid`` to ``response_path.g_buffer[1].gate.gate/ENA``
+output setup, func, SS         -240.9      ``ltx_data_reg[310]/QN`` to ``ltx_data[310]``
+hold, func, SS                 -90.6       ``xrs_data[13]`` to ``response_path.g_buffer[0].held_data_reg[13]/D``
+hold, func, FF                 -86.1       ``ltx_data_reg[282]/QN`` to ``ltx_data_reg[348]/SI``
+setup, func, TT                -52.6       ``xrs_valid`` to ``response_path.g_buffer[1].gate.gate/ENA``
+=============================  ==========  =======================================================
+
+466 of 36,554 endpoints missed setup at SS (17.5 ns in all) and 2,315 of 36,541 missed hold at FF.
+The electrical check failed on slew alone: 545 pins over the limit at SS, the worst the scan enable
+of ``ltx_data_reg[285]`` at 609 ps against 320 ps.
+
+The worst setup path starts at a port: ``xrs_valid`` reaches the gate enables of the response path's
+receive buffers in the same cycle, and those gates are clocked about 100 ps ahead of their registers.
+The output misses come from the port registers that the tree clocks late (see the global-route
+estimate above).

@@ -15,3 +15,5 @@ route_3,global_route,cts_3,,,,-193.2,-12879.2,-32.2,none before repair; second r
 cts_4,cts,place_7 (frozen outline),,,51.0,-120.0,-4140.8,2.1,,,20042,cts.rst
 route_4,global_route,cts_4 (frozen outline),,,51.0,-181.5,-12897.7,-81.0,none after 9 extra iterations,,20042,route.rst
 route_4_detail,detail_route,route_4,,,51.0,,,,none (global),115 markers in pass 15 and still running,20042,route.rst
+route_5,detail_route,route_4 (frozen outline),,,51.0,-220.7,-17480.0,-90.6,none (global),57 markers after 20 passes on the trunk's double-width nets,20042,route.rst
+signoff_1,signoff,route_5 filled without ECO,74003,,51.0,-240.9,,-90.6,,4 deck rules (M4.W.3 M4.AUX.3 M5.W.3 M5.AUX.3) and 57 router markers,20042,signoff.rst
