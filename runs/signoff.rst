@@ -1,0 +1,142 @@
+Whole sign-off of the frozen outline
+====================================
+
+Run ``signoff_1`` is the first whole ``signoff run`` of the block. It judged the detailed route of run
+``route_5`` after the finish stage (fill, supply ties, DEF, netlist and extraction) and stream-out, with
+no ECO, since the ECO had not finished on the routed database when the run started. The flow was that of
+commit 646cb72. The run used seven cores (``-j 7``) and wrote ``runs/signoff.csv``.
+
+Verdict
+-------
+
+The run ended ``SIGNOFF FAIL``: 23 checks passed, routing, drc and electrical failed, slack and clocks
+failed on rows that ``signoff/pending`` held at the start of the run, and frozen, antenna, rebuilt,
+levels, faults and record had nothing to judge. It took 7,110 s.
+
+================  ========  ===========================================================================
+Check             Result    Figures
+================  ========  ===========================================================================
+lock, design      pass      copies equal the locked files, design.json true of the sources
+bench             pass      16 of 16, 1.0 decisions a cycle, 72 GB/s write and read, MBIST 1,438 cycles
+coverage          pass      99.56% of lines, 99.57% of branches
+mutants           pass      26 of 30, 19 of 20 in control logic
+gatesim           pass      24 of 24 on the synthesized and the final netlist
+size              pass      74,003 cells synthesized
+equiv, rtl        pass      final netlist proved equal to the synthesized one and matched to the RTL
+structure         pass      7 of 7
+crossings         pass      14 of 14
+placement         pass      4 of 4
+macros, grid      pass      15 of 15 and 7 of 7
+routing           fail      57 markers of ``Rect Only`` on M4 and M5
+power             pass      82.46 mW at TT on the workload, 16.1 mW of it in the clock
+ir                pass      14.0 mV (2.01%) on VDD, 13.0 mV (1.86%) on VSS
+drc               fail      M4.W.3, M5.W.3, M4.AUX.3, M5.AUX.3
+lvs               pass      7 of 7
+corners           pass      17 of 17
+parasitics        pass      3 of 3
+slack             open      24 of 72 items fail, setup -240.9 ps, hold -90.9 ps
+clocks            open      port registers up to 417 ps from the mean at SS, clock slew 135.8 ps at TT
+electrical        fail      545 pins over the slew limit at SS
+sdc               pass      39 of 39
+constrained       pass      33 of 33
+exceptions        pass      13 exceptions over 176 endpoints
+goals             pass      3 of 3
+================  ========  ===========================================================================
+
+Timing
+------
+
+Slack failed in 24 of 72 items. The worst at each corner in mode func:
+
+=======================  ==========  ========================================================
+Item                     Slack (ps)  Worst path
+=======================  ==========  ========================================================
+setup, SS                -220.7      ``xrs_valid`` to ``response_path.g_buffer[1].gate.gate/ENA``
+output setup, SS         -240.9      ``ltx_data_reg[310]/QN`` to ``ltx_data[310]``
+hold, SS                 -90.6       ``xrs_data[13]`` to ``response_path.g_buffer[0].held_data_reg[13]/D``
+setup, TT                -52.6       ``xrs_valid`` to ``response_path.g_buffer[1].gate.gate/ENA``
+hold, FF                 -86.1       ``ltx_data_reg[282]/QN`` to ``ltx_data_reg[348]/SI``
+=======================  ==========  ========================================================
+
+466 of 36,554 endpoints miss setup at SS (17.5 ns in all), 95 of 1,313 outputs miss their budget
+(7.3 ns), and 2,315 endpoints miss hold at FF (64.6 ns). Modes capture, shift and mbist show the same
+paths. Three causes stand out:
+
+- The response path's clock-gate enables are computed in the cycle from ``xrs_valid`` and the gates are
+  clocked about 100 ps ahead of their registers.
+- The port registers spread far from their mean clock arrival. Late ``ltx_data`` registers miss the
+  output budget and early receive registers miss hold from ``xrs_data``. The tree stage's
+  port-balancing buffers are ``BUFx2`` cells left beside their leaf buffers.
+- 545 pins exceed the 320 ps slew limit at SS, most of them scan enables of ``ltx_data`` registers
+  (609 ps at worst). The tree stage repaired slew on the placement estimate only.
+
+The ECO stage repairs slew, setup and hold on the extracted wires, but it had not finished when this run
+was made (see ``runs/route.rst``).
+
+Clocks
+------
+
+The clock check failed on port-register arrival in every mode and corner and on clock slew at TT:
+
+=============================  =========  ==========================================================
+Item                           Figure     Worst
+=============================  =========  ==========================================================
+port skew, func, SS            417.0 ps   ``scan_lockup_19_out/CLK`` at 95.3 ps against a mean of
+                                          512.4 ps, 2,017 of 4,288 port registers beyond 44.4 ps
+port skew, func, TT            322.1 ps   ``scan_lockup_29_out/CLK``, 1,727 of 4,288 beyond
+port skew, func, FF            273.8 ps   ``scan_lockup_29_out/CLK``, 1,529 of 4,288 beyond
+clock slew, TT                 135.8 ps   ``ltx_data_reg[179]/CLK``, 2,192 of 19,000 pins over 60 ps
+=============================  =========  ==========================================================
+
+The worst port registers are the scan-out lockup latches, which the tree stage clocks from the root so
+that the scan-out pins meet their shift budget. Sign-off counts them as port registers,
+since they drive the ``scan_out`` ports. Clocked from the root, they arrive about 400 ps ahead of the
+mean. The chains now end within about 40 um of the west edge, so the latches can hang on the register
+tree near the mean and still leave time for the shift budget. That was reasoned and has not been run.
+The slew misses are on the registers behind the weak port-balancing buffers.
+
+Layout
+------
+
+The deck ran on 84 of the die's 416 windows. Beyond the rules that stock blocks break, it found four:
+
+==========  =======  ================================================================
+Rule        Markers  Meaning
+==========  =======  ================================================================
+M4.W.3      78       M4 vertical width may not be an even multiple of its minimum width
+M5.W.3      19       M5 horizontal width may not be an even multiple of its minimum width
+M4.AUX.3    8        M4 may not bend
+M5.AUX.3    4        M5 may not bend
+==========  =======  ================================================================
+
+The bend markers lie at the router's own markers on the clock trunk, whose non-default rule doubles
+the width, and the width rules forbid exactly an even multiple. The places of the width markers were not
+each compared with the trunk's wires. The routing check found the router's 57 markers and nothing else.
+A rule of triple width, or double spacing at the LEF's width, should meet the deck. LVS, grid, macros and placement passed, and antenna is not applicable since
+the kit has no antenna rules.
+
+Power and IR drop
+-----------------
+
+Power passed with 82.5 mW on VDD at the workload, against the plan's 71 mW. IR drop passed with 14.0 mV
+(2.01%) on VDD and 13.0 mV (1.86%) on VSS. Its split by grid level is in ``runs/ir.rst``.
+
+Own checks on the final netlist and database
+--------------------------------------------
+
+The project's own scripts ran on the same final netlist and database:
+
+=======================  ======  ===========================================================
+Script                   Result  Figures
+=======================  ======  ===========================================================
+``check_reset_x``        pass    no control output unknown after reset (four-state Icarus)
+``check_scan_shift``     pass    every chain shifts, 107 s of simulation
+``check_chains``         fail    32 chains of 496 or 497, 3,118 lockups, one hop of 40.1 um
+                                 (chain 28, limit 40.0 um)
+``check_mbist_tap``      pass    all 12 memories clean through the TAP, 1,436 core cycles
+``check_slvt``           pass    8.9% SLVT (limit 35%)
+``check_floorplan.tcl``  pass    51.2% with 97,581 cells, pins, memories, signals on M1 to M7
+=======================  ======  ===========================================================
+
+The stitch had left 39.3 um at most, and the tree stage's legalization is the only later step that
+moves cells, so the hop grew there.

@@ -9,14 +9,15 @@ request and 64 bytes each way per cycle. The block is one flat level, `greywacke
 1.125 GHz (888.8 ps) at the slow corner (SS, 0.63 V, 100 C), with 12 SRAM macros, full scan, and MBIST
 run through an IEEE 1149.1 TAP.
 
-![Placed greywacke_psp on the frozen outline (run place_7), 313.0 x 125.0 um core, SRAM row along the north edge](runs/place_layout.png)
+![Routed greywacke_psp on the frozen outline (run route_5), signal wires on M2 to M7 by layer, SRAM row along the north edge](runs/route_layout.png)
 
 The block is **not signed off**. The RTL is frozen, and the outline with it (core 313.038 x 125.010 um).
-It is placed on that outline and its placed timing meets the period in every mode. Its clock tree is
-built and it routes globally with no overflow. Its first detailed route had 115 markers left in its 15th
-pass and had not ended, so no routed database, final GDS or whole sign-off run exists. Sign-off's size,
-structure, crossing, equivalence, RTL and gate-level bench checks pass on the netlist of the clock tree stage. The
-known misses stand in `signoff/pending` with their figures, and the open items are listed below.
+It is placed, clock-tree built, routed with 57 router markers left, filled and streamed out, and the
+first whole `signoff run` has judged that layout (run signoff_1, `runs/signoff.rst`). It ended in
+SIGNOFF FAIL. Function, logic, LVS, grid, macros, power and IR drop pass. Slack, clocks, slew, routing
+and the deck's DRC fail, and the misses stand in `signoff/pending` with their figures and causes. The
+ECO stage had not finished on the routed database, so these figures are those of the route without it.
+The open items are listed below.
 
 ## Targets and results
 
@@ -27,26 +28,27 @@ known misses stand in `signoff/pending` with their figures, and the open items a
 | Write throughput (bench `test=workload`) | 72 GB/s | 72.0 GB/s | sign-off bench, commit 9305fac |
 | Read throughput over 2,048 lines (bench `test=read`) | 72 GB/s | 72.0 GB/s | sign-off bench, commit 9305fac |
 | Ingress to egress register, no contention | at most 8 cycles | 5 cycles (6th cycle after transfer on `xrq_`) | bench latency checks |
-| Bench runs on the RTL | all pass | 12 of 12 | sign-off bench, commit 9305fac |
-| Bench on the synthesized and a clock-tree netlist | all pass | 24 of 24 | sign-off gatesim on the tree of run cts_4 |
-| RTL line and branch coverage (in CI) | 90% | 99.6% of lines, 99.6% of branches | sign-off coverage, commit 9305fac |
-| Mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | sign-off mutants, commit 9305fac |
-| Equivalence, RTL match, structure, size, crossings | pass | pass | sign-off on the clock-tree netlist of run cts_4 |
+| Bench runs on the RTL | all pass | 12 of 12 | sign-off bench, run signoff_1 |
+| Bench on the synthesized and the final netlist | all pass | 24 of 24 | sign-off gatesim, run signoff_1 |
+| RTL line and branch coverage (in CI) | 90% | 99.6% of lines, 99.6% of branches | sign-off coverage, run signoff_1 |
+| Mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | sign-off mutants, run signoff_1 |
+| Equivalence, RTL match, structure, size, crossings | pass | pass | sign-off on the final netlist, run signoff_1 |
 | Cells | about 50,000 (ceiling 100,000) | 83,439 placed with taps, 97,593 with taps after the clock tree and hold repair (run cts_4) | `runs/place.rst` |
 | SRAMs | 12 | 12 | floorplan |
-| Utilization | 52% at RTL freeze | 45.7% placed, 51% after the clock tree | runs place_7 and cts_4 |
-| SLVT share | at most 35% | 9.5% placed on the earlier outline | `scripts/check_slvt` |
-| Scan chains | 32, lengths within 1%, hops at most 40 um | 32 chains of 496 or 497 flops, hops at most 39.3 um, 3,118 lockup latches | stitch of run cts_4 |
-| Port-register clock arrival | within 30 ps of the mean | 43.1 ps slow, 30.4 ps fast after the tree, 140.7 ps on the routed estimate | `runs/cts.rst`, `runs/route.rst`, runs cts_4 and route_4 |
-| MBIST through the TAP on a netlist | passes | passes on the synthesized netlist (1,308-cycle March C-) | `scripts/check_mbist_tap` |
+| Utilization | 52% at RTL freeze | 45.7% placed, 51.2% final without fill | runs place_7 and signoff_1 |
+| SLVT share | at most 35% | 8.9% of the final cells | `scripts/check_slvt`, run signoff_1 |
+| Scan chains | 32, lengths within 1%, hops at most 40 um | 32 chains of 496 or 497 flops, 3,118 lockup latches, one hop of 40.1 um on the final database (39.3 um at the stitch), shift simulation passes | `scripts/check_chains` and `scripts/check_scan_shift`, run signoff_1 |
+| Port-register clock arrival | within 30 ps of the mean | 43.1 ps slow, 30.4 ps fast after the tree, 417.0 ps at SS in the routed layout (scan-out lockup latches on the root) | `runs/cts.rst`, `runs/signoff.rst`, runs cts_4 and signoff_1 |
+| MBIST through the TAP on the final netlist | passes | passes, all 12 memories clean in 1,436 core cycles | `scripts/check_mbist_tap`, run signoff_1 |
 | Protocol models | no error, each under 5 minutes | both pass, 40 s and 162 s | `doc/protocol_models.rst` |
 | Global routing | no overflow | none, after nine extra iterations | `runs/route.rst`, run route_4 |
 | Setup and hold after the clock tree, flow constraints, SS and FF | met | setup -120.0 ps (4.1 ns TNS), hold +2.1 ps | `runs/cts.rst`, run cts_4 |
 | Setup and hold on the global-route estimate, flow constraints, SS and FF | met | setup -181.5 ps (12.9 ns TNS), hold -81.0 ps | `runs/route.rst`, run route_4 |
-| Detailed routing | no marker | 115 markers in pass 15, not ended | `runs/route.rst` |
-| Setup and hold with extracted parasitics, every mode | met | not yet measured | |
-| Static IR drop per rail | at most 2.4% at the workload | not yet measured | |
-| DRC and LVS | clean | not yet measured | |
+| Detailed routing | no marker | 57 after 20 passes, all on the clock trunk's double-width rule | `runs/route.rst`, run route_5 |
+| Setup and hold with extracted parasitics, every mode | met | setup -220.7 ps, outputs -240.9 ps, hold -90.6 ps at SS and -86.1 ps at FF, no ECO | `runs/signoff.rst`, run signoff_1 |
+| Power at the workload (TT) | about 71 mW | 82.5 mW, 16.1 mW of it in the clock | `runs/signoff.rst`, run signoff_1 |
+| Static IR drop per rail | at most 2.4% at the workload | 2.01% VDD, 1.86% VSS at 82.5 mW, 1.85% of it from M7 to the rails against 1.2% | `runs/ir.rst`, run signoff_1 |
+| DRC and LVS | clean | LVS clean, DRC fails four width and bend rules on the clock trunk | `runs/signoff.rst`, run signoff_1 |
 
 ## Using the repository
 
@@ -82,19 +84,29 @@ OpenROAD-flow-scripts under `$FLOW_HOME`, and Debian's `rumur` for the protocol 
 
 ## Open items
 
-- The first detailed route of the frozen outline had not ended (115 markers in pass 15), so the block has
-  no final GDS, no whole sign-off run, no IR or power figure and no ECO on a routed database yet
-  (`runs/route.rst`). `make signoff` has therefore not been run from a clean checkout.
-- Setup after the clock tree misses by 120 ps on the placement estimate and by 182 ps on the routed
-  estimate. The worst paths are the clock-gate enables of the response path, whose gates are clocked
-  about 100 ps ahead of their registers, and the decoder's granule registers. Both call for RTL changes
-  (an enable registered a cycle earlier, and one more split of the granule sum), which the freeze now
-  requires a report for, and these runs are that report.
-- The port-balancing buffers of the clock tree stage are too weak. On the routed estimate port registers
-  spread 140.7 ps from the mean against 30 ps, and one buffer drives 141 ps of clock slew against the
-  limit of 60 ps at the typical corner. The ECO stage swaps them for BUFx4, and the tree stage should
-  place and size them so itself.
-- Hold repair took 8,021 buffers on the frozen outline, 1,185 of them for the port balancing, so the
-  block holds 97,593 cells with its taps against the planned 50,000 (ceiling 100,000).
-- The layout picture is the placement of run place_7, since no routed layout exists yet. Its east end and
-  the corners beside the SRAM row hold few cells, with the logic packed toward the south edge.
+- The ECO stage has not finished on the routed database. Its repair on the extracted wires put in 2,745
+  hold buffers and 74 slew buffers and changed 7,815 nets, and its incremental global route took about
+  30 minutes. Its detailed route first stopped on a pin without access (DRT-1231) and was still in its
+  first pass when these records were written (`runs/route.rst`). So no ECO result, hand-off views or
+  `make signoff` from a clean checkout exist yet.
+- Setup misses by 220.7 ps at SS on the routed database, the worst from `xrs_valid` to the response
+  path's clock-gate enables, which are clocked about 100 ps ahead of their registers. Together with the
+  decoder's granule registers, these paths call for RTL changes (the enables registered a cycle earlier,
+  and the granule sum moved a stage on), which the freeze requires a report for, and these runs are that
+  report.
+- The port registers spread too far from their mean clock arrival, so outputs miss their budget by up to
+  240.9 ps and inputs miss hold by up to 90.6 ps. The tree stage's port-balancing buffers are `BUFx2`
+  cells left beside their leaf buffers, and should be stronger and placed among their registers. The
+  scan-out lockup latches, clocked from the root, arrive about 400 ps ahead of the mean and should hang
+  on the register tree.
+- The routed-layer rule of `scripts/check_floorplan.tcl` now walks the routed wires, and the finish stage
+  checks the same rule in the DEF. The first was not yet seen to fail on a layout with a wire above M7.
+  The second was, on a small hand-written DEF that is not kept as a test case.
+- The clock trunk's non-default rule doubles the width, which the deck's width rules forbid (M4.W.3,
+  M5.W.3) and which leaves the router's 57 markers. The rule should keep the LEF's width or triple it.
+- 545 pins exceed the slew limit at SS, most of them scan enables, since slew was repaired on the
+  placement estimate only.
+- The grid meets 2.4% in all but takes 1.85% from M7 to the rails against the 1.2% budgeted, most of it
+  in the M5 and M6 straps, while M8 and M9 take 0.16% (`runs/ir.rst`).
+- Hold repair took 8,021 buffers at the tree stage, so the block holds 97,581 cells with its taps
+  against the planned 50,000 (ceiling 100,000).
