@@ -183,3 +183,40 @@ The worst setup path starts at a port: ``xrs_valid`` reaches the gate enables of
 receive buffers in the same cycle, and those gates are clocked about 100 ps ahead of their registers.
 The output misses come from the port registers that the tree clocks late (see the global-route
 estimate above).
+
+ECO on the routed database
+--------------------------
+
+The ECO stage ran for the first time on a routed database, that of run ``route_5`` with its extraction,
+and did not finish. Its repair on the extracted wires, as the flow's timer read it at both corners:
+
+====================  ==========  =========  ==========================================
+Step                  Setup (ps)  Hold (ps)  Changes
+====================  ==========  =========  ==========================================
+Extracted, before     -244.4      -84.1
+Slew repair                                  74 buffers in 111 nets, 9 cells resized
+Setup repair          -154.9                 869 cells resized, 2 cloned, one pass
+Hold repair                       -14.1      2,745 buffers
+====================  ==========  =========  ==========================================
+
+The hold repair warned ``EST-0027 no estimated parasitics. Using wire load models``, so its figure
+rests partly on those models. Legalization moved cells by 0.2 um on average and 19.1 um at most, and
+7,815 nets changed. Their incremental global route took about 32 minutes on one thread.
+
+The detailed route then stopped three times on a pin without an access point (``DRT-1231``):
+
+=======  =============================================================  ===================
+Attempt  Pin                                                            Nets cleared before
+=======  =============================================================  ===================
+1        ``address_decoder.g_decoder[12].held_granule_bias_reg[2]/SE``  none
+2        ``address_decoder.g_decoder[13].held_reg[57]/D``               1
+3        ``address_decoder.g_decoder[14].held_reg[35]/SI``              2
+=======  =============================================================  ===================
+
+The first run of the stage cleared no net before its retry, since the Tcl error carries only the
+message's code. The stage now reads the pins from its log (commit 30f4ba6). The third attempt's first
+pass had 64,381 markers at 60%, and the stage stops after three attempts, so it ended there. All
+three pins lie in the address decoder. The next attempt should clear the wires of every net with a pin
+on a cell beside a new or moved cell before it routes, and the repair should put fewer buffers into the
+routed design. The worst hold misses were at the port registers, whose spread the tree stage should
+fix first.

@@ -17,3 +17,4 @@ route_4,global_route,cts_4 (frozen outline),,,51.0,-181.5,-12897.7,-81.0,none af
 route_4_detail,detail_route,route_4,,,51.0,,,,none (global),115 markers in pass 15 and still running,20042,route.rst
 route_5,detail_route,route_4 (frozen outline),,,51.0,-220.7,-17480.0,-90.6,none (global),57 markers after 20 passes on the trunk's double-width nets,20042,route.rst
 signoff_1,signoff,route_5 filled without ECO,74003,,51.0,-240.9,,-90.6,,4 deck rules (M4.W.3 M4.AUX.3 M5.W.3 M5.AUX.3) and 57 router markers,20042,signoff.rst
+eco_1,eco,route_5,,,,-154.9,,-14.1,,stopped by DRT-1231 in the third attempt (64381 markers at 60% of the first pass),,route.rst

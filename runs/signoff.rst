@@ -70,8 +70,8 @@ paths. Three causes stand out:
 - 545 pins exceed the 320 ps slew limit at SS, most of them scan enables of ``ltx_data`` registers
   (609 ps at worst). The tree stage repaired slew on the placement estimate only.
 
-The ECO stage repairs slew, setup and hold on the extracted wires, but it had not finished when this run
-was made (see ``runs/route.rst``).
+The ECO stage repairs slew, setup and hold on the extracted wires, but it did not finish on this route
+(see ``runs/route.rst``).
 
 Clocks
 ------

@@ -16,7 +16,7 @@ It is placed, clock-tree built, routed with 57 router markers left, filled and s
 first whole `signoff run` has judged that layout (run signoff_1, `runs/signoff.rst`). It ended in
 SIGNOFF FAIL. Function, logic, LVS, grid, macros, power and IR drop pass. Slack, clocks, slew, routing
 and the deck's DRC fail, and the misses stand in `signoff/pending` with their figures and causes. The
-ECO stage had not finished on the routed database, so these figures are those of the route without it.
+ECO stage did not finish on the routed database, so these figures are those of the route without it.
 The open items are listed below.
 
 ## Targets and results
@@ -84,11 +84,11 @@ OpenROAD-flow-scripts under `$FLOW_HOME`, and Debian's `rumur` for the protocol 
 
 ## Open items
 
-- The ECO stage has not finished on the routed database. Its repair on the extracted wires put in 2,745
-  hold buffers and 74 slew buffers and changed 7,815 nets, and its incremental global route took about
-  30 minutes. Its detailed route first stopped on a pin without access (DRT-1231) and was still in its
-  first pass when these records were written (`runs/route.rst`). So no ECO result, hand-off views or
-  `make signoff` from a clean checkout exist yet.
+- The ECO stage did not finish on the routed database. Its repair on the extracted wires took setup
+  from -244.4 to -154.9 ps and hold from -84.1 to -14.1 ps with 2,745 hold buffers and 74 slew buffers
+  (7,815 nets changed), and its detailed route then stopped three times on a pin without access
+  (DRT-1231), the third time with 64,381 markers in its first pass (`runs/route.rst`, run eco_1). So no
+  ECO result, hand-off views or `make signoff` from a clean checkout exist yet.
 - Setup misses by 220.7 ps at SS on the routed database, the worst from `xrs_valid` to the response
   path's clock-gate enables, which are clocked about 100 ps ahead of their registers. Together with the
   decoder's granule registers, these paths call for RTL changes (the enables registered a cycle earlier,
