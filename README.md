@@ -33,7 +33,7 @@ The open items are listed below.
 | RTL line and branch coverage (in CI) | 90% | 99.6% of lines, 99.6% of branches | sign-off coverage, run signoff_1 |
 | Mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | sign-off mutants, run signoff_1 |
 | Equivalence, RTL match, structure, size, crossings | pass | pass | sign-off on the final netlist, run signoff_1 |
-| Cells | about 50,000 (ceiling 100,000) | 83,439 placed with taps, 97,593 with taps after the clock tree and hold repair (run cts_4) | `runs/place.rst` |
+| Cells | about 50,000 (ceiling 100,000) | 83,439 placed with taps, 97,581 with taps in the final layout | `runs/place.rst`, runs place_7 and signoff_1 |
 | SRAMs | 12 | 12 | floorplan |
 | Utilization | 52% at RTL freeze | 45.7% placed, 51.2% final without fill | runs place_7 and signoff_1 |
 | SLVT share | at most 35% | 8.9% of the final cells | `scripts/check_slvt`, run signoff_1 |
@@ -62,6 +62,7 @@ OpenROAD-flow-scripts under `$FLOW_HOME`, and Debian's `rumur` for the protocol 
 | `make place` and `make timing-place` | Synthesis to detailed placement in `build/greywacke_psp/`, then placed timing in every mode. |
 | `make -f flow/backend.mk backend` | Scan stitching, clock tree, routing, ECO, fill, GDS and hand-off views. |
 | `make signoff` | The whole flow from a clean checkout, `signoff run` at this level, and the project's own scripts on the final netlist and database. It takes hours and runs outside CI. |
+| `make routed-picture` | The layout picture of a routed build, its signal wires by layer (`runs/route_layout.png`). |
 | `make model` | The two Murphi protocol models (outside CI). |
 | `tests/unit/run_mbist.sh` | Unit benches of the TAP, the MBIST controller and the SRAM wrappers. |
 
