@@ -34,7 +34,7 @@ cts_inputs := $(BACKEND_BUILD)/6_scan_stitch.odb flow/cts.tcl $(BACKEND_COMMON)
 global_route_inputs := $(BACKEND_BUILD)/7_cts.odb flow/route.tcl $(BACKEND_COMMON)
 detail_route_inputs := $(BACKEND_BUILD)/8_global_route.odb flow/route.tcl $(BACKEND_COMMON)
 eco_inputs := $(BACKEND_BUILD)/9_route.odb $(BACKEND_BUILD)/9_route.spef flow/eco.tcl $(BACKEND_COMMON)
-finish_inputs := $(BACKEND_BUILD)/10_eco.odb flow/finish.tcl $(BACKEND_COMMON)
+finish_inputs := $(BACKEND_BUILD)/10_eco.odb flow/finish.tcl flow/routed_layers.tcl $(BACKEND_COMMON)
 gds_inputs := $(BACKEND_BUILD)/final.def flow/gds.py
 views_inputs := $(BACKEND_BUILD)/final.odb $(BACKEND_BUILD)/final.spef flow/views.tcl $(BACKEND_COMMON)
 

@@ -32,52 +32,23 @@ foreach report {route_drc.rpt eco_drc.rpt} {
 }
 puts "finish: $markers routing markers left by the detailed router"
 
-# Write the final database, DEF and netlist
-# The database is written before extraction, which drops the router's patches.
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-
-# Check the signal layers in the DEF
-# The database's wires are read through the DEF, since the Tcl interface gives no shape iterator.
+# Check the signal layers
+source flow/routed_layers.tcl
 set top_layer [lindex $signal_layers 1]
 set top_level [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
-set high_layers {}
-foreach layer [[ord::get_db_tech] getLayers] {
-    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_level} {
-        lappend high_layers [$layer getName]
-    }
-}
-set source [open $build_dir/final.def]
-set text [read $source]
-close $source
-set start [string first "\nNETS " $text]
-set end [string first "\nEND NETS" $text]
-if {$start < 0 || $end < $start} {
-    error "finish: no NETS section in $build_dir/final.def"
-}
-set high_pattern "(ROUTED|NEW) ([join $high_layers |]) "
-set high {}
-set routed {}
-set net ""
-foreach line [split [string range $text $start $end] "\n"] {
-    if {[regexp {^\s*- (\S+)} $line -> net]} continue
-    if {[string match "*+ ROUTED *" $line]} {
-        dict set routed $net 1
-    }
-    if {[regexp $high_pattern $line]} {
-        dict set high $net 1
-    }
-}
-unset text
-set high [dict size $high]
-set routed [dict size $routed]
+lassign [routed_layer_counts $block $top_level] routed high
 if {!$routed} {
-    error "finish: no routed net in $build_dir/final.def"
+    error "finish: no signal net is routed"
 }
 if {$high} {
     error "finish: $high signal nets are routed above $top_layer"
 }
 puts "finish: all $routed routed signal nets stay on $top_layer or below"
+
+# Write the final database, DEF and netlist
+# The database is written before extraction, which drops the router's patches.
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
 write_verilog -remove_cells $fill_cells $build_dir/final.v
 report_design_area
 report_cell_usage

@@ -270,23 +270,8 @@ dict for {name where} $placed {
         fail "port $name is on [lindex $where 1]"
     }
 }
-# Walk each routed net's paths with the wire decoder
-set high_wires 0
-set decoder [odb::dbWireDecoder]
-set path_codes [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
-    $odb::dbWireDecoder_VWIRE $odb::dbWireDecoder_POINT]
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    $decoder begin $wire
-    while {[set code [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-        if {$code in $path_codes && [[$decoder getLayer] getRoutingLevel] > $top_level} {
-            incr high_wires
-            break
-        }
-    }
-}
+source flow/routed_layers.tcl
+lassign [routed_layer_counts $block $top_level] - high_wires
 if {$high_wires} {
     fail "$high_wires signal nets are routed above M7"
 }

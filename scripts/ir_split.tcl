@@ -5,8 +5,13 @@
 # drop that is left belongs to the levels still resistive.
 
 foreach name {DB IR_INPUTS NET} {
-    if {![info exists ::env($name)] || ![file exists [expr {$name eq "NET" ? "/" : $::env($name)}]]} {
-        error "ir_split: $name is missing"
+    if {![info exists ::env($name)]} {
+        error "ir_split: $name is not set"
+    }
+}
+foreach name {DB IR_INPUTS} {
+    if {![file exists $::env($name)]} {
+        error "ir_split: $::env($name) is missing"
     }
 }
 set net_name $::env(NET)

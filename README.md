@@ -100,9 +100,9 @@ OpenROAD-flow-scripts under `$FLOW_HOME`, and Debian's `rumur` for the protocol 
   cells left beside their leaf buffers, and should be stronger and placed among their registers. The
   scan-out lockup latches, clocked from the root, arrive about 400 ps ahead of the mean and should hang
   on the register tree.
-- The routed-layer rule of `scripts/check_floorplan.tcl` now walks the routed wires, and the finish stage
-  checks the same rule in the DEF. The first was not yet seen to fail on a layout with a wire above M7.
-  The second was, on a small hand-written DEF that is not kept as a test case.
+- The routed-layer rule that `scripts/check_floorplan.tcl` and the finish stage share
+  (`flow/routed_layers.tcl`) was seen to fail once by hand, on the final database of run route_5 with an
+  M8 wire added to one net. CI builds no routed database, so that case is not kept as a test.
 - The clock trunk's non-default rule doubles the width, which the deck's width rules forbid (M4.W.3,
   M5.W.3) and which leaves the router's 57 markers. The rule should keep the LEF's width or triple it.
 - 545 pins exceed the slew limit at SS, most of them scan enables, since slew was repaired on the
