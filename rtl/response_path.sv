@@ -56,10 +56,18 @@ module response_path
     logic [1:0]           write_pointer;
     logic [1:0]           read_pointer;
     logic [2:0]           buffer_count;
+    logic [1:0]           write_pointer_next;
+    logic [1:0]           read_pointer_next;
+    logic [2:0]           buffer_count_next;
+    logic [RECEIVE_SLOTS-1:0] slot_open;
+    logic [RECEIVE_SLOTS-1:0] slot_load;
+    logic [RECEIVE_SLOTS-1:0] slot_packet_next;
     logic [35:0]          head_header;
     logic [511:0]         head_data;
-    logic                 head_present;
     logic                 head_packet;
+    logic                 head_response;
+    logic                 head_packet_next;
+    logic                 head_response_next;
     logic                 take_packet;
     logic                 pop;
 
@@ -67,11 +75,13 @@ module response_path
     logic [2:0]           local_write;
     logic [2:0]           local_read;
     local_t               local_head;
+    local_t               local_head_next;
     local_t               local_new;
     local_t               keep_entry;
     local_t               pop_entry;
     logic                 local_push;
     logic                 local_ready;
+    logic                 local_ready_next;
     logic                 keep_ready;
     logic                 keep_ready_sent;
     logic                 pop_ready;
@@ -81,11 +91,18 @@ module response_path
     logic [9:0]           pop_gap;
 
     logic [3:0]           ltx_count;
-    logic                 ltx_available;
+    logic [3:0]           ltx_count_next;
+    logic                 ltx_open;
+    logic                 ltx_open_next;
     logic                 send_response;
     logic                 send_local;
     logic                 send;
     logic                 last_local;
+    logic                 last_local_next;
+    logic                 send_next;
+    logic                 send_local_next;
+    logic                 send_response_next;
+    logic                 data_load;
     logic [31:0]          local_header;
     logic                 data_clk;
 
@@ -96,14 +113,19 @@ module response_path
     logic                 fabric_done;
 
     // Fill the receive buffer straight from the pins
+    // The slot under the write pointer loads in every cycle while the buffer has room, whether or not
+    // xrs_valid is high, because a gate enable that waited for the pin would arrive after the gate's early
+    // clock. A free slot holds nothing that is read, and a slot that holds a response never loads.
     for (genvar slot = 0; slot < RECEIVE_SLOTS; slot++) begin : g_buffer
         logic         slot_clk;
         logic [35:0]  held_header;
         logic [511:0] held_data;
 
+        assign slot_load[slot] = slot_open[slot] & link_up;
+
         clock_gate gate (
             .clk       (clk),
-            .enable    (xrs_valid & link_up & (write_pointer == 2'(slot))),
+            .enable    (slot_load[slot]),
             .scan_en   (scan_en),
             .gated_clk (slot_clk)
         );
@@ -119,29 +141,47 @@ module response_path
 
     assign head_header = buffer_header[read_pointer];
     assign head_data = buffer_data[read_pointer];
-    assign head_present = buffer_count != 3'd0;
-    assign head_packet = head_present & (head_header[3:0] == OP_FABRIC);
 
     // A packet leaves the buffer at once, taken if none is outstanding, else dropped
     assign take_packet = head_packet & (fabric_state == FABRIC_IDLE);
     assign pop = head_packet | send_response;
 
-    always_ff @(posedge clk) begin
+    // Step the buffer pointers
+    always_comb begin
         if (reset || !link_up) begin
-            write_pointer <= 2'd0;
-            read_pointer <= 2'd0;
-            buffer_count <= 3'd0;
-            xrs_credit <= 1'b0;
+            write_pointer_next = 2'd0;
+            read_pointer_next = 2'd0;
+            buffer_count_next = 3'd0;
         end else begin
-            if (xrs_valid) begin
-                write_pointer <= write_pointer + 2'd1;
-            end
-            if (pop) begin
-                read_pointer <= read_pointer + 2'd1;
-            end
-            buffer_count <= buffer_count + 3'(xrs_valid) - 3'(pop);
-            xrs_credit <= pop;
+            write_pointer_next = write_pointer + 2'(xrs_valid);
+            read_pointer_next = read_pointer + 2'(pop);
+            buffer_count_next = buffer_count + 3'(xrs_valid) - 3'(pop);
         end
+    end
+
+    always_ff @(posedge clk) begin
+        write_pointer <= write_pointer_next;
+        read_pointer <= read_pointer_next;
+        buffer_count <= buffer_count_next;
+        xrs_credit <= !reset & link_up & pop;
+    end
+
+    // Open the next write slot and classify the next head one cycle ahead
+    // The slot gates and the ltx_ choice then start from these registers alone.
+    for (genvar slot = 0; slot < RECEIVE_SLOTS; slot++) begin : g_slot_next
+        assign slot_packet_next[slot] = slot_load[slot] ? (xrs_hdr[3:0] == OP_FABRIC)
+                                                        : (buffer_header[slot][3:0] == OP_FABRIC);
+    end
+
+    assign head_packet_next = (buffer_count_next != 3'd0) & slot_packet_next[read_pointer_next];
+    assign head_response_next = (buffer_count_next != 3'd0) & !slot_packet_next[read_pointer_next];
+
+    always_ff @(posedge clk) begin
+        for (int slot = 0; slot < RECEIVE_SLOTS; slot++) begin
+            slot_open[slot] <= (write_pointer_next == 2'(slot)) & (buffer_count_next < 3'(RECEIVE_SLOTS));
+        end
+        head_packet <= head_packet_next;
+        head_response <= head_response_next;
     end
 
     // Queue local responses in C4
@@ -174,8 +214,11 @@ module response_path
     assign keep_ready_sent = ((local_count != 4'd0) | local_push) & (!keep_entry.conflict | !keep_gap_sent[9]);
     assign pop_ready = ((local_count > 4'd1) | local_push) & (!pop_entry.conflict | !pop_gap[9]);
 
+    assign local_head_next = send_local ? pop_entry : keep_entry;
+    assign local_ready_next = !reset & (send_local ? pop_ready : (send_response ? keep_ready_sent : keep_ready));
+
     always_ff @(posedge clk) begin
-        local_head <= send_local ? pop_entry : keep_entry;
+        local_head <= local_head_next;
     end
 
     always_ff @(posedge clk) begin
@@ -183,7 +226,6 @@ module response_path
             local_write <= 3'd0;
             local_read <= 3'd0;
             local_count <= 4'd0;
-            local_ready <= 1'b0;
             sent <= 10'd0;
         end else begin
             if (local_push) begin
@@ -193,16 +235,19 @@ module response_path
                 local_read <= local_read + 3'd1;
             end
             local_count <= local_count + 4'(local_push) - 4'(send_local);
-            local_ready <= send_local ? pop_ready : (send_response ? keep_ready_sent : keep_ready);
             if (send_response) begin
                 sent <= sent + 10'd1;
             end
         end
     end
 
+    always_ff @(posedge clk) begin
+        local_ready <= local_ready_next;
+    end
+
     // Alternate between crossbar and local responses on ltx_
-    assign send = ltx_available & link_up & ((head_present & !head_packet) | local_ready);
-    assign send_local = send & local_ready & (last_local ? !(head_present & !head_packet) : 1'b1);
+    assign send = ltx_open & link_up & (head_response | local_ready);
+    assign send_local = send & local_ready & (last_local ? !head_response : 1'b1);
     assign send_response = send & !send_local;
 
     credit_counter #(.CREDITS(LTX_CREDITS)) ltx_credits (
@@ -213,22 +258,27 @@ module response_path
         .count         (ltx_count)
     );
 
-    assign ltx_available = ltx_count != 4'd0;
+    // Register the credit check
+    assign ltx_count_next = (reset || !link_up) ? 4'(LTX_CREDITS) : ltx_count + 4'(ltx_credit) - 4'(send);
+    assign ltx_open_next = ltx_count_next != 4'd0;
+
+    always_ff @(posedge clk) begin
+        ltx_open <= ltx_open_next;
+    end
 
     assign local_header = {local_head.read & !local_head.conflict, 2'b00, !local_head.conflict, local_head.host,
                            local_head.tag, 4'h0,
                            local_head.conflict ? RSP_BI_CONFLICT_ACK : (local_head.read ? RSP_MEM_DATA : RSP_CMP)};
 
+    assign last_local_next = !reset & (send ? send_local : last_local);
+
     always_ff @(posedge clk) begin
         if (reset) begin
             ltx_valid <= 1'b0;
-            last_local <= 1'b0;
         end else begin
             ltx_valid <= send;
-            if (send) begin
-                last_local <= send_local;
-            end
         end
+        last_local <= last_local_next;
     end
 
     always_ff @(posedge clk) begin
@@ -237,9 +287,19 @@ module response_path
         end
     end
 
+    // Decide the next cycle's data load from the next values of the send flags
+    // The choice repeats the one above, but without link_up, which the gate adds as it is.
+    assign send_next = ltx_open_next & (head_response_next | local_ready_next);
+    assign send_local_next = send_next & local_ready_next & (last_local_next ? !head_response_next : 1'b1);
+    assign send_response_next = send_next & !send_local_next;
+
+    always_ff @(posedge clk) begin
+        data_load <= send_response_next | (send_local_next & local_head_next.read);
+    end
+
     clock_gate data_gate (
         .clk       (clk),
-        .enable    (send_response | (send_local & local_head.read)),
+        .enable    (data_load & link_up),
         .scan_en   (scan_en),
         .gated_clk (data_clk)
     );
