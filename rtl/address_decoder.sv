@@ -30,7 +30,9 @@ module address_decoder
     logic [23:0]         limit [DECODERS];
     logic [3:0]          target [DECODERS];
     logic [3:0]          granule_size [DECODERS];
-    logic [23:0]         granule_bias [DECODERS];
+    logic [7:0]          bias_high [DECODERS];
+    logic [14:0]         low_fill [DECODERS];
+    logic [14:0]         low_limit [DECODERS];
     logic [23:0]         device_bias [DECODERS];
     logic [3:0]          count [DECODERS];
 
@@ -40,6 +42,9 @@ module address_decoder
     logic [12:0]         device_low;
     logic [23:0]         write_granule_bias;
     logic [23:0]         write_device_bias;
+    logic [7:0]          write_bias_high;
+    logic [14:0]         write_low_fill;
+    logic [14:0]         write_low_limit;
 
     logic [3:0][23:0]    windows [BANKS];
     logic                chosen_hit [BANKS];
@@ -74,13 +79,23 @@ module address_decoder
         write_device_bias <= {fabric.device_base[23:12] - fabric.base[23:12] - 12'(device_low[12]), device_low[11:0]};
     end
 
+    // Shift the granule bias as the decoder is written
+    // A lookup then adds the high bias bits as they are, and finds the carry out of the low size bits by a
+    // plain compare: the fill sets every bit at or above the size in both operands, so only the low bits
+    // decide it.
+    assign write_low_fill = 15'(16'hffff << fabric.granule_size);
+    assign write_bias_high = 8'(write_granule_bias >> fabric.granule_size);
+    assign write_low_limit = ~write_granule_bias[14:0] | write_low_fill;
+
     // Hold the decoder fields
     for (genvar index = 0; index < DECODERS; index++) begin : g_decoder
         logic        decoder_clk;
         logic        written;
         logic        held_valid;
         logic [3:0]  held_count;
-        logic [23:0] held_granule_bias;
+        logic [7:0]  held_bias_high;
+        logic [14:0] held_low_fill;
+        logic [14:0] held_low_limit;
         logic [23:0] held_device_bias;
         fabric_t     held;
 
@@ -105,7 +120,9 @@ module address_decoder
 
         always_ff @(posedge decoder_clk) begin
             held <= fabric;
-            held_granule_bias <= write_granule_bias;
+            held_bias_high <= write_bias_high;
+            held_low_fill <= write_low_fill;
+            held_low_limit <= write_low_limit;
             held_device_bias <= write_device_bias;
         end
 
@@ -115,7 +132,9 @@ module address_decoder
         assign limit[index] = held.limit;
         assign target[index] = held.target;
         assign granule_size[index] = held.granule_size;
-        assign granule_bias[index] = held_granule_bias;
+        assign bias_high[index] = held_bias_high;
+        assign low_fill[index] = held_low_fill;
+        assign low_limit[index] = held_low_limit;
         assign device_bias[index] = held_device_bias;
     end
 
@@ -136,22 +155,22 @@ module address_decoder
         logic                tree_taken [LEVELS+1][DECODERS];
 
         // Compare against both window ends, with the granule adder beside the compare
-        // The granule is split at the shift, so only an 8-bit sum follows it. Its carry in is the carry out of
-        // the low size bits, which is a compare of the window's low bits with the bias's inverted low bits.
+        // The granule is split at the shift, so only an 8-bit sum follows it. Both sums, with and without
+        // the carry out of the low size bits, are formed while that carry is compared, and the carry picks one.
         for (genvar index = 0; index < DECODERS; index++) begin : g_compare
             logic [23:0] window;
-            logic [14:0] low_mask;
             logic [7:0]  window_high;
-            logic [7:0]  bias_high;
+            logic [7:0]  sum;
+            logic [7:0]  sum_carry;
             logic        low_carry;
 
             assign window = windows[bank][index / 4];
             assign match[index] = valid[index] & (window >= base[index]) & (window <= limit[index]);
-            assign low_mask = 15'((16'd1 << granule_size[index]) - 16'd1);
             assign window_high = 8'(window >> granule_size[index]);
-            assign bias_high = 8'(granule_bias[index] >> granule_size[index]);
-            assign low_carry = (window[14:0] & low_mask) > (~granule_bias[index][14:0] & low_mask);
-            assign granule_of[index] = window_high + bias_high + 8'(low_carry);
+            assign sum = window_high + bias_high[index];
+            assign sum_carry = window_high + bias_high[index] + 8'd1;
+            assign low_carry = (window[14:0] | low_fill[index]) > low_limit[index];
+            assign granule_of[index] = low_carry ? sum_carry : sum;
         end
 
         // Take the lowest-numbered match, or the decoder that a queued request was decoded with
