@@ -16,7 +16,7 @@ module address_decoder
     input  logic [3:0]           stored_count,
     input  logic                 fabric_slot,
     output decode_t              decode,
-    output logic [3:0][7:0]      granule_copies,
+    output granule_sum_t [3:0]   granule_copies,
 
     input  logic                 write,
     input  fabric_t              fabric
@@ -24,6 +24,7 @@ module address_decoder
 
     localparam int BANKS = 2;
     localparam int LEVELS = $clog2(DECODERS);
+    localparam int SUM_BITS = $bits(granule_sum_t);
 
     logic [DECODERS-1:0] valid;
     logic [23:0]         base [DECODERS];
@@ -48,7 +49,7 @@ module address_decoder
 
     logic [3:0][23:0]    windows [BANKS];
     logic                chosen_hit [BANKS];
-    logic [7:0]          chosen_granule [BANKS];
+    granule_sum_t        chosen_granule [BANKS];
     logic [DECODERS-1:0] chosen_select [BANKS];
     logic                stored_hit;
     logic                decode_clk;
@@ -57,9 +58,10 @@ module address_decoder
     logic                take_fabric;
     logic                next_hit;
     logic [DECODERS-1:0] next_select;
-    logic [7:0]          next_granule;
+    granule_sum_t        next_granule;
+    granule_sum_t        fabric_granule;
     logic                hit;
-    logic [7:0]          granule;
+    granule_sum_t        granule;
     logic [DECODERS-1:0] select;
 
     // Form the biases of a decoder write in two registered steps, low half first
@@ -146,31 +148,25 @@ module address_decoder
     assign stored_hit = valid[stored_index] & (count[stored_index] == stored_count);
 
     for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
-        logic [7:0]          granule_of [DECODERS];
+        granule_sum_t        granule_of [DECODERS];
         logic [DECODERS-1:0] match;
         logic [DECODERS-1:0] lower;
         logic [DECODERS-1:0] taken;
         logic                stored;
-        logic [7:0]          tree_granule [LEVELS+1][DECODERS];
+        granule_sum_t        tree_granule [LEVELS+1][DECODERS];
         logic                tree_taken [LEVELS+1][DECODERS];
 
-        // Compare against both window ends, with the granule adder beside the compare
-        // The granule is split at the shift, so only an 8-bit sum follows it. Both sums, with and without
-        // the carry out of the low size bits, are formed while that carry is compared, and the carry picks one.
+        // Compare against both window ends, with the granule addends beside the compare
+        // The granule is split at the shift into the window's high byte, the bias's high byte and the carry
+        // out of the low size bits. C1 only selects the three, and the sum is left to C2.
         for (genvar index = 0; index < DECODERS; index++) begin : g_compare
             logic [23:0] window;
-            logic [7:0]  window_high;
-            logic [7:0]  sum;
-            logic [7:0]  sum_carry;
-            logic        low_carry;
 
             assign window = windows[bank][index / 4];
             assign match[index] = valid[index] & (window >= base[index]) & (window <= limit[index]);
-            assign window_high = 8'(window >> granule_size[index]);
-            assign sum = window_high + bias_high[index];
-            assign sum_carry = window_high + bias_high[index] + 8'd1;
-            assign low_carry = (window[14:0] | low_fill[index]) > low_limit[index];
-            assign granule_of[index] = low_carry ? sum_carry : sum;
+            assign granule_of[index].window = 8'(window >> granule_size[index]);
+            assign granule_of[index].bias = bias_high[index];
+            assign granule_of[index].carry = (window[14:0] | low_fill[index]) > low_limit[index];
         end
 
         // Take the lowest-numbered match, or the decoder that a queued request was decoded with
@@ -208,8 +204,9 @@ module address_decoder
             for (int level = 1; level <= LEVELS; level++) begin
                 for (int index = 0; index < (DECODERS >> level); index++) begin
                     tree_taken[level][index] = tree_taken[level-1][2*index] | tree_taken[level-1][2*index+1];
-                    tree_granule[level][index] = (tree_granule[level-1][2*index] & {8{tree_taken[level-1][2*index]}})
-                                               | (tree_granule[level-1][2*index+1] & {8{!tree_taken[level-1][2*index]}});
+                    tree_granule[level][index] =
+                        (tree_granule[level-1][2*index] & {SUM_BITS{tree_taken[level-1][2*index]}})
+                        | (tree_granule[level-1][2*index+1] & {SUM_BITS{!tree_taken[level-1][2*index]}});
                 end
             end
         end
@@ -223,8 +220,9 @@ module address_decoder
     assign take_fabric = inserted & fabric_slot;
     assign next_hit = (chosen_hit[0] & take_request) | (chosen_hit[1] & inserted);
     assign next_select = (chosen_select[0] & {DECODERS{take_request}}) | (chosen_select[1] & {DECODERS{inserted}});
-    assign next_granule = (chosen_granule[0] & {8{take_request}}) | (chosen_granule[1] & {8{take_slot}})
-                        | (fabric.granule & {8{take_fabric}});
+    assign fabric_granule = '{carry: 1'b0, bias: 8'd0, window: fabric.granule};
+    assign next_granule = (chosen_granule[0] & {SUM_BITS{take_request}}) | (chosen_granule[1] & {SUM_BITS{take_slot}})
+                        | (fabric_granule & {SUM_BITS{take_fabric}});
 
     // Register the C1 result
     // A fabric-manager slot takes its packet's granule, so C2 reads the table from a register alone. The
@@ -249,7 +247,7 @@ module address_decoder
     always_comb begin
         decode = '0;
         decode.hit = hit;
-        decode.granule = granule;
+        decode.granule = granule.window + granule.bias + 8'(granule.carry);
         for (int index = 0; index < DECODERS; index++) begin
             if (select[index]) begin
                 decode.index = decode.index | 4'(index);

@@ -118,7 +118,7 @@ module greywacke_psp
     slot_t                     s1_slot;
     logic [511:0]              s1_data;
     decode_t                   s1_decode;
-    logic [3:0][7:0]           s1_granule;
+    granule_sum_t [3:0]        s1_granule;
     logic                      s2_valid;
     slot_t                     s2_slot;
     logic [511:0]              s2_data;

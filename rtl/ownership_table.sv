@@ -8,7 +8,7 @@ module ownership_table
     input  logic        reset,
 
     input  logic        check,
-    input  logic [3:0][7:0] granule,
+    input  granule_sum_t [3:0] granule,
     input  logic [3:0]  host,
     input  logic        write_back,
     output logic        allowed,
@@ -26,9 +26,8 @@ module ownership_table
     logic [GRANULES-1:0] valid;
     logic [GRANULES-1:0] leaving;
 
-    logic [3:0]          quarter_owner [4];
-    logic [3:0]          quarter_valid;
-    logic [3:0]          quarter_leaving;
+    logic [GRANULES-1:0] row;
+    logic [GRANULES-1:0] owner_bit [4];
     logic [3:0]          read_owner;
     logic                read_valid;
     logic                read_leaving;
@@ -76,16 +75,32 @@ module ownership_table
         assign leaving[index] = held_leaving;
     end
 
-    // Read the granule of the slot in C2, each quarter of the table from its own copy of the index
-    for (genvar quarter = 0; quarter < 4; quarter++) begin : g_quarter
-        assign quarter_owner[quarter] = owner[{2'(quarter), granule[quarter][5:0]}];
-        assign quarter_valid[quarter] = valid[{2'(quarter), granule[quarter][5:0]}];
-        assign quarter_leaving[quarter] = leaving[{2'(quarter), granule[quarter][5:0]}];
+    // Read the granule of the slot in C2, each quarter of the table from its own copy of the addends
+    // A row is read when window + bias + carry equals its index. Each bit of that test needs only the
+    // carry that the row's own index implies, so the rows are matched without waiting for the sum.
+    for (genvar index = 0; index < GRANULES; index++) begin : g_row
+        granule_sum_t sum;
+        logic [6:0]   generate_bits;
+        logic [6:0]   propagate_bits;
+        logic [7:0]   carry;
+
+        assign sum = granule[index / 64];
+        assign generate_bits = sum.window[6:0] & sum.bias[6:0];
+        assign propagate_bits = sum.window[6:0] | sum.bias[6:0];
+        assign carry = {generate_bits | (propagate_bits & ~7'(index)), sum.carry};
+        assign row[index] = (sum.window ^ sum.bias ^ 8'(index)) == carry;
+
+        for (genvar position = 0; position < 4; position++) begin : g_bit
+            assign owner_bit[position][index] = owner[index][position];
+        end
     end
 
-    assign read_owner = quarter_owner[granule[0][7:6]];
-    assign read_valid = quarter_valid[granule[0][7:6]];
-    assign read_leaving = quarter_leaving[granule[0][7:6]];
+    for (genvar position = 0; position < 4; position++) begin : g_read
+        assign read_owner[position] = |(row & owner_bit[position]);
+    end
+
+    assign read_valid = |(row & valid);
+    assign read_leaving = |(row & leaving);
 
     clock_gate check_gate (
         .clk       (clk),

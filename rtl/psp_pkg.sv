@@ -104,6 +104,13 @@ package psp_pkg;
         logic [3:0]  target;
     } decode_t;
 
+    // Granule index as its two addends and the carry into them, selected in C1 and added in C2
+    typedef struct packed {
+        logic        carry;
+        logic [7:0]  bias;
+        logic [7:0]  window;
+    } granule_sum_t;
+
     // Fabric-manager packet fields
     typedef struct packed {
         logic        owner_valid;
