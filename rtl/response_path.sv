@@ -61,7 +61,9 @@ module response_path
     logic [2:0]           buffer_count_next;
     logic [RECEIVE_SLOTS-1:0] slot_open;
     logic [RECEIVE_SLOTS-1:0] slot_load;
-    logic [RECEIVE_SLOTS-1:0] slot_packet_next;
+    logic [RECEIVE_SLOTS-1:0] slot_packet;
+    logic [2:0]           buffer_left;
+    logic                 arrival_packet;
     logic [35:0]          head_header;
     logic [511:0]         head_data;
     logic                 head_packet;
@@ -91,17 +93,17 @@ module response_path
     logic [9:0]           pop_gap;
 
     logic [3:0]           ltx_count;
-    logic [3:0]           ltx_count_next;
     logic                 ltx_open;
     logic                 ltx_open_next;
+    logic                 ltx_open_credit;
+    logic                 ltx_open_none;
     logic                 send_response;
     logic                 send_local;
     logic                 send;
     logic                 last_local;
     logic                 last_local_next;
-    logic                 send_next;
-    logic                 send_local_next;
-    logic                 send_response_next;
+    logic                 load_with_response;
+    logic                 load_without_response;
     logic                 data_load;
     logic [31:0]          local_header;
     logic                 data_clk;
@@ -167,14 +169,27 @@ module response_path
     end
 
     // Open the next write slot and classify the next head one cycle ahead
-    // The slot gates and the ltx_ choice then start from these registers alone.
-    for (genvar slot = 0; slot < RECEIVE_SLOTS; slot++) begin : g_slot_next
-        assign slot_packet_next[slot] = slot_load[slot] ? (xrs_hdr[3:0] == OP_FABRIC)
-                                                        : (buffer_header[slot][3:0] == OP_FABRIC);
+    // The slot gates and the ltx_ choice then start from these registers alone. The next head is a held
+    // slot while any is left after this cycle's pop, else the response arriving on the pins.
+    for (genvar slot = 0; slot < RECEIVE_SLOTS; slot++) begin : g_slot_packet
+        assign slot_packet[slot] = buffer_header[slot][3:0] == OP_FABRIC;
     end
 
-    assign head_packet_next = (buffer_count_next != 3'd0) & slot_packet_next[read_pointer_next];
-    assign head_response_next = (buffer_count_next != 3'd0) & !slot_packet_next[read_pointer_next];
+    assign buffer_left = buffer_count - 3'(pop);
+    assign arrival_packet = xrs_hdr[3:0] == OP_FABRIC;
+
+    always_comb begin
+        if (reset || !link_up) begin
+            head_packet_next = 1'b0;
+            head_response_next = 1'b0;
+        end else if (buffer_left != 3'd0) begin
+            head_packet_next = slot_packet[read_pointer_next];
+            head_response_next = !slot_packet[read_pointer_next];
+        end else begin
+            head_packet_next = xrs_valid & arrival_packet;
+            head_response_next = xrs_valid & !arrival_packet;
+        end
+    end
 
     always_ff @(posedge clk) begin
         for (int slot = 0; slot < RECEIVE_SLOTS; slot++) begin
@@ -258,9 +273,10 @@ module response_path
         .count         (ltx_count)
     );
 
-    // Register the credit check
-    assign ltx_count_next = (reset || !link_up) ? 4'(LTX_CREDITS) : ltx_count + 4'(ltx_credit) - 4'(send);
-    assign ltx_open_next = ltx_count_next != 4'd0;
+    // Register the credit check, with ltx_credit chosen last
+    assign ltx_open_credit = reset | !link_up | (ltx_count + 4'd1 - 4'(send) != 4'd0);
+    assign ltx_open_none = reset | !link_up | (ltx_count - 4'(send) != 4'd0);
+    assign ltx_open_next = ltx_credit ? ltx_open_credit : ltx_open_none;
 
     always_ff @(posedge clk) begin
         ltx_open <= ltx_open_next;
@@ -288,13 +304,14 @@ module response_path
     end
 
     // Decide the next cycle's data load from the next values of the send flags
-    // The choice repeats the one above, but without link_up, which the gate adds as it is.
-    assign send_next = ltx_open_next & (head_response_next | local_ready_next);
-    assign send_local_next = send_next & local_ready_next & (last_local_next ? !head_response_next : 1'b1);
-    assign send_response_next = send_next & !send_local_next;
+    // This is the choice above without link_up, which the gate adds as it is. A held head response loads
+    // unless a local response goes first and is no read, and without one only a local read loads. The
+    // credit and head flags are taken last, since they wait for the pins.
+    assign load_with_response = !local_ready_next | last_local_next | local_head_next.read;
+    assign load_without_response = local_ready_next & local_head_next.read;
 
     always_ff @(posedge clk) begin
-        data_load <= send_response_next | (send_local_next & local_head_next.read);
+        data_load <= ltx_open_next & (head_response_next ? load_with_response : load_without_response);
     end
 
     clock_gate data_gate (
