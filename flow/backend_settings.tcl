@@ -63,7 +63,7 @@ set scan_out_clock_buffer BUFx4_ASAP7_75t_L
 set memory_clock_buffer BUFx12f_ASAP7_75t_L
 set port_skew_limit 30.0
 set port_skew_target 20.0
-set port_skew_buffer BUFx2_ASAP7_75t_L
+set port_skew_buffer BUFx4_ASAP7_75t_L
 # A BUFx2 adds about two thirds at the fast corner of what it adds at the slow one
 set fast_share 0.65
 # Lead of the memory clocks over the mean register clock at the fast corner, in ps

@@ -259,6 +259,25 @@ for {set round 1} {$round <= 3} {incr round} {
     dict for {net pins} $early {
         insert_buffer -buffer_cell $port_skew_buffer -net $net -load_pins [get_pins $pins] \
             -buffer_name port_skew_${round}_$index -net_name port_skew_${round}_$index
+
+        # Place it among its registers
+        # Left beside the leaf buffer, it drove a long wire that the placement estimate missed, and on
+        # routed wires its registers came up to 140 ps late.
+        set x 0
+        set y 0
+        foreach pin $pins {
+            set iterm [sta::sta_to_db_pin [lindex [get_pins $pin] 0]]
+            lassign [[$iterm getInst] getLocation] pin_x pin_y
+            incr x $pin_x
+            incr y $pin_y
+        }
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal]} {
+                set buffer [$other getInst]
+            }
+        }
+        $buffer setLocation [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
+        $buffer setPlacementStatus PLACED
         incr index
     }
     estimate_parasitics -placement
