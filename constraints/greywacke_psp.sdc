@@ -127,14 +127,17 @@ set_output_delay {*}$tap_arrival -max $tap_budget [get_ports {tdo tdo_en}]
 set_output_delay {*}$tap_arrival -min 0 [get_ports {tdo tdo_en}]
 
 # Scan
-# The tester drives and strobes the scan ports at half the core period, 5 ns in shift. The scan outputs
-# follow the last flop of each chain in every mode, so they keep that budget in the functional modes too.
+# The tester drives and strobes the scan ports at half the core period, 5 ns in shift.
 set scan_budget [expr {$core_period / 2}]
 if {$mode in {shift capture flow}} {
     set_input_delay {*}$core_arrival -max $scan_budget [get_ports scan_in*]
     set_input_delay {*}$core_arrival -min 0 [get_ports scan_in*]
 }
-set_output_delay {*}$core_arrival -max $scan_budget [get_ports scan_out*]
+# The tester strobes the scan outputs only in shift. In the other modes each follows its scan-out latch,
+# which opens half a cycle after the tree's mean arrival, and the port keeps 100 ps for the wire to the
+# test controller.
+set scan_out_budget [expr {$mode eq "shift" ? $scan_budget : 100}]
+set_output_delay {*}$core_arrival -max $scan_out_budget [get_ports scan_out*]
 set_output_delay {*}$core_arrival -min 0 [get_ports scan_out*]
 if {$mode in {shift flow}} {
     set_input_delay {*}$core_arrival -max $scan_budget [get_ports scan_en]

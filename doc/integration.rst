@@ -126,7 +126,9 @@ The block has 32 scan chains of about 397 flip-flops each (an estimate), equal w
 its own ``scan_in`` and ``scan_out`` pin. ``test_mode`` high selects scan test, and ``scan_en`` high
 shifts. In ``shift`` and ``capture`` the TAP registers run from ``core_clk``, so every flip-flop is
 on a chain. Each scan-out has a lockup latch that opens when the shift clock falls, so the tester
-must keep the 10 ns shift clock high for the first 4 ns only. In ``test_mode`` the core reset
+must keep the 10 ns shift clock high for the first 4 ns only. Strobe ``scan_out`` in shift only: in
+the other modes the block times each scan-out for 100 ps of wire to the test controller, half a cycle
+after its latch opens. In ``test_mode`` the core reset
 follows ``core_rst_n`` directly. The chain definition view lists every chain in order.
 
 Hand-off views

@@ -137,11 +137,14 @@ and keeps the result of the one that is full, so no choice sits in front of the 
      - 419 ps to the crossbar pins
 
 Each decoder keeps two sums that are formed when it is written: the granule bias, (granule base <<
-size) - window base, and the device bias, device base - window base. C1 adds the window to the granule
-bias beside the range compares and takes the granule index from bits size + 7 to size of the sum, and
-it registers only the hit, the granule index and the one-hot decoder select. C2 reads the target, the
-write count and the device bias of the selected decoder, and the device address is the window plus
-the device bias, added over C2 and C3.
+size) - window base, and the device bias, device base - window base. The granule bias is held already
+shifted by the size: its high byte, and a low limit and fill from which a plain compare gives the carry
+out of the low size bits. The granule index is bits size + 7 to size of window plus granule bias. C1
+selects its three addends beside the range compares (the window's high byte, the bias's high byte and
+the low carry) and registers them with the hit and the one-hot decoder select. C2 reads the ownership
+row whose index equals their sum by a carry-free test on every row, so the read waits for no adder. C2
+also reads the target, the write count and the device bias of the selected decoder, and the device
+address is the window plus the device bias, added over C2 and C3.
 
 The ingress register to the egress register takes 5 cycles against a limit of 8. Write data follows
 the header through flops in C1 to C4. These flops are also the repeaters of each data byte, which

@@ -43,7 +43,7 @@ proc read_constraints {{mode ""}} {
 # Scan chains
 set chain_count 32
 set scan_max_hop 40.0
-set scan_hop_target 38.0
+set scan_hop_target 37.0
 # Farthest that a synchronizer's two stages may stand apart before the first moves, in um
 set sync_pair_distance 10.0
 # Extra um that the chain order counts for a change of clock branch, which costs a lockup latch
@@ -59,7 +59,6 @@ set cts_root_buffer BUFx16f_ASAP7_75t_L
 set trunk_ndr clock_trunk
 set trunk_ndr_layers M4:M7
 set memory_clock_pins {clk rclk wclk}
-set scan_out_clock_buffer BUFx4_ASAP7_75t_L
 set memory_clock_buffer BUFx12f_ASAP7_75t_L
 set port_skew_limit 30.0
 set port_skew_target 20.0
@@ -79,6 +78,9 @@ set setup_passes 1
 set setup_iterations 100
 set hold_margin 6
 set hold_buffer BUFx2_ASAP7_75t_L
+# Slew and load are repaired with a margin, since the routed wires come out longer than the estimate
+set slew_margin 20
+set cap_margin 10
 set repair_max_utilization 75
 
 # Routing
@@ -95,10 +97,11 @@ set views_dir $build_dir/views
 set gds_files [lmap tag $vt_tags {string cat $platform_dir/gds/asap7sc7p5t_28_${tag}_220121a.gds}]
 set layer_map $platform_dir/KLayout/asap7.lyt
 
-# Registers on the south port paths
-# Each is found from its port through buffers and logic, to the first register on the way in or the last
-# on the way out. The depth allows for the hold buffers that repair puts on these paths.
-proc port_registers {{pattern {^(lrx|ltx|bis|bir|xrq|xrs)_}}} {
+# Registers on the port paths
+# The south ports and the scan-out latches. Each is found from its port through buffers and logic, to the
+# first register on the way in or the last on the way out. The depth allows for the hold buffers that
+# repair puts on these paths.
+proc port_registers {{pattern {^(lrx_|ltx_|bis_|bir_|xrq_|xrs_|scan_out)}}} {
     set block [ord::get_db_block]
     set found {}
     set seen {}

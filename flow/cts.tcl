@@ -7,17 +7,7 @@ read_db $build_dir/6_scan_stitch.odb
 read_corners
 read_constraints
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-# Take the scan-out latches off the tree as well
-# Each opens on the falling edge and must reach its port within half the core period in capture, so it is
-# clocked from an early tap near the root instead of at the tree's mean insertion delay.
 set block [ord::get_db_block]
-set scan_out_latches {}
-foreach inst [$block getInsts] {
-    if {[string match scan_lockup_*_out [$inst getName]]} {
-        lappend scan_out_latches $inst
-        [$inst findITerm CLK] disconnect
-    }
-}
 
 # Take any port buffer off the clock inputs, so that each tree starts at its pin
 set port_buffers {}
@@ -179,29 +169,6 @@ foreach move $memory_moves {
         [dict get $register_means fast] [dict get $register_means slow]]
 }
 
-# Clock the scan-out latches from the root, one buffer for every eight latches along the west edge
-set clock_root [[$block findBTerm core_clk] getNet]
-set scan_out_latches [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}}}} $scan_out_latches]
-for {set first 0} {$first < [llength $scan_out_latches]} {incr first 8} {
-    set group [lrange $scan_out_latches $first [expr {$first + 7}]]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_clock_buffer] scan_out_clock_buffer_[expr {$first / 8}]]
-    set net [odb::dbNet_create $block scan_out_clock_[expr {$first / 8}]]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $clock_root
-    [$buffer findITerm Y] connect $net
-    set x 0
-    set y 0
-    foreach latch $group {
-        [$latch findITerm CLK] connect $net
-        lassign [$latch getLocation] latch_x latch_y
-        incr x $latch_x
-        incr y $latch_y
-    }
-    $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
-    $buffer setPlacementStatus PLACED
-}
-puts "cts: clocked [llength $scan_out_latches] scan-out latches from the root"
-
 # Legalize the tree
 set_placement_padding -global -left 1 -right 1
 detailed_placement
@@ -221,7 +188,7 @@ report_tns
 
 # Repair setup, then hold at both corners
 # The constraints leave scan_en free, so the shift paths across clock branches and lockups are repaired too.
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns -max_passes $setup_passes \
     -max_iterations $setup_iterations -max_utilization $repair_max_utilization
 report_hold_classes
@@ -302,8 +269,8 @@ report_design_area
 
 # Put a non-default rule on the trunk
 # Walking down from the clock port, every net of the tree that drives only clock buffers is trunk, and gets
-# double width and spacing.
-create_ndr -name $trunk_ndr -spacing [list $trunk_ndr_layers *2] -width [list $trunk_ndr_layers *2]
+# double spacing at the layer's own width. The deck forbids a wire of twice the width on M4 and M5.
+create_ndr -name $trunk_ndr -spacing [list $trunk_ndr_layers *2]
 set rule [$block findNonDefaultRule $trunk_ndr]
 set trunk_nets 0
 set nets [list [[$block findBTerm core_clk] getNet]]

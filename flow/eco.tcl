@@ -82,6 +82,8 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns $eco_repair_tns -ma
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
 
 # Legalize only the new and resized cells
+# Each keeps a site clear on both sides, so that no new cell abuts the pins of a routed one. The first ECO's
+# router stopped three times on flop pins without an access point (DRT-1231).
 lassign [snapshot 0] cells_repaired
 dict for {name place} $cells_repaired {
     if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $place} {
@@ -91,7 +93,9 @@ dict for {name place} $cells_repaired {
         }
     }
 }
+set_placement_padding -global -left 1 -right 1
 detailed_placement
+set_placement_padding -global -left 0 -right 0
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
         $inst setPlacementStatus PLACED
@@ -139,7 +143,7 @@ for {set attempt 1} {1} {incr attempt} {
     if {![catch {detailed_route -output_drc $eco_drc -verbose 1 -droute_end_iter $eco_route_passes} message]} {
         break
     }
-    if {$attempt > 2 || ![string match *DRT-1231* $message]} {
+    if {$attempt > 4 || ![string match *DRT-1231* $message]} {
         error $message
     }
     # Read the pins from the stage's log, since the Tcl error holds only the message's code

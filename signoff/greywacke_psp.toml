@@ -78,19 +78,18 @@ modes = ["shift", "capture"]
 input_ns = [0.0, 0.4444]
 output_ns = [0.0, 0.4444]
 
-# Scan ports in capture, timed at half the core period
+# Scan inputs in capture, timed at half the core period
 [[timing.port]]
-name = ["scan_in*", "scan_out*"]
+name = ["scan_in*"]
 modes = ["capture"]
 input_ns = [0.0, 0.4444]
-output_ns = [0.0, 0.4444]
 
-# Once stitched, the scan outputs follow the chains' last flops in every mode, so the functional
-# modes time them at half the core period too.
+# Outside shift the tester does not strobe the scan outputs. Each follows its scan-out latch, which opens
+# half a cycle after the mean arrival, and keeps 100 ps for the wire to the test controller.
 [[timing.port]]
 name = ["scan_out*"]
-modes = ["func", "mbist"]
-output_ns = [0.0, 0.4444]
+modes = ["func", "capture", "mbist"]
+output_ns = [0.0, 0.1]
 
 # TAP and scan outputs drive the chip's test wiring to its TAP chain and test controller.
 [[timing.port]]
