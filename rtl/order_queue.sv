@@ -56,6 +56,9 @@ module order_queue
     logic                  read_pending;
     logic                  staging_valid;
     queue_entry_t          staging;
+    logic [3:0]            staging_entry;
+    logic [3:0]            staging_decoder_index;
+    logic [3:0]            staging_decoder_count;
     queue_entry_t          read_entry;
     queue_entry_t          write_entry;
     logic                  head_inflight;
@@ -170,21 +173,30 @@ module order_queue
         end
     end
 
-    // Load the staging register, and note the entry of a head that became decided
+    // Load the staging register
     clock_gate staging_gate (
         .clk       (clk),
-        .enable    (read_pending | head_decide),
+        .enable    (read_pending),
         .scan_en   (scan_en),
         .gated_clk (staging_clk)
     );
 
     always_ff @(posedge staging_clk) begin
+        staging <= read_entry;
+    end
+
+    // Note the entry of a head that became decided
+    // These fields load on head_decide, which comes late in C3, so they sit on the free clock behind a mux
+    // rather than behind the gate, whose enable must settle ahead of the tree's early gate clock.
+    always_ff @(posedge clk) begin
         if (read_pending) begin
-            staging <= read_entry;
-        end else begin
-            staging.entry <= decide_entry;
-            staging.decoder_index <= decide_decode.index;
-            staging.decoder_count <= decide_decode.count;
+            staging_entry <= read_entry.entry;
+            staging_decoder_index <= read_entry.decoder_index;
+            staging_decoder_count <= read_entry.decoder_count;
+        end else if (head_decide) begin
+            staging_entry <= decide_entry;
+            staging_decoder_index <= decide_decode.index;
+            staging_decoder_count <= decide_decode.count;
         end
     end
 
@@ -199,7 +211,7 @@ module order_queue
         end
     end
 
-    assign drain = staging_valid & !head_inflight & head_decided & complete[staging.entry];
+    assign drain = staging_valid & !head_inflight & head_decided & complete[staging_entry];
     assign replay = staging_valid & !head_inflight & !head_decided & replay_armed;
     assign head_request = drain | replay;
 
@@ -207,10 +219,10 @@ module order_queue
         head_slot = '0;
         head_slot.kind = SLOT_HEAD;
         head_slot.decided = head_decided;
-        head_slot.entry = staging.entry;
+        head_slot.entry = staging_entry;
         head_slot.queue_index = head;
-        head_slot.decoder_index = staging.decoder_index;
-        head_slot.decoder_count = staging.decoder_count;
+        head_slot.decoder_index = staging_decoder_index;
+        head_slot.decoder_count = staging_decoder_count;
         head_slot.mask_index = staging.mask_index;
         head_slot.request[91:0] = staging.request;
     end

@@ -105,6 +105,7 @@ module response_path
     logic                 load_with_response;
     logic                 load_without_response;
     logic                 data_load;
+    logic                 data_zero;
     logic [31:0]          local_header;
     logic                 data_clk;
 
@@ -314,6 +315,13 @@ module response_path
         data_load <= ltx_open_next & (head_response_next ? load_with_response : load_without_response);
     end
 
+    // Register the data's zero choice the same way
+    // It equals send_local in every cycle that the data gate opens, where link_up is high, and spares the
+    // 512 data muxes a select that waits for the send logic.
+    always_ff @(posedge clk) begin
+        data_zero <= ltx_open_next & local_ready_next & (!last_local_next | !head_response_next);
+    end
+
     clock_gate data_gate (
         .clk       (clk),
         .enable    (data_load & link_up),
@@ -322,7 +330,7 @@ module response_path
     );
 
     always_ff @(posedge data_clk) begin
-        ltx_data <= send_local ? 512'd0 : head_data;
+        ltx_data <= data_zero ? 512'd0 : head_data;
     end
 
     // Hold the fabric-manager packet until its acknowledgement leaves C4
