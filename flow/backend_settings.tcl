@@ -138,6 +138,110 @@ proc port_registers {{pattern {^(lrx_|ltx_|bis_|bir_|xrq_|xrs_|scan_out)}}} {
     return [dict keys $found]
 }
 
+# Driver of a net
+proc net_driver_inst {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+# Mean clock arrival of every register at one corner, in seconds
+proc register_mean {latencies corner} {
+    set times [lmap {pin corners} $latencies {dict get $corners $corner}]
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# Balance the port registers against the mean of all registers
+# A port register clocked more than the target after the mean at the slow corner, from a net that a clock
+# buffer drives, first takes its clock from that buffer's input instead. The scan-out latches along the
+# west edge sit at the far ends of long leaves, and registers behind stacked balancing buffers came up to
+# 100 ps late on the global-route estimate. A buffer left driving nothing is removed.
+# Then a port register clocked more than the target ahead of the mean at the slow corner, or more than the
+# target's fast share ahead at the fast corner, gets a clock buffer of its own on its leaf net, placed
+# among its registers, which delays it toward the mean. Two more rounds stack another buffer where one
+# was not enough.
+proc balance_port_registers {tag} {
+    global port_skew_target port_skew_buffer fast_share
+    set block [ord::get_db_block]
+    set ports {}
+    foreach name [port_registers] {
+        dict set ports [string map {\\ ""} $name] 1
+    }
+
+    # Move late registers up
+    set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
+    set mean [register_mean $latencies slow]
+    set moved 0
+    set emptied {}
+    dict for {pin corners} $latencies {
+        set name [sta::get_full_name $pin]
+        if {![dict exists $ports [lindex [split $name /] 0]]} continue
+        if {([dict get $corners slow] - $mean) * 1e12 <= $port_skew_target} continue
+        set iterm [sta::sta_to_db_pin [lindex [get_pins $name] 0]]
+        set driver [net_driver_inst [$iterm getNet]]
+        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} continue
+        $iterm disconnect
+        $iterm connect [[$driver findITerm A] getNet]
+        dict set emptied [$driver getName] 1
+        incr moved
+    }
+    set removed 0
+    foreach name [dict keys $emptied] {
+        set driver [$block findInst $name]
+        set net [[$driver findITerm Y] getNet]
+        if {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $net
+            incr removed
+        }
+    }
+    estimate_parasitics -placement
+    puts "$tag: moved $moved late port registers up the tree and removed $removed buffers left driving nothing"
+
+    # Delay early registers
+    for {set round 1} {$round <= 3} {incr round} {
+        set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
+        set mean [register_mean $latencies slow]
+        set fast_mean [register_mean $latencies fast]
+        set early {}
+        dict for {pin corners} $latencies {
+            set name [sta::get_full_name $pin]
+            if {![dict exists $ports [lindex [split $name /] 0]]} continue
+            if {($mean - [dict get $corners slow]) * 1e12 > $port_skew_target
+                || ($fast_mean - [dict get $corners fast]) * 1e12 > $port_skew_target * $fast_share} {
+                dict lappend early [get_full_name [get_nets -of_objects [get_pins $name]]] $name
+            }
+        }
+        if {![dict size $early]} break
+        puts "$tag: round $round delays [llength [concat {*}[dict values $early]]] early port registers on [dict size $early] leaf nets"
+        set index 0
+        dict for {net pins} $early {
+            insert_buffer -buffer_cell $port_skew_buffer -net $net -load_pins [get_pins $pins] \
+                -buffer_name ${tag}_port_skew_${round}_$index -net_name ${tag}_port_skew_${round}_$index
+
+            # Place it among its registers
+            # Left beside the leaf buffer, it drove a long wire that the placement estimate missed, and on
+            # routed wires its registers came up to 140 ps late.
+            set x 0
+            set y 0
+            foreach pin $pins {
+                set iterm [sta::sta_to_db_pin [lindex [get_pins $pin] 0]]
+                lassign [[$iterm getInst] getLocation] pin_x pin_y
+                incr x $pin_x
+                incr y $pin_y
+            }
+            set buffer [net_driver_inst [$iterm getNet]]
+            $buffer setLocation [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
+            $buffer setPlacementStatus PLACED
+            incr index
+        }
+        estimate_parasitics -placement
+    }
+}
+
 # Report the spread of clock arrival at the port registers, against their mean and the mean of every register
 proc report_port_skew {limit} {
     set ports {}

@@ -62,14 +62,6 @@ foreach entry $memory_clocks {
 # delay buffers in front of each memory gate, which clocked the memories 500 ps after their registers. Each
 # memory gate now takes its clock from the net of another gate of its wrapper, and buffers left driving
 # nothing are removed.
-proc net_driver_inst {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    return NULL
-}
 set memory_gates [lsort -unique [lmap entry $memory_clocks {[net_driver_inst [$block findNet [lindex $entry 2]]] getName}]]
 foreach gate_name $memory_gates {
     set gate [$block findInst $gate_name]
@@ -197,58 +189,8 @@ detailed_placement
 estimate_parasitics -placement
 
 # Balance the port registers
-# A port register that the tree clocks more than the target ahead of the mean of all registers at the slow
-# corner, or more than the target's fast share ahead at the fast corner, gets a clock buffer of its own on its leaf net, which delays it toward the mean. A second round
-# stacks another buffer where one was not enough. This comes after the repairs, whose legalization moves
-# the clock buffers and shifts the arrivals.
-for {set round 1} {$round <= 3} {incr round} {
-    set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
-    set times [lmap {pin corners} $latencies {dict get $corners slow}]
-    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    set ports {}
-    foreach name [port_registers] {
-        dict set ports [string map {\\ ""} $name] 1
-    }
-    set fast_times [lmap {pin corners} $latencies {dict get $corners fast}]
-    set fast_mean [expr {[tcl::mathop::+ {*}$fast_times] / [llength $fast_times]}]
-    set early {}
-    dict for {pin corners} $latencies {
-        set name [sta::get_full_name $pin]
-        if {![dict exists $ports [lindex [split $name /] 0]]} continue
-        if {($mean - [dict get $corners slow]) * 1e12 > $port_skew_target
-            || ($fast_mean - [dict get $corners fast]) * 1e12 > $port_skew_target * $fast_share} {
-            dict lappend early [get_full_name [get_nets -of_objects [get_pins $name]]] $name
-        }
-    }
-    if {![dict size $early]} break
-    puts "cts: round $round delays [llength [concat {*}[dict values $early]]] early port registers on [dict size $early] leaf nets"
-    set index 0
-    dict for {net pins} $early {
-        insert_buffer -buffer_cell $port_skew_buffer -net $net -load_pins [get_pins $pins] \
-            -buffer_name port_skew_${round}_$index -net_name port_skew_${round}_$index
-
-        # Place it among its registers
-        # Left beside the leaf buffer, it drove a long wire that the placement estimate missed, and on
-        # routed wires its registers came up to 140 ps late.
-        set x 0
-        set y 0
-        foreach pin $pins {
-            set iterm [sta::sta_to_db_pin [lindex [get_pins $pin] 0]]
-            lassign [[$iterm getInst] getLocation] pin_x pin_y
-            incr x $pin_x
-            incr y $pin_y
-        }
-        foreach other [[$iterm getNet] getITerms] {
-            if {[$other isOutputSignal]} {
-                set buffer [$other getInst]
-            }
-        }
-        $buffer setLocation [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
-        $buffer setPlacementStatus PLACED
-        incr index
-    }
-    estimate_parasitics -placement
-}
+# This comes after the repairs, whose legalization moves the clock buffers and shifts the arrivals.
+balance_port_registers cts
 
 # Repair the hold that the delayed clocks cost, and legalize
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization

@@ -27,24 +27,6 @@ proc snapshot {{with_nets 1}} {
 }
 lassign [snapshot] cells_before nets_before
 
-# Strengthen the port-balancing buffers
-# Each BUFx2 that the tree stage put on a leaf net drives up to 18 port registers, and on routed wires its
-# slew passed 140 ps and its registers came up to 140 ps late. A BUFx4 keeps part of the delay and the
-# clock slew within the limit. The swap is routed globally on its own, before the parasitics are read,
-# since repair refuses to run on an estimate that edits have left stale (EST-0104) and the router's
-# incremental mode stops on a pin that its routes do not reach (GRT-0703).
-set port_skew_eco_buffer BUFx4_ASAP7_75t_L
-set strengthened 0
-global_route -start_incremental
-foreach inst [$block getInsts] {
-    if {[string match port_skew_* [$inst getName]] && [[$inst getMaster] getName] ne $port_skew_eco_buffer} {
-        replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$port_skew_eco_buffer] 0]
-        incr strengthened
-    }
-}
-global_route -end_incremental
-puts "eco: strengthened $strengthened port-balancing buffers to $port_skew_eco_buffer"
-
 # Time the routed wires
 # The routing stage extracted them after writing its database, since extraction drops the router's patches.
 # One extraction serves both corners, because the kit has a single set of rules.
@@ -61,7 +43,7 @@ set hold_before [sta::worst_slack_cmd min]
 # Stop here when nothing is left to fix
 set eco_drc $build_dir/eco_drc.rpt
 file delete $eco_drc
-if {$setup_before >= 0 && $hold_before >= 0 && !$strengthened} {
+if {$setup_before >= 0 && $hold_before >= 0} {
     puts "eco: no setup or hold violations, the routed database goes on unchanged"
     file copy -force $build_dir/9_route.odb $build_dir/10_eco.odb
     return

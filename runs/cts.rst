@@ -176,3 +176,43 @@ the west edge. It needed 8,021 hold buffers (6,836 before and 1,185 after the po
 setup by 120.0 ps (4.1 ns TNS) and met hold by 2.1 ps on the placement estimate, at 20,042 um2 and 51%
 utilization. Port registers came to 43.1 ps (slow) and 30.4 ps (fast) from the mean. The worst setup
 paths are again the clock-gate enables of the response path and the decoder's granule registers.
+
+Registered enables on the frozen outline (run cts_5)
+----------------------------------------------------
+
+Run cts_5 is the tree on the placement of run place_8, the RTL of commit 61c758f with the registered
+gate enables, the granule sum in C2 and the registered zero choice of the ``ltx_`` data. The scan-out
+latches now hang on the register tree, and the port balancing first moves a late port register from a
+buffer's output to its input before it delays the early ones:
+
+.. code-block:: text
+
+    port skew: slow: 4297 port registers, arrival 459.3 to 563.1 ps, mean 492.2 ps, all registers 512.3 ps, worst 70.9 ps
+    cts: moved 34 late port registers up the tree and removed 1 buffers left driving nothing
+    cts: round 1 delays 2647 early port registers on 176 leaf nets
+    cts: round 2 delays 438 early port registers on 44 leaf nets
+    cts: round 3 delays 93 early port registers on 11 leaf nets
+    port skew: slow: 4297 port registers, arrival 472.4 to 545.3 ps, mean 499.2 ps, all registers 498.1 ps, worst 47.2 ps
+    port skew: fast: 4297 port registers, arrival 294.5 to 327.2 ps, mean 310.3 ps, all registers 309.0 ps, worst 18.3 ps
+
+======================================  =============  =============
+Figure, flow constraints, both corners  cts_4          cts_5
+======================================  =============  =============
+Setup WNS after repair                  -120.0 ps      -46.5 ps
+Setup TNS after repair                  -4.1 ns        -2.6 ns
+Hold WNS after repair                   +2.1 ps        +5.6 ps
+Hold buffers                            8,021          8,975
+Port registers, worst (slow / fast)     43.1 / 30.4    47.2 / 18.3
+Area and utilization                    20,042 um2     19,647 um2, 50%
+======================================  =============  =============
+
+The clock-gate enables no longer lead the setup report. The worst paths now end on the decoder's
+window and granule registers, and the cause is skew, not logic. The path to
+``address_decoder.granule_copies_reg[2]`` launches at 533 ps from a port register behind a balancing
+buffer and is captured at 414 ps behind ``address_decoder.decode_gate``, whose branch the tree builder
+clocks about 90 ps ahead of the mean. The same path met by 11 ps on the placement with ideal clocks.
+
+The late port registers at 545 ps were not moved, so they hang on nets that no buffer drives. The
+flow's constraints also time the TAP on ``core_clk`` at half its period in capture, and there
+``tms`` to ``tdo_reg`` misses by 57.1 ps, because the TAP's clock mux (an ``AND2x2`` with 17 fF of load and 141 ps
+of slew) sits below the tree and clocks ``tdo_reg`` about 100 ps ahead of the launching reference.

@@ -147,3 +147,21 @@ The placement holds 83,439 cells with its taps at 45.7% utilization and passes t
 hold a placement without its clock tree to 46%. ``place_timing.txt`` and ``place_layout.png`` now come
 from this run. The picture shows the east end of the core and the corners beside the SRAM row nearly
 empty, with the logic packed toward the port pins along the south edge.
+
+Registered enables (run place_8)
+--------------------------------
+
+The RTL of commit 61c758f (registered gate enables, the granule sum in C2 and the registered zero choice
+of the ``ltx_`` data) synthesizes to 68,807 cells and meets every mode on the frozen outline with ideal
+clocks:
+
+.. code-block:: text
+
+    func     setup WNS      0.0 ps  TNS        0.0 ps  hold WNS      0.0 ps  violations 0
+    shift    setup WNS      0.0 ps  TNS        0.0 ps  hold WNS      0.0 ps  violations 0
+    capture  setup WNS      0.0 ps  TNS        0.0 ps  hold WNS      0.0 ps  violations 0
+    mbist    setup WNS      0.0 ps  TNS        0.0 ps  hold WNS      0.0 ps  violations 0
+
+It holds 77,058 cells with its taps at 44.5% utilization and passes the floorplan rules. Sign-off's early
+run on its global placement passes sdc, constrained, exceptions and placement. ``place_timing.txt`` comes
+from this run; the picture is still that of run place_7.

@@ -220,3 +220,36 @@ three pins lie in the address decoder. The next attempt should clear the wires o
 on a cell beside a new or moved cell before it routes, and the repair should put fewer buffers into the
 routed design. The worst hold misses were at the port registers, whose spread the tree stage should
 fix first.
+
+Port balancing at global route (run route_6)
+--------------------------------------------
+
+Run route_6 routes the tree of run cts_5 globally. The route has no overflow after 11 extra iterations
+(6 min 51 s on eight threads), and on its estimate the port registers spread far wider than on the
+placement estimate:
+
+.. code-block:: text
+
+    port skew: slow: 4297 port registers, arrival 494.1 to 607.0 ps, mean 538.1 ps, all registers 525.1 ps, worst 81.9 ps
+    port skew: fast: 4297 port registers, arrival 305.0 to 400.0 ps, mean 341.1 ps, all registers 330.7 ps, worst 69.3 ps
+
+The stage then ran the tree stage's balancing again on this estimate. Its first try routed each step
+incrementally, and the router's incremental mode stopped at once (``GRT-0116 Global routing finished
+with congestion``). The second try routed the whole design again after the late registers had moved up
+the tree. That route took 13 extra iterations and its congestion report kept one gcell over capacity::
+
+    violation type: Horizontal congestion
+    comment: capacity:19 usage:20 overflow:1
+    bbox = (152.1900, 33.6300) - (152.7600, 34.2000) on Layer -
+
+A register moved up the tree joins a net nearer the root, which can carry the trunk's double-spacing
+rule, and the route had no margin left for it. The balancing at global route was taken out, and the
+stage routed again without it, to the same result as the first route. The spread above stands, and the
+registers' balance now depends on the tree stage alone.
+
+On the global-route estimate setup misses by 308.6 ps (91.8 ns TNS) and hold by 52.3 ps (10.2 ns TNS).
+The worst setup paths end on the ``ltx_data`` registers, and start at ``response_path.read_pointer_reg[0]``,
+the select of the 512 data muxes. It reaches them through a chain of placement buffers across the west
+half of the block, and the same path met by 9.5 ps on the placement estimate. The router's layer
+assignment of these long nets costs about 300 ps, and the select needs copies of its register placed
+along the edge, which is an RTL change.

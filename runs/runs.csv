@@ -18,3 +18,6 @@ route_4_detail,detail_route,route_4,,,51.0,,,,none (global),115 markers in pass 
 route_5,detail_route,route_4 (frozen outline),,,51.0,-220.7,-17480.0,-90.6,none (global),57 markers after 20 passes on the trunk's double-width nets,20042,route.rst
 signoff_1,signoff,route_5 filled without ECO,74003,,51.0,-240.9,,-90.6,,4 deck rules (M4.W.3 M4.AUX.3 M5.W.3 M5.AUX.3) and 57 router markers,20042,signoff.rst
 eco_1,eco,route_5,,,,-154.9,,-14.1,,stopped by DRT-1231 in the third attempt (64381 markers at 60% of the first pass),,route.rst
+place_8,detail_place,61c758f on the frozen outline,68807,77058,44.5,0.0,0.0,0.0,,,,place.rst
+cts_5,cts,place_8,,,50.0,-46.5,-2592.9,5.6,,,19647,cts.rst
+route_6,global_route,cts_5,,,50.0,-308.6,-91838.0,-52.3,none after 11 extra iterations; one gcell over after the port moves (balancing taken out),,19647,route.rst
