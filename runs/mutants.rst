@@ -34,6 +34,30 @@ Survivors on 9305fac
   falling edge of the same cycle, which gives the same value in every fault run.
 - Two compares (an entry's line in the tracked-way match and the hazard check's way compare) need a tracked
   way invalidated by a MemWr with meta I while its entry is live, in a set where that way is the only
-  eligible one. No bench case builds it yet.
+  eligible one. The ``models`` run now builds it (the freed-way case below).
 
 26 of 30 is exactly the bar, so a new draw can fail again.
+
+Freed-way case
+--------------
+
+The ``models`` run now fills set 52, ties a re-read to the live entry of each of its lines, drops one of
+them with a MemWr with meta I, installs a new line into the emptied way, and misses once more. The
+interface allows only the new line as the victim of that miss. The case passes on the RTL, and all sixteen
+bench items pass with it.
+
+Sign-off draws its mutants from a fixed seed, and the two survivors of the last bullet above are numbers 1
+and 11 of that draw. Each was built into sign-off's mutated netlist and switched on with its
+``+signoff_mutant`` number, as the mutants check does, with the RTL files left unchanged:
+
+======================================================  ==============================  ==============
+Mutant                                                  Earlier bench, all twelve runs  ``models`` now
+======================================================  ==============================  ==============
+1, ``bi_engine`` ``g_entry[7].held_line[5]`` stuck at 0  survives                        caught
+11, ``hazard_check`` way compare inverted               survives                        caught
+======================================================  ==============================  ==============
+
+Both fail in the new case alone: the miss in set 52 gets no BISnp, and two Decision rule 3c checks follow.
+The case reaches entry 7 and entry 11 through the order in which entries are taken, which the interface
+leaves free, so an RTL that takes entries in another order can pass it without exercising these two
+compares. The whole mutants check with this bench is in the sign-off record.
