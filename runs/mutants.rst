@@ -50,12 +50,12 @@ Sign-off draws its mutants from a fixed seed, and the two survivors of the last 
 and 11 of that draw. Each was built into sign-off's mutated netlist and switched on with its
 ``+signoff_mutant`` number, as the mutants check does, with the RTL files left unchanged:
 
-======================================================  ==============================  ==============
-Mutant                                                  Earlier bench, all twelve runs  ``models`` now
-======================================================  ==============================  ==============
-1, ``bi_engine`` ``g_entry[7].held_line[5]`` stuck at 0  survives                        caught
-11, ``hazard_check`` way compare inverted               survives                        caught
-======================================================  ==============================  ==============
+========================================================  ==============================  ==============
+Mutant                                                    Earlier bench, all twelve runs  ``models`` now
+========================================================  ==============================  ==============
+1, ``bi_engine`` ``g_entry[7].held_line[5]`` stuck at 0   survives                        caught
+11, ``hazard_check`` way compare inverted                 survives                        caught
+========================================================  ==============================  ==============
 
 Both fail in the new case alone: the miss in set 52 gets no BISnp, and two Decision rule 3c checks follow.
 The case reaches entry 7 and entry 11 through the order in which entries are taken, which the interface

@@ -17,16 +17,16 @@ Both needed the router's extra iterations and then had no overflow::
 
 On the 303 um outline (101,044 nets, 1.23 m of wire):
 
-=====  ========  ========  ========
-Layer  Resource  Demand    Usage
-=====  ========  ========  ========
-M2     777,528   381,368   49.1%
-M3     1,092,811 466,310   42.7%
-M4     845,543   407,323   48.2%
-M5     860,810   221,656   25.8%
-M6     610,756   266,324   43.6%
-M7     616,075   37,603    6.1%
-=====  ========  ========  ========
+=====  =========  ========  ========
+Layer  Resource   Demand    Usage
+=====  =========  ========  ========
+M2     777,528    381,368   49.1%
+M3     1,092,811  466,310   42.7%
+M4     845,543    407,323   48.2%
+M5     860,810    221,656   25.8%
+M6     610,756    266,324   43.6%
+M7     616,075    37,603    6.1%
+=====  =========  ========  ========
 
 M7 carries almost nothing and M5 a quarter, so the layer assignment, not the tracks, sets the extra
 iterations. The first demand map took the worst gcell of each tile and showed every tile over the
@@ -131,17 +131,17 @@ markers it left then lay on fixed shapes alone (``Rect Only``) and fell by a few
 now stops after 20 passes (``-droute_end_iter 20``). Run again from the same global route on twelve
 cores, it took 8,510 s with extraction, and the markers fell as before, pass for pass:
 
-==========  ========  ==========
-Pass        Markers   Minutes
-==========  ========  ==========
-0           45,225    24.5
-1           8,799     24.7
-2           7,171     19.1
-3           668       10.2
-4 to 9      344 to 181  1.5 to 3.3 each
-10 to 19    165 to 96   2.1 to 6.2 each
-20          57        1.3
-==========  ========  ==========
+==========  ===========  ===============
+Pass        Markers      Minutes
+==========  ===========  ===============
+0           45,225       24.5
+1           8,799        24.7
+2           7,171        19.1
+3           668          10.2
+4 to 9      344 to 181   1.5 to 3.3 each
+10 to 19    165 to 96    2.1 to 6.2 each
+20          57           1.3
+==========  ===========  ===============
 
 The route holds 1,009,373 um of wire and 1,188,128 vias. The 57 markers are 39 on M4 and 18 on M5,
 three at each of 19 places on 15 nets. Read back from the database, each of the 15 is a trunk net of
