@@ -5,13 +5,13 @@ The specification plans 8 tracker ways and accepts 6 to 10, to come nearest 50,0
 The first synthesis of the full top (``make synth`` on the first complete RTL) gave 59,925 cells with
 15,051 flops and 376 clock gates. The same RTL was then synthesized at each end of the range:
 
-=====  ================  =========
+=====  =================  =========
 Ways   Synthesized cells  SRAMs
-=====  ================  =========
-6      58,327            10
-8      59,925            12
-10     63,885            14
-=====  ================  =========
+=====  =================  =========
+6      58,327             10
+8      59,925             12
+10     63,885             14
+=====  =================  =========
 
 A way costs about 1,390 cells and 180 flops, so the way count cannot bring the block near 50,000 cells.
 Most of the size is in the 512-bit data stages, the receive and response buffers, the decoders and the
