@@ -53,14 +53,11 @@ if {$setup_before >= 0 && $hold_before >= 0} {
 # Global routing tracks the edits from here, so that only the changed nets are routed again.
 global_route -start_incremental
 
-# Repair slew, then setup over a fifth of the failing endpoints in one pass, then hold
-set eco_repair_tns 20
-set eco_passes 1
-set eco_iterations 150
+# Repair slew, then hold
+# Setup is not repaired here. On the extraction of the clean route the repair stopped twice in its second
+# iteration on an assertion in the database's journal (commitEco, stack empty), with and without
+# rebuffering, and what it misses lies on the response data's long nets, which need an RTL change.
 repair_design
-# Buffer removal is left out, since the router's incremental mode stopped on the merged net with GRT-0703.
-repair_timing -setup -setup_margin $setup_margin -repair_tns $eco_repair_tns -max_passes $eco_passes \
-    -max_iterations $eco_iterations -max_utilization $repair_max_utilization -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
 
 # Legalize only the new and resized cells

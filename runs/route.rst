@@ -253,3 +253,70 @@ the select of the 512 data muxes. It reaches them through a chain of placement b
 half of the block, and the same path met by 9.5 ps on the placement estimate. The router's layer
 assignment of these long nets costs about 300 ps, and the select needs copies of its register placed
 along the edge, which is an RTL change.
+
+Detailed route with the spacing-only trunk rule (run route_7)
+-------------------------------------------------------------
+
+Run route_7 routes the global route of run route_6 in detail on twelve threads. The trunk's non-default
+rule now keeps the layer's width and doubles the spacing (commit 82519a1), and the router ended with no
+marker after nine passes, in 52 minutes against 141 for run route_5:
+
+==========================  ===========  ===========
+Pass                        Markers      Wire (um)
+==========================  ===========  ===========
+0                           47,165       1,076,008
+1                           10,755       1,073,232
+2                           8,474        1,072,651
+3                           500          1,073,263
+4                           21           1,073,306
+5 to 7 (guide tiles)        12 to 11     1,073,310
+8 (stubborn tiles)          0            1,073,321
+==========================  ===========  ===========
+
+The route has 1,224,066 vias. The finish stage found no antenna violation and every routed signal net on
+M7 or below, and the ECO stage read its extraction at both corners under the flow's constraints::
+
+    worst slack max -380.28
+    worst slack min -51.18
+    tns max -153931.92
+    tns min -8945.54
+
+Setup is 72 ps worse than the global-route estimate. A timing session on the same extraction at SS alone
+grouped the 1,595 failing endpoints by the registers at their ends:
+
+==============================================================================  =========
+Start and end                                                                   Endpoints
+==============================================================================  =========
+``response_path.read_pointer_reg`` to ``ltx_data_reg``                          504
+``response_path.read_pointer_reg`` to ``egress.fabric_data_reg``                252
+``decision.outcome_reg`` to ``egress.data_stage.data_out_reg``                  209
+``slot_stage3.data_out_reg`` to ``egress.data_stage.data_out_reg``              101
+``bi_engine.walk_held_reg`` to ``address_decoder.inserted_windows_reg``         85
+``scan_en`` to ``response_path.g_buffer[*].held_data_reg`` (SE)                 61
+``egress.insert_stage.data_out_reg`` to ``address_decoder.granule_copies_reg``  60
+others, in 30 groups                                                            323
+==============================================================================  =========
+
+The worst path (-380.3 ps) runs from ``read_pointer_reg[0]`` through four placement buffers to the
+receive buffer's slot mux and then through three more to ``ltx_data_reg[59]``. Two of those buffers
+drive long routed wires and take 272 and 208 ps. The pointer selects 1,024 mux inputs (the ``ltx_`` and
+fabric data), and the mux output crosses from the crossbar half of the south edge to the link half. Copies
+of the pointer for each data lane, or a register stage on the data between the two halves, would cut
+this path, and both are RTL changes that this run calls for.
+
+ECO on the clean route (run eco_2)
+----------------------------------
+
+The ECO stage read the extraction of run route_7. Slew repair put 143 buffers on 260 nets and took setup
+from -380.3 to -282.3 ps at the start of the setup repair. The setup repair's rebuffering then failed on
+the long nets of the response data, and in its second iteration the tool stopped::
+
+    [WARNING RSZ-0075] makeBufferedNet failed for driver response_path.read_pointer_reg\[1\]/QN
+    stl_stack.h:232: ... std::stack<odb::dbJournal*>::top() ...: Assertion '!this->empty()' failed.
+     6# odb::dbDatabase::commitEco(odb::dbBlock*)
+     7# rsz::Resizer::journalEnd()
+     8# rsz::RepairSetup::repairSetup_Legacy(...)
+
+The second try left rebuffering out (``-skip_buffering``) and stopped on the same assertion in the same
+iteration, so the failure is not in the rebuffering. The stage now repairs slew and hold only. Setup is
+bound by the response data's long nets, which sizing alone would not have closed.

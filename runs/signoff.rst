@@ -140,3 +140,71 @@ Script                   Result  Figures
 
 The stitch had left 39.3 um at most, and the tree stage's legalization is the only later step that
 moves cells, so the hop grew there.
+
+Clean route without ECO (run signoff_2)
+=======================================
+
+Run ``signoff_2`` judged the detailed route of run ``route_7`` after the finish stage and stream-out,
+without ECO, as a copy of the routed database in a build folder of its own (``-D build``). The RTL is
+that of commit 61c758f, the flow that of commit c2fd55a, and the bench that of commit c05d582. The run
+used seven cores and took 85 minutes. It was not recorded (``--record``), so the record check compared
+it with the figures of run signoff_1.
+
+It ended ``SIGNOFF FAIL``. 23 checks passed. Routing and drc failed only because their pending rows had
+nothing left to cover, record failed on the figures of the earlier run, and slack, clocks and electrical
+stayed open.
+
+================  ========  ===========================================================================
+Check             Result    Figures
+================  ========  ===========================================================================
+bench             pass      16 of 16, 1.0 decisions a cycle, 72 GB/s write and read, MBIST 1,438 cycles
+coverage          pass      99.57% of lines, 99.57% of branches
+mutants           pass      28 of 30, 19 of 20 in control logic
+gatesim           pass      24 of 24 on the synthesized and the final netlist
+size              pass      68,795 cells synthesized, 63,792 without buffers and ties
+placement         pass      86,765 cells, 50.2% utilization
+routing           clean     no open, short or rule violation, nothing above M7
+drc               clean     no marker beyond the rules that stock blocks break, on 84 of 416 windows
+lvs               pass      7 of 7
+power             pass      82.6 mW at TT on the workload, 16.2 mW of it in the clock
+ir                pass      14.4 mV (2.05%) on VDD, 12.5 mV (1.79%) on VSS
+slack             open      48 of 72 items pass, setup -380.3 ps, hold -69.2 ps
+clocks            open      port registers up to 95.3 ps from the mean at SS, clock slew 224.2 ps at TT
+electrical        open      695 pins over the slew limit at SS
+================  ========  ===========================================================================
+
+Slack at each corner, mode func, with the worst path:
+
+=================  ==========  ======================================================================
+Item               Slack (ps)  Worst path and count
+=================  ==========  ======================================================================
+setup, SS          -380.3      ``response_path.read_pointer_reg[0]`` to ``ltx_data_reg[59]``, 1,533 endpoints
+setup, TT          -175.1      same path, 134 endpoints
+setup, FF          -56.0       same path, 3 endpoints
+output setup, SS   -71.0       ``ltx_data_reg[2]`` to ``ltx_data[2]``, 1 of 1,313 outputs
+hold, SS           -17.8       ``xrs_data[13]`` to ``response_path.g_buffer[0].held_data_reg[13]``, 9
+hold, TT           -35.4       ``xrs_data[11]`` to ``g_buffer[0].held_data_reg[11]``, 143
+hold, FF           -48.1       same input, 670 endpoints
+hold, shift, SS    -69.2       ``core_rst_n`` to ``core_reset_sync.stage1_reg``, 11
+=================  ==========  ======================================================================
+
+Against run signoff_1 the clock-gate enables and the ``ltx_`` send logic have left the setup list, and
+the scan-out latches the port-skew list. Outputs went from 95 misses (-240.9 ps) to one, and hold at FF from -86.1 to -48.1 ps.
+Setup is now bound by the response data, whose cause is in ``runs/route.rst`` (run route_7).
+
+The worst port registers are ``ltx_data`` registers clocked late (``ltx_data_reg[468]`` at 585.4 ps
+against a mean of 490.1 ps at SS) and receive registers clocked early at TT and FF. The clock slew
+miss is at the scan-out latch of chain 0 and 55 more pins.
+
+The project's own scripts on the same final netlist and database:
+
+=======================  ======  ===========================================================
+Script                   Result  Figures
+=======================  ======  ===========================================================
+``check_reset_x``        pass    no control output unknown after reset (four-state Icarus)
+``check_scan_shift``     pass    32 chains of 505 or 506 flops, 570 shift cycles
+``check_chains``         fail    one hop of 40.5 um (chain 31, limit 40.0 um)
+``check_mbist_tap``      pass    IDCODE read, all 12 memories clean, 1,436 core cycles
+``check_slvt``           pass    6.9% SLVT of 86,765 cells (limit 35%)
+``check_floorplan.tcl``  pass    50.2% with 92,198 cells and taps, pins, memories, layers
+=======================  ======  ===========================================================

@@ -9,46 +9,46 @@ request and 64 bytes each way per cycle. The block is one flat level, `greywacke
 1.125 GHz (888.8 ps) at the slow corner (SS, 0.63 V, 100 C), with 12 SRAM macros, full scan, and MBIST
 run through an IEEE 1149.1 TAP.
 
-![Routed greywacke_psp on the frozen outline (run route_5), signal wires on M2 to M7 by layer, SRAM row along the north edge](runs/route_layout.png)
+![Routed greywacke_psp on the frozen outline (run route_7), signal wires on M2 to M7 by layer, SRAM row along the north edge](runs/route_layout.png)
 
 The block is **not signed off**. The RTL is frozen, and the outline with it (core 313.038 x 125.010 um).
-It is placed, clock-tree built, routed with 57 router markers left, filled and streamed out, and the
-first whole `signoff run` has judged that layout (run signoff_1, `runs/signoff.rst`). It ended in
-SIGNOFF FAIL. Function, logic, LVS, grid, macros, power and IR drop pass. Slack, clocks, slew, routing
-and the deck's DRC fail, and the misses stand in `signoff/pending` with their figures and causes. The
-ECO stage did not finish on the routed database, so these figures are those of the route without it.
-The open items are listed below.
+The RTL of commit 61c758f is placed, clock-tree built, routed with no marker, filled and streamed out,
+and a whole `signoff run` has judged that layout without ECO (run signoff_2, `runs/signoff.rst`). It
+ended in SIGNOFF FAIL. Function, logic, placement, routing, DRC, LVS, grid, macros, power and IR drop
+pass. Setup, hold, port-register skew, clock slew and signal slew miss and stand in `signoff/pending`
+with their figures and causes. Routing and DRC failed only on the pending rows that the clean route made
+stale, and the record check on the figures of the earlier run. The open items are listed below.
 
 ## Targets and results
 
 | Target | Bar | Measured | Run |
 |---|---|---|---|
-| Placed setup slack at SS, every mode (ideal clocks, 5% OCV) | met before the clock tree | met to 0.1 ps | `runs/place.rst`, run place_7 |
-| Decisions per cycle (bench `test=workload`) | 1.0 | 1.000 | sign-off bench, commit 9305fac |
-| Write throughput (bench `test=workload`) | 72 GB/s | 72.0 GB/s | sign-off bench, commit 9305fac |
-| Read throughput over 2,048 lines (bench `test=read`) | 72 GB/s | 72.0 GB/s | sign-off bench, commit 9305fac |
+| Placed setup slack at SS, every mode (ideal clocks, 5% OCV) | met before the clock tree | met | `runs/place.rst`, run place_8 |
+| Decisions per cycle (bench `test=workload`) | 1.0 | 1.000 | sign-off bench, run signoff_2 |
+| Write throughput (bench `test=workload`) | 72 GB/s | 72.0 GB/s | sign-off bench, run signoff_2 |
+| Read throughput over 2,048 lines (bench `test=read`) | 72 GB/s | 72.0 GB/s | sign-off bench, run signoff_2 |
 | Ingress to egress register, no contention | at most 8 cycles | 5 cycles (6th cycle after transfer on `xrq_`) | bench latency checks |
-| Bench runs on the RTL | all pass | 12 of 12 | sign-off bench, run signoff_1 |
-| Bench on the synthesized and the final netlist | all pass | 24 of 24 | sign-off gatesim, run signoff_1 |
-| RTL line and branch coverage (in CI) | 90% | 99.6% of lines, 99.6% of branches | sign-off coverage, run signoff_1 |
-| Mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | sign-off mutants, run signoff_1 |
-| Equivalence, RTL match, structure, size, crossings | pass | pass | sign-off on the final netlist, run signoff_1 |
-| Cells | about 50,000 (ceiling 100,000) | 83,439 placed with taps, 97,581 with taps in the final layout | `runs/place.rst`, runs place_7 and signoff_1 |
+| Bench runs on the RTL | all pass | 16 of 16 | sign-off bench, run signoff_2 |
+| Bench on the synthesized and the final netlist | all pass | 24 of 24 | sign-off gatesim, run signoff_2 |
+| RTL line and branch coverage (in CI) | 90% | 99.6% of lines, 99.6% of branches | sign-off coverage, run signoff_2 |
+| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | sign-off mutants, run signoff_2 |
+| Equivalence, RTL match, structure, size, crossings | pass | pass | sign-off on the final netlist, run signoff_2 |
+| Cells | about 50,000 (ceiling 100,000) | 68,795 synthesized, 77,058 placed with taps, 92,198 with taps in the final layout | runs place_8 and signoff_2 |
 | SRAMs | 12 | 12 | floorplan |
-| Utilization | 52% at RTL freeze | 45.7% placed, 51.2% final without fill | runs place_7 and signoff_1 |
-| SLVT share | at most 35% | 8.9% of the final cells | `scripts/check_slvt`, run signoff_1 |
-| Scan chains | 32, lengths within 1%, hops at most 40 um | 32 chains of 496 or 497 flops, 3,118 lockup latches, one hop of 40.1 um on the final database (39.3 um at the stitch), shift simulation passes | `scripts/check_chains` and `scripts/check_scan_shift`, run signoff_1 |
-| Port-register clock arrival | within 30 ps of the mean | 43.1 ps slow, 30.4 ps fast after the tree, 417.0 ps at SS in the routed layout (scan-out lockup latches on the root) | `runs/cts.rst`, `runs/signoff.rst`, runs cts_4 and signoff_1 |
-| MBIST through the TAP on the final netlist | passes | passes, all 12 memories clean in 1,436 core cycles | `scripts/check_mbist_tap`, run signoff_1 |
+| Utilization | 52% at RTL freeze | 44.5% placed, 50.2% final without fill | runs place_8 and signoff_2 |
+| SLVT share | at most 35% | 6.9% of the final cells | `scripts/check_slvt`, run signoff_2 |
+| Scan chains | 32, lengths within 1%, hops at most 40 um | 32 chains of 505 or 506 flops, one hop of 40.5 um on the final database, shift simulation passes | `scripts/check_chains` and `scripts/check_scan_shift`, run signoff_2 |
+| Port-register clock arrival | within 30 ps of the mean in the flow, 44.4 ps in sign-off | 47.2 ps slow and 18.3 ps fast after the tree, 81.9 ps on the global-route estimate, 95.3 ps at SS in the routed layout | `runs/cts.rst`, `runs/route.rst`, `runs/signoff.rst`, runs cts_5, route_6 and signoff_2 |
+| MBIST through the TAP on the final netlist | passes | passes, all 12 memories clean in 1,436 core cycles | `scripts/check_mbist_tap`, run signoff_2 |
 | Protocol models | no error, each under 5 minutes | both pass, 40 s and 162 s | `doc/protocol_models.rst` |
-| Global routing | no overflow | none, after nine extra iterations | `runs/route.rst`, run route_4 |
-| Setup and hold after the clock tree, flow constraints, SS and FF | met | setup -120.0 ps (4.1 ns TNS), hold +2.1 ps | `runs/cts.rst`, run cts_4 |
-| Setup and hold on the global-route estimate, flow constraints, SS and FF | met | setup -181.5 ps (12.9 ns TNS), hold -81.0 ps | `runs/route.rst`, run route_4 |
-| Detailed routing | no marker | 57 after 20 passes, all on the clock trunk's double-width rule | `runs/route.rst`, run route_5 |
-| Setup and hold with extracted parasitics, every mode | met | setup -220.7 ps, outputs -240.9 ps, hold -90.6 ps at SS and -86.1 ps at FF, no ECO | `runs/signoff.rst`, run signoff_1 |
-| Power at the workload (TT) | about 71 mW | 82.5 mW, 16.1 mW of it in the clock | `runs/signoff.rst`, run signoff_1 |
-| Static IR drop per rail | at most 2.4% at the workload | 2.01% VDD, 1.86% VSS at 82.5 mW, 1.85% of it from M7 to the rails against 1.2% | `runs/ir.rst`, run signoff_1 |
-| DRC and LVS | clean | LVS clean, DRC fails four width and bend rules on the clock trunk | `runs/signoff.rst`, run signoff_1 |
+| Global routing | no overflow | none, after 11 extra iterations | `runs/route.rst`, run route_6 |
+| Setup and hold after the clock tree, flow constraints, SS and FF | met | setup -46.5 ps (2.6 ns TNS), hold +5.6 ps | `runs/cts.rst`, run cts_5 |
+| Setup and hold on the global-route estimate, flow constraints, SS and FF | met | setup -308.6 ps (91.8 ns TNS), hold -52.3 ps | `runs/route.rst`, run route_6 |
+| Detailed routing | no marker | none after 9 passes | `runs/route.rst`, run route_7 |
+| Setup and hold with extracted parasitics, every mode | met | setup -380.3 ps at SS (1,533 endpoints), outputs -71.0 ps (one), hold -17.8 ps at SS, -48.1 ps at FF and -69.2 ps in shift, no ECO | `runs/signoff.rst`, run signoff_2 |
+| Power at the workload (TT) | about 71 mW | 82.6 mW, 16.2 mW of it in the clock | `runs/signoff.rst`, run signoff_2 |
+| Static IR drop per rail | at most 2.4% at the workload | 2.05% VDD, 1.79% VSS at 82.6 mW | `runs/signoff.rst`, run signoff_2 |
+| DRC and LVS | clean | clean | `runs/signoff.rst`, run signoff_2 |
 
 ## Using the repository
 
@@ -85,29 +85,24 @@ OpenROAD-flow-scripts under `$FLOW_HOME`, and Debian's `rumur` for the protocol 
 
 ## Open items
 
-- The ECO stage did not finish on the routed database. Its repair on the extracted wires took setup
-  from -244.4 to -154.9 ps and hold from -84.1 to -14.1 ps with 2,745 hold buffers and 74 slew buffers
-  (7,815 nets changed), and its detailed route then stopped three times on a pin without access
-  (DRT-1231), the third time with 64,381 markers in its first pass (`runs/route.rst`, run eco_1). So no
-  ECO result, hand-off views or `make signoff` from a clean checkout exist yet.
-- Setup misses by 220.7 ps at SS on the routed database, the worst from `xrs_valid` to the response
-  path's clock-gate enables, which are clocked about 100 ps ahead of their registers. Together with the
-  decoder's granule registers, these paths call for RTL changes (the enables registered a cycle earlier,
-  and the granule sum moved a stage on), which the freeze requires a report for, and these runs are that
-  report.
-- The port registers spread too far from their mean clock arrival, so outputs miss their budget by up to
-  240.9 ps and inputs miss hold by up to 90.6 ps. The tree stage's port-balancing buffers are `BUFx2`
-  cells left beside their leaf buffers, and should be stronger and placed among their registers. The
-  scan-out lockup latches, clocked from the root, arrive about 400 ps ahead of the mean and should hang
-  on the register tree.
+- Setup misses by 380.3 ps at SS on the routed wires (run signoff_2). 1,533 endpoints miss, and half of
+  them are the `ltx_` and fabric data registers behind `response_path.read_pointer_reg`, which selects
+  1,024 mux inputs whose data then crosses from the crossbar half of the south edge to the link half.
+  The same path met by 9.5 ps on the placement estimate. Copies of the pointer for each data lane, or a
+  register stage on the data between the halves, is the RTL change that these runs call for
+  (`runs/route.rst`, run route_7). The decision outcome and the insert stage into the egress data stage
+  follow with about 300 endpoints.
+- The ECO stage's setup repair stopped twice on an assertion in the database's journal, so the stage now
+  repairs slew and hold only (`runs/route.rst`, run eco_2).
+- Port registers spread 95.3 ps from their mean at SS in the routed layout against sign-off's 44.4 ps.
+  The tree stage balances them to 47.2 ps on the placement estimate, and global routing spreads them
+  to 81.9 ps. Balancing them again at global route left one gcell over capacity and was taken out
+  (run route_6). Clock slew reaches 224.2 ps at TT at the scan-out latch of chain 0.
+- 695 pins exceed the slew limit at SS, since slew is repaired on the placement estimate before the ECO.
+- One scan hop is 40.5 um against 40 um after the tree stage's legalization.
 - The routed-layer rule that `scripts/check_floorplan.tcl` and the finish stage share
   (`flow/routed_layers.tcl`) was seen to fail once by hand, on the final database of run route_5 with an
   M8 wire added to one net. CI builds no routed database, so that case is not kept as a test.
-- The clock trunk's non-default rule doubles the width, which the deck's width rules forbid (M4.W.3,
-  M5.W.3) and which leaves the router's 57 markers. The rule should keep the LEF's width or triple it.
-- 545 pins exceed the slew limit at SS, most of them scan enables, since slew was repaired on the
-  placement estimate only.
-- The grid meets 2.4% in all but takes 1.85% from M7 to the rails against the 1.2% budgeted, most of it
-  in the M5 and M6 straps, while M8 and M9 take 0.16% (`runs/ir.rst`).
-- Hold repair took 8,021 buffers at the tree stage, so the block holds 97,581 cells with its taps
-  against the planned 50,000 (ceiling 100,000).
+- The block holds 92,198 cells with its taps against the planned 50,000 (ceiling 100,000), 8,975 of
+  them hold buffers from the tree stage.
+- Three mutants survive (`runs/mutants.rst`).
