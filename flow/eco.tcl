@@ -50,9 +50,6 @@ if {$setup_before >= 0 && $hold_before >= 0} {
 }
 
 # Repair on the extracted wires
-# Global routing tracks the edits from here, so that only the changed nets are routed again.
-global_route -start_incremental
-
 # Repair slew, then hold
 # Setup is not repaired here. On the extraction of the clean route the repair stopped twice in its second
 # iteration on an assertion in the database's journal (commitEco, stack empty), with and without
@@ -110,14 +107,38 @@ proc clear_wires {names} {
     }
 }
 
-# Route the changed nets
-clear_wires [dict keys $touched]
-global_route -end_incremental
+# Route every signal net again
+# Routing only the changed nets did not converge on the clean route of run route_7. The detailed router
+# still had 12,757 markers after five passes, shorts and end-of-line spacing on M2 to M4 around the new
+# hold buffers. Every signal wire is cleared, and the design is routed globally with the route stage's
+# settings, stopping on overflow, and then in detail.
+set signal_nets {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        lappend signal_nets [$net getName]
+    }
+}
+clear_wires $signal_nets
+set_global_routing_layer_adjustment [join $signal_layers -] $layer_adjustment
+set congestion_report $build_dir/eco_congestion.rpt
+file delete $congestion_report
+global_route -congestion_iterations 100 -congestion_report_file $congestion_report -allow_congestion -verbose
+set overflow 0
+if {[file exists $congestion_report]} {
+    set report [open $congestion_report]
+    set overflow [regexp -all -line {^\s*violation type} [read $report]]
+    close $report
+}
+if {$overflow} {
+    error "eco: global routing overflows in $overflow places, see $congestion_report"
+}
+puts "eco: global routing has no overflow"
+set_thread_count $route_threads
 
 # Clear the nets of any pin that the router finds no access to, and route again
 # A routed block can stop the router with DRT-1231 on nets that the ECO never touched. The passes are
 # capped because markers on fixed shapes alone stay through every pass, as in the main route.
-set eco_route_passes 15
+set eco_route_passes 20
 for {set attempt 1} {1} {incr attempt} {
     if {![catch {detailed_route -output_drc $eco_drc -verbose 1 -droute_end_iter $eco_route_passes} message]} {
         break

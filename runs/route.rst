@@ -320,3 +320,23 @@ the long nets of the response data, and in its second iteration the tool stopped
 The second try left rebuffering out (``-skip_buffering``) and stopped on the same assertion in the same
 iteration, so the failure is not in the rebuffering. The stage now repairs slew and hold only. Setup is
 bound by the response data's long nets, which sizing alone would not have closed.
+
+Without setup repair, the stage repaired slew (143 buffers) and hold with 2,017 buffers, from -51.2 to
+about -6.0 ps against its 6 ps margin, and legalized 2,166 cells (0.1 um on average, 24.7 um at most).
+4,209 nets changed, and only those were routed again. The detailed router did not converge:
+
+==========  ===========
+Pass        Markers
+==========  ===========
+0           56,509
+1           18,598
+2           14,746
+3           13,397
+4           12,757
+==========  ===========
+
+The markers after pass 4 were shorts (4,813), end-of-line keep-outs (4,933), end-of-line and metal
+spacing (2,413) and cut spacing (572), nearly all on M2 to M4. The run was stopped there. The stage now
+clears every signal wire after the repair, routes globally with the route stage's settings and stops on
+overflow, and routes in detail as the route stage does, since the full route of run route_7 converged
+in nine passes.

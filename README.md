@@ -93,7 +93,9 @@ OpenROAD-flow-scripts under `$FLOW_HOME`, and Debian's `rumur` for the protocol 
   (`runs/route.rst`, run route_7). The decision outcome and the insert stage into the egress data stage
   follow with about 300 endpoints.
 - The ECO stage's setup repair stopped twice on an assertion in the database's journal, so the stage now
-  repairs slew and hold only (`runs/route.rst`, run eco_2).
+  repairs slew and hold only. Routing only the nets it changed did not converge (12,757 markers after
+  five passes), so it now routes every signal net again (`runs/route.rst`, run eco_2). No ECO result has
+  been judged by sign-off yet.
 - Port registers spread 95.3 ps from their mean at SS in the routed layout against sign-off's 44.4 ps.
   The tree stage balances them to 47.2 ps on the placement estimate, and global routing spreads them
   to 81.9 ps. Balancing them again at global route left one gcell over capacity and was taken out
