@@ -340,3 +340,32 @@ spacing (2,413) and cut spacing (572), nearly all on M2 to M4. The run was stopp
 clears every signal wire after the repair, routes globally with the route stage's settings and stops on
 overflow, and routes in detail as the route stage does, since the full route of run route_7 converged
 in nine passes.
+
+Read-pointer copies, an experiment to global route (run route_8)
+----------------------------------------------------------------
+
+To measure the RTL change that run route_7 calls for, the RTL of commit 61c758f was changed in a copy of
+the repository: the receive buffer's head data is read through 16 copies of the read pointer, one for
+each 32-bit lane, and the header through one more, each loaded from ``read_pointer_next``. All sixteen
+bench items passed on it. It synthesized to 69,275 cells and went through placement, the tree and
+global routing with the flow of commit 2d01f29. Its scan stitch left one hop of 41.6 um in chain 31,
+which stops the stitch stage, so the experiment ran with the hop limit raised to 45 um, and it says
+nothing about the chains.
+
+A timing session of its own on each global route, at SS under the flow's constraints, grouped the
+failing endpoints:
+
+==============================================================  ===================  ===================
+Start and end                                                   route_6              experiment
+==============================================================  ===================  ===================
+read pointer or its copies to ``ltx_data_reg``                  450, -248.3 ps       40, -142.9 ps
+read pointer to ``egress.fabric_data_reg``                      72, -122.5 ps        none
+read pointer to ``ltx_hdr_reg`` and ``egress.fabric_tag_reg``   46, -105.2 ps        none
+``scan_en`` to the receive buffer's scan enables                106, -209.8 ps       539, -436.3 ps
+all                                                             -248.3 ps, 62.2 ns   -436.3 ps, 123.1 ns
+==============================================================  ===================  ===================
+
+The copies remove nearly every read-pointer miss. The scan enables of the receive buffer's 2,048
+registers miss in both placements and far more in the experiment's, so ``scan_en``'s distribution to
+them needs its own fix before the change pays off as a whole. The change is not in the repository,
+since its placement also breaks the stitch stage's hop limit.
