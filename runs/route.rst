@@ -369,3 +369,31 @@ The copies remove nearly every read-pointer miss. The scan enables of the receiv
 registers miss in both placements and far more in the experiment's, so ``scan_en``'s distribution to
 them needs its own fix before the change pays off as a whole. The change is not in the repository,
 since its placement also breaks the stitch stage's hop limit.
+
+ECO with a full reroute (run eco_3)
+-----------------------------------
+
+Run eco_3 is the ECO stage of commit 8a90f5a on the clean route of run route_7. It repaired slew (143
+buffers on 260 nets) and hold (2,017 buffers), cleared every signal wire, routed globally with no
+overflow after 12 extra iterations (8 min 30 s), and routed in detail to no marker in nine passes:
+
+==========  ===========
+Pass        Markers
+==========  ===========
+0           49,932
+1           11,425
+2           9,436
+3           437
+4           34
+5 to 7      6 to 5
+8           0
+==========  ===========
+
+The stage took 71 minutes. On its own extraction at both corners, under the flow's constraints::
+
+    eco: setup WNS -380.3 to -429.1 ps, hold WNS -51.2 to -26.1 ps
+    tns max -186484.95
+    tns min -1605.93
+
+Hold improved, and setup lost 48.8 ps, as the new route and the hold buffers lengthened the response
+data's paths further. The finish stage found no marker and every signal net on M7 or below.

@@ -24,3 +24,4 @@ route_6,global_route,cts_5,,,50.0,-308.6,-91838.0,-52.3,none after 11 extra iter
 route_7,detail_route,route_6,,,50.0,-380.3,-153931.9,-51.2,none (global),0 markers after 9 passes,19647,route.rst
 signoff_2,signoff,route_7 filled without ECO,68795,86765,50.2,-380.3,-149300.0,-69.2,,0 deck markers beyond the stock rules and 0 router markers,19647,signoff.rst
 route_8,global_route,61c758f with read-pointer copies (experiment not in the repository),69275,,,-436.3,-123103.8,-41.6,none,,,route.rst
+eco_3,eco,route_7 with a full reroute,,,,-429.1,-186485.0,-26.1,none after 12 extra iterations,0 markers after 9 passes,,route.rst
