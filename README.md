@@ -94,8 +94,9 @@ OpenROAD-flow-scripts under `$FLOW_HOME`, and Debian's `rumur` for the protocol 
   follow with about 300 endpoints.
 - The ECO stage's setup repair stopped twice on an assertion in the database's journal, so the stage now
   repairs slew and hold only. Routing only the nets it changed did not converge (12,757 markers after
-  five passes), so it now routes every signal net again (`runs/route.rst`, run eco_2). No ECO result has
-  been judged by sign-off yet.
+  five passes), so it now routes every signal net again (`runs/route.rst`, run eco_2). With that, run
+  eco_3 routed to no marker in nine passes and took hold from -51.2 to -26.1 ps and setup from -380.3 to
+  -429.1 ps on its own extraction. Its sign-off run had not ended when these figures were written.
 - Port registers spread 95.3 ps from their mean at SS in the routed layout against sign-off's 44.4 ps.
   The tree stage balances them to 47.2 ps on the placement estimate, and global routing spreads them
   to 81.9 ps. Balancing them again at global route left one gcell over capacity and was taken out
