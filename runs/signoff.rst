@@ -208,3 +208,49 @@ Script                   Result  Figures
 ``check_slvt``           pass    6.9% SLVT of 86,765 cells (limit 35%)
 ``check_floorplan.tcl``  pass    50.2% with 92,198 cells and taps, pins, memories, layers
 =======================  ======  ===========================================================
+
+After the ECO (run signoff_3)
+=============================
+
+Run ``signoff_3`` judged the final layout of the whole back end with the ECO of run eco_3 (commit
+8a90f5a), on the RTL of commit 61c758f. It used seven cores, took 80 minutes and was recorded
+(``--record`` wrote ``runs/signoff.csv``). It ended ``SIGNOFF OPEN``: 25 checks passed, and every miss
+is on the pending list (slack, clocks and electrical).
+
+==============  ===================================  ===================================
+Figure          signoff_2 (no ECO)                   signoff_3 (ECO)
+==============  ===================================  ===================================
+setup, SS       -380.3 ps, 1,533 endpoints           -429.1 ps, 1,888 endpoints
+setup, TT, FF   -175.1 ps, -56.0 ps                  -183.7 ps, -49.5 ps
+output setup    -71.0 ps, one output                 met
+hold, SS        -17.8 ps, 9 endpoints                -3.1 ps, one endpoint
+hold, TT, FF    -35.4 ps, -48.1 ps (670 at FF)       -10.6 ps, -23.6 ps (171 at FF)
+hold, shift     -69.2 ps                             -70.4 ps
+port skew, SS   95.3 ps                              91.1 ps
+clock slew, TT  224.2 ps, 56 pins                    201.1 ps, 60 pins
+slew, SS        695 pins                             691 pins
+routing, DRC    clean                                clean
+LVS             pass                                 pass
+power           82.6 mW                              83.0 mW
+IR drop         2.05% VDD, 1.79% VSS                 2.05% VDD, 1.79% VSS
+cells, util.    86,765, 50.2%                        88,925, 50.6%
+==============  ===================================  ===================================
+
+The ECO's 2,017 hold buffers took hold at FF from 670 failing endpoints to 171, and the full reroute
+cost 48.8 ps of setup on the response data. The hold miss in shift is the reset input against the
+reset synchronizer. In run signoff_2 that synchronizer was clocked 92 ps after the register that the
+input budget refers to, and the ECO's hold repair, which works under the flow's constraints, left it.
+
+The project's own scripts on the same final netlist and database, and the final views:
+
+=======================  ======  ===========================================================
+Script                   Result  Figures
+=======================  ======  ===========================================================
+``check_reset_x``        pass    no control output unknown after reset (four-state Icarus)
+``check_scan_shift``     pass    32 chains of 505 or 506 flops
+``check_chains``         fail    one hop of 40.5 um (chain 31, limit 40.0 um)
+``check_mbist_tap``      pass    IDCODE read, all 12 memories clean, 1,436 core cycles
+``check_slvt``           pass    6.8% SLVT (limit 35%)
+``check_floorplan.tcl``  pass    50.6% with 94,358 cells and taps, pins, memories, layers
+port-skew report         fail    91.1 ps slow, 61.8 ps fast (limit 30 ps)
+=======================  ======  ===========================================================
