@@ -16,7 +16,9 @@ The RTL of commit 61c758f is placed, clock-tree built, routed with no marker, re
 ECO and routed again with no marker, filled and streamed out. A whole `signoff run` of that layout (run
 signoff_3, `runs/signoff.rst`) ended in SIGNOFF OPEN. Function, logic, placement, routing, DRC, LVS,
 grid, macros, power and IR drop pass. Setup, hold, port-register skew, clock slew and signal slew miss
-and stand in `signoff/pending` with their figures and causes. The open items are listed below.
+and stand in `signoff/pending` with their figures and causes. The stages ran through make from an empty
+build folder, with the ECO stage changed between two runs, so one uninterrupted `make signoff` from a
+clean checkout has not yet run. The open items are listed below.
 
 ## Targets and results
 
