@@ -242,6 +242,21 @@ proc balance_port_registers {tag} {
     }
 }
 
+# Route globally and count the overflow in the congestion report
+proc route_globally {congestion_report} {
+    global signal_layers layer_adjustment
+    set_global_routing_layer_adjustment [join $signal_layers -] $layer_adjustment
+    file delete $congestion_report
+    global_route -congestion_iterations 100 -congestion_report_file $congestion_report -allow_congestion -verbose
+    if {![file exists $congestion_report]} {
+        return 0
+    }
+    set report [open $congestion_report]
+    set overflow [regexp -all -line {^\s*violation type} [read $report]]
+    close $report
+    return $overflow
+}
+
 # Report the spread of clock arrival at the port registers, against their mean and the mean of every register
 proc report_port_skew {limit} {
     set ports {}

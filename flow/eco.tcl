@@ -119,16 +119,8 @@ foreach net [$block getNets] {
     }
 }
 clear_wires $signal_nets
-set_global_routing_layer_adjustment [join $signal_layers -] $layer_adjustment
 set congestion_report $build_dir/eco_congestion.rpt
-file delete $congestion_report
-global_route -congestion_iterations 100 -congestion_report_file $congestion_report -allow_congestion -verbose
-set overflow 0
-if {[file exists $congestion_report]} {
-    set report [open $congestion_report]
-    set overflow [regexp -all -line {^\s*violation type} [read $report]]
-    close $report
-}
+set overflow [route_globally $congestion_report]
 if {$overflow} {
     error "eco: global routing overflows in $overflow places, see $congestion_report"
 }

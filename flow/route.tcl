@@ -70,20 +70,12 @@ if {$step eq "global"} {
     set ::clock_tree_built 1
     read_constraints
     set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-    set_global_routing_layer_adjustment [join $signal_layers -] $layer_adjustment
 
     # Route globally and stop on overflow
     # Congestion is judged from the report before anything else, so a congested placement never reaches the
     # detailed router.
     set congestion_report $build_dir/congestion.rpt
-    file delete $congestion_report
-    global_route -congestion_iterations 100 -congestion_report_file $congestion_report -allow_congestion -verbose
-    set overflow 0
-    if {[file exists $congestion_report]} {
-        set report [open $congestion_report]
-        set overflow [regexp -all -line {^\s*violation type} [read $report]]
-        close $report
-    }
+    set overflow [route_globally $congestion_report]
     write_congestion_map $build_dir/congestion_map.txt 10.0
     if {$overflow} {
         write_db $build_dir/8_global_route_congested.odb
