@@ -141,6 +141,8 @@ ci-flow: $(BUILD)/4_global_place.odb $(BUILD)/5_detail_place.odb
 # Sign-off's function checks, as CI runs them
 SIGNOFF_CONFIG := signoff/greywacke_psp.toml
 SIGNOFF_CORES ?= 8
+# Extra flags for the whole sign-off, such as --record
+SIGNOFF_ARGS ?=
 ci-function: macro-views
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_function
 
@@ -177,7 +179,7 @@ check-bump-sources: $(BUILD)/3_pdn.odb
 signoff: place macro-views check-bump-sources
 	$(MAKE) -f flow/backend.mk backend
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/greywacke_psp || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff/greywacke_psp || status=1; \
 	for check in "scripts/check_reset_x $(BUILD)/final.v" \
 		"scripts/check_scan_shift $(BUILD)/final.v flow/scan_chains.csv" \
 		"scripts/check_chains $(BUILD)/final.odb flow/scan_chains.csv" \

@@ -150,9 +150,12 @@ if {$mode eq "flow"} {
 }
 
 # Reset
-# In shift the reset bypasses its synchronizer, so the tester drives it like a scan input.
+# In shift the reset bypasses its synchronizer, so the tester drives it like a scan input. The flow keeps
+# the shift hold check, so that repair covers the path into the synchronizer's first stage.
 if {$mode eq "shift"} {
     set_input_delay {*}$core_arrival -max $scan_budget [get_ports core_rst_n]
+}
+if {$mode in {shift flow}} {
     set_input_delay {*}$core_arrival -min 0 [get_ports core_rst_n]
 }
 # Hold the reset off in capture, since the tester changes it only while shifting and never between the
@@ -164,6 +167,8 @@ if {$mode eq "capture"} {
 # relation to core_clk. Outside scan it reaches only its synchronizer's first stage.
 if {$mode in {func mbist flow}} {
     set_max_delay -ignore_clock_latency 888.8 -from [get_ports core_rst_n]
+}
+if {$mode in {func mbist}} {
     set_false_path -hold -from [get_ports core_rst_n]
 }
 

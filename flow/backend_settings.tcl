@@ -62,7 +62,9 @@ set memory_clock_pins {clk rclk wclk}
 set memory_clock_buffer BUFx12f_ASAP7_75t_L
 set port_skew_limit 30.0
 set port_skew_target 20.0
-set port_skew_buffer BUFx4_ASAP7_75t_L
+# A BUFx4 drove its registers with up to 120 ps of slew at the slow corner on routed wires (run signoff_3)
+set port_skew_buffer BUFx8_ASAP7_75t_L
+set latch_clock_buffer BUFx8_ASAP7_75t_L
 # A BUFx2 adds about two thirds at the fast corner of what it adds at the slow one
 set fast_share 0.65
 # Lead of the memory clocks over the mean register clock at the fast corner, in ps
@@ -164,7 +166,7 @@ proc register_mean {latencies corner} {
 # among its registers, which delays it toward the mean. Two more rounds stack another buffer where one
 # was not enough.
 proc balance_port_registers {tag} {
-    global port_skew_target port_skew_buffer fast_share
+    global port_skew_target port_skew_buffer fast_share latch_clock_buffer
     set block [ord::get_db_block]
     set ports {}
     foreach name [port_registers] {
@@ -200,6 +202,42 @@ proc balance_port_registers {tag} {
     }
     estimate_parasitics -placement
     puts "$tag: moved $moved late port registers up the tree and removed $removed buffers left driving nothing"
+
+    # Drive the scan-out latches on a trunk net from a buffer among them
+    # Hung on a net that also feeds leaf buffers, the latches at the west edge saw up to 201 ps of clock
+    # slew at the typical corner on routed wires (run signoff_3).
+    set trunk_latches {}
+    foreach inst [$block getInsts] {
+        if {![string match scan_lockup_*_out [$inst getName]]} continue
+        set net [[$inst findITerm CLK] getNet]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                dict lappend trunk_latches [$net getName] [$inst getName]
+                break
+            }
+        }
+    }
+    set index 0
+    dict for {net names} $trunk_latches {
+        insert_buffer -buffer_cell $latch_clock_buffer -net [string map {\\ ""} $net] \
+            -load_pins [get_pins [lmap name $names {string cat $name /CLK}]] \
+            -buffer_name ${tag}_latch_clock_$index -net_name ${tag}_latch_clock_$index
+        set x 0
+        set y 0
+        foreach name $names {
+            lassign [[$block findInst $name] getLocation] latch_x latch_y
+            incr x $latch_x
+            incr y $latch_y
+        }
+        set buffer [net_driver_inst [[[$block findInst [lindex $names 0]] findITerm CLK] getNet]]
+        $buffer setLocation [expr {$x / [llength $names]}] [expr {$y / [llength $names]}]
+        $buffer setPlacementStatus PLACED
+        incr index
+    }
+    if {$index} {
+        estimate_parasitics -placement
+    }
+    puts "$tag: drove the scan-out latches on $index trunk nets from a buffer among them"
 
     # Delay early registers
     for {set round 1} {$round <= 3} {incr round} {

@@ -50,12 +50,15 @@ if {$setup_before >= 0 && $hold_before >= 0} {
 }
 
 # Repair on the extracted wires
-# Repair slew, then hold
+# Repair slew, then hold, then the slew of the nets that the hold buffers load
 # Setup is not repaired here. On the extraction of the clean route the repair stopped twice in its second
 # iteration on an assertion in the database's journal (commitEco, stack empty), with and without
 # rebuffering, and what it misses lies on the response data's long nets, which need an RTL change.
-repair_design
+# Slew is repaired with the tree stage's margin. Without it the repair found 260 nets over the limit, and
+# after the full reroute 691 pins were over (runs eco_3 and signoff_3).
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 # Legalize only the new and resized cells
 # Each keeps a site clear on both sides, so that no new cell abuts the pins of a routed one. The first ECO's

@@ -232,12 +232,23 @@ dict for {chain rows} $chain_rows {
     [$buffer findITerm Y] connect $chain_net
 
     set last_flop NULL
+    set pending_latch NULL
     foreach row $rows {
         lassign $row - position kind name branch inverted
         if {$kind eq "flop"} {
             set flop [$block findInst [string map {[ \\[ ] \\]} $name]]
             if {$flop eq "NULL"} {
                 error "scan: $name is not in the database"
+            }
+
+            # Place a lockup latch halfway between its two flops
+            # Placed beside the flop ahead of it, a latch made the whole hop to the next flop alone, and the
+            # tree stage's legalization stretched one such hop to 40.5 um (run signoff_3).
+            if {$pending_latch ne "NULL"} {
+                lassign [pin_center [$last_flop findITerm QN]] x1 y1
+                lassign [pin_center [$flop findITerm SI]] x2 y2
+                place_near $pending_latch [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]
+                set pending_latch NULL
             }
             [$flop findITerm SI] connect $chain_net
             set chain_net [[$flop findITerm QN] getNet]
@@ -259,8 +270,15 @@ dict for {chain rows} $chain_rows {
         }
         set chain_net [new_net ${name}_q]
         [$latch findITerm Q] connect $chain_net
-        lassign [pin_center [$last_flop findITerm QN]] x y
-        place_near $latch $x $y
+        if {[string match *_out $name]} {
+            lassign [pin_center [$last_flop findITerm QN]] x y
+            place_near $latch $x $y
+        } else {
+            if {$pending_latch ne "NULL"} {
+                error "scan: chain $chain has two lockup latches in a row at $name"
+            }
+            set pending_latch $latch
+        }
         incr lockups
     }
 
