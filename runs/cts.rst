@@ -216,3 +216,41 @@ The late port registers at 545 ps were not moved, so they hang on nets that no b
 flow's constraints also time the TAP on ``core_clk`` at half its period in capture, and there
 ``tms`` to ``tdo_reg`` misses by 57.1 ps, because the TAP's clock mux (an ``AND2x2`` with 17 fF of load and 141 ps
 of slew) sits below the tree and clocks ``tdo_reg`` about 100 ps ahead of the launching reference.
+
+Halfway lockups and buffered scan-out latches (run cts_6)
+---------------------------------------------------------
+
+Run cts_6 repeats the stitch and the tree on the placement of run place_8, with the flow of commit
+3264db7. Three things changed since cts_5:
+
+- Each lockup latch inside a chain is placed halfway between its two flops. Beside the flop ahead of it,
+  a latch made the whole hop alone, and legalization stretched one such hop to 40.5 um (run signoff_3).
+- Scan-out latches that hang on a net which also feeds leaf buffers get a ``BUFx8`` at their centroid.
+  Sign-off saw 201 ps of clock slew at ``scan_lockup_0_out/CLK`` at TT, on a ``BUFx16f`` net that spans
+  35 um with 18 leaf buffers and 17 latches on it.
+- The port balancing buffer is a ``BUFx8``, since the ``BUFx4`` nets reached 120 ps of slew at SS.
+
+.. code-block:: text
+
+    check_chains: 16182 flops, lengths 505 to 506 (0.20%, limit 1.0%), 3124 lockups, longest hop 37.4 um (limit 40.0)
+    cts: moved 32 late port registers up the tree and removed 1 buffers left driving nothing
+    cts: drove the scan-out latches on 8 trunk nets from a buffer among them
+    cts: round 1 delays 1612 early port registers on 106 leaf nets
+    cts: round 2 delays 588 early port registers on 54 leaf nets
+    cts: round 3 delays 246 early port registers on 32 leaf nets
+    port skew: slow: 4297 port registers, arrival 490.9 to 562.3 ps, mean 511.0 ps, all registers 514.9 ps, worst 51.2 ps
+    port skew: fast: 4297 port registers, arrival 296.8 to 327.4 ps, mean 311.0 ps, all registers 312.0 ps, worst 16.4 ps
+
+======================================  =============  =============
+Figure, flow constraints, both corners  cts_5          cts_6
+======================================  =============  =============
+Setup WNS after repair                  -46.5 ps       +0.4 ps
+Setup TNS after repair                  -2.6 ns        0
+Hold WNS after repair                   +5.6 ps        +4.5 ps
+Hold buffers                            8,975          7,296
+Port registers, worst (slow / fast)     47.2 / 18.3    51.2 / 16.4
+Area and utilization                    19,647 um2     19,532 um2, 50%
+======================================  =============  =============
+
+The check_chains line is from the stitched database, before the tree. The run stopped after the tree
+stage. Its clock slew on routed wires was not measured.

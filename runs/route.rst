@@ -397,3 +397,31 @@ The stage took 71 minutes. On its own extraction at both corners, under the flow
 
 Hold improved, and setup lost 48.8 ps, as the new route and the hold buffers lengthened the response
 data's paths further. The finish stage found no marker and every signal net on M7 or below.
+
+Slew repair with a margin in the ECO (run eco_4, repair only)
+-------------------------------------------------------------
+
+Sign-off of run signoff_3 found 691 pins over the 320 ps slew limit at SS, and the flow's own final
+report found the same 691. The ECO of run eco_3 had repaired only 260 nets, found on the extraction of
+route_7 without a margin. After the full reroute, long nets such as ``net25782`` (a ``BUFx2`` driving
+64 fF of wire across 146 um) and the ``scan_en`` branch ``net25788`` (680 ps at the far registers)
+were over.
+
+Run eco_4 ran the ECO of commit 3264db7 on route_7's database up to the end of its repairs, and
+stopped before legalization and rerouting. The slew repair now uses the tree stage's margins (20% on
+slew, 10% on load) and runs again after hold repair:
+
+.. code-block:: text
+
+    [INFO RSZ-0034] Found 720 slew violations.
+    [INFO RSZ-0038] Inserted 610 buffers in 709 nets.
+    [INFO RSZ-0046] Found 1538 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 2182 hold buffers.
+    [INFO RSZ-0034] Found 214 slew violations.
+    worst slack max -217.87
+    worst slack min -5.99
+
+Setup went from -380.3 ps to -217.9 ps before any reroute, since the worst response-data paths ran
+through the slow edges that the repair removed. 134 pins were still over 320 ps at the end, the worst
+524.3 ps at ``wire25963/A``. The second repair reported 214 nets and inserted nothing, and why it left
+these was not traced. The figures mix the extraction of route_7 with estimates on the changed nets.
