@@ -26,3 +26,5 @@ signoff_2,signoff,route_7 filled without ECO,68795,86765,50.2,-380.3,-149300.0,-
 route_8,global_route,61c758f with read-pointer copies (experiment not in the repository),69275,,,-436.3,-123103.8,-41.6,none,,,route.rst
 eco_3,eco,route_7 with a full reroute,,,,-429.1,-186485.0,-26.1,none after 12 extra iterations,0 markers after 9 passes,,route.rst
 signoff_3,signoff,eco_3 filled,68795,88925,50.6,-429.1,-173500.0,-70.4,,0 deck markers beyond the stock rules and 0 router markers,,signoff.rst
+cts_6,cts,place_8 stitched again with the flow of 3264db7,,,50.0,0.4,0.0,4.5,,,19532,cts.rst
+eco_4,eco,route_7 repairs only with a slew margin (no reroute),,,,-217.9,,-6.0,,,,route.rst
