@@ -173,76 +173,76 @@ reason = "a chain that ends on a TAP register passes it to its core_clk scan-out
 workload = "test=workload"
 
 # Feed points under the bumps, written by scripts/bump_sources.py
-# The 50 um bump array is centred on the die in 6 columns and 3 rows, with VDD at the south-west site (27.604, 11.695 um).
+# The 50 um bump array is centred on the die in 6 columns and 3 rows, with VDD at the south-west site (32.599, 13.585 um).
 # VDD and VSS alternate in a checkerboard. Each 16 um pad feeds its net where an M9 strap crosses an M8 strap beneath it.
 sources.VDD = [
-    # bump at (27.604, 11.695)
-    ["M9", 25.48, 4.68], ["M9", 25.48, 9.88], ["M9", 25.48, 15.08],
-    ["M9", 30.68, 4.68], ["M9", 30.68, 9.88], ["M9", 30.68, 15.08],
-    # bump at (127.604, 11.695)
-    ["M9", 124.28, 4.68], ["M9", 124.28, 9.88], ["M9", 124.28, 15.08],
-    ["M9", 129.48, 4.68], ["M9", 129.48, 9.88], ["M9", 129.48, 15.08],
-    ["M9", 134.68, 4.68], ["M9", 134.68, 9.88], ["M9", 134.68, 15.08],
-    # bump at (227.604, 11.695)
-    ["M9", 223.08, 4.68], ["M9", 223.08, 9.88], ["M9", 223.08, 15.08],
-    ["M9", 228.28, 4.68], ["M9", 228.28, 9.88], ["M9", 228.28, 15.08],
-    ["M9", 233.48, 4.68], ["M9", 233.48, 9.88], ["M9", 233.48, 15.08],
-    # bump at (77.604, 61.695)
-    ["M9", 72.28, 56.68], ["M9", 72.28, 61.88], ["M9", 72.28, 67.08],
+    # bump at (32.599, 13.585)
+    ["M9", 25.48, 9.88], ["M9", 25.48, 15.08], ["M9", 25.48, 20.28],
+    ["M9", 30.68, 9.88], ["M9", 30.68, 15.08], ["M9", 30.68, 20.28],
+    ["M9", 35.88, 9.88], ["M9", 35.88, 15.08], ["M9", 35.88, 20.28],
+    # bump at (132.599, 13.585)
+    ["M9", 129.48, 9.88], ["M9", 129.48, 15.08], ["M9", 129.48, 20.28],
+    ["M9", 134.68, 9.88], ["M9", 134.68, 15.08], ["M9", 134.68, 20.28],
+    # bump at (232.599, 13.585)
+    ["M9", 228.28, 9.88], ["M9", 228.28, 15.08], ["M9", 228.28, 20.28],
+    ["M9", 233.48, 9.88], ["M9", 233.48, 15.08], ["M9", 233.48, 20.28],
+    ["M9", 238.68, 9.88], ["M9", 238.68, 15.08], ["M9", 238.68, 20.28],
+    # bump at (82.599, 63.585)
     ["M9", 77.48, 56.68], ["M9", 77.48, 61.88], ["M9", 77.48, 67.08],
     ["M9", 82.68, 56.68], ["M9", 82.68, 61.88], ["M9", 82.68, 67.08],
-    # bump at (177.604, 61.695)
-    ["M9", 171.08, 56.68], ["M9", 171.08, 61.88], ["M9", 171.08, 67.08],
+    ["M9", 87.88, 56.68], ["M9", 87.88, 61.88], ["M9", 87.88, 67.08],
+    # bump at (182.599, 63.585)
     ["M9", 176.28, 56.68], ["M9", 176.28, 61.88], ["M9", 176.28, 67.08],
     ["M9", 181.48, 56.68], ["M9", 181.48, 61.88], ["M9", 181.48, 67.08],
-    # bump at (277.604, 61.695)
-    ["M9", 275.08, 56.68], ["M9", 275.08, 61.88], ["M9", 275.08, 67.08],
+    ["M9", 186.68, 56.68], ["M9", 186.68, 61.88], ["M9", 186.68, 67.08],
+    # bump at (282.599, 63.585)
     ["M9", 280.28, 56.68], ["M9", 280.28, 61.88], ["M9", 280.28, 67.08],
-    # bump at (27.604, 111.695)
-    ["M9", 25.48, 108.68], ["M9", 25.48, 113.88],
-    ["M9", 30.68, 108.68], ["M9", 30.68, 113.88],
-    # bump at (127.604, 111.695)
-    ["M9", 124.28, 108.68], ["M9", 124.28, 113.88],
-    ["M9", 129.48, 108.68], ["M9", 129.48, 113.88],
-    ["M9", 134.68, 108.68], ["M9", 134.68, 113.88],
-    # bump at (227.604, 111.695)
-    ["M9", 223.08, 108.68], ["M9", 223.08, 113.88],
-    ["M9", 228.28, 108.68], ["M9", 228.28, 113.88],
-    ["M9", 233.48, 108.68], ["M9", 233.48, 113.88],
+    ["M9", 285.48, 56.68], ["M9", 285.48, 61.88], ["M9", 285.48, 67.08],
+    # bump at (32.599, 113.585)
+    ["M9", 25.48, 108.68], ["M9", 25.48, 113.88], ["M9", 25.48, 119.08],
+    ["M9", 30.68, 108.68], ["M9", 30.68, 113.88], ["M9", 30.68, 119.08],
+    ["M9", 35.88, 108.68], ["M9", 35.88, 113.88], ["M9", 35.88, 119.08],
+    # bump at (132.599, 113.585)
+    ["M9", 129.48, 108.68], ["M9", 129.48, 113.88], ["M9", 129.48, 119.08],
+    ["M9", 134.68, 108.68], ["M9", 134.68, 113.88], ["M9", 134.68, 119.08],
+    # bump at (232.599, 113.585)
+    ["M9", 228.28, 108.68], ["M9", 228.28, 113.88], ["M9", 228.28, 119.08],
+    ["M9", 233.48, 108.68], ["M9", 233.48, 113.88], ["M9", 233.48, 119.08],
+    ["M9", 238.68, 108.68], ["M9", 238.68, 113.88], ["M9", 238.68, 119.08],
 ]
 sources.VSS = [
-    # bump at (77.604, 11.695)
-    ["M9", 74.88, 7.28], ["M9", 74.88, 12.48], ["M9", 74.88, 17.68],
+    # bump at (82.599, 13.585)
     ["M9", 80.08, 7.28], ["M9", 80.08, 12.48], ["M9", 80.08, 17.68],
-    # bump at (177.604, 11.695)
-    ["M9", 173.68, 7.28], ["M9", 173.68, 12.48], ["M9", 173.68, 17.68],
+    ["M9", 85.28, 7.28], ["M9", 85.28, 12.48], ["M9", 85.28, 17.68],
+    # bump at (182.599, 13.585)
     ["M9", 178.88, 7.28], ["M9", 178.88, 12.48], ["M9", 178.88, 17.68],
     ["M9", 184.08, 7.28], ["M9", 184.08, 12.48], ["M9", 184.08, 17.68],
-    # bump at (277.604, 11.695)
-    ["M9", 272.48, 7.28], ["M9", 272.48, 12.48], ["M9", 272.48, 17.68],
+    ["M9", 189.28, 7.28], ["M9", 189.28, 12.48], ["M9", 189.28, 17.68],
+    # bump at (282.599, 13.585)
     ["M9", 277.68, 7.28], ["M9", 277.68, 12.48], ["M9", 277.68, 17.68],
     ["M9", 282.88, 7.28], ["M9", 282.88, 12.48], ["M9", 282.88, 17.68],
-    # bump at (27.604, 61.695)
-    ["M9", 22.88, 59.28], ["M9", 22.88, 64.48],
-    ["M9", 28.08, 59.28], ["M9", 28.08, 64.48],
-    ["M9", 33.28, 59.28], ["M9", 33.28, 64.48],
-    # bump at (127.604, 61.695)
-    ["M9", 121.68, 59.28], ["M9", 121.68, 64.48],
-    ["M9", 126.88, 59.28], ["M9", 126.88, 64.48],
-    ["M9", 132.08, 59.28], ["M9", 132.08, 64.48],
-    # bump at (227.604, 61.695)
-    ["M9", 220.48, 59.28], ["M9", 220.48, 64.48],
-    ["M9", 225.68, 59.28], ["M9", 225.68, 64.48],
-    ["M9", 230.88, 59.28], ["M9", 230.88, 64.48],
-    # bump at (77.604, 111.695)
-    ["M9", 74.88, 106.08], ["M9", 74.88, 111.28], ["M9", 74.88, 116.48],
-    ["M9", 80.08, 106.08], ["M9", 80.08, 111.28], ["M9", 80.08, 116.48],
-    # bump at (177.604, 111.695)
-    ["M9", 173.68, 106.08], ["M9", 173.68, 111.28], ["M9", 173.68, 116.48],
-    ["M9", 178.88, 106.08], ["M9", 178.88, 111.28], ["M9", 178.88, 116.48],
-    ["M9", 184.08, 106.08], ["M9", 184.08, 111.28], ["M9", 184.08, 116.48],
-    # bump at (277.604, 111.695)
-    ["M9", 272.48, 106.08], ["M9", 272.48, 111.28], ["M9", 272.48, 116.48],
-    ["M9", 277.68, 106.08], ["M9", 277.68, 111.28], ["M9", 277.68, 116.48],
-    ["M9", 282.88, 106.08], ["M9", 282.88, 111.28], ["M9", 282.88, 116.48],
+    ["M9", 288.08, 7.28], ["M9", 288.08, 12.48], ["M9", 288.08, 17.68],
+    # bump at (32.599, 63.585)
+    ["M9", 28.08, 59.28], ["M9", 28.08, 64.48], ["M9", 28.08, 69.68],
+    ["M9", 33.28, 59.28], ["M9", 33.28, 64.48], ["M9", 33.28, 69.68],
+    ["M9", 38.48, 59.28], ["M9", 38.48, 64.48], ["M9", 38.48, 69.68],
+    # bump at (132.599, 63.585)
+    ["M9", 126.88, 59.28], ["M9", 126.88, 64.48], ["M9", 126.88, 69.68],
+    ["M9", 132.08, 59.28], ["M9", 132.08, 64.48], ["M9", 132.08, 69.68],
+    ["M9", 137.28, 59.28], ["M9", 137.28, 64.48], ["M9", 137.28, 69.68],
+    # bump at (232.599, 63.585)
+    ["M9", 225.68, 59.28], ["M9", 225.68, 64.48], ["M9", 225.68, 69.68],
+    ["M9", 230.88, 59.28], ["M9", 230.88, 64.48], ["M9", 230.88, 69.68],
+    ["M9", 236.08, 59.28], ["M9", 236.08, 64.48], ["M9", 236.08, 69.68],
+    # bump at (82.599, 113.585)
+    ["M9", 80.08, 111.28], ["M9", 80.08, 116.48],
+    ["M9", 85.28, 111.28], ["M9", 85.28, 116.48],
+    # bump at (182.599, 113.585)
+    ["M9", 178.88, 111.28], ["M9", 178.88, 116.48],
+    ["M9", 184.08, 111.28], ["M9", 184.08, 116.48],
+    ["M9", 189.28, 111.28], ["M9", 189.28, 116.48],
+    # bump at (282.599, 113.585)
+    ["M9", 277.68, 111.28], ["M9", 277.68, 116.48],
+    ["M9", 282.88, 111.28], ["M9", 282.88, 116.48],
+    ["M9", 288.08, 111.28], ["M9", 288.08, 116.48],
 ]
