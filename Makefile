@@ -155,7 +155,7 @@ ci-checks: $(BUILD)/synth.v
 	tests/cases/run_bad_inputs.sh
 	scripts/check_reset_x $(BUILD)/synth.v
 
-ci: ci-function ci-flow ci-early ci-checks
+ci: ci-function ci-flow ci-early ci-checks check-bump-sources
 	@echo "ci: every check ran"
 
 # SRAM views for sign-off's power

@@ -104,6 +104,13 @@ run_case macro_power_stripped "has no internal_power group" \
     python3 scripts/strip_macro_power.py "$work/macro_power_again" "$work/macro_power/fakeregfile_64x64.lib"
 run_case macro_power_no_view "missing view" python3 scripts/strip_macro_power.py "$work/macro_power" "$work/absent.lib"
 
+# Bump feed points
+sed 's/\["M9", 25.48, 9.88\]/["M9", 25.48, 4.68]/' signoff/greywacke_psp.toml >"$work/bump_moved.toml"
+run_case bump_sources_control PASS python3 scripts/bump_sources.py --check signoff/greywacke_psp.toml
+run_case bump_sources_moved "differ from those of scripts/bump_sources.py" \
+    python3 scripts/bump_sources.py --check "$work/bump_moved.toml"
+run_case bump_sources_no_config "missing input" python3 scripts/bump_sources.py --check "$work/absent.toml"
+
 # MBIST through the TAP
 run_case mbist_tap_stuck "MBIST reported a failure in queue header high" \
     scripts/check_mbist_tap "$synth_netlist" "$stuck_models"
