@@ -425,3 +425,42 @@ Setup went from -380.3 ps to -217.9 ps before any reroute, since the worst respo
 through the slow edges that the repair removed. 134 pins were still over 320 ps at the end, the worst
 524.3 ps at ``wire25963/A``. The second repair reported 214 nets and inserted nothing, and why it left
 these was not traced. The figures mix the extraction of route_7 with estimates on the changed nets.
+
+Read-pointer copies with a scan-enable tree, an experiment to global route (run route_11)
+-----------------------------------------------------------------------------------------
+
+Run route_8 left two questions: why ``scan_en`` missed at the receive buffer's scan enables, and whether
+the read-pointer copies pay off once that is mended. Run route_11 answers both on a copy of the
+repository at commit f222a5d, not in the repository.
+
+The first try put the read-pointer copies of route_8 on the flow of f222a5d. At global route it missed
+by 554.4 ps, and 785 of the misses ran from ``scan_en`` to ``response_path.g_buffer[*].held_data_reg[*]/SE``.
+The path report shows why. The enable reaches those registers through about 90 ``BUFx16f`` in series,
+``load_slew`` and ``wire`` buffers that timing-driven global placement adds along one Steiner tree of
+the enable's 16,595 loads, and arrives at 5,947 ps against the flow's 5,000 ps bound. The clean run's
+own global route (route_9) has the same chain, 30 such misses at -81.6 ps.
+
+The second try also built a tree for ``scan_en`` after the port buffers at detailed placement. The
+616 placement buffers behind the port buffer were removed, and the loads split in halves across the
+longer side of their box into groups of at most 24, each driven by a ``BUFx4``. Each level of buffers
+was grouped the same way in twelves under a ``BUFx8`` (1,024, 128, 16 and 2 buffers). The stitch ran
+with the hop limit at 45 um, since the chain writer counts a hop across a lockup latch as one: its
+chain 31 had a 41.6 um hop across a latch, which the halfway latch makes two hops of about 21 um. On
+the stitched database ``check_chains`` passed with a longest hop of 39.3 um.
+
+Failing endpoints at global route, grouped by start and end, at SS under the flow's constraints:
+
+==============================================================  ===================  ===================
+Start and end                                                   route_9 (clean run)  route_11
+==============================================================  ===================  ===================
+read pointer or its copies to ``ltx_data_reg``                  269, -221.7 ps       24, -49.2 ps
+read pointer to ``egress.fabric_data_reg``                      3, -175.3 ps         none
+``scan_en`` to the receive buffer's scan enables                30, -81.6 ps         none
+``request_windows_reg`` to ``granule_copies_reg``               none over 62.7 ps    64, -154.2 ps
+all                                                             -221.7 ps, 22.3 ns   -154.2 ps, 11.6 ns
+==============================================================  ===================  ===================
+
+With both changes the worst path moves to the address decoder, whose window registers feed the
+granule copies. Hold was -43.9 ps against -38.9 ps, and port registers 48.1 ps slow and 26.0 ps fast
+against 39.6 and 41.8. The experiment synthesized to 69,275 cells, 468 more than the frozen RTL. It was
+not routed in detail, and it has no sign-off run.

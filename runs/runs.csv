@@ -28,3 +28,4 @@ eco_3,eco,route_7 with a full reroute,,,,-429.1,-186485.0,-26.1,none after 12 ex
 signoff_3,signoff,eco_3 filled,68795,88925,50.6,-429.1,-173500.0,-70.4,,0 deck markers beyond the stock rules and 0 router markers,,signoff.rst
 cts_6,cts,place_8 stitched again with the flow of 3264db7,,,50.0,0.4,0.0,4.5,,,19532,cts.rst
 eco_4,eco,route_7 repairs only with a slew margin (no reroute),,,,-217.9,,-6.0,,,,route.rst
+route_11,global_route,61c758f with read-pointer copies and a scan_en tree (experiment not in the repository),69275,,50.0,-154.2,-11589.3,-43.9,none,,19542,route.rst
