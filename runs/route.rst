@@ -456,7 +456,7 @@ Start and end                                                   route_9 (clean r
 read pointer or its copies to ``ltx_data_reg``                  269, -221.7 ps       24, -49.2 ps
 read pointer to ``egress.fabric_data_reg``                      3, -175.3 ps         none
 ``scan_en`` to the receive buffer's scan enables                30, -81.6 ps         none
-``request_windows_reg`` to ``granule_copies_reg``               none over 62.7 ps    64, -154.2 ps
+``request_windows_reg`` to ``granule_copies_reg``               none                 64, -154.2 ps
 all                                                             -221.7 ps, 22.3 ns   -154.2 ps, 11.6 ns
 ==============================================================  ===================  ===================
 
