@@ -431,9 +431,9 @@ Read-pointer copies with a scan-enable tree, an experiment to global route (run 
 
 Run route_8 left two questions: why ``scan_en`` missed at the receive buffer's scan enables, and whether
 the read-pointer copies pay off once that is mended. Run route_11 answers both on a copy of the
-repository at commit f222a5d, not in the repository.
+repository at commit ba84b61, not in the repository.
 
-The first try put the read-pointer copies of route_8 on the flow of f222a5d. At global route it missed
+The first try put the read-pointer copies of route_8 on the flow of ba84b61. At global route it missed
 by 554.4 ps, and 785 of the misses ran from ``scan_en`` to ``response_path.g_buffer[*].held_data_reg[*]/SE``.
 The path report shows why. The enable reaches those registers through about 90 ``BUFx16f`` in series,
 ``load_slew`` and ``wire`` buffers that timing-driven global placement adds along one Steiner tree of
