@@ -461,6 +461,8 @@ all                                                             -221.7 ps, 22.3 
 ==============================================================  ===================  ===================
 
 With both changes the worst path moves to the address decoder, whose window registers feed the
-granule copies. Hold was -43.9 ps against -38.9 ps, and port registers 48.1 ps slow and 26.0 ps fast
+granule copies. Its cause is skew: ``request_windows_reg[24]`` is a port register, clocked at 555 ps
+behind two balancing buffers, and ``granule_copies_reg[67]`` is captured at 412 ps behind
+``address_decoder.decode_gate``, so 143 ps of the 154 ps miss is the clock. Hold was -43.9 ps against -38.9 ps, and port registers 48.1 ps slow and 26.0 ps fast
 against 39.6 and 41.8. The experiment synthesized to 69,275 cells, 468 more than the frozen RTL. It was
 not routed in detail, and it has no sign-off run.
