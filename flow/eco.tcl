@@ -115,12 +115,19 @@ proc clear_wires {names} {
 # still had 12,757 markers after five passes, shorts and end-of-line spacing on M2 to M4 around the new
 # hold buffers. Every signal wire is cleared, and the design is routed globally with the route stage's
 # settings, stopping on overflow, and then in detail.
+# The clock nets keep their wires, since the ECO changes none of them. Rerouted, one branch of the
+# response data's clock came 78 ps later at the fast corner, which undid the hold repair there (run eco_5).
 set signal_nets {}
+set clock_nets 0
 foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-        lappend signal_nets [$net getName]
+    if {[$net isSpecial]} continue
+    if {[$net getSigType] eq "CLOCK"} {
+        incr clock_nets
+        continue
     }
+    lappend signal_nets [$net getName]
 }
+puts "eco: rerouting [llength $signal_nets] signal nets, keeping the wires of $clock_nets clock nets"
 clear_wires $signal_nets
 set congestion_report $build_dir/eco_congestion.rpt
 set overflow [route_globally $congestion_report]
