@@ -466,3 +466,53 @@ behind two balancing buffers, and ``granule_copies_reg[67]`` is captured at 412 
 ``address_decoder.decode_gate``, so 143 ps of the 154 ps miss is the clock. Hold was -43.9 ps against -38.9 ps, and port registers 48.1 ps slow and 26.0 ps fast
 against 39.6 and 41.8. The experiment synthesized to 69,275 cells, 468 more than the frozen RTL. It was
 not routed in detail, and it has no sign-off run.
+
+One make signoff from a clean checkout (runs place_9 to eco_5)
+--------------------------------------------------------------
+
+``make signoff SIGNOFF_CORES=14 SIGNOFF_ARGS=--record`` ran once, uninterrupted, in a fresh clone of
+commit f222a5d with an empty build folder. Its stages, with the time each took:
+
+=================  ============  ===============================================================================
+Stage (run)        Time          Result
+=================  ============  ===============================================================================
+synthesis          138 s         68,807 cells, the same as place_8
+pdn, placement     324 s         setup +11.2 ps with ideal clocks under the flow's constraints
+scan stitch        49 s          32 chains of 505 or 506 flops, longest hop 39.0 um before the latches
+tree (cts_7)       478 s         the figures of cts_6: port skew 51.2/16.4 ps, setup +0.4 ps, hold +4.5 ps
+global (route_9)   280 s         no overflow after 11 extra iterations, setup -221.7 ps (22.3 ns), hold -38.9 ps
+detail (route_10)  2,051 s       no marker after 8 passes (45,119, 10,074, 8,132, 344, 13, 6, 4, 0)
+ECO (eco_5)        3,523 s       see below
+finish to views    about 15 min  fill, GDS, final timing in every mode and the timing models
+=================  ============  ===============================================================================
+
+At global route the port registers stood 39.6 ps slow and 41.8 ps fast from their mean, the best of any
+run so far, and the worst setup groups were the read pointer to ``ltx_data_reg`` (269 endpoints, -221.7
+ps) and ``scan_en`` to the receive buffer (30, -81.6 ps), as run route_11 shows.
+
+The ECO (run eco_5) found 651 slew and 1 load violations on route_10's extraction and inserted 541
+buffers on 646 nets, then 2,181 hold buffers for 2,076 endpoints, and the second slew repair reported
+208 nets. It cleared every signal wire, routed globally with no overflow after 11 extra iterations and
+in detail to no marker after 8 passes (47,582, 10,380, 8,675, 507, 57, 30, 30, 0)::
+
+    eco: setup WNS -329.0 to -411.3 ps, hold WNS -35.2 to -73.3 ps
+    tns max -72663.55
+    tns min -2318.38
+
+Hold TNS went from 11.8 ns to 2.3 ns, but the worst hold grew. The worst path ends at
+``ltx_data_reg[65]/SI`` from ``scan_in[1]``, and its capture clock passes
+``clkbuf_1_0_0_response_path.data_clk``, whose stage takes 107.8 ps at the fast corner. That buffer's
+output arrived at 274.9 ps fast on route_10's extraction and at 353.2 ps after the ECO (448.7 and
+538.0 ps slow), since the ECO cleared and rerouted the clock nets too. The final timing of the flow:
+
+=======  ======================  ====================  =====================
+Mode     Setup at SS             Hold at FF            Port registers
+=======  ======================  ====================  =====================
+func     -411.3 ps, 71.5 ns TNS  -39.5 ps, 0.8 ns TNS  109.2 ps slow, 92.9 ps fast
+shift    +257.7 ps               -53.4 ps, 0.8 ns TNS
+capture  -411.3 ps, 71.7 ns TNS  -53.4 ps, 0.8 ns TNS
+mbist    -411.3 ps, 71.5 ns TNS  -39.5 ps, 0.8 ns TNS
+=======  ======================  ====================  =====================
+
+Against signoff_3, TNS at SS fell from 173.5 ns to 71.5 ns with the slew repair's margin, and the worst
+setup is still the read pointer's. The ECO now keeps the clock nets' wires (commit 888f067).
