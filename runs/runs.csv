@@ -29,7 +29,7 @@ signoff_3,signoff,eco_3 filled,68795,88925,50.6,-429.1,-173500.0,-70.4,,0 deck m
 cts_6,cts,place_8 stitched again with the flow of 3264db7,,,50.0,0.4,0.0,4.5,,,19532,cts.rst
 eco_4,eco,route_7 repairs only with a slew margin (no reroute),,,,-217.9,,-6.0,,,,route.rst
 route_11,global_route,61c758f with read-pointer copies and a scan_en tree (experiment not in the repository),69275,,50.0,-154.2,-11589.3,-43.9,none,,19542,route.rst
-place_9,detail_place,f222a5d (make signoff from a clean checkout),68807,71625,,11.2,0.0,,,,,route.rst
+place_9,detail_place,f222a5d (make signoff from a clean checkout),68807,,,11.2,0.0,,,,,route.rst
 cts_7,cts,place_9,,,50.0,0.4,0.0,4.5,,,19532,route.rst
 route_9,global_route,cts_7,,,50.0,-221.7,-22284.5,-38.9,none after 11 extra iterations,,19532,route.rst
 route_10,detail_route,route_9,,,,-329.0,,-35.2,none (global),0 markers after 8 passes,,route.rst
