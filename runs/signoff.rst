@@ -254,3 +254,56 @@ Script                   Result  Figures
 ``check_floorplan.tcl``  pass    50.6% with 94,358 cells and taps, pins, memories, layers
 port-skew report         fail    91.1 ps slow, 61.8 ps fast (limit 30 ps)
 =======================  ======  ===========================================================
+
+One make signoff from a clean checkout (run signoff_4)
+======================================================
+
+Run ``signoff_4`` is the sign-off at the end of one uninterrupted ``make signoff`` in a fresh clone of
+commit f222a5d with an empty build folder (``SIGNOFF_CORES=14 SIGNOFF_ARGS=--record``). Its stages are
+runs place_9 to eco_5 in ``runs/route.rst``. The whole command took 2 h 57 min, about 50 minutes of it in
+``signoff run``. It ended ``SIGNOFF OPEN``: 25 checks passed, and slack, clocks and electrical stayed
+open on the rows of ``signoff/pending``.
+
+==============  ====================================  ========================================
+Figure          signoff_3                             signoff_4
+==============  ====================================  ========================================
+setup, SS       -429.1 ps, 1,888 endpoints, 173.5 ns  -411.3 ps, 1,171 endpoints, 71.5 ns
+setup, TT, FF   -183.7 ps, -49.5 ps                   -149.0 ps (9 endpoints), met
+output setup    met                                   -9.5 ps at ``ltx_data[258]``
+hold, SS        -3.1 ps, one endpoint                 met
+hold, TT, FF    -10.6 ps, -23.6 ps (171 at FF)        -15.4 ps, -39.5 ps (75 at FF)
+hold, shift     -70.4 ps, reset synchronizer          -28.4 ps TT, -53.4 ps FF, ``scan_in[1]``
+port skew       91.1 ps SS, 61.8 ps FF                109.2 ps SS, 99.1 ps TT, 92.9 ps FF
+clock slew, TT  201.1 ps, 60 pins                     98.1 ps, 7 pins
+slew, SS        691 pins, worst 730.4 ps              375 pins, worst 989.8 ps
+routing, DRC    clean                                 clean
+LVS             pass                                  pass
+power           83.0 mW                               82.6 mW
+IR drop         2.05% VDD, 1.79% VSS                  1.95% VDD, 1.71% VSS
+mutants         28 of 30, 19 of 20                    28 of 30, 19 of 20
+coverage        99.57% lines, 99.57% branches         99.57% lines, 99.57% branches
+==============  ====================================  ========================================
+
+The slew repair's margin in the ECO took setup TNS at SS from 173.5 to 71.5 ns and the slew misses from
+691 to 375 pins. The worst setup path is still ``response_path.read_pointer_reg[0]`` to
+``ltx_data_reg[71]``. The reset synchronizer has left the hold list, since the flow now repairs that
+path in shift. The scan-out latches have left the clock slew list. The worst hold and the port skew come
+from the ECO's reroute of the clock nets (``runs/route.rst``, run eco_5). ``ltx_data_reg[65]`` and
+``ltx_data_reg[508]`` are clocked about 76 ps later than on the routed database before the ECO.
+
+Run signoff_3's IR figures used feed points of the earlier 303 x 121 um outline, 5 um off centre. This
+run used the points for the frozen outline.
+
+The project's own scripts on the same final netlist and database:
+
+=======================  ======  ===========================================================
+Script                   Result  Figures
+=======================  ======  ===========================================================
+``check_reset_x``        pass    no control output unknown after reset (four-state Icarus)
+``check_scan_shift``     pass    32 chains of 505 or 506 flops
+``check_chains``         pass    longest hop 37.4 um (chain 31, limit 40.0 um), lengths within 0.20%
+``check_mbist_tap``      pass    IDCODE read, all 12 memories clean, 1,436 core cycles
+``check_slvt``           pass    6.9% SLVT of 87,760 cells (limit 35%)
+``check_floorplan.tcl``  pass    50.4% with 93,193 cells and taps, pins, memories, layers
+port-skew report         fail    109.2 ps slow, 92.9 ps fast (limit 30 ps)
+=======================  ======  ===========================================================
