@@ -9,47 +9,47 @@ request and 64 bytes each way per cycle. The block is one flat level, `greywacke
 1.125 GHz (888.8 ps) at the slow corner (SS, 0.63 V, 100 C), with 12 SRAM macros, full scan, and MBIST
 run through an IEEE 1149.1 TAP.
 
-![Routed greywacke_psp on the frozen outline after the ECO (run eco_3), signal wires on M2 to M7 by layer, SRAM row along the north edge](runs/route_layout.png)
+![Routed greywacke_psp on the frozen outline after the ECO (run eco_5, signed off as run signoff_4), signal wires on M2 to M7 by layer, SRAM row along the north edge](runs/route_layout.png)
 
 The block is **not signed off**. The RTL is frozen, and the outline with it (core 313.038 x 125.010 um).
-The RTL of commit 61c758f is placed, clock-tree built, routed with no marker, repaired for hold by the
-ECO and routed again with no marker, filled and streamed out. A whole `signoff run` of that layout (run
-signoff_3, `runs/signoff.rst`) ended in SIGNOFF OPEN. Function, logic, placement, routing, DRC, LVS,
-grid, macros, power and IR drop pass. Setup, hold, port-register skew, clock slew and signal slew miss
-and stand in `signoff/pending` with their figures and causes. The stages ran through make from an empty
-build folder, with the ECO stage changed between two runs, so one uninterrupted `make signoff` from a
-clean checkout has not yet run. The open items are listed below.
+One `make signoff` ran uninterrupted from a clean checkout of commit f222a5d with an empty build
+folder: synthesis, placement, scan, clock tree, routing with no marker, the ECO, fill, GDS, the final
+views, `signoff run` (run signoff_4, `runs/signoff.rst`) and the project's own scripts, in 2 h 57 min
+on 15 cores. Sign-off ended in SIGNOFF OPEN. Function, logic, placement, routing, DRC, LVS, grid,
+macros, power and IR drop pass, and so do the six own scripts that it runs. Setup, hold, port-register
+skew, clock slew and signal slew miss and stand in `signoff/pending` with their figures and causes. The open items
+are listed below.
 
 ## Targets and results
 
 | Target | Bar | Measured | Run |
 |---|---|---|---|
 | Placed setup slack at SS, every mode (ideal clocks, 5% OCV) | met before the clock tree | met | `runs/place.rst`, run place_8 |
-| Decisions per cycle (bench `test=workload`) | 1.0 | 1.000 | sign-off bench, run signoff_3 |
-| Write throughput (bench `test=workload`) | 72 GB/s | 72.0 GB/s | sign-off bench, run signoff_3 |
-| Read throughput over 2,048 lines (bench `test=read`) | 72 GB/s | 72.0 GB/s | sign-off bench, run signoff_3 |
+| Decisions per cycle (bench `test=workload`) | 1.0 | 1.000 | sign-off bench, run signoff_4 |
+| Write throughput (bench `test=workload`) | 72 GB/s | 72.0 GB/s | sign-off bench, run signoff_4 |
+| Read throughput over 2,048 lines (bench `test=read`) | 72 GB/s | 72.0 GB/s | sign-off bench, run signoff_4 |
 | Ingress to egress register, no contention | at most 8 cycles | 5 cycles (6th cycle after transfer on `xrq_`) | bench latency checks |
-| Bench runs on the RTL | all pass | 16 of 16 | sign-off bench, run signoff_3 |
-| Bench on the synthesized and the final netlist | all pass | 24 of 24 | sign-off gatesim, run signoff_3 |
-| RTL line and branch coverage (in CI) | 90% | 99.6% of lines, 99.6% of branches | sign-off coverage, run signoff_3 |
-| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | sign-off mutants, run signoff_3 |
-| Equivalence, RTL match, structure, size, crossings | pass | pass | sign-off on the final netlist, run signoff_3 |
-| Cells | about 50,000 (ceiling 100,000) | 68,795 synthesized, 77,058 placed with taps, 94,358 with taps in the final layout | runs place_8 and signoff_3 |
+| Bench runs on the RTL | all pass | 16 of 16 | sign-off bench, run signoff_4 |
+| Bench on the synthesized and the final netlist | all pass | 24 of 24 | sign-off gatesim, run signoff_4 |
+| RTL line and branch coverage (in CI) | 90% | 99.6% of lines, 99.6% of branches | sign-off coverage, run signoff_4 |
+| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | sign-off mutants, run signoff_4 |
+| Equivalence, RTL match, structure, size, crossings | pass | pass | sign-off on the final netlist, run signoff_4 |
+| Cells | about 50,000 (ceiling 100,000) | 68,795 synthesized, 77,058 placed with taps (place_8), 93,193 with taps in the final layout | runs place_8 and signoff_4 |
 | SRAMs | 12 | 12 | floorplan |
-| Utilization | 52% at RTL freeze | 44.5% placed, 50.6% final without fill | runs place_8 and signoff_3 |
-| SLVT share | at most 35% | 6.8% of the final cells | `scripts/check_slvt`, run signoff_3 |
-| Scan chains | 32, lengths within 1%, hops at most 40 um | 32 chains of 505 or 506 flops, one hop of 40.5 um on the final database, shift simulation passes | `scripts/check_chains` and `scripts/check_scan_shift`, run signoff_3 |
-| Port-register clock arrival | within 30 ps of the mean in the flow, 44.4 ps in sign-off | 47.2 ps slow and 18.3 ps fast after the tree, 81.9 ps on the global-route estimate, 91.1 ps at SS and 61.8 ps at FF in the final layout | `runs/cts.rst`, `runs/route.rst`, `runs/signoff.rst`, runs cts_5, route_6 and signoff_3 |
-| MBIST through the TAP on the final netlist | passes | passes, all 12 memories clean in 1,436 core cycles | `scripts/check_mbist_tap`, run signoff_3 |
+| Utilization | 52% at RTL freeze | 44.5% placed, 50.4% final without fill | runs place_8 and signoff_4 |
+| SLVT share | at most 35% | 6.9% of the final cells | `scripts/check_slvt`, run signoff_4 |
+| Scan chains | 32, lengths within 1%, hops at most 40 um | 32 chains of 505 or 506 flops, longest hop 37.4 um on the final database, shift simulation passes | `scripts/check_chains` and `scripts/check_scan_shift`, run signoff_4 |
+| Port-register clock arrival | within 30 ps of the mean in the flow, 44.4 ps in sign-off | 51.2 ps slow and 16.4 ps fast after the tree, 39.6 and 41.8 ps on the global-route estimate, 109.2 ps at SS and 92.9 ps at FF in the final layout | `runs/cts.rst`, `runs/route.rst`, `runs/signoff.rst`, runs cts_7, route_9 and signoff_4 |
+| MBIST through the TAP on the final netlist | passes | passes, all 12 memories clean in 1,436 core cycles | `scripts/check_mbist_tap`, run signoff_4 |
 | Protocol models | no error, each under 5 minutes | both pass, 40 s and 162 s | `doc/protocol_models.rst` |
-| Global routing | no overflow | none, after 11 extra iterations | `runs/route.rst`, run route_6 |
-| Setup and hold after the clock tree, flow constraints, SS and FF | met | setup -46.5 ps (2.6 ns TNS), hold +5.6 ps | `runs/cts.rst`, run cts_5 |
-| Setup and hold on the global-route estimate, flow constraints, SS and FF | met | setup -308.6 ps (91.8 ns TNS), hold -52.3 ps | `runs/route.rst`, run route_6 |
-| Detailed routing | no marker | none after 9 passes, and none after 9 passes of the ECO's route | `runs/route.rst`, runs route_7 and eco_3 |
-| Setup and hold with extracted parasitics, every mode | met | setup -429.1 ps at SS (1,888 endpoints), outputs met, hold -3.1 ps at SS, -23.6 ps at FF and -70.4 ps in shift | `runs/signoff.rst`, run signoff_3 |
-| Power at the workload (TT) | about 71 mW | 83.0 mW, 16.3 mW of it in the clock | `runs/signoff.rst`, run signoff_3 |
-| Static IR drop per rail | at most 2.4% at the workload | 2.05% VDD, 1.79% VSS at 83.0 mW | `runs/signoff.rst`, run signoff_3 |
-| DRC and LVS | clean | clean | `runs/signoff.rst`, run signoff_3 |
+| Global routing | no overflow | none, after 11 extra iterations | `runs/route.rst`, run route_9 |
+| Setup and hold after the clock tree, flow constraints, SS and FF | met | setup +0.4 ps, hold +4.5 ps | `runs/cts.rst`, `runs/route.rst`, run cts_7 |
+| Setup and hold on the global-route estimate, flow constraints, SS and FF | met | setup -221.7 ps (22.3 ns TNS), hold -38.9 ps | `runs/route.rst`, run route_9 |
+| Detailed routing | no marker | none after 8 passes, and none after 8 passes of the ECO's route | `runs/route.rst`, runs route_10 and eco_5 |
+| Setup and hold with extracted parasitics, every mode | met | setup -411.3 ps at SS (1,171 endpoints, 71.5 ns TNS), one output -9.5 ps, hold met at SS, -39.5 ps at FF and -53.4 ps in shift at FF | `runs/signoff.rst`, run signoff_4 |
+| Power at the workload (TT) | about 71 mW | 82.6 mW | `runs/signoff.rst`, run signoff_4 |
+| Static IR drop per rail | at most 2.4% at the workload | 1.95% VDD, 1.71% VSS at 82.6 mW | `runs/signoff.rst`, run signoff_4 |
+| DRC and LVS | clean | clean | `runs/signoff.rst`, run signoff_4 |
 
 ## Using the repository
 
@@ -86,30 +86,27 @@ OpenROAD-flow-scripts under `$FLOW_HOME`, and Debian's `rumur` for the protocol 
 
 ## Open items
 
-- Setup misses by 429.1 ps at SS on the routed wires after the ECO (run signoff_3), and by 380.3 ps
-  without it (run signoff_2). About half of the failing endpoints are the `ltx_` and fabric data
-  registers behind `response_path.read_pointer_reg`, which selects 1,024 mux inputs whose data then
-  crosses from the crossbar half of the south edge to the link half. The same path met by 9.5 ps on the
-  placement estimate. Copies of the pointer for each data lane, or a register stage on the data between
-  the halves, is the RTL change that these runs call for (`runs/route.rst`, runs route_7 and route_8).
-  Lane copies removed nearly every read-pointer miss at global route in run route_8, whose placement
-  then missed on the receive buffer's scan enables. The decision outcome and the insert stage into the
-  egress data stage follow with about 300 endpoints.
-- The ECO stage's setup repair stopped twice on an assertion in the database's journal, so the stage now
-  repairs slew and hold only. Routing only the nets it changed did not converge (12,757 markers after
-  five passes), so it now routes every signal net again (`runs/route.rst`, run eco_2). With that, run
-  eco_3 routed to no marker in nine passes and took hold from -51.2 to -26.1 ps and setup from -380.3 to
-  -429.1 ps on its own extraction.
-- Port registers spread 91.1 ps from their mean at SS in the final layout against sign-off's 44.4 ps.
-  The tree stage balances them to 47.2 ps on the placement estimate, and global routing spreads them
-  to 81.9 ps. Balancing them again at global route left one gcell over capacity and was taken out
-  (run route_6). Clock slew reaches 201.1 ps at TT at the scan-out latch of chain 0.
-- 691 pins exceed the slew limit at SS after the ECO's slew repair, many of them scan enables.
-- Hold misses by 70.4 ps in shift at the reset input's synchronizer.
-- One scan hop is 40.5 um against 40 um after the tree stage's legalization.
+- Setup misses by 411.3 ps at SS (1,171 endpoints, 71.5 ns TNS) on the routed wires after the ECO
+  (run signoff_4). The worst endpoints are the `ltx_` and fabric data registers behind
+  `response_path.read_pointer_reg`, which selects 1,024 mux inputs whose data then crosses from the
+  crossbar half of the south edge to the link half. The RTL change that these runs call for is one copy
+  of the pointer for each data lane. It needs a buffer tree for `scan_en` as well, since
+  timing-driven placement drives the enable's 16,595 loads through a chain of about 90 buffers, and
+  with the copies that chain reached 5.9 ns. With both, the read-pointer group went from -221.7 to
+  -49.2 ps at global route and the worst path moved to the address decoder, where 143 ps of a 154 ps
+  miss is clock skew (`runs/route.rst`, run route_11). Neither change is in the repository.
+- The ECO stage's setup repair stopped twice on an assertion in the database's journal, so the stage
+  repairs slew and hold only. Routing only the nets it changed did not converge, so it routes every
+  signal net again (`runs/route.rst`, runs eco_2 and eco_3).
+- The ECO's reroute also rerouted the clock nets in run eco_5. One branch of the response data's clock
+  came 78 ps later at the fast corner, which leaves hold at -39.5 ps at FF (-53.4 ps in shift) and the
+  port registers 109.2 ps from their mean at SS, against 39.6 ps at global route. Commit 888f067 makes
+  the ECO keep the clock nets' wires. It was not part of the clean run above.
+- 375 pins exceed the slew limit at SS, where the ECO's reroute lengthened nets after its slew repair.
+- Clock slew reaches 98.1 ps at TT on seven register clock pins, against 60 ps.
 - The routed-layer rule that `scripts/check_floorplan.tcl` and the finish stage share
   (`flow/routed_layers.tcl`) was seen to fail once by hand, on the final database of run route_5 with an
   M8 wire added to one net. CI builds no routed database, so that case is not kept as a test.
-- The block holds 94,358 cells with its taps against the planned 50,000 (ceiling 100,000), 8,975 of
-  them hold buffers from the tree stage and 2,017 from the ECO.
+- The block holds 93,193 cells with its taps against the planned 50,000 (ceiling 100,000), 7,296 of
+  them hold buffers from the tree stage and 2,181 from the ECO.
 - Three mutants survive (`runs/mutants.rst`).
