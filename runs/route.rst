@@ -516,3 +516,31 @@ mbist    -411.3 ps, 71.5 ns TNS  -39.5 ps, 0.8 ns TNS
 
 Against signoff_3, TNS at SS fell from 173.5 ns to 71.5 ns with the slew repair's margin, and the worst
 setup is still the read pointer's. The ECO now keeps the clock nets' wires (commit 888f067).
+
+The ECO with the clock nets' wires kept (run eco_6)
+---------------------------------------------------
+
+Run eco_6 is the ECO of commit 888f067, which keeps the wires of the 3,262 clock nets and reroutes the
+86,923 signal nets. It ran through ``make signoff`` in a fresh clone of 888f067 whose build folder was a
+copy of the clean run's, so make redid only the ECO and the stages after it. Its repairs matched eco_5's
+(they read the same database). Global routing had no overflow after 12 extra iterations, and detailed
+routing reached no marker after 9 passes (51,241, 5,807, 3,884, 317, 44, 7, 4, 4, 0) in 3,433 s::
+
+    eco: setup WNS -329.0 to -462.4 ps, hold WNS -35.2 to -20.4 ps
+
+The final timing of the flow, against eco_5:
+
+================================  =====================  =====================
+Figure                            eco_5                  eco_6
+================================  =====================  =====================
+setup at SS, func                 -411.3 ps, 71.5 ns     -462.4 ps, 98.9 ns
+setup at FF, func                 +1.2 ps                -65.7 ps, 0.1 ns
+hold at FF, func                  -39.5 ps, 0.8 ns       -11.1 ps, 0.03 ns
+hold at FF, shift                 -53.4 ps, 0.8 ns       -10.5 ps, 0.03 ns
+port registers, slow and fast     109.2 ps, 92.9 ps      47.2 ps, 43.9 ps
+insertion delay at SS             457.1 to 637.0 ps      459.0 to 587.7 ps
+================================  =====================  =====================
+
+With its clock as the tree stage built it, the block keeps its port-register balance and its hold
+repair. Setup loses 51 ps, because eco_5's rerouted clock had delayed the capture of the ``ltx_data``
+registers by about 76 ps, which helped the read-pointer paths by chance.
