@@ -36,3 +36,4 @@ route_10,detail_route,route_9,,,,-329.0,,-35.2,none (global),0 markers after 8 p
 eco_5,eco,route_10 with a full reroute (clock nets too),,,,-411.3,-72663.6,-73.3,none after 11 extra iterations,0 markers after 8 passes,19737,route.rst
 signoff_4,signoff,eco_5 filled (make signoff from a clean checkout of f222a5d),68795,,50.4,-411.3,-71460.0,-53.4,,0 deck markers beyond the stock rules and 0 router markers,,signoff.rst
 eco_6,eco,route_10 with the clock nets' wires kept (888f067),,,,-462.4,-96908.4,-20.4,none after 12 extra iterations,0 markers after 9 passes,,route.rst
+signoff_5,signoff,eco_6 filled (make signoff of 888f067 from the clean run's route),68795,,50.4,-462.4,-98940.0,-11.1,,0 deck markers beyond the stock rules and 0 router markers,,signoff.rst

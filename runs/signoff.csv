@@ -11,11 +11,11 @@ greywacke_psp,core_area_um2,39132.9
 greywacke_psp,die_area_um2,40083.7
 greywacke_psp,excepted_endpoints,180
 greywacke_psp,exceptions,13
-greywacke_psp,hold_slack_ns,-0.053444
+greywacke_psp,hold_slack_ns,-0.011124
 greywacke_psp,max_delays_ns,0.8888
 greywacke_psp,period_ns,0.8888
-greywacke_psp,power_mw,82.6223
-greywacke_psp,setup_slack_ns,-0.411314
+greywacke_psp,power_mw,82.4723
+greywacke_psp,setup_slack_ns,-0.46235
 greywacke_psp,synth_cells,68795
 greywacke_psp,timed_endpoints,170502
-greywacke_psp,wire_length_um,1.09042e+06
+greywacke_psp,wire_length_um,1.08505e+06

@@ -307,3 +307,39 @@ Script                   Result  Figures
 ``check_floorplan.tcl``  pass    50.4% with 93,193 cells and taps, pins, memories, layers
 port-skew report         fail    109.2 ps slow, 92.9 ps fast (limit 30 ps)
 =======================  ======  ===========================================================
+
+
+The ECO that keeps the clock wires (run signoff_5)
+==================================================
+
+Run ``signoff_5`` is ``make signoff`` in a fresh clone of commit 888f067, whose build folder was a copy
+of the clean run's. Make found every stage up to the detailed route unchanged and redid the ECO (run
+eco_6), the finish, GDS and views, ``signoff run`` (``--record``) and the own scripts. It ended
+``SIGNOFF OPEN``: 25 checks passed, and slack, clocks and electrical stayed open.
+
+=================  ===================================  =================================================
+Figure             signoff_4 (ECO reroutes the clock)   signoff_5 (ECO keeps the clock wires)
+=================  ===================================  =================================================
+setup, SS          -411.3 ps, 1,171 endpoints, 71.5 ns  -462.4 ps, 1,144 endpoints, 98.9 ns
+setup, TT, FF      -149.0 ps (9 endpoints), met         -205.0 ps (32), -65.7 ps (2)
+output setup       -9.5 ps at ``ltx_data[258]``         met
+hold, SS           met                                  met
+hold, TT, FF       -15.4 ps, -39.5 ps (75 at FF)        -0.1 ps (1), -11.1 ps (7 at FF)
+hold, shift        -28.4 ps TT, -53.4 ps FF             -10.5 ps FF (7 endpoints)
+port skew          109.2 ps SS, 99.1 ps TT, 92.9 ps FF  47.2 ps SS (15 over), 45.5 ps TT (5 over), FF met
+clock slew, TT     98.1 ps, 7 pins                      114.4 ps, 6 pins
+slew, SS           375 pins, worst 989.8 ps             301 pins, worst 726.8 ps
+routing, DRC, LVS  clean                                clean
+power              82.6 mW                              82.5 mW, 16.2 mW of it in the clock
+IR drop            1.95% VDD, 1.71% VSS                 1.95% VDD, 1.71% VSS
+mutants, coverage  28 of 30, 19 of 20, 99.57%           28 of 30, 19 of 20, 99.57%
+=================  ===================================  =================================================
+
+Keeping the clock's wires took the port registers from 109.2 to 47.2 ps at SS, 2.8 ps over the limit on
+15 registers, and the worst hold from -53.4 to -11.1 ps. Setup lost 51.1 ps at SS and now misses at FF
+too, since the rerouted clock of signoff_4 had delayed the ``ltx_data`` captures. The worst clock slew
+is at ``response_path.g_buffer[1].held_header_reg[28]/CLK``.
+
+The project's own scripts on the same final netlist and database all passed, with the figures of
+signoff_4 (longest hop 37.4 um, 6.9% SLVT, 50.4% with 93,193 cells and taps). The flow's own
+port-skew report gave 47.2 ps slow and 43.9 ps fast against its 30 ps.
