@@ -9,47 +9,49 @@ request and 64 bytes each way per cycle. The block is one flat level, `greywacke
 1.125 GHz (888.8 ps) at the slow corner (SS, 0.63 V, 100 C), with 12 SRAM macros, full scan, and MBIST
 run through an IEEE 1149.1 TAP.
 
-![Routed greywacke_psp on the frozen outline after the ECO (run eco_5, signed off as run signoff_4), signal wires on M2 to M7 by layer, SRAM row along the north edge](runs/route_layout.png)
+![Routed greywacke_psp on the frozen outline after the ECO (run eco_6, signed off as run signoff_5), signal wires on M2 to M7 by layer, SRAM row along the north edge](runs/route_layout.png)
 
 The block is **not signed off**. The RTL is frozen, and the outline with it (core 313.038 x 125.010 um).
 One `make signoff` ran uninterrupted from a clean checkout of commit f222a5d with an empty build
 folder: synthesis, placement, scan, clock tree, routing with no marker, the ECO, fill, GDS, the final
-views, `signoff run` (run signoff_4, `runs/signoff.rst`) and the project's own scripts, in 2 h 57 min
-on 15 cores. Sign-off ended in SIGNOFF OPEN. Function, logic, placement, routing, DRC, LVS, grid,
-macros, power and IR drop pass, and so do the six own scripts that it runs. Setup, hold, port-register
-skew, clock slew and signal slew miss and stand in `signoff/pending` with their figures and causes. The open items
-are listed below.
+views, `signoff run` (run signoff_4) and the project's own scripts, in 2 h 57 min on 15 cores. The ECO
+then changed to keep the clock nets' wires (commit 888f067), and `make signoff` redid the ECO and the
+stages after it on that run's build folder (run signoff_5, `runs/signoff.rst`). Both runs ended in
+SIGNOFF OPEN. Function, logic, placement, routing, DRC, LVS, grid, macros, power and IR drop pass, and
+so do the six own scripts that the make runs. Setup, hold, port-register skew, clock slew and signal
+slew miss and stand in `signoff/pending` with their figures and causes. The figures below are those of
+signoff_5 unless a row names another run. The open items are listed below.
 
 ## Targets and results
 
 | Target | Bar | Measured | Run |
 |---|---|---|---|
 | Placed setup slack at SS, every mode (ideal clocks, 5% OCV) | met before the clock tree | met | `runs/place.rst`, run place_8 |
-| Decisions per cycle (bench `test=workload`) | 1.0 | 1.000 | sign-off bench, run signoff_4 |
-| Write throughput (bench `test=workload`) | 72 GB/s | 72.0 GB/s | sign-off bench, run signoff_4 |
-| Read throughput over 2,048 lines (bench `test=read`) | 72 GB/s | 72.0 GB/s | sign-off bench, run signoff_4 |
+| Decisions per cycle (bench `test=workload`) | 1.0 | 1.000 | sign-off bench, run signoff_5 |
+| Write throughput (bench `test=workload`) | 72 GB/s | 72.0 GB/s | sign-off bench, run signoff_5 |
+| Read throughput over 2,048 lines (bench `test=read`) | 72 GB/s | 72.0 GB/s | sign-off bench, run signoff_5 |
 | Ingress to egress register, no contention | at most 8 cycles | 5 cycles (6th cycle after transfer on `xrq_`) | bench latency checks |
-| Bench runs on the RTL | all pass | 16 of 16 | sign-off bench, run signoff_4 |
-| Bench on the synthesized and the final netlist | all pass | 24 of 24 | sign-off gatesim, run signoff_4 |
-| RTL line and branch coverage (in CI) | 90% | 99.6% of lines, 99.6% of branches | sign-off coverage, run signoff_4 |
-| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | sign-off mutants, run signoff_4 |
-| Equivalence, RTL match, structure, size, crossings | pass | pass | sign-off on the final netlist, run signoff_4 |
-| Cells | about 50,000 (ceiling 100,000) | 68,795 synthesized, 77,058 placed with taps (place_8), 93,193 with taps in the final layout | runs place_8 and signoff_4 |
+| Bench runs on the RTL | all pass | 16 of 16 | sign-off bench, run signoff_5 |
+| Bench on the synthesized and the final netlist | all pass | 24 of 24 | sign-off gatesim, run signoff_5 |
+| RTL line and branch coverage (in CI) | 90% | 99.6% of lines, 99.6% of branches | sign-off coverage, run signoff_5 |
+| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | sign-off mutants, run signoff_5 |
+| Equivalence, RTL match, structure, size, crossings | pass | pass | sign-off on the final netlist, run signoff_5 |
+| Cells | about 50,000 (ceiling 100,000) | 68,795 synthesized, 77,058 placed with taps (place_8), 93,193 with taps in the final layout | runs place_8 and signoff_5 |
 | SRAMs | 12 | 12 | floorplan |
-| Utilization | 52% at RTL freeze | 44.5% placed, 50.4% final without fill | runs place_8 and signoff_4 |
-| SLVT share | at most 35% | 6.9% of the final cells | `scripts/check_slvt`, run signoff_4 |
-| Scan chains | 32, lengths within 1%, hops at most 40 um | 32 chains of 505 or 506 flops, longest hop 37.4 um on the final database, shift simulation passes | `scripts/check_chains` and `scripts/check_scan_shift`, run signoff_4 |
-| Port-register clock arrival | within 30 ps of the mean in the flow, 44.4 ps in sign-off | 51.2 ps slow and 16.4 ps fast after the tree, 39.6 and 41.8 ps on the global-route estimate, 109.2 ps at SS and 92.9 ps at FF in the final layout | `runs/cts.rst`, `runs/route.rst`, `runs/signoff.rst`, runs cts_7, route_9 and signoff_4 |
-| MBIST through the TAP on the final netlist | passes | passes, all 12 memories clean in 1,436 core cycles | `scripts/check_mbist_tap`, run signoff_4 |
+| Utilization | 52% at RTL freeze | 44.5% placed, 50.4% final without fill | runs place_8 and signoff_5 |
+| SLVT share | at most 35% | 6.9% of the final cells | `scripts/check_slvt`, run signoff_5 |
+| Scan chains | 32, lengths within 1%, hops at most 40 um | 32 chains of 505 or 506 flops, longest hop 37.4 um on the final database, shift simulation passes | `scripts/check_chains` and `scripts/check_scan_shift`, run signoff_5 |
+| Port-register clock arrival | within 30 ps of the mean in the flow, 44.4 ps in sign-off | 51.2 ps slow and 16.4 ps fast after the tree, 39.6 and 41.8 ps on the global-route estimate, 47.2 ps at SS, 45.5 ps at TT and 43.9 ps at FF in the final layout | `runs/cts.rst`, `runs/route.rst`, `runs/signoff.rst`, runs cts_7, route_9 and signoff_5 |
+| MBIST through the TAP on the final netlist | passes | passes, all 12 memories clean in 1,436 core cycles | `scripts/check_mbist_tap`, run signoff_5 |
 | Protocol models | no error, each under 5 minutes | both pass, 40 s and 162 s | `doc/protocol_models.rst` |
 | Global routing | no overflow | none, after 11 extra iterations | `runs/route.rst`, run route_9 |
 | Setup and hold after the clock tree, flow constraints, SS and FF | met | setup +0.4 ps, hold +4.5 ps | `runs/cts.rst`, `runs/route.rst`, run cts_7 |
 | Setup and hold on the global-route estimate, flow constraints, SS and FF | met | setup -221.7 ps (22.3 ns TNS), hold -38.9 ps | `runs/route.rst`, run route_9 |
-| Detailed routing | no marker | none after 8 passes, and none after 8 passes of the ECO's route | `runs/route.rst`, runs route_10 and eco_5 |
-| Setup and hold with extracted parasitics, every mode | met | setup -411.3 ps at SS (1,171 endpoints, 71.5 ns TNS), one output -9.5 ps, hold met at SS, -39.5 ps at FF and -53.4 ps in shift at FF | `runs/signoff.rst`, run signoff_4 |
-| Power at the workload (TT) | about 71 mW | 82.6 mW | `runs/signoff.rst`, run signoff_4 |
-| Static IR drop per rail | at most 2.4% at the workload | 1.95% VDD, 1.71% VSS at 82.6 mW | `runs/signoff.rst`, run signoff_4 |
-| DRC and LVS | clean | clean | `runs/signoff.rst`, run signoff_4 |
+| Detailed routing | no marker | none after 8 passes, and none after 9 passes of the ECO's route | `runs/route.rst`, runs route_10 and eco_6 |
+| Setup and hold with extracted parasitics, every mode | met | setup -462.4 ps at SS (1,144 endpoints, 98.9 ns TNS), -65.7 ps at FF, outputs met, hold met at SS, -11.1 ps at FF and -10.5 ps in shift at FF | `runs/signoff.rst`, run signoff_5 |
+| Power at the workload (TT) | about 71 mW | 82.5 mW, 16.2 mW of it in the clock | `runs/signoff.rst`, run signoff_5 |
+| Static IR drop per rail | at most 2.4% at the workload | 1.95% VDD, 1.71% VSS at 82.5 mW | `runs/signoff.rst`, run signoff_5 |
+| DRC and LVS | clean | clean | `runs/signoff.rst`, run signoff_5 |
 
 ## Using the repository
 
@@ -86,24 +88,25 @@ OpenROAD-flow-scripts under `$FLOW_HOME`, and Debian's `rumur` for the protocol 
 
 ## Open items
 
-- Setup misses by 411.3 ps at SS (1,171 endpoints, 71.5 ns TNS) on the routed wires after the ECO
-  (run signoff_4). The worst endpoints are the `ltx_` and fabric data registers behind
-  `response_path.read_pointer_reg`, which selects 1,024 mux inputs whose data then crosses from the
-  crossbar half of the south edge to the link half. The RTL change that these runs call for is one copy
-  of the pointer for each data lane. It needs a buffer tree for `scan_en` as well, since
+- Setup misses by 462.4 ps at SS (1,144 endpoints, 98.9 ns TNS) and by 65.7 ps at FF on the routed
+  wires after the ECO (run signoff_5). The worst endpoints are the `ltx_` and fabric data registers
+  behind `response_path.read_pointer_reg`, which selects 1,024 mux inputs whose data then crosses from
+  the crossbar half of the south edge to the link half. The RTL change that these runs call for is one
+  copy of the pointer for each data lane. It needs a buffer tree for `scan_en` as well, since
   timing-driven placement drives the enable's 16,595 loads through a chain of about 90 buffers, and
   with the copies that chain reached 5.9 ns. With both, the read-pointer group went from -221.7 to
   -49.2 ps at global route and the worst path moved to the address decoder, where 143 ps of a 154 ps
   miss is clock skew (`runs/route.rst`, run route_11). Neither change is in the repository.
 - The ECO stage's setup repair stopped twice on an assertion in the database's journal, so the stage
   repairs slew and hold only. Routing only the nets it changed did not converge, so it routes every
-  signal net again (`runs/route.rst`, runs eco_2 and eco_3).
-- The ECO's reroute also rerouted the clock nets in run eco_5. One branch of the response data's clock
-  came 78 ps later at the fast corner, which leaves hold at -39.5 ps at FF (-53.4 ps in shift) and the
-  port registers 109.2 ps from their mean at SS, against 39.6 ps at global route. Commit 888f067 makes
-  the ECO keep the clock nets' wires. It was not part of the clean run above.
-- 375 pins exceed the slew limit at SS, where the ECO's reroute lengthened nets after its slew repair.
-- Clock slew reaches 98.1 ps at TT on seven register clock pins, against 60 ps.
+  signal net again and keeps the clock nets' wires (`runs/route.rst`, runs eco_2, eco_3 and eco_6).
+- Hold misses by 11.1 ps at FF on 7 endpoints (`xrs_hdr[28]` to the receive buffer's header).
+- Port registers reach 47.2 ps from their mean at SS and 45.5 ps at TT, against 44.4 ps, on 15 and 5
+  registers.
+- 301 pins exceed the slew limit at SS, where the ECO's reroute lengthened nets after its slew repair.
+- Clock slew reaches 114.4 ps at TT on six register clock pins, against 60 ps.
+- Signoff_5 reused the build folder of the clean run up to the detailed route. The last uninterrupted
+  `make signoff` from a clean checkout is that of signoff_4, on commit f222a5d.
 - The routed-layer rule that `scripts/check_floorplan.tcl` and the finish stage share
   (`flow/routed_layers.tcl`) was seen to fail once by hand, on the final database of run route_5 with an
   M8 wire added to one net. CI builds no routed database, so that case is not kept as a test.
