@@ -16,7 +16,7 @@ One `make signoff` ran uninterrupted from a clean checkout of commit f222a5d wit
 folder: synthesis, placement, scan, clock tree, routing with no marker, the ECO, fill, GDS, the final
 views, `signoff run` (run signoff_4) and the project's own scripts, in 2 h 57 min on 15 cores. The ECO
 then changed to keep the clock nets' wires (commit 888f067), and `make signoff` redid the ECO and the
-stages after it on that run's build folder (run signoff_5, `runs/signoff.rst`). Both runs ended in
+stages after it on a copy of that run's build folder (run signoff_5, `runs/signoff.rst`). Both runs ended in
 SIGNOFF OPEN. Function, logic, placement, routing, DRC, LVS, grid, macros, power and IR drop pass, and
 so do the six own scripts that the make runs. Setup, hold, port-register skew, clock slew and signal
 slew miss and stand in `signoff/pending` with their figures and causes. The figures below are those of
