@@ -5,7 +5,8 @@
 
 source flow/settings.tcl
 source flow/backend_settings.tcl
-set_thread_count $thread_count
+# Run on fewer threads where the caller shares the machine
+set_thread_count [expr {[info exists ::env(THREAD_COUNT)] ? $::env(THREAD_COUNT) : $thread_count}]
 set corner $::env(CORNER)
 set step [expr {[info exists ::env(VIEW_STEP)] ? $::env(VIEW_STEP) : "timing"}]
 if {$corner ni $corner_names || $step ni {timing model}} {
@@ -86,5 +87,44 @@ if {$step eq "timing"} {
     if {$corner eq "slow"} {
         write_verilog -remove_cells $fill_cells $views_dir/$design.v
         write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
+
+        # Keep the blockage on the signal layers and give the supplies their M8 straps as pins
+        # The abstract writer blocks every occupied layer, implants and the M8 and M9 grid too, and puts
+        # the supplies' pins on M9 only. The chip routes no signal over the block and joins its grid on M8
+        # and M9.
+        set source [open $views_dir/$design.lef]
+        set text [read $source]
+        close $source
+        set kept {}
+        foreach group [regexp -all -inline {    LAYER \S+ ;\n(?:     RECT [^\n]*\n)+} \
+            [lindex [regexp -inline {\n  OBS\n(.*?)\n  END\n} $text] 1]\n] {
+            regexp {LAYER (\S+)} $group - layer
+            if {$layer in {M1 M2 M3 M4 M5 M6 M7}} {
+                append kept $group
+            }
+        }
+        regsub {\n  OBS\n.*?\n  END\n} $text "\n  OBS\n${kept}  END\n" text
+        set block [ord::get_db_block]
+        set dbu [$block getDbUnitsPerMicron]
+        foreach supply {VDD VSS} {
+            set rects {}
+            foreach swire [[$block findNet $supply] getSWires] {
+                foreach box [$swire getWires] {
+                    if {![$box isVia] && [[$box getTechLayer] getName] eq "M8"} {
+                        append rects [format "        RECT  %g %g %g %g ;\n" [expr {[$box xMin] / double($dbu)}] \
+                            [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+                    }
+                }
+            }
+            if {$rects eq ""} {
+                error "views: $supply has no M8 strap"
+            }
+            if {![regsub "(\n  PIN $supply\n.*?\n    PORT\n)" $text "\\1      LAYER M8 ;\n$rects" text]} {
+                error "views: the abstract has no pin $supply"
+            }
+        }
+        set target [open $views_dir/$design.lef w]
+        puts -nonewline $target $text
+        close $target
     }
 }
