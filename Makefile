@@ -194,4 +194,8 @@ signoff: place macro-views check-bump-sources
 model:
 	$(MAKE) -C model
 
+# Hand-off views from the final database, each read back once
+handoff: place
+	$(MAKE) -f flow/handoff.mk handoff
+
 force:

@@ -183,6 +183,9 @@ def main():
     control = registers["MBIST_CTRL"]
     status = registers["MBIST_STATUS"]
     all_macros = (1 << 13) - 1
+    control_code = f"4'h{control['code']:X}"
+    status_code = f"4'h{status['code']:X}"
+    all_code = f"13'h{all_macros:04X}"
     tck_ns = 20.0
     core_ns = 0.8888
     wait_tck = -(-(run_cycles + clear_cycles + 3) * core_ns // tck_ns) + 2
@@ -242,13 +245,13 @@ def main():
         f"  2 read IDCODE (32-bit scan)                   {tck_scan(32):>10}   {'':>11}  {'0':<20} "
         f"32'h{tap['idcode']:08X}",
         f"  3 select MBIST_CTRL (4-bit scan)              {tck_scan(tap['ir_length'], True):>10}   {'':>11}  "
-        f"{f"4'h{control['code']:X}":<20} {tap['ir_capture']:04b}",
+        f"{control_code:<20} {tap['ir_capture']:04b}",
         f"  4 write start and all 12 select bits          {tck_scan(control['length']):>10}   {'':>11}  "
-        f"{f'13' + chr(39) + f'h{all_macros:04X}':<20} previous MBIST_CTRL",
+        f"{all_code:<20} previous MBIST_CTRL",
         f"  5 wait in Run-Test/Idle                       {int(wait_tck):>10}   {run_cycles + clear_cycles + 3:>11}  "
         f"{'':<20} (3 synchronizer cycles, run, clear)",
         f"  6 select MBIST_STATUS (4-bit scan)            {tck_scan(tap['ir_length'], True):>10}   {'':>11}  "
-        f"{f"4'h{status['code']:X}":<20} {tap['ir_capture']:04b}",
+        f"{status_code:<20} {tap['ir_capture']:04b}",
         f"  7 read MBIST_STATUS (20-bit scan)             {tck_scan(status['length']):>10}   {'':>11}  "
         f"{'0':<20} 20'h00001 on a clean run",
         f"  8 select MBIST_CTRL and write 0               "
