@@ -122,3 +122,8 @@ handoff_readbacks := $(foreach check,gds lef netlist $(foreach mode,$(BACKEND_MO
 handoff: $(handoff_views) $(handoff_readbacks) $(HANDOFF)/liberty_comparison.rpt
 	@sed -n '/^Summary/,$$p' $(HANDOFF)/liberty_comparison.rpt
 	@echo "handoff: $(words $(handoff_views)) views in $(HANDOFF), each read back"
+
+# Show each generator and read-back failing on a spoiled view of the finished hand-off
+.PHONY: handoff-bad-inputs
+handoff-bad-inputs: handoff
+	taskset -c $(HANDOFF_CPUS) tests/cases/run_handoff_bad_inputs.sh

@@ -61,7 +61,8 @@ def main():
         problems.append(f"the top cells are {', '.join(tops) or 'none'}, not {arguments.top} alone")
     top = layout.cell(arguments.top)
     if top is None:
-        fail(f"no cell {arguments.top}")
+        print(f"read_back_gds: {problems[0]}")
+        fail(f"no cell {arguments.top} in {arguments.gds}")
 
     # Count the layers that hold shapes
     present = []
