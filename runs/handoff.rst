@@ -1,0 +1,114 @@
+Hand-off views of run signoff_5
+===============================
+
+``make handoff`` writes the hand-off views into ``build/greywacke_psp/handoff/`` from the final
+database and reads each one back once. The record below is of its run on a copy of the build folder of
+run ``signoff_5`` (the ECO database of run ``eco_6``, whose sign-off ended ``SIGNOFF OPEN``), with
+the views stage run again because the abstract changed. It ran on three cores with one thread a
+session.
+
+Abstract
+--------
+
+The abstract that the views stage wrote for run ``signoff_5`` blocked every occupied layer, the six
+threshold-voltage implant layers and M8 and M9 included, and gave the supplies pins on M9 only. A chip
+router would then see M8 and M9 blocked under pins that it must reach. ``flow/views.tcl`` now keeps the
+blockage on M1 to M7 and adds each supply's M8 straps from the database to its pin.
+
+================================  =============================================  ==============================
+Item                              Before (run ``signoff_5``)                     After
+================================  =============================================  ==============================
+obstructions                      M1 to M9 and LVTN, LVTP, RVTN, RVTP, SLVTN,     M1 to M7
+                                  SLVTP, whole outline
+supply pins                       VDD 60 and VSS 61 straps on M9                 VDD 84 and VSS 85 shapes on
+                                                                                 M8 and M9
+signal pins                       2,590                                          2,590
+================================  =============================================  ==============================
+
+Read-backs
+----------
+
+Every read-back passed. The lines below are from the logs in ``build/greywacke_psp/handoff/logs/``::
+
+    write_pin_table: PASS: every pin sits as flow/pin_order.csv orders it
+    write_chain_table: 16182 flops, 505 to 506 a chain, 3124 lockup latches
+    write_chain_table: PASS: every chain matches flow/scan_chains.csv
+    write_mbist_tap: PASS: the RTL agrees with doc/interface.rst
+    read_back_gds: 733799 cell instances in greywacke_psp, 733799 components in the DEF
+    read_back_lef: obstructions: M1 1, M2 1, M3 1, M4 1, M5 1, M6 1, M7 1
+    read_back_netlist: 93205 cells: 16182 scan flops, 3124 latches, 12 memories, 5433 tap cells, 0 fillers
+    read_back_sdc: func slow: setup WNS -462.4 ps TNS -98941.3 ps, hold WNS 13.2 ps TNS 0.0 ps
+
+The constraint read-back gave the flow's own figures in all four modes at SS, so each SDC, read by
+OpenSTA on the netlist and SPEF, reproduces the timing of the database. The models' read-back found all
+2,590 pins of the pin table in both Liberty files.
+
+Liberty models against the block
+--------------------------------
+
+Each Liberty model was compared with the block on 16 inputs and 18 outputs spread over both halves of
+the south edge. Both were timed from a zero delay at ``core_clk`` without uncertainty, the block on the
+netlist with its SPEF and the constraints that the models were written from, and the model in a
+wrapper with the block's cell derates and output loads. The difference is the model's figure less the
+block's. A negative setup or hold difference, or a positive difference of the earliest clock to output,
+is optimistic in the model.
+
+======  ======================  =====  ===============  ================
+Corner  Quantity                Paths  Largest (ps)     At port
+======  ======================  =====  ===============  ================
+SS      input setup             16     -40.7            ``xrq_credit``
+SS      input hold              16     -38.2            ``xrs_data[255]``
+SS      clock to output, max    18     +10.9            ``xrq_up``
+SS      clock to output, min    18     +38.0            ``xrq_data[255]``
+FF      input setup             16     -26.6            ``xrq_credit``
+FF      input hold              16     -23.1            ``xrs_data[0]``
+FF      clock to output, max    18     +5.5             ``xrq_up``
+FF      clock to output, min    18     +21.5            ``xrq_up``
+======  ======================  =====  ===============  ================
+
+A few rows of the SS table in ``liberty_comparison.rpt``::
+
+    port             quantity                  block    model  difference
+    lrx_data[0]      input setup              -249.0   -276.6       -27.6  over
+    xrq_credit       input setup               -16.2    -56.9       -40.7  over
+    xrs_data[255]    input hold                307.7    269.5       -38.2  over
+    ltx_data[0]      clock to output, max      792.5    795.6         3.1
+    ltx_data[0]      clock to output, min      673.4    705.0        31.6  over
+    xrq_data[255]    clock to output, min      609.7    647.7        38.0  over
+
+The model is optimistic by 26 to 41 ps in setup and hold at SS and by up to 38 ps in the earliest
+clock to output, while its latest clock to output is within 11 ps. The figures fit arcs that
+``write_timing_model`` built from underated delays. In a first comparison without the derates in the
+model's session, every quantity differed by about 30 ps at SS, the latest clock to output by the 5% of
+the late derate. The chip's derate reaches the model's delay arcs but no timing check, so the OCV of the
+port's data path and of the clock tree (a mean insertion delay of 507 ps at SS) is missing from setup
+and hold. The model also has one clock-to-output table, taken from the latest path, so the early derate
+starts from a late delay. A chip that times the block from these models must therefore add setup and
+hold margin at the ports, at least the 41 ps at SS and 27 ps at FF seen on the sampled ports, or time
+the block flat. The report marks the 103 differences over 10 ps and does not fail on them.
+
+Bad inputs
+----------
+
+``tests/cases/run_handoff_bad_inputs.sh`` (``make -f flow/handoff.mk handoff-bad-inputs``) spoils one view
+of the finished hand-off for each generator and read-back: a LEF without the pin ``lrx_data[5]``, a LEF
+blocked on M8, a GDS whose top cell is another, a netlist with one lockup latch swapped for a DHLx1, an
+SDC that names ``lrx_data[512]``, a Liberty model with ``ltx_up`` renamed, a comparison with one path
+missing, a chain definition with two flops swapped, a pin order with two pins swapped, and an interface
+with another IDCODE. Each fails with its own message, and the unspoiled LEF passes.
+
+Time
+----
+
+From the final database, ``make -j3 handoff`` took 9 minutes 55 seconds on three cores. That includes
+the six sessions of the views stage that it needs, timing of each mode at SS (which writes the SDC) and
+the model of each corner. With the views already built it took 5 minutes 4 seconds.
+
+Not checked
+-----------
+
+The MBIST and scan simulations were not run again on the hand-off netlist, which the views stage writes
+from the same database as ``final.v``. The GDS read-back counts cells, layers and the outline, and does
+not compare shapes with the DEF. The constraints were read back at SS only, and the models compared on
+34 sampled ports. No chip-level route was tried against the abstract, whose M1 to M7 blockage covers the
+whole outline, pin shapes included.
