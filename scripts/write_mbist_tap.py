@@ -134,6 +134,12 @@ def check_interface(text, tap, mbist, memories):
         elif (int(row[1], 16), int(row[2])) != (register["code"], register["length"]):
             problems.append(f"{register['name']} is 4'h{row[1]}, {row[2]} bits in the interface, "
                             f"4'h{register['code']:X}, {register['length']} bits in the RTL")
+    for name, fields in (("MBIST_CTRL", tap["control_fields"]), ("MBIST_STATUS", tap["status_fields"])):
+        row = find(rf"^{name}\s.*$", tap_text, f"{name} in the interface", re.M).group(0)
+        stated = re.findall(r"\[\d+(?::\d+)?\]", row)
+        if stated != [bits for bits, _ in fields]:
+            problems.append(f"{name} has the fields {' '.join(stated)} in the interface, "
+                            f"{' '.join(bits for bits, _ in fields)} in the RTL")
     idcode = find(r"IDCODE\s+4'h\w\s+\d+\s+\w+\s+32'h([0-9A-F_]+)", tap_text, "IDCODE in the interface").group(1)
     if int(idcode.replace("_", ""), 16) != tap["idcode"]:
         problems.append(f"the interface gives IDCODE 32'h{idcode}, the RTL 32'h{tap['idcode']:08X}")
