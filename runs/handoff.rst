@@ -104,11 +104,24 @@ From the final database, ``make -j3 handoff`` took 9 minutes 55 seconds on three
 the six sessions of the views stage that it needs, timing of each mode at SS (which writes the SDC) and
 the model of each corner. With the views already built it took 5 minutes 4 seconds.
 
+Simulations on the views
+------------------------
+
+Outside the make, the project's scan and MBIST checks were run once on the hand-off netlist. The shift
+simulation read the chain table of the hand-off rather than the stitching's definition, and
+MBIST ran through the TAP as the description's run sequence gives it::
+
+    scan_shift: chain 31 (scan_in[31] to scan_out[31]) 505 flops, inverted, 66 bits compared, ok
+    SCAN_SHIFT PASS
+    mbist_tap: lrx_ready low for 1436 core cycles (wait, March C- and tracker clear)
+    MBIST_TAP PASS: all 12 macros clean
+
+The description counts 1,439 core cycles from the start bit to the end of the clear, three of them for
+the synchronizer, which the bench does not see as ingress hold.
+
 Not checked
 -----------
 
-The MBIST and scan simulations were not run again on the hand-off netlist, which the views stage writes
-from the same database as ``final.v``. The GDS read-back counts cells, layers and the outline, and does
-not compare shapes with the DEF. The constraints were read back at SS only, and the models compared on
-34 sampled ports. No chip-level route was tried against the abstract, whose M1 to M7 blockage covers the
-whole outline, pin shapes included.
+The GDS read-back counts cells, layers and the outline, and does not compare shapes with the DEF. The
+constraints were read back at SS only, and the models compared on 34 sampled ports. No chip-level route
+was tried against the abstract, whose M1 to M7 blockage covers the whole outline, pin shapes included.
