@@ -117,7 +117,7 @@ MBIST ran through the TAP as the description's run sequence gives it::
     MBIST_TAP PASS: all 12 macros clean
 
 The description counts 1,439 core cycles from the start bit to the end of the clear, three of them for
-the synchronizer, which the bench does not see as ingress hold.
+the synchronizer before ``lrx_ready`` falls.
 
 Not checked
 -----------
