@@ -3,7 +3,9 @@ Greywacke-PSP design review
 
 Reviewers who had no part in the plan worked concrete cases through it, and each fix below went into
 the plan before design work started. Rows R1 to R13 come from the first review of the plan. Rows
-S1 to S6 come from a second review of the fixed plan, read against the requirements without running anything, and were fixed in the specification before the RTL of those units. No requirement was eased.
+S1 to S6 come from a second review of the fixed plan, read against the requirements without running anything, and were fixed in the specification before the RTL of those units. No requirement was eased. Row T1 is a
+later finding on the crossbar's response order, worked through the RTL of the response path and shown
+in the bench. It is not fixed, and its obligation on the crossbar stands in the integration notes.
 
 .. list-table::
    :header-rows: 1
@@ -109,6 +111,20 @@ S1 to S6 come from a second review of the fixed plan, read against the requireme
      - The fabric manager reassigns granules A, B and C in consecutive packets. If B waits for A's walk, C blocks the head of ``xrs_`` and the completions of A's write-backs queue behind it, so the walk never ends. If B restarts the walk, A's remaining lines are never invalidated.
      - Only one packet may be outstanding. It is acknowledged on ``xrq_`` once its walk and every BIRsp of its granule are complete, and a packet that arrives before that is discarded with its credit returned, so it never blocks ``xrs_``.
      - Bench run ``test=reassign``. Message model.
+   * - T1
+     - high
+     - The crossbar answers out of request order. Host 0 reads X from device 1, and while the read is at
+       the device a snoop for X reaches the host, which answers with BIConflict. Host 0 then reads Y
+       from device 3, which answers first. The fence counts responses, not tags, so Y's MemData
+       releases the BIConflictAck, which leaves ahead of X's MemData. The host takes the snoop as older
+       than its read, as in S2, and caches X with no tracker entry.
+     - None before release 1.0. The crossbar must return this port's responses in request order, which
+       costs it a reorder buffer per port, and the integration notes state this obligation. A fence
+       that records the tags outstanding at the BIConflict's C4 and waits for them does not depend on
+       the crossbar's order. It is a functional change left for a release after 1.0.
+     - Bench run ``test=reorder``, outside sign-off's runs, is expected to fail: the BIConflictAck
+       leaves one cycle after Y's MemData and 179 cycles ahead of X's, and the ordering check reports
+       it. It is a known limitation, not a passing test.
 
 The models are the message model and the pipeline model of the specification, section Protocol
 models.

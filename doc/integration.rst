@@ -1,76 +1,169 @@
 Greywacke-PSP integration notes
 ===============================
 
-Greywacke-PSP (``greywacke_psp``) is one port of the memory-pooling switch. It is placed 16 times,
+Greywacke-PSP (``greywacke_psp``) is one port of the memory-pooling switch. You place it 16 times,
 once for each host, with its south edge against the host's link layer and, across the channel, the
-crossbar. It is delivered as one hard macro in ASAP7, signed off flat at 1.125 GHz at the SS corner
-(0.63 V, 100 C) with hold also at FF.
+crossbar. It is delivered as one hard macro in ASAP7 for 1.125 GHz at the SS corner (0.63 V, 100 C),
+with hold also timed at FF. The block is not signed off: its last whole sign-off, run signoff_5,
+ended SIGNOFF OPEN, and the misses that concern you are listed in section Open items at the end.
+
+Every figure in these notes names the run that produced it, and each run has its record in the
+project's run records.
+
+Instantiation
+-------------
+
+The macro has no parameters. Its tracker is built with 8 ways, and its supply pins are ``VDD`` and
+``VSS``. Connect every port. The scan ports are part of the netlist and the layout, while the RTL
+ties ``scan_out`` low and leaves ``scan_in`` unread, so use the netlist wherever you simulate scan.
+
+.. code-block:: systemverilog
+
+   greywacke_psp port_3 (
+       .core_clk     (core_clk),
+       .core_rst_n   (port_3_rst_n),
+       .lrx_valid    (link_3_lrx_valid),    .lrx_ready (link_3_lrx_ready),
+       .lrx_wb_ready (link_3_lrx_wb_ready), .lrx_hdr   (link_3_lrx_hdr),   .lrx_data (link_3_lrx_data),
+       .ltx_valid    (link_3_ltx_valid),    .ltx_hdr   (link_3_ltx_hdr),   .ltx_data (link_3_ltx_data),
+       .ltx_credit   (link_3_ltx_credit),   .ltx_up    (link_3_ltx_up),
+       .bis_valid    (link_3_bis_valid),    .bis_hdr   (link_3_bis_hdr),   .bis_credit (link_3_bis_credit),
+       .bir_valid    (link_3_bir_valid),    .bir_ready (link_3_bir_ready), .bir_hdr  (link_3_bir_hdr),
+       .xrq_valid    (xbar_3_xrq_valid),    .xrq_hdr   (xbar_3_xrq_hdr),   .xrq_data (xbar_3_xrq_data),
+       .xrq_credit   (xbar_3_xrq_credit),   .xrq_up    (xbar_3_xrq_up),
+       .xrs_valid    (xbar_3_xrs_valid),    .xrs_hdr   (xbar_3_xrs_hdr),   .xrs_data (xbar_3_xrs_data),
+       .xrs_credit   (xbar_3_xrs_credit),
+       .tck          (tck),  .tms (tms),  .tdi (tap_chain[3]),  .tdo (tap_chain[4]),  .tdo_en (port_3_tdo_en),
+       .scan_in      (port_3_scan_in),      .scan_out  (port_3_scan_out),
+       .scan_en      (scan_en),             .test_mode (test_mode)
+   );
+
+The ports, header fields, credit counts and every outcome at the ports are given in the Greywacke-PSP
+interface. These notes cover what the chip around the block must provide.
 
 Pins and edges
 --------------
 
-============ ===================================================================================
+===========  ====================================================================================
 Edge         Pins
-============ ===================================================================================
-south        every wide bus and ``bis_``, ``bir_``, ``lrx_wb_ready``, ``ltx_up``, ``xrq_up``:
-             2,517 pins on M5 and M7 alternately, 0.192 um apart on each layer
+===========  ====================================================================================
+south        every bus of ``lrx_``, ``ltx_``, ``bis_``, ``bir_``, ``xrq_`` and ``xrs_``, with
+             ``lrx_wb_ready``, ``ltx_up`` and ``xrq_up``: 2,517 pins on M5 and M7 alternately,
+             0.096 um apart along the edge and 0.192 um apart on each layer
 west         ``core_clk``, ``core_rst_n``, ``tck``, ``tms``, ``tdi``, ``tdo``, ``tdo_en``,
-             ``scan_in[31:0]``, ``scan_out[31:0]``, ``scan_en``, ``test_mode``
+             ``scan_in[31:0]``, ``scan_out[31:0]``, ``scan_en``, ``test_mode``: 73 pins on M4 and
+             M6 alternately, spread evenly over the edge
 north, east  none
-============ ===================================================================================
+===========  ====================================================================================
 
 The south edge follows the neighbours' order. The west half carries the link layer, receive and
 transmit byte-interleaved with byte 0 at the west corner, then the link header and handshake pins,
-then ``bis_`` and ``bir_`` at the centre. The east half carries the crossbar, request and response
-byte-interleaved and mirrored, with byte 0 at the east corner. The pin order view gives every pin's
-position. The RTL is frozen, and with it the pin order and the outline: a core of 313.038 x 125.010 um
-inside a die of 315.198 x 127.170 um.
+then ``bis_`` and ``bir_``. The east half carries the crossbar, request and response
+byte-interleaved and mirrored, with byte 0 at the east corner. The floorplan script starts each field
+about 1.7 um from its corner of the die, so the 1,292 link pins end at about x = 125.6 um and the
+1,225 crossbar pins start at about x = 196.0 um, with no pin in between. The pin order view gives every pin's edge, layer and slot.
 
-The block routes signals on M1 to M7. M8 and M9 carry power only and are fed from the chip's 50 um
-bump array over the block, so keep chip signal routing off the block and bring the bumps down onto
-its M9 straps.
+The RTL is frozen, and with it the pin order and the outline: a core of 313.038 x 125.010 um inside a
+die of 315.198 x 127.170 um. The block routes signals on M1 to M7, and M8 and M9 carry its power
+grid, so route no chip wiring over the block on any layer.
 
 Clocks and reset
 ----------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 55 25
+   :widths: 18 52 30
 
    * - Pin
-     - Requirement
-     - Budget at the pin
+     - What you provide
+     - Note
    * - ``core_clk``
-     - 888.8 ps in function, 10 ns in shift with the clock high for the first 4 ns
-     - not applicable
+     - 888.8 ps in function, capture and MBIST. 10 ns in shift, high for the first 4 ns.
+     - setup uncertainty 25 ps, hold 8 ps
    * - ``tck``
      - 20 ns, asynchronous to ``core_clk``
-     - not applicable
+     - TAP only, unused in shift and capture
    * - ``core_rst_n``
      - asynchronous, active low, at least 4 ``core_clk`` cycles low
-     - none, synchronized inside
-   * - link-layer buses
-     - input and output delay
+     - synchronized inside in function
+
+Port budgets count from the mean clock arrival at the block's registers. In run signoff_5 that mean
+``core_clk`` arrival was 507 ps at SS, 381 ps at TT and 313 ps at FF, and the Liberty views carry the
+block's own insertion. Balance the chip's clock tree so that the neighbours' port registers are
+clocked at that mean arrival, since the budgets below hold only then.
+
+A core reset resets the port, lowers ``ltx_up`` and ``xrq_up`` to both neighbours, and clears the
+decoders, the ownership table and the tracker. The ports rise again 128 to 132 cycles after
+``core_rst_n`` is sampled high, and the first request is accepted in that cycle. The Greywacke-PSP
+interface, section Resets, gives what each reset does to every register and port.
+
+The TAP has no TRST. Hold ``tms`` high for at least five ``tck`` cycles after power-up before you use
+the TAP. Until then the TAP state is unknown, but the core never starts MBIST from it, because a run
+needs a rising edge of the start bit after the core reset, and that needs a running ``tck``.
+
+Port budgets
+------------
+
+The budget is the input or output delay that the neighbour takes from the period, counted from the
+mean clock arrival above. Each input is timed as driven by a ``BUFx4`` port buffer, and each output
+into the load in the table, so keep the neighbour's driver at least that strong and its load at most
+that large.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 22 26
+
+   * - Ports
+     - ``func``, ``capture``, ``mbist``
+     - ``shift``
+     - Load on outputs
+   * - ``lrx_``, ``ltx_``, ``bis_``, ``bir_``
      - 355 ps
-   * - crossbar buses
-     - input and output delay
-     - 445 ps
-   * - TAP pins
-     - input and output delay
-     - 10 ns
-   * - scan pins
-     - input and output delay in shift
      - 5 ns
+     - 2 fF
+   * - ``xrq_``, ``xrs_``
+     - 445 ps
+     - 5 ns
+     - 6 fF
+   * - ``tms``, ``tdi``, ``tdo``, ``tdo_en``
+     - 10 ns in ``func`` and ``mbist``, 444 ps in ``capture``
+     - 444 ps
+     - 4 fF
+   * - ``scan_in``
+     - 444 ps in ``capture``
+     - 5 ns
+     - not applicable
+   * - ``scan_out``
+     - 100 ps, not strobed
+     - 5 ns
+     - 4 fF
+   * - ``scan_en``
+     - held low
+     - 5 ns
+     - not applicable
+   * - ``core_rst_n``
+     - none, synchronized
+     - 5 ns, bypasses its synchronizer
+     - not applicable
 
-Setup uncertainty is 25 ps and hold uncertainty 8 ps. The port registers sit at their pins, with
-clock arrivals within 30 ps of their mean. The Liberty view gives the clock insertion delay to them,
-which the chip's clock tree balances against the neighbours' port registers.
+The minimum delay is zero on every port, so the neighbour's launch must not change a signal before
+the clock edge. In ``shift`` the tester drives and strobes every functional pin at half the period,
+as it does the scan ports. In ``capture`` the TAP registers run on ``core_clk`` and their pins are
+timed at half the core period.
 
-A core reset resets the port, tells both neighbours through ``ltx_up`` and ``xrq_up``, and clears
-the decoders and the ownership table. Its effects, and when the first request is accepted, are given
-in the Greywacke-PSP interface, section Resets. The TAP has no TRST. The chip must hold ``tms`` high
-for at least five ``tck`` cycles after power-up, before or during the first core reset, or the MBIST
-control is unknown.
+In run signoff_5 every output met its budget at every corner. One input path did not: hold from
+``xrs_hdr[28]`` to the receive buffer misses by 11.1 ps at FF. Until that is repaired, give the
+crossbar's launch of ``xrs_hdr`` at least 12 ps of minimum delay at the fast corner. The port
+registers were clocked within 47.2 ps of their mean at SS, 45.5 ps at TT and 43.9 ps at FF, against
+sign-off's 44.4 ps (run signoff_5).
+
+Latency and ordering
+--------------------
+
+A request that goes straight to the crossbar leaves on ``xrq_`` in the sixth cycle after the cycle
+in which it transferred on ``lrx_``. Crossbar responses leave on ``ltx_`` in the order in which they
+arrived on ``xrs_``, and local responses (poisoned requests and BIConflictAck) share ``ltx_`` with
+them. The Greywacke-PSP interface, section Ordering, gives no fixed cycle count from ``xrs_`` to
+``ltx_``, so a neighbour must not depend on one. The order of BISnps on ``bis_`` is free.
 
 Neighbours' obligations
 -----------------------
@@ -78,9 +171,9 @@ Neighbours' obligations
 Link layer:
 
 * Send nothing on ``lrx_`` and ``bir_`` while ``ltx_up`` is low, and reload the credit counts when
-  it rises (the block holds 8 ``ltx_`` and 8 ``bis_`` credits). Drop everything in flight when it
-  falls.
-* Return one credit a cycle on ``ltx_credit`` and ``bis_credit`` as the receive buffers free, and
+  it rises (the block then holds 8 ``ltx_`` and 8 ``bis_`` credits). Drop everything in flight when
+  it falls.
+* Return one credit a cycle on ``ltx_credit`` and ``bis_credit`` as your receive buffers free, and
   never more than the block has sent.
 * Pass write-backs. While a request waits for ``lrx_ready``, present any pending MemWr or BIConflict
   ahead of it and send it under ``lrx_wb_ready``. The block can hold ``lrx_ready`` low until a
@@ -90,13 +183,28 @@ Link layer:
 Crossbar:
 
 * Send nothing on ``xrs_`` while ``xrq_up`` is low, and reload the counts when it rises (the block
-  holds 16 ``xrq_`` credits and the crossbar 4 ``xrs_`` credits). Drop everything in flight when it
-  falls.
+  then holds 16 ``xrq_`` credits and the crossbar 4 ``xrs_`` credits). Drop everything in flight
+  when it falls. ``xrs_`` has no ready, so a send without a credit is a protocol error.
 * Return the responses to this port's requests in the order in which the requests left on ``xrq_``.
-  Fabric-manager packets may come in between. The block's BIConflictAck ordering relies on this, so
-  a crossbar that reorders them can break coherence between the host and the tracker.
+  Fabric-manager packets may come in between. This is the obligation that costs you the most: the
+  responses of one port come from several pooled devices with different latencies, so you need a
+  reorder buffer for each port.
 * Treat a request with opcode 4'hF as a fabric-manager acknowledgement, expect no response for it,
   and route it to the fabric manager with its tag.
+
+The response order matters because the block sends a BIConflictAck only once it has forwarded as
+many crossbar responses as it had issued crossbar requests when the BIConflict reached C4. It counts
+responses and does not look at their tags. If a later request is answered first, its response is
+counted in place of the earlier one, and the BIConflictAck can leave ahead of the response to the
+very read that the host's BIConflict was about. The host then takes the snoop as older than its
+read, answers BIRspI, and keeps the line that arrives afterwards while the tracker no longer lists it,
+so a later reassignment or eviction never invalidates that copy. The bench run ``test=reorder`` shows
+the case with a crossbar that answers a later read to device 3 ahead of an earlier read to device 1:
+the BIConflictAck leaves one cycle after the later read's MemData and 179 cycles ahead of the earlier
+one, and the bench's ordering check fails. This is a known limitation of the block, listed in the
+Greywacke-PSP design review as row T1. A fence that waits for the tags outstanding at the BIConflict,
+and so does not depend on the crossbar's order, is a functional change left for a release after 1.0.
+Until then the order obligation above stands.
 
 Fabric manager:
 
@@ -106,55 +214,219 @@ Fabric manager:
   resend any packet that was outstanding when ``xrq_up`` fell.
 * Expect an ownership change to take as long as the old owner takes to answer its snoops.
 
-MBIST is destructive to the tracker, so start it only while the host holds no line from this port.
+Host:
 
-TAP in the chip's chain
------------------------
+* Drop every line held from this port when ``ltx_up`` falls, since the tracker is cleared.
+* Start MBIST only while the host holds no line from this port, since MBIST overwrites the tracker.
 
-The block's TAP is one device in the chip's IEEE 1149.1 chain, sharing ``tck`` and ``tms`` and
-connected in series through ``tdi`` and ``tdo``. Its instruction register is 4 bits and captures
-4'b0101, and BYPASS is 1 bit. The IDCODE is 32'h1C05_00A3. ``tdo`` leaves a rising-edge register, so
-the chip's TDO pad stage (or the next device's input) must retime it on the falling edge of ``tck``
-to give the standard timing at the package pin. ``tdo_en`` is high in Shift-IR and Shift-DR and
-drives the pad enable. The instructions and registers are given in the Greywacke-PSP interface,
-section TAP.
+Power and the bump array
+------------------------
 
-Scan
+The block is fed only from the chip's 50 um bump array above it. Its grid has M1 and M2 rails, M5
+and M6 straps at a 5.4 um pitch, M7 straps that join M6 to M8, and M8 and M9 straps 1.6 um wide at a
+5.2 um pitch. The bumps sit in 6 columns and 3 rows centred on the die, with VDD at the south-west
+site (32.599, 13.585 um) and VDD and VSS alternating in a checkerboard, so 9 bumps feed each net. A
+16 um pad feeds its net where an M9 strap crosses an M8 strap beneath it. Place the chip's bumps on
+exactly these sites, because sign-off solved the grid with its feed points there.
+
+In run signoff_5 the block drew 82.5 mW at TT on the full-rate write workload, 16.2 mW of it in the
+clock tree and 36.0 mW in the twelve SRAMs at their stated powers. That is about 118 mA from the
+0.7 V supply.
+
+The chip's static IR-drop budget is 3% per rail at 1.25 times the power of full-rate write traffic.
+In a hierarchy the drops of the levels add, so the block's drop and the drop of everything between
+the supply and the block's M9 straps (bumps, package and any chip grid) must share those 3%. Sign-off
+fed the block's grid at ideal points under the bumps, so its figure is the block's share alone.
+Static drop is linear in current, so the figure at the workload scales by 1.25:
+
+==============================================  ===============  ===============
+Figure (run signoff_5)                          VDD              VSS
+==============================================  ===============  ===============
+Block drop at the workload (82.5 mW)            1.95%            1.71%
+Block drop at 1.25 times that power             2.44%            2.14%
+Left for the levels above the block             0.56%, 3.9 mV    0.86%, 6.0 mV
+==============================================  ===============  ===============
+
+At 1.25 times the workload the block draws about 147 mA, or about 16 mA a bump on average, so the
+path from the supply to each VDD bump may have about 0.24 ohm and to each VSS bump about 0.37 ohm.
+These are averages, since the bumps do not share the current equally. Nearly all of the block's drop
+is taken below M7 (run record IR drop by grid level, run signoff_1), so a wider M8 and M9 would gain
+you little. Dynamic drop was not analysed.
+
+Test
 ----
 
-The block has 32 scan chains of about 397 flip-flops each (an estimate), equal within 1%, each with
-its own ``scan_in`` and ``scan_out`` pin. ``test_mode`` high selects scan test, and ``scan_en`` high
-shifts. In ``shift`` and ``capture`` the TAP registers run from ``core_clk``, so every flip-flop is
-on a chain. Each scan-out has a lockup latch that opens when the shift clock falls, so the tester
-must keep the 10 ns shift clock high for the first 4 ns only. Strobe ``scan_out`` in shift only: in
-the other modes the block times each scan-out for 100 ps of wire to the test controller, half a cycle
-after its latch opens. In ``test_mode`` the core reset
-follows ``core_rst_n`` directly. The chain definition view lists every chain in order.
+Modes
+~~~~~
+
+=========== ============ =========== ============= =========== ======================================
+Mode        ``core_clk`` ``tck``     ``test_mode`` ``scan_en`` Use
+=========== ============ =========== ============= =========== ======================================
+``func``    888.8 ps     20 ns       0             0           normal operation
+``shift``   10 ns        not used    1             1           load and unload the chains
+``capture`` 888.8 ps     not used    1             0           at-speed capture pulses
+``mbist``   888.8 ps     20 ns       0             0           MBIST, run and read through the TAP
+=========== ============ =========== ============= =========== ======================================
+
+Hold ``test_mode`` and ``scan_en`` low in function. With ``test_mode`` high, a test clock mux puts
+the TAP registers on ``core_clk``, so every flip-flop shifts from one pin, and the core reset follows
+``core_rst_n`` directly, so the tester controls it in capture.
+
+Shift and capture
+~~~~~~~~~~~~~~~~~
+
+Shift at 100 MHz on ``core_clk``, with the clock high for the first 4 ns of each 10 ns cycle. Each
+scan-out passes a lockup latch that opens when the shift clock falls, and with the clock high for
+4 ns the scan-out still meets the 5 ns output budget. A 50% duty cycle would fail every scan-out by
+about 80 ps (design review row R9). Raise ``scan_en`` for the whole load and unload, and strobe
+``scan_out`` only in shift.
+
+For at-speed capture, lower ``scan_en`` with ``test_mode`` still high and give the launch and capture
+pulses at 888.8 ps. ``tck`` is not used, since the TAP registers take ``core_clk``. Capture is timed
+with the functional constraints, so it carries the setup miss listed under Open items.
+
+In run signoff_5 shift met setup with 355 ps to spare at SS and missed hold by 10.5 ps at FF on the
+same 7 endpoints from ``xrs_hdr[28]`` as in function.
+
+Chains
+~~~~~~
+
+The block has 32 chains, each between its own ``scan_in`` and ``scan_out`` pin. They were stitched
+in placement order after global placement, run east from the west edge through one band of the die
+and return. The chain definition view lists every cell of every chain from ``scan_in`` to
+``scan_out``.
+
+====================================  ================================================================
+Item                                  Value
+====================================  ================================================================
+Flip-flops                            16,182 ``SDFHx1``, 505 or 506 a chain, lengths within 0.20%
+Shift cycles for a full load          506
+Lockup latches                        3,124 ``DLLx1``, 32 of them at the scan-outs
+Longest hop                           37.4 um, against 40 um
+Shift simulation through every chain  passes on the final netlist
+====================================  ================================================================
+
+The figures are those of run signoff_5 (``scripts/check_chains`` and ``scripts/check_scan_shift``)
+with the committed chain definition. A lockup latch stands wherever a chain passes from one clock-gate
+branch to another or into the TCK domain, and at every scan-out. Each latch is clocked by the branch
+of the flip-flop ahead of it, and the scan-out latch by an early tap of ``core_clk``. The latches
+hold a bit for half a cycle and add no shift cycle. ``SDFHx1`` drives only QN, so the chain
+definition marks every cell that holds the complement of the bit shifted in at ``scan_in``. Your test
+patterns must follow those inversions. Every register bank with an enable is clock gated, and the
+gate's SE pin is ``scan_en``, so every gated flip-flop shifts.
+
+MBIST through the TAP
+~~~~~~~~~~~~~~~~~~~~~
+
+The block's TAP is one device in the chip's IEEE 1149.1 chain. It shares ``tck`` and ``tms`` and is
+connected in series through ``tdi`` and ``tdo``. Its instruction register is 4 bits and captures
+4'b0101.
+
+=============== ====== ======= ============================================================
+Instruction     Code   Length  Contents
+=============== ====== ======= ============================================================
+IDCODE          4'h1   32      32'h1C05_00A3, selected after a TAP reset
+MBIST_CTRL      4'h8   13      [0] start, [12:1] macro select mask
+MBIST_STATUS    4'h9   20      [0] done, [12:1] fail mask, [19:13] first failing address
+BYPASS          4'hF   1       captures 0, as does every code not listed
+=============== ====== ======= ============================================================
+
+``tdo`` leaves a rising-edge register, so the chip's TDO pad stage, or the next device's input, must
+retime it on the falling edge of ``tck`` to give the standard timing at the package pin. ``tdo_en`` is
+high in Shift-IR and Shift-DR and drives the pad enable. The mask bits are tracker ways 0 to 7 on
+bits 0 to 7, the queue header memories on bits 8 and 9, and the queue data memories on bits 10
+and 11.
+
+To run MBIST:
+
+#. Make sure that the host holds no line from this port.
+#. Reset the TAP with five ``tck`` cycles with ``tms`` high, unless you have done so since power-up.
+#. Load MBIST_CTRL (4'h8) with the select mask and the start bit set, for example 13'h1FFF for all
+   twelve memories. The run starts on the rising edge of the start bit.
+#. The block lowers ``lrx_ready`` at once and finishes the requests and back-invalidates that it
+   holds, with ``lrx_wb_ready`` and ``bir_ready`` keeping their conditions. Then it runs March C- on
+   the selected memories in parallel at core speed and clears the tracker.
+#. Load MBIST_STATUS (4'h9) and shift it until done (bit 0) reads 1. Read the fail mask and the first
+   failing address in the same shift. They are valid only while done is 1.
+#. The port accepts requests again once the tracker clear has ended. Load MBIST_CTRL with the start
+   bit clear, so that the next run can start on a new rising edge. After done, this has no effect
+   on the result.
+
+Lowering the start bit or resetting the TAP before done aborts the run, and the tracker is cleared
+whenever the run had begun. A core reset stops a run, which does not restart until the start bit
+falls and rises again. On the final netlist, all twelve memories ran clean through the TAP in 1,436
+core cycles (``scripts/check_mbist_tap``, run signoff_5), against the limit of 20,000. The
+Greywacke-PSP interface, sections TAP and MBIST, gives the abort rules in full.
 
 Hand-off views
 --------------
 
-``make views`` writes the views into ``build/greywacke_psp/views/``. They are produced by the flow
-once it reaches GDS, and the directory is empty until then.
+``make handoff`` writes the views below from the final database.
 
-=================== ======================================= =====================================
-View                File                                    Contents
-=================== ======================================= =====================================
-GDS                 ``greywacke_psp.gds``                   layout of the block
-LEF                 ``greywacke_psp.lef``                   outline, pins, routing blockage on
-                                                            M1 to M7, supply pins
-Liberty             ``greywacke_psp_ss.lib``,               port timing at the SS and FF corners
-                    ``greywacke_psp_ff.lib``
-netlist             ``greywacke_psp.v``                     final netlist with the scan chains,
-                                                            without filler cells
-SPEF                ``greywacke_psp.spef``                  extracted parasitics
-SDC                 ``greywacke_psp_func.sdc``,             constraints by mode
-                    ``greywacke_psp_shift.sdc``,
-                    ``greywacke_psp_capture.sdc``,
-                    ``greywacke_psp_mbist.sdc``
-pin order           ``greywacke_psp_pins.csv``              every pin with edge, layer and offset
-chain definition    ``greywacke_psp_chains.csv``            every chain in shift order with its
-                                                            lockup latches
-MBIST and TAP       ``greywacke_psp_mbist_tap.txt``         IR length and codes, IDCODE, register
-                                                            layouts, macro order of the masks
-=================== ======================================= =====================================
+.. list-table::
+   :header-rows: 1
+   :widths: 18 27 55
+
+   * - View
+     - File
+     - How you use it
+   * - GDS
+     -
+     - Merge it into the chip layout at stream-out, and run the chip's DRC and LVS over it.
+   * - LEF
+     -
+     - Place and route the chip around the abstract. It gives the outline, the pins with their layers,
+       the supply pins and the blockage of every layer that the block occupies.
+   * - Liberty, SS
+     -
+     - Time the chip's setup against the block's port arcs and clock insertion at the slow corner.
+   * - Liberty, FF
+     -
+     - Time the chip's hold at the fast corner in the same way.
+   * - Netlist
+     -
+     - Simulate the chip with the real block, scan chains included, run chip LVS against the GDS, and
+       generate test patterns.
+   * - SPEF
+     -
+     - Time the chip flat through the block's netlist instead of the Liberty model, with the block's
+       extracted wires.
+   * - SDC, ``func``
+     -
+     - Check that your clocks, budgets and exceptions for the block agree with its own, and time the
+       block in context, in normal operation.
+   * - SDC, ``shift``
+     -
+     - As above, for scan shift at 10 ns.
+   * - SDC, ``capture``
+     -
+     - As above, for at-speed capture.
+   * - SDC, ``mbist``
+     -
+     - As above, for MBIST with the select register set by case analysis.
+   * - Pin order
+     -
+     - Place the neighbours' port registers and the channel wiring to the same byte order, and check the
+       chip floorplan against each pin's edge, layer and slot.
+   * - Chain definition
+     -
+     - Build the chip's scan description and translate patterns, with each chain's order, lockup latches
+       and inverted cells.
+   * - MBIST and TAP description
+     -
+     - Add the block to the chip's TAP chain description and write the MBIST steps of the test program.
+
+Open items
+----------
+
+These misses of run signoff_5 stand in the sign-off's pending list and affect how you place the
+block:
+
+* Setup misses by 462.4 ps at SS (1,144 endpoints) and by 65.7 ps at FF, inside the block, from the
+  response path's read pointer to the ``ltx_data`` and fabric data registers. The block does not yet
+  run at 1.125 GHz at SS in function, capture or MBIST.
+* Hold misses by 11.1 ps at FF on 7 endpoints from ``xrs_hdr[28]`` (section Port budgets).
+* Port registers reach 47.2 ps from their mean at SS against 44.4 ps.
+* 301 pins exceed the slew limit at SS, and clock slew reaches 114.4 ps at TT against 60 ps.
+* The BIConflictAck order depends on the crossbar's response order (section Neighbours'
+  obligations).
