@@ -61,3 +61,65 @@ Both fail in the new case alone: the miss in set 52 gets no BISnp, and two Decis
 The case reaches entry 7 and entry 11 through the order in which entries are taken, which the interface
 leaves free, so an RTL that takes entries in another order can pass it without exercising these two
 compares. The whole mutants check with this bench is in the sign-off record.
+
+Survivors on 308ca04
+--------------------
+
+Run ``mut_before`` is sign-off's bench and mutant checks on commit 308ca04 (``signoff run
+signoff/greywacke_psp.toml --only bench,mutants -j 3`` after ``make macro-views``). It caught 28 of 30
+and 19 of 20, and named three survivors:
+
+.. code-block:: text
+
+   note: survivor 8 (all): rtl/snoop_tracker.sv:120: snoop_tracker.clear stuck at 0 in 'clear && clear_set == 7'(set)', in the logic of snoop_tracker.pointers
+   note: survivor 13 (all): rtl/clock_gate.sv:19: order_queue.g_data[0].ram.command_gate.clk stuck at 1 in 'clk & enable_latched', in the logic of snoop_tracker.g_way[6].ram.fail_address_gate.gated_clk
+   note: survivor 96 (control): rtl/mbist_controller.sv:250: mbist.first_capture stuck at 1 as the condition of 'first_fail_address <= selected_address;', in the logic of mbist.first_fail_address
+
+None of the three changes anything that the Greywacke-PSP interface specifies, so no test at the
+ports can catch it, and the bench gained no check for them. Each was switched on in the mutated
+netlist with its ``+signoff_mutant`` number, as the mutants check does, and run with the bench:
+
+* Mutant 8 leaves the round-robin pointer of set 71 alone during the tracker clear, so after a core
+  reset or MBIST that set starts its victim search from whatever the pointer held. Every pointer value
+  names a way, and the search still passes over ways with a live entry, so the only change is which
+  eligible way is evicted first. The interface leaves that choice free and says that you must not
+  depend on it, so the bench does not check it. Runs ``test=evict`` and ``test=models`` with the
+  mutant on gave the same BISnp sequence as without it, since neither evicts in set 71 after a clear.
+  To catch it, the interface would have to state the victim order: every pointer at way 0 after a
+  clear, the victim the first eligible way at or after the pointer, and the pointer then one past the
+  victim. With that stated, a case that evicts once in every set after a reset and checks each BISnp's
+  line would catch it. That is a specification change, left open.
+* Mutant 13 drops the clock from the AND of the fail-address clock gate in tracker way 6's wrapper, so
+  that gate's output follows its latched enable. The register then captures at the falling edge in
+  the middle of the cycle in which the first failure is flagged, instead of at the next rising edge.
+  Its input comes from a register that changes only at rising edges, so both capture the same address.
+  The enable is high for one cycle at a time, because the fail flag it depends on sets in the next
+  cycle, and the flag is cleared only at a start or a core reset, when at most one check is in flight. With ``scan_en`` held low,
+  as the interface requires in function, no input sequence tells the two apart. The ``test=mbist`` run
+  with the mutant on printed the same lines as without it.
+* Mutant 96 lets the controller's first-failing-address register load the selected wrapper's address
+  in every cycle instead of once. Before the first failure the selection is empty and the address
+  loads 0, which is its reset value. After it, the selected wrapper's address no longer changes until
+  the next start or core reset, and both clear the selection. The register therefore holds the same
+  value in every cycle as in the design, and the ``test=mbist`` run with the mutant on printed the same
+  lines as without it. Sign-off's proof cuts the wrappers out and treats their addresses as free
+  inputs, which is why it cannot set the mutant aside.
+
+Mutants 13 and 96 are equivalent at the ports, as worked from the RTL above. That was reasoned and
+shown on the existing runs, not proved by a tool.
+
+Run ``mut_after`` repeated the check on commit 453c4d1, whose bench adds the directed case
+``test=reorder`` (design review row T1) and a reordering crossbar model that is off in every sign-off
+run. The draw did not move.
+
+=================  ============================  ============================
+Draw               ``mut_before``, 308ca04       ``mut_after``, 453c4d1
+=================  ============================  ============================
+all modules        28 of 30                      28 of 30
+control logic      19 of 20                      19 of 20
+survivors          8, 13, 96                     8, 13, 96
+bench              16 of 16                      16 of 16
+=================  ============================  ============================
+
+Both runs wrote into the build folder's ``signoff/mut_before`` and ``signoff/mut_after``. The case
+``test=reorder`` is not one of sign-off's runs, because it is expected to fail.

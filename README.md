@@ -112,4 +112,7 @@ OpenROAD-flow-scripts under `$FLOW_HOME`, and Debian's `rumur` for the protocol 
   M8 wire added to one net. CI builds no routed database, so that case is not kept as a test.
 - The block holds 93,193 cells with its taps against the planned 50,000 (ceiling 100,000), 7,296 of
   them hold buffers from the tree stage and 2,181 from the ECO.
-- Three mutants survive (`runs/mutants.rst`).
+- Three mutants survive, and none of them changes what the interface specifies (`runs/mutants.rst`).
+- The BIConflictAck fence relies on the crossbar returning this port's responses in request order.
+  Bench run `test=reorder` shows the violation with a crossbar that reorders, and is kept out of
+  sign-off's runs as a known limitation (`doc/design_review.rst`, row T1).
