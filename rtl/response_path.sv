@@ -51,10 +51,14 @@ module response_path
         logic [9:0]  fence;
     } local_t;
 
+    localparam int DATA_LANES = 16;
+    localparam int LANE_BITS = 512 / DATA_LANES;
+
     logic [35:0]          buffer_header [RECEIVE_SLOTS];
     logic [511:0]         buffer_data [RECEIVE_SLOTS];
     logic [1:0]           write_pointer;
     logic [1:0]           read_pointer;
+    logic [1:0]           header_pointer;
     logic [2:0]           buffer_count;
     logic [1:0]           write_pointer_next;
     logic [1:0]           read_pointer_next;
@@ -107,6 +111,11 @@ module response_path
     logic                 data_load;
     logic                 data_zero;
     logic [31:0]          local_header;
+    logic                 stage_valid;
+    logic [31:0]          stage_header;
+    logic [511:0]         stage_data;
+    logic                 stage_clk;
+    logic                 output_load;
     logic                 data_clk;
 
     fabric_state_t        fabric_state;
@@ -142,8 +151,25 @@ module response_path
         assign buffer_data[slot] = held_data;
     end
 
-    assign head_header = buffer_header[read_pointer];
-    assign head_data = buffer_data[read_pointer];
+    // Read the head slot through copies of the read pointer
+    // A single pointer register drove the 1,024 data mux selects over long buffered nets and missed setup
+    // by 380 ps on routed wires. Each copy loads with the pointer and serves the muxes of one lane, or the
+    // header, so the placer can put it among them.
+    always_ff @(posedge clk) begin
+        header_pointer <= read_pointer_next;
+    end
+
+    assign head_header = buffer_header[header_pointer];
+
+    for (genvar lane = 0; lane < DATA_LANES; lane++) begin : g_lane
+        logic [1:0] lane_pointer;
+
+        always_ff @(posedge clk) begin
+            lane_pointer <= read_pointer_next;
+        end
+
+        assign head_data[lane*LANE_BITS +: LANE_BITS] = buffer_data[lane_pointer][lane*LANE_BITS +: LANE_BITS];
+    end
 
     // A packet leaves the buffer at once, taken if none is outstanding, else dropped
     assign take_packet = head_packet & (fabric_state == FABRIC_IDLE);
@@ -289,18 +315,22 @@ module response_path
 
     assign last_local_next = !reset & (send ? send_local : last_local);
 
+    // Load the response stage at the end of the send cycle
+    // The stage stays beside the receive buffer, so the head select and the zero choice end there, and
+    // the wire across the block to the ltx_ registers gets the next cycle to itself. The credit is
+    // taken as the stage loads, and the stage never holds a response for more than one cycle.
     always_ff @(posedge clk) begin
         if (reset) begin
-            ltx_valid <= 1'b0;
+            stage_valid <= 1'b0;
         end else begin
-            ltx_valid <= send;
+            stage_valid <= send;
         end
         last_local <= last_local_next;
     end
 
     always_ff @(posedge clk) begin
         if (send) begin
-            ltx_hdr <= send_local ? local_header : head_header[31:0];
+            stage_header <= send_local ? local_header : head_header[31:0];
         end
     end
 
@@ -316,21 +346,45 @@ module response_path
     end
 
     // Register the data's zero choice the same way
-    // It equals send_local in every cycle that the data gate opens, where link_up is high, and spares the
+    // It equals send_local in every cycle that the stage gate opens, where link_up is high, and spares the
     // 512 data muxes a select that waits for the send logic.
     always_ff @(posedge clk) begin
         data_zero <= ltx_open_next & local_ready_next & (!last_local_next | !head_response_next);
     end
 
-    clock_gate data_gate (
+    clock_gate stage_gate (
         .clk       (clk),
         .enable    (data_load & link_up),
+        .scan_en   (scan_en),
+        .gated_clk (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
+        stage_data <= data_zero ? 512'd0 : head_data;
+    end
+
+    // Move the stage to the ltx_ registers one cycle later
+    // A core reset is the only way that link_up falls, and it clears both valid bits at once.
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            ltx_valid <= 1'b0;
+        end else begin
+            ltx_valid <= stage_valid;
+        end
+        ltx_hdr <= stage_header;
+        output_load <= data_load & link_up;
+    end
+
+    // Open the data gate from the stage gate's registered enable
+    clock_gate data_gate (
+        .clk       (clk),
+        .enable    (output_load),
         .scan_en   (scan_en),
         .gated_clk (data_clk)
     );
 
     always_ff @(posedge data_clk) begin
-        ltx_data <= data_zero ? 512'd0 : head_data;
+        ltx_data <= stage_data;
     end
 
     // Hold the fabric-manager packet until its acknowledgement leaves C4
