@@ -3,7 +3,7 @@ Greywacke-PSP design review
 
 Reviewers who had no part in the plan worked concrete cases through it, and each fix below went into
 the plan before design work started. Rows R1 to R13 come from the first review of the plan. Rows
-S1 to S6 come from a second review of the fixed plan, read against the requirements without running anything, and were fixed in the specification before the RTL of those units. No requirement was eased.
+S1 to S6 come from a second review of the fixed plan, read against the requirements without running anything, and were fixed in the specification before the RTL of those units. Rows P1 to P4 come from a pipeline review of the response stage that was added to the response path after RTL freeze (specification, section Response path), worked cycle by cycle through the RTL. No requirement was eased.
 
 .. list-table::
    :header-rows: 1
@@ -109,6 +109,27 @@ S1 to S6 come from a second review of the fixed plan, read against the requireme
      - The fabric manager reassigns granules A, B and C in consecutive packets. If B waits for A's walk, C blocks the head of ``xrs_`` and the completions of A's write-backs queue behind it, so the walk never ends. If B restarts the walk, A's remaining lines are never invalidated.
      - Only one packet may be outstanding. It is acknowledged on ``xrq_`` once its walk and every BIRsp of its granule are complete, and a packet that arrives before that is discarded with its credit returned, so it never blocks ``xrs_``.
      - Bench run ``test=reassign``. Message model.
+
+   * - P1
+     - medium
+     - The stage adds a cycle to the ``ltx_`` credit loop. If the loop grew past the credit count, responses would leave at less than one a cycle and the full-rate read run would fall below 72 GB/s.
+     - None needed. The loop is 4 cycles with a link layer that returns each credit in the cycle after the transfer, and the 8 credits cover a return up to 5 cycles late, so ``LTX_CREDITS`` stays at 8.
+     - Bench runs ``test=read`` (``read_gbps`` 72 in run fn) and ``test=workload``, which also fail when a crossbar response in the window leaves on ``ltx_`` later than the stated latency.
+   * - P2
+     - high
+     - A core reset acts while the stage holds a response. If the stage kept it, ``ltx_valid`` would rise in the first cycle after ``ltx_up`` falls, with a response that the link layer has already dropped.
+     - The reset clears the stage's valid bit and ``ltx_valid`` in the cycle in which ``ltx_up`` falls.
+     - Bench run ``test=reset``: a core reset during a full-rate response stream, with ``ltx_valid`` high in both last cycles of ``ltx_up``, and the port check in every cycle.
+   * - P3
+     - medium
+     - ``link_up`` falls while the stage holds a response, so a response would leave with the port down.
+     - None needed. ``link_up`` falls only when a core reset acts, which is case P2, and the stage loads only while ``link_up`` is high, so it stays empty through the tracker clear.
+     - Bench run ``test=reset`` as for P2, and the check that ``ltx_up`` never falls without a core reset.
+   * - P4
+     - medium
+     - ``ltx_credit`` is held back while responses queue. A stage that could wait on a credit would have to stall, and one that loaded without a credit would send a ninth response on 8 credits.
+     - None needed. A send takes its credit as the stage loads, so the stage never holds a response without one and never waits.
+     - Bench run ``test=reset`` (exactly 8 ``ltx_`` transfers with every return held), runs ``test=isolation`` and ``test=mixed`` with 20% to 60% of the returns held, the host's check of every transfer against its credits, and the reference model's order check. ``test=reset`` also checks an uncontended local response at the stated latency.
 
 The models are the message model and the pipeline model of the specification, section Protocol
 models.

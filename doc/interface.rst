@@ -139,6 +139,9 @@ Link             Sender         Credits Held by
 No credit pulses are sent to grant the initial counts. Both sides load them when the status output
 rises.
 
+``ltx_`` carries one response a cycle as long as the link layer returns each credit no later than
+the fifth cycle after the cycle in which it took the transfer.
+
 Port status ``ltx_up`` and ``xrq_up``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -611,11 +614,30 @@ relies on this order.
 Latency
 ~~~~~~~
 
-A request that goes straight to the crossbar leaves on ``xrq_`` in the sixth cycle after the cycle
-in which it transferred, five cycles from the ingress register to the egress register. Without
-contention for credits or the issue slot the limit is eight register to register, so nine from the
-transfer. The order of the block's responses on ``ltx_`` is free, except that a BIConflictAck
-follows the responses named in section Requests to a line with a live entry. Crossbar responses
+Without contention for credits, the issue slot or ``ltx_``, transfers leave at these latencies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Transfer
+     - Leaves
+     - Register to register
+   * - request that goes straight to the crossbar
+     - on ``xrq_`` in the sixth cycle after its ``lrx_`` transfer
+     - 5, ingress to ``xrq_``
+   * - crossbar response
+     - on ``ltx_`` in the third cycle after its ``xrs_`` transfer
+     - 2, receive buffer to ``ltx_``
+   * - local response (poisoned request, BIConflictAck)
+     - on ``ltx_`` in the seventh cycle after its ``lrx_`` transfer
+     - 6, ingress to ``ltx_``
+
+The limit is eight cycles register to register, so nine from the transfer. A response waits longer
+while the block holds no ``ltx_`` credit, and when a crossbar and a local response are ready
+together they take turns. A BIConflictAck also waits for its fence. The order of the block's
+responses on ``ltx_`` is free, except that a BIConflictAck follows the responses named in section
+Requests to a line with a live entry. Crossbar responses
 leave on ``ltx_`` in the order in which they arrived on ``xrs_``. The order of BISnps on ``bis_`` is
 free.
 

@@ -82,7 +82,7 @@ Units
      - ``xrq_`` credit link, drain arbitration, fabric-manager acknowledgements
      - flops
    * - ``response_path``
-     - ``xrs_`` receive buffer, packet decode, local responses, ``ltx_`` credit link
+     - ``xrs_`` receive buffer, packet decode, local responses, response stage, ``ltx_`` credit link
      - flops
    * - ``tap_controller``
      - IEEE 1149.1 TAP with IDCODE, BYPASS, MBIST_CTRL and MBIST_STATUS
@@ -158,6 +158,55 @@ compare, the later one because it read the word in the cycle in which it was wri
 compare in C2 includes the entry that is being allocated in C4, and C3 passes over the lowest free
 entry when the request one stage ahead has just taken it. The SRAM model returns X for a read of the
 word written in the same cycle, so no logic may use that read.
+
+Response path
+-------------
+
+Crossbar responses load a four-slot receive buffer straight from the ``xrs_`` pins. In each cycle
+the response path sends at most one response: the head of the buffer or the head of the local
+responses, in turn when both are ready, and only while it holds an ``ltx_`` credit. A send takes
+the credit and loads the response stage (valid bit, header and data), which sits beside the buffer.
+The ``ltx_`` registers sit at their pins and load from the stage in the next cycle. The stage never
+holds a response for longer than that cycle, so it has no stall and no credit of its own.
+
+The buffer head is read through 16 copies of the read pointer, one for each 32-bit lane of the
+data, and one more for the header. Every copy loads from the pointer's next value. The stage's data
+register and the ``ltx_data`` registers are clock gated. The stage gate's enable and the zero choice
+of a poisoned read are registered one cycle ahead from the next values of the send flags, and the
+``ltx_data`` gate takes the stage gate's enable through one more register, since a gate enable must
+arrive early.
+
+The copies and the stage answer the worst setup path of the sign-off run signoff_5 (Whole sign-off of
+the frozen outline, section The ECO that keeps the clock wires). It missed by 462.4 ps at SS from
+``response_path.read_pointer_reg[0]`` through five buffers to the 1,024 head-select muxes, and then
+across the block to ``ltx_data_reg[71]``, in one cycle. In run route_11 (Global routing after the
+clock tree, section Read-pointer copies with a scan-enable tree) the copies, placed with a buffer
+tree for ``scan_en``, took that group from -221.7 to -49.2 ps at global route. The stage keeps the
+select beside the buffer and gives the wire across the block a cycle of its own, and no layout run
+has timed it yet. The fabric-manager
+holding register (``egress.fabric_data_reg`` in the netlist) also loads from the head select, but it
+sits with the buffer in the crossbar half and keeps its single cycle. In route_11 the copies removed
+every miss to it without a stage, against 3 endpoints at -175.3 ps in the clean run route_9.
+
+=========================================  ========================  =======================
+Path                                       Registers                 Cycles (limit 8)
+=========================================  ========================  =======================
+ingress register to ``xrq_`` register      C0 to C5                  5
+receive buffer to ``ltx_`` register        buffer, stage, ``ltx_``   2
+ingress register to ``ltx_`` register      C0 to C3, local head      6
+(local response)                           (with C4), stage,
+                                           ``ltx_``
+=========================================  ========================  =======================
+
+The Greywacke-PSP interface, section Latency, gives the same paths as cycles from the transfer.
+
+The stage adds one cycle to the ``ltx_`` credit loop. A credit taken in cycle t is on ``ltx_`` in
+cycle t + 2, comes back on ``ltx_credit`` d cycles later and can be used in cycle t + 3 + d, so the
+loop is 3 + d cycles. A link layer that registers its return, as the testbench's does, has d = 1
+and a loop of 4 cycles. ``LTX_CREDITS`` stays at 8, which sustains one response a cycle for d up to
+5, one cycle less than before the stage. The testbench's full-rate read run (``test=read``), which
+moves its data on ``ltx_``, still measures 72 GB/s with the stage in (run fn, Mutants and coverage,
+section Draw after the response stage).
 
 Ordering rules
 --------------

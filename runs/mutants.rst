@@ -61,3 +61,36 @@ Both fail in the new case alone: the miss in set 52 gets no BISnp, and two Decis
 The case reaches entry 7 and entry 11 through the order in which entries are taken, which the interface
 leaves free, so an RTL that takes entries in another order can pass it without exercising these two
 compares. The whole mutants check with this bench is in the sign-off record.
+
+Draw after the response stage (runs fn_rtl and fn)
+--------------------------------------------------
+
+The lane copies of the read pointer and the response stage ahead of the ``ltx_`` registers (specification,
+section Response path) moved the draw. Run fn_rtl is the function check of the RTL change with the bench
+as it was (``signoff run --only lock,design,bench,coverage,mutants``). It passed every bench item, but one
+control mutant that the earlier draw did not hold survived:
+
+.. code-block:: text
+
+    note: survivor 101 (control): rtl/bi_engine.sv:184: 'track_set && track_index == 4'(entry)' stuck
+    at 0 as the condition of 'entry_way[entry] <= track_way;', in the logic of bi_engine.entry_way
+
+The mutated netlist shows that the mutant holds the way register of entry 14 alone. Only the victim chain
+in set 101 ties a re-read to entry 14, and there all 16 entries are live when the miss with every way live
+arrives, so the miss waits for want of an entry whatever the live-way mask says. The bench now answers the
+six reserved entries' snoops first in that case. The miss then finds free entries and waits on the live
+ways alone, and with entry 14's way lost it evicts that way. Run fn is the same check on the new bench:
+
+=====================  ===========================  ===========================
+Figure                 fn_rtl (RTL change)          fn (RTL change, new bench)
+=====================  ===========================  ===========================
+bench                  16 of 16                     16 of 16
+lines, branches        99.58%, 99.57%               99.58%, 99.57%
+mutants, all           28 of 30                     28 of 30
+mutants, control       18 of 20                     19 of 20
+read, write            72 GB/s, 72 GB/s             72 GB/s, 72 GB/s
+=====================  ===========================  ===========================
+
+Mutant 101 is caught in ``test=models``. The survivors left are numbers 8, 13 and 96, all three of kinds
+listed above (the replacement pointer, a fail-address gate's clock and the first-failing-address reload). The uncovered lines are default arms of
+two state machines. Neither run went past the function checks.

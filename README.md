@@ -31,6 +31,7 @@ signoff_5 unless a row names another run. The open items are listed below.
 | Write throughput (bench `test=workload`) | 72 GB/s | 72.0 GB/s | sign-off bench, run signoff_5 |
 | Read throughput over 2,048 lines (bench `test=read`) | 72 GB/s | 72.0 GB/s | sign-off bench, run signoff_5 |
 | Ingress to egress register, no contention | at most 8 cycles | 5 cycles (6th cycle after transfer on `xrq_`) | bench latency checks |
+| Receive buffer to `ltx_` register, no contention | at most 8 cycles | 2 cycles (3rd cycle after transfer on `xrs_`) | bench latency checks |
 | Bench runs on the RTL | all pass | 16 of 16 | sign-off bench, run signoff_5 |
 | Bench on the synthesized and the final netlist | all pass | 24 of 24 | sign-off gatesim, run signoff_5 |
 | RTL line and branch coverage (in CI) | 90% | 99.6% of lines, 99.6% of branches | sign-off coverage, run signoff_5 |
@@ -96,7 +97,10 @@ OpenROAD-flow-scripts under `$FLOW_HOME`, and Debian's `rumur` for the protocol 
   timing-driven placement drives the enable's 16,595 loads through a chain of about 90 buffers, and
   with the copies that chain reached 5.9 ns. With both, the read-pointer group went from -221.7 to
   -49.2 ps at global route and the worst path moved to the address decoder, where 143 ps of a 154 ps
-  miss is clock skew (`runs/route.rst`, run route_11). Neither change is in the repository.
+  miss is clock skew (`runs/route.rst`, run route_11). The lane copies are now in the RTL, with a
+  response stage beside the receive buffer that gives the wire to the `ltx_` registers a cycle of its
+  own. That RTL passes the function checks but has not been placed or routed yet, and the `scan_en`
+  tree is not in the repository.
 - The ECO stage's setup repair stopped twice on an assertion in the database's journal, so the stage
   repairs slew and hold only. Routing only the nets it changed did not converge, so it routes every
   signal net again and keeps the clock nets' wires (`runs/route.rst`, runs eco_2, eco_3 and eco_6).
