@@ -338,17 +338,34 @@ I (or 01)    h's presence bit is cleared, and the entry becomes invalid when no 
 ============ =================================================================================
 
 Meta field No-Op changes nothing. A request with meta value S or A whose line misses installs it
-in the lowest-numbered invalid way of its set. In a full set it evicts a victim. The victim is a way
-whose line has no live back-invalidate entry, chosen by the block (round-robin within the set). You
-must not depend on which way is chosen. Every host in the victim's presence receives one BISnp for
-the victim's line. A MemWr never evicts: in a full set it installs nothing. A MemWr to a leaving
-granule never installs a line either. A host must therefore keep a copy after a MemWr with meta S
-or A only of a line that it already held, which the tracker lists. To keep a line that it did not
-hold, the host reads it.
+in the lowest-numbered invalid way of its set. In a full set it evicts a victim, and every host in
+the victim's presence receives one BISnp for the victim's line. A MemWr never evicts: in a full set
+it installs nothing. A MemWr to a leaving granule never installs a line either. A host must
+therefore keep a copy after a MemWr with meta S or A only of a line that it already held, which the
+tracker lists. To keep a line that it did not hold, the host reads it.
 
 After a core reset and after MBIST the tracker is empty, so it no longer knows about lines that
 hosts held before. The host must drop every line it holds from this port when ``ltx_up`` falls, and
 you must run MBIST only while the host holds no line from this port.
+
+Victim order
+~~~~~~~~~~~~
+
+Each set has a victim pointer that names one of its ways. You can rely on the following rule to
+predict every victim:
+
+#. The tracker clear after a core reset and after every MBIST run sets the pointer of every set to
+   way 0.
+#. The victim of a MemRd or MemWrPtl that installs into a full set is the first way, counting up from
+   the pointer and wrapping from way 7 to way 0, whose line has no live back-invalidate entry.
+#. The pointer then names the way after the victim, so way 0 follows a victim in way 7.
+#. Nothing else moves the pointer. An install into an invalid way, a hit, a line dropped by a MemWr
+   with meta I or by the reassignment walk, and a request that waits undecided leave it where it is.
+
+Requests are decided in the order in which they transferred on ``lrx_``, and an undecided request
+takes its victim when it is decided again, so you can follow the pointers from that order. For
+example, after a reset eight misses fill a set in ways 0 to 7, the ninth evicts the line of way 0
+and the tenth the line of way 1, as long as neither line has a live entry.
 
 Back-invalidation
 -----------------

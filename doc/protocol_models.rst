@@ -80,8 +80,8 @@ Pipeline model
 The pipeline model (``model/pipeline.m``) contains one host and three lines in one set of two ways,
 two back-invalidate entries and a queue of two. Each transition is one clock cycle, in which the
 ingress offers a request (MemRd with meta A, MemWrPtl or MemWr, to any line) or a bubble, at most one
-entry receives its last BIRsp, and the victim way is a free choice among the eligible ways. Within
-the cycle:
+entry receives its last BIRsp, and the victim way is a free choice among the eligible ways. That
+choice includes the round-robin order of the hardware. Within the cycle:
 
 * C1 reads the tracker set. C2 compares the line with the registered entries and counts on a
   matching entry from that cycle.

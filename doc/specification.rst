@@ -222,7 +222,12 @@ In C3, a request that is not poisoned is decided as follows.
    d. Otherwise it takes its tracker update and goes straight to the crossbar.
 
 An install takes the lowest-numbered invalid way. The victim among the eligible ways is chosen
-round-robin within the set.
+round-robin within the set, by the rule in the Greywacke-PSP interface, section Victim order. Each
+set keeps a victim pointer in flops (3 bits at 8 ways), which the tracker clear sets to way 0. C3 picks the
+lowest eligible way at or above the pointer, or the lowest eligible way when there is none, and
+writes the way after the victim back to the pointer in C4. The request one stage behind takes that
+value from the registered decision, and the one behind it by set compare at its lookup, so every
+decision sees the pointer left by the one before it. Only an eviction writes a pointer.
 
 Entries and retirement
 ~~~~~~~~~~~~~~~~~~~~~~
