@@ -123,3 +123,86 @@ bench              16 of 16                      16 of 16
 
 Both runs wrote into the build folder's ``signoff/mut_before`` and ``signoff/mut_after``. The case
 ``test=reorder`` is not one of sign-off's runs, because it is expected to fail.
+
+Victim order
+------------
+
+Mutant 8 survived because the interface left the victim choice free. The Greywacke-PSP interface
+now states the victim order that the RTL implements (section Victim order): the tracker clear puts
+every set's pointer at way 0, the victim is the first way at or after the pointer, wrapping, whose
+line has no live entry, and the pointer then names the way after the victim. The reference model
+follows the tracker contents and the pointers by that rule for the cases that feed it.
+
+The ``reset`` run now begins with a sweep of all 128 sets by host 1. It fills every set, misses
+1 + (set mod 7) times in each set, core-resets the block, fills every set again, and misses twice
+in each. Every BISnp of each sweep must name a line that the model predicts as a victim, and every
+predicted victim must get one. No line of the sweep has a live entry when its set misses, so the
+sweep checks where the pointer starts after the clear and how it steps, and not the skip over
+ways with a live entry. The ``models`` run still checks that skip only as the one eligible way of
+a set. A last core reset empties the tracker, so the cases after the sweep start as before.
+
+Run ``fn`` is ``signoff run signoff/greywacke_psp.toml --only lock,design,bench,coverage,mutants
+-j 3`` on commit 08c2489 after ``make macro-views``. Its ``reset`` run on the RTL printed:
+
+.. code-block:: text
+
+   [1919] victim sweep from power-up done: 507 BISnp, 0 not predicted, 0 predicted and missing
+   [3583] victim sweep after the reset done: 256 BISnp, 0 not predicted, 0 predicted and missing
+
+With mutant 8 switched on, the same run failed in set 71 alone, in both sweeps. The mutant runs
+start every register at ones, so the pointer of set 71 was at way 7 from power-up. Its two misses
+in the first sweep evicted ways 7 and 0 where the rule picks ways 0 and 1, and left the pointer at
+way 1, which the reset kept. The two misses after the reset then evicted ways 1 and 2 instead of 0
+and 1:
+
+.. code-block:: text
+
+   CHECK FAIL cycle 1919 [Victim order] BISnp for line 0000004003c7 of set 71, which the victim rule does not pick
+   CHECK FAIL cycle 1919 [Victim order] no BISnp for line 0000004000c7, the victim in way 1 of set 71
+   CHECK FAIL cycle 3583 [Victim order] BISnp for line 000000400947 of set 71, which the victim rule does not pick
+   CHECK FAIL cycle 3583 [Victim order] no BISnp for line 000000400847, the victim in way 0 of set 71
+
+The sweep compares the BISnp lines of a sweep as a set, because the interface leaves the order of
+BISnps free. The line that both orders evict in each sweep therefore matches, and each sweep
+reports one line too many and one missing.
+
+=================  ============================  ============================
+Draw               ``mut_after``, 453c4d1        ``fn``, 08c2489
+=================  ============================  ============================
+all modules        28 of 30                      29 of 30
+control logic      19 of 20                      19 of 20
+survivors          8, 13, 96                     13, 96
+bench              16 of 16                      16 of 16
+line coverage      not run                       99.57% (936 of 940)
+branch coverage    not run                       99.57% (461 of 463)
+=================  ============================  ============================
+
+The four lines and two branches left uncovered are the same default arms as before, in
+``bi_engine`` and ``response_path``. The ``reset`` run grew from 4,613 to 8,174 cycles.
+
+Mutants 13 and 96 read once more
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both were worked through the RTL again, with the cases that the first reading did not name.
+
+Mutant 13 makes the fail-address register of way 6 capture more than once only while its fail
+flag stays clear with a mismatch present for two cycles or more. That needs a clear in flight,
+which happens at a start or in a core reset. A core reset in the middle of a run with a faulty
+column may leave two failing checks in flight while the clear is held, so the original captures
+the second address and the mutant keeps the first. With ``scan_en`` high the original captures in
+every cycle and the mutant not at all. Neither value can be read: the controller takes a wrapper's
+address only in a run in which that wrapper failed, and the wrapper's first failure in that run
+loads the register in both designs, in the same cycle's value. So no port sequence tells them
+apart, and no test was added.
+
+Mutant 96 loads the controller's first failing address in every cycle. Before the first capture
+of a run the selection is empty and the load is 0, the reset value. The selection is set in the
+same edge as the original's capture flag, so both load the same address one edge later. The
+selected wrapper's address cannot change afterwards, because its fail flag stays set until the
+next start or core reset, and both also clear the selection and the address. The two designs
+therefore hold the same register value in every cycle, not only at the ports, and no test was
+added. Sign-off's proof cuts the wrappers out and takes their addresses as free inputs, which is
+why it cannot show this.
+
+Both readings are by hand from the RTL and were not proved by a tool. Their earlier runs with each
+mutant switched on, recorded above, still stand.

@@ -34,7 +34,7 @@ signoff_5 unless a row names another run. The open items are listed below.
 | Bench runs on the RTL | all pass | 16 of 16 | sign-off bench, run signoff_5 |
 | Bench on the synthesized and the final netlist | all pass | 24 of 24 | sign-off gatesim, run signoff_5 |
 | RTL line and branch coverage (in CI) | 90% | 99.6% of lines, 99.6% of branches | sign-off coverage, run signoff_5 |
-| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | sign-off mutants, run signoff_5 |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | sign-off mutants, run fn (`runs/mutants.rst`) |
 | Equivalence, RTL match, structure, size, crossings | pass | pass | sign-off on the final netlist, run signoff_5 |
 | Cells | about 50,000 (ceiling 100,000) | 68,795 synthesized, 77,058 placed with taps (place_8), 93,193 with taps in the final layout | runs place_8 and signoff_5 |
 | SRAMs | 12 | 12 | floorplan |
@@ -112,7 +112,8 @@ OpenROAD-flow-scripts under `$FLOW_HOME`, and Debian's `rumur` for the protocol 
   M8 wire added to one net. CI builds no routed database, so that case is not kept as a test.
 - The block holds 93,193 cells with its taps against the planned 50,000 (ceiling 100,000), 7,296 of
   them hold buffers from the tree stage and 2,181 from the ECO.
-- Three mutants survive, and none of them changes what the interface specifies (`runs/mutants.rst`).
+- Two mutants survive (13 and 96 of sign-off's draw). Both are equivalent at the ports by a reading of
+  the RTL that no tool has proved (`runs/mutants.rst`).
 - The BIConflictAck fence relies on the crossbar returning this port's responses in request order.
   Bench run `test=reorder` shows the violation with a crossbar that reorders, and is kept out of
   sign-off's runs as a known limitation (`doc/design_review.rst`, row T1).
