@@ -16,7 +16,7 @@ all: place
 
 # Inputs of each stage
 FLOW_COMMON := flow/settings.tcl
-TIMING_COMMON := $(FLOW_COMMON) flow/load_timing.tcl constraints/greywacke_psp.sdc
+TIMING_COMMON := $(FLOW_COMMON) flow/load_timing.tcl flow/wire_rc.tcl constraints/greywacke_psp.sdc
 RTL := $(sort $(wildcard rtl/*.sv))
 synth_inputs := $(RTL) flow/cells/clock_gate.v flow/synth.tcl $(FLOW_COMMON)
 floorplan_inputs := $(BUILD)/synth.v flow/floorplan.tcl flow/floorplan_settings.tcl flow/pin_order.csv $(FLOW_COMMON)

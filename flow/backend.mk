@@ -14,7 +14,7 @@ SHELL := /bin/bash
 BACKEND_CPUS ?= 0-7
 BACKEND_ROUTE_CPUS ?= 0-11
 BACKEND_PLATFORM := $(FLOW_HOME)/platforms/asap7
-BACKEND_COMMON := flow/settings.tcl flow/backend_settings.tcl constraints/greywacke_psp.sdc
+BACKEND_COMMON := flow/settings.tcl flow/backend_settings.tcl flow/wire_rc.tcl constraints/greywacke_psp.sdc
 BACKEND_MODES := func shift capture mbist
 BACKEND_CORNERS := slow fast
 

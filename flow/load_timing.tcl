@@ -3,5 +3,5 @@
 foreach lib [concat $slow_libs $macro_libs] {
     read_liberty $lib
 }
-source $platform_dir/setRC.tcl
+source flow/wire_rc.tcl
 set_dont_use $dont_use_cells

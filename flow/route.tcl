@@ -83,10 +83,42 @@ if {$step eq "global"} {
     }
     puts "route: global routing has no overflow"
 
-    # Leave the repair to the ECO stage
-    # A repair here put about 1,000 hold buffers into the busiest rows, and the route after it was still
-    # in its 26th extra iteration after 40 minutes. The ECO stage repairs on the extracted wires and
-    # routes only the nets it changes.
+    # Report timing on the routes as estimated
+    estimate_parasitics -global_routing
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns
+
+    # Repair setup on signal capacitance scaled to the extraction
+    # On the platform's layer values the 300 worst paths of run route_10 had 82 ps less slack on average after
+    # extraction than at global route, and 15 ps less with every signal layer's capacitance 20% higher. The
+    # clock wires came out faster than either estimate, so hold is repaired on the platform's values.
+    global_route -start_incremental
+    foreach layer $signal_layer_rc {
+        lassign $layer name resistance capacitance
+        set_layer_rc -layer $name -resistance $resistance -capacitance [expr {$capacitance * $route_cap_scale}]
+    }
+    estimate_parasitics -global_routing
+    report_worst_slack -max
+    repair_timing -setup -setup_margin $route_setup_margin -repair_tns $route_repair_tns -max_passes $route_setup_passes \
+        -max_utilization $repair_max_utilization
+    report_worst_slack -max
+    report_tns
+
+    # Repair hold on the platform's values
+    foreach layer $signal_layer_rc {
+        set_layer_rc -layer [lindex $layer 0] -resistance [lindex $layer 1] -capacitance [lindex $layer 2]
+    }
+    estimate_parasitics -global_routing
+    repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
+    detailed_placement
+    check_placement -verbose
+    set overflow [route_globally_incremental $congestion_report]
+    if {$overflow} {
+        write_db $build_dir/8_global_route_congested.odb
+        error "route: the repaired design overflows in $overflow places, see $congestion_report"
+    }
+    puts "route: the repaired design routes globally with no overflow"
 
     # Report timing at global route
     estimate_parasitics -global_routing
@@ -99,6 +131,16 @@ if {$step eq "global"} {
     report_checks -path_delay max -group_path_count 5 -format end
     report_checks -path_delay min -group_path_count 5 -format end
     report_design_area
+
+    # Report setup on the scaled estimate
+    foreach layer $signal_layer_rc {
+        lassign $layer name resistance capacitance
+        set_layer_rc -layer $name -resistance $resistance -capacitance [expr {$capacitance * $route_cap_scale}]
+    }
+    estimate_parasitics -global_routing
+    puts "route: setup on signal capacitance scaled by $route_cap_scale"
+    report_worst_slack -max
+    report_tns
     write_db $build_dir/8_global_route.odb
 } else {
     read_db $build_dir/8_global_route.odb

@@ -23,7 +23,7 @@ if {$stage eq "cts"} {
     foreach lib [concat $libs $macro_libs] {
         read_liberty $lib
     }
-    source $platform_dir/setRC.tcl
+    source flow/wire_rc.tcl
     set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
     set_wire_rc -clock -layer $clock_wire_layer
     estimate_parasitics -placement
