@@ -25,7 +25,7 @@ proc read_corners {{corners {slow fast}}} {
             read_liberty -corner $corner $lib
         }
     }
-    source $platform_dir/setRC.tcl
+    source flow/wire_rc.tcl
     set_dont_use $dont_use_cells
 }
 
@@ -89,6 +89,15 @@ set repair_max_utilization 75
 # Detailed routing, the longest stage, runs on twelve cores
 set route_threads 12
 set layer_adjustment 0.25
+# Signal layers' resistance in kohm/um and capacitance in fF/um, as the platform gives them
+set signal_layer_rc {
+    {M2 4.62311E-02 1.84542E-01} {M3 3.63251E-02 1.53955E-01} {M4 2.03083E-02 1.89434E-01}
+    {M5 1.93005E-02 1.71593E-01} {M6 1.18619E-02 1.76146E-01} {M7 1.25311E-02 1.47030E-01}
+}
+set route_cap_scale 1.2
+set route_setup_margin 10
+set route_repair_tns 20
+set route_setup_passes 3
 
 # Fill with plain fillers only, since decaps placed after routing can break spacing to the wires. Each Vt
 # needs its own, so that a gap takes the implant of its neighbors.
@@ -286,6 +295,17 @@ proc route_globally {congestion_report} {
     set_global_routing_layer_adjustment [join $signal_layers -] $layer_adjustment
     file delete $congestion_report
     global_route -congestion_iterations 100 -congestion_report_file $congestion_report -allow_congestion -verbose
+    return [count_overflow $congestion_report]
+}
+
+# Route the changed nets after an incremental start
+proc route_globally_incremental {congestion_report} {
+    file delete $congestion_report
+    global_route -end_incremental -congestion_report_file $congestion_report
+    return [count_overflow $congestion_report]
+}
+
+proc count_overflow {congestion_report} {
     if {![file exists $congestion_report]} {
         return 0
     }
