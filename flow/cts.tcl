@@ -39,13 +39,153 @@ foreach inst [$block getInsts] {
 puts "cts: took [llength $memory_clocks] memory clock pins off the tree"
 
 # Build one tree for flops, clock gates and lockup latches
+# Each gate drives its own cluster directly (see flow/place_detail.tcl), so only the nets that no gate drives
+# get a tree, and the gates are its sinks like the registers. Without -no_insertion_delay the tree builder
+# puts the gates on a tree of their own and delays the register tree behind a chain of buffers to match.
 # The tree builder's dummy loads are left out, since it finds no master for them with two corners loaded
 # (CTS-0118).
+set tree_nets {}
+foreach port {core_clk tck} {
+    set net [[$block findBTerm $port] getNet]
+    lappend tree_nets [$net getName]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [regexp {^(SDF|DFF|DLL|DHL|ICG)} [[[$iterm getInst] getMaster] getName]]} continue
+        foreach output [[$iterm getInst] getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend tree_nets [[$output getNet] getName]
+            }
+        }
+    }
+}
+puts "cts: trees for [join $tree_nets {, }]"
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable \
-    -apply_ndr none -dont_use_dummy_load
+    -apply_ndr none -dont_use_dummy_load -no_insertion_delay -clk_nets [lsort -unique $tree_nets]
 repair_clock_nets
+
+# Balance the clock gates at the leaves
+# A gate hung on a leaf net clocks its registers one gate delay after the ungated registers of that leaf.
+# A gate whose registers are late against the mean of every register takes its clock from the leaf
+# buffer's input instead, where that brings them nearer the mean.
+proc pin_arrival {pin corner} {
+    sta::worst_slack_cmd max
+    set times [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
+    return [expr {[dict get $times core_clk $corner] * 1e12}]
+}
+estimate_parasitics -placement
+set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
+set mean [expr {[register_mean $latencies slow] * 1e12}]
+set gate_moves {}
+set gate_offsets {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set out [[$inst findITerm GCLK] getNet]
+    set sink NULL
+    foreach iterm [$out getITerms] {
+        if {[$iterm isInputSignal]} {
+            set sink $iterm
+            break
+        }
+    }
+    if {$sink eq "NULL"} continue
+    set sink_name [string map {\\ ""} [[$sink getInst] getName]/[[$sink getMTerm] getName]]
+    set offset [expr {[pin_arrival $sink_name slow] - $mean}]
+    set driver [net_driver_inst [[$inst findITerm CLK] getNet]]
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+        lappend gate_offsets $offset
+        continue
+    }
+    set driver_name [string map {\\ ""} [$driver getName]]
+    set step [expr {[pin_arrival $driver_name/Y slow] - [pin_arrival $driver_name/A slow]}]
+    if {abs($offset - $step) < abs($offset)} {
+        lappend gate_moves [list $inst [[$driver findITerm A] getNet]]
+        lappend gate_offsets [expr {$offset - $step}]
+    } else {
+        lappend gate_offsets $offset
+    }
+}
+set left {}
+foreach move $gate_moves {
+    lassign $move inst net
+    dict set left [net_driver_inst [[$inst findITerm CLK] getNet]] 1
+    [$inst findITerm CLK] disconnect
+    [$inst findITerm CLK] connect $net
+}
+
+# Remove leaf buffers left driving nothing
+foreach buffer [dict keys $left] {
+    set net [[$buffer findITerm Y] getNet]
+    if {[llength [$net getITerms]] == 1} {
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+    }
+}
+estimate_parasitics -placement
+puts [format "cts: %d of %d clock gates moved up one buffer, estimated gated registers %.1f to %.1f ps from the mean %.1f ps" \
+    [llength $gate_moves] [llength $gate_offsets] [tcl::mathfunc::min {*}$gate_offsets] [tcl::mathfunc::max {*}$gate_offsets] $mean]
+
+# Balance the TAP clock against the registers
+# In test mode the TAP registers take core_clk through the test clock mux and a tree of their own, which
+# clocked them about 270 ps after the registers and failed setup and hold between the two (run cts_9). The
+# mux input on the register tree moves up to the level that brings the TAP registers nearest the mean.
+foreach tree_net $tree_nets {
+    set net [$block findNet $tree_net]
+    set mux [net_driver_inst $net]
+    if {$mux eq "NULL"} continue
+    foreach iterm [$mux getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set driver [net_driver_inst [$iterm getNet]]
+        if {$driver eq "NULL" || ![string match clkbuf* [$driver getName]]} continue
+
+        # Find a TAP register below the mux
+        set below [[lindex [lmap output [$mux getITerms] {expr {[$output isOutputSignal] ? $output : [continue]}}] 0] getNet]
+        set probe ""
+        while {$probe eq ""} {
+            set next NULL
+            foreach load [$below getITerms] {
+                if {![$load isInputSignal]} continue
+                set master [[$load getInst] getMaster]
+                if {[regexp {^(SDF|DFF|DLL)} [$master getName]]} {
+                    set probe [string map {\\ ""} [[$load getInst] getName]/[[$load getMTerm] getName]]
+                    break
+                }
+                set next [lindex [lmap output [[$load getInst] getITerms] {expr {[$output isOutputSignal] ? $output : [continue]}}] 0]
+            }
+            if {$probe ne ""} break
+            if {$next eq "NULL"} {
+                error "cts: no register found below [$mux getName]"
+            }
+            set below [$next getNet]
+        }
+
+        # Choose the level of the register tree
+        set pin_name [string map {\\ ""} [$mux getName]/[[$iterm getMTerm] getName]]
+        set start [pin_arrival $pin_name slow]
+        set offset [expr {[pin_arrival $probe slow] - $mean}]
+        set best [list [expr {abs($offset)}] [$iterm getNet] 0]
+        set level 0
+        set candidate $driver
+        while {$candidate ne "NULL" && [string match clkbuf* [$candidate getName]]} {
+            incr level
+            set input [[$candidate findITerm A] getNet]
+            set upper [net_driver_inst $input]
+            set arrival [expr {$upper eq "NULL" ? 0.0 : [pin_arrival [string map {\\ ""} [$upper getName]]/Y slow]}]
+            set moved [expr {abs($offset - ($start - $arrival))}]
+            if {$moved < [lindex $best 0]} {
+                set best [list $moved $input $level]
+            }
+            set candidate $upper
+        }
+        if {[lindex $best 2]} {
+            $iterm disconnect
+            $iterm connect [lindex $best 1]
+        }
+        puts [format "cts: %s moved up %d levels, TAP registers %.1f ps from the mean before" \
+            $pin_name [lindex $best 2] $offset]
+    }
+}
+estimate_parasitics -placement
 
 # Hang the memory clock pins on their gates again
 foreach entry $memory_clocks {
@@ -108,11 +248,6 @@ estimate_parasitics -placement
 # memory about 50 ps after the leaf that its wrapper's gates share. Each memory gate moves up the tree, one
 # buffer at a time, until its memory's clock at the fast corner leads the mean of all registers by the
 # target. Memory inputs then need little hold repair, and the read paths gain what the write paths give.
-proc pin_arrival {pin corner} {
-    sta::worst_slack_cmd max
-    set times [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
-    return [expr {[dict get $times core_clk $corner] * 1e12}]
-}
 set register_means {}
 dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
     dict for {corner seconds} $corners {

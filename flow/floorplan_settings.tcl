@@ -20,4 +20,6 @@ set macro_halo 1.0
 set channel_density 60
 
 # Placement
-set place_density 0.62
+# At 0.62 the placer packed the logic into the south and middle of the core and left the east empty, and
+# with the response stage global routing had not converged after 40 extra iterations (run route_14).
+set place_density 0.55

@@ -30,6 +30,8 @@ proc is_repeater {master} {
 
 # Name the clock branch of a clock pin
 # The branch is the clock gate, the port or the clock mux that drives the pin, seen through any buffers.
+# The copies of one clock gate (flow/place_detail.tcl) are leaves of one branch, like the leaf buffers of
+# an ungated branch, so a copy is named by its gate.
 proc clock_branch {iterm} {
     set net [$iterm getNet]
     while {1} {
@@ -47,7 +49,8 @@ proc clock_branch {iterm} {
         set master [$inst getMaster]
         if {![is_repeater $master]} {
             if {[string match ICG* [$master getName]]} {
-                return [$inst getName]
+                regsub {_copy_[0-9]+$} [$inst getName] {} gate
+                return $gate
             }
             return [[$driver getNet] getName]
         }

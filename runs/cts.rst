@@ -254,3 +254,72 @@ Area and utilization                    19,647 um2     19,532 um2, 50%
 
 The check_chains line is from the stitched database, before the tree. The run stopped after the tree
 stage. Its clock slew on routed wires was not measured.
+
+One trunk for gated and ungated registers (runs cts_8 to cts_11)
+----------------------------------------------------------------
+
+The worst path of sign-off run signoff_5 shows how the old tree was built. The launch clock passed 13
+``delaybuf_*`` in series before the ungated register tree (about 270 ps at SS), and the capture clock
+passed five more, the ``ICGx1`` and a three-level subtree below it. Insertion was about 530 ps at SS and
+the two branches shared only the clock port, so the 5% OCV acted on nearly the whole clock path of every
+gated and ungated pair. The tree stage needed 7,296 hold buffers and the ECO 2,181 more.
+
+The log of the tree stage gives the cause. The tree builder puts every sink with an insertion delay, and
+every clock gate, on a tree of its own (``Clock net "core_clk" for macros has 380 sinks``), builds the
+registers a second tree (``core_clk_regs``, 2,451 sinks), and then delays the shorter one with a chain of
+buffers to match the gates' subtrees, which had up to 616 sinks each.
+
+The flow now builds the tree this way:
+
+- At detailed placement every clock gate with more than 20 registers is copied, one copy for each
+  cluster of at most 20 placed registers, and placed at the cluster's centroid. Every gate is resized to
+  ``ICGx3``. The 379 gates became 1,064 on the frozen RTL.
+- The tree is built with ``-no_insertion_delay`` and only for the nets that no gate drives. The gates
+  are then sinks of the one tree beside the registers, and each drives its own cluster directly.
+- After the tree, a gate whose registers are late against the mean of every register takes its clock
+  from its leaf buffer's input instead, where that brings them nearer the mean.
+- The test clock mux's input on the register tree moves up to the level that brings the TAP registers
+  nearest the mean. Without this, run cts_9 clocked the TAP registers 270 ps late in test mode, and hold
+  missed by 70.5 ps at ``tap.tms_history_reg[0]``.
+
+Run cts_8 used the frozen RTL (commit 61c758f) with the platform's wire estimates, on a placement that
+also had the ``scan_en`` buffer tree of run route_11. Its tree, from the clock port, is a port buffer,
+seven levels of ``BUFx16f`` and the leaf gates or registers. The worst path at global route shares the
+port and the first three levels (193 ps of 330 ps at SS) between launch and capture::
+
+    cts: trees for core_clk, _060138_, tck, tap.done_sync.clk
+    [INFO CTS-0018]     Created 348 clock buffers.
+    [INFO CTS-0012]     Minimum number of buffers in the clock path: 7.
+    [INFO CTS-0013]     Maximum number of buffers in the clock path: 7.
+    cts: 60 of 1064 clock gates moved up one buffer, estimated gated registers -24.8 to 16.5 ps from the mean 342.0 ps
+
+Run cts_9 added the wire estimates of the estimate record (``runs/estimate.rst``) and the global-route
+repair, still on the frozen RTL. Runs cts_10 and cts_11 took the RTL with the response stage and the TAP
+balancing. Run cts_11 kept the platform's wire estimates through placement and used the new ones from
+the tree on. Figures under the flow's constraints at both corners, after the stage's repairs:
+
+==============================================  ===============  ===============  ===============  ===============  ===============
+Figure                                          cts_7            cts_8            cts_9            cts_10           cts_11
+==============================================  ===============  ===============  ===============  ===============  ===============
+RTL                                             61c758f          61c758f          61c758f          response stage   response stage
+Wire estimate at placement                      platform         platform         60 ohm/um        60 ohm/um        platform
+Clock gates                                     379              1,064            1,064            1,096            1,096
+Delay buffers on the tree                       123              0                0                0                0
+Register insertion, mean at SS / FF             515 / 312 ps     347 / 218 ps     338 / 215 ps     369 / 234 ps     368 / 233 ps
+Setup WNS after repair                          +0.4 ps          -0.6 ps          -87.0 ps         -38.7 ps         -67.1 ps
+Setup TNS after repair                          0                -0.6 ps          -1.36 ns         -0.89 ns         -7.43 ns
+Hold WNS after repair                           +4.5 ps          +5.5 ps          -70.5 ps         +5.7 ps          +4.7 ps
+Hold buffers                                    7,296            71               19               253              196
+Port registers, worst (slow / fast)             51.2 / 16.4 ps   28.0 / 13.8 ps   27.4 / 18.9 ps   34.7 / 25.1 ps   37.1 / 21.1 ps
+Lockup latches                                  3,124            6,411            6,494            6,619            6,713
+Area                                            19,532 um2       19,471 um2       19,697 um2       19,993 um2       20,020 um2
+==============================================  ===============  ===============  ===============  ===============  ===============
+
+Insertion fell from 515 ps to about 340 ps at SS, and hold buffers from 7,296 to a few hundred. The
+setup figures of runs cts_9 to cts_11 are on the new wire estimate, which is 216 ps more pessimistic on
+the worst paths than the one of cts_7 and cts_8, so they are not comparable with the first two columns.
+
+Each copy of a gate counted as a clock branch of its own, so the chains changed branch twice as often
+and the lockup latches doubled. A copy is a leaf of its gate's branch, just as the leaf buffers of an
+ungated branch are, so the stitch and ``check_chains`` now name a copy by its gate (first used in run
+cts_12).

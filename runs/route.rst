@@ -544,3 +544,50 @@ insertion delay at SS             457.1 to 637.0 ps      459.0 to 587.7 ps
 With its clock as the tree stage built it, the block keeps its port-register balance and its hold
 repair. Setup loses 51 ps, because eco_5's rerouted clock had delayed the capture of the ``ltx_data``
 registers by about 76 ps, which helped the read-pointer paths by chance.
+
+Global routing after the clock tree rework (runs route_12 to route_17)
+-----------------------------------------------------------------------
+
+These runs routed the tree stages of the clock tree record (runs cts_8 to cts_13) globally. From run
+route_13 on, the stage repairs setup on the scaled estimate of the estimate record, repairs hold on the
+platform's values, legalizes and routes the changes incrementally. Figures at SS under the flow's
+constraints, on the platform's layer values unless marked:
+
+==================================  ===================  ===================  ===================  ===================
+Figure                              route_9 (clean run)  route_12             route_13             route_17
+==================================  ===================  ===================  ===================  ===================
+RTL                                 61c758f              61c758f              61c758f              response stage
+Extra iterations to no overflow     11                   11                   12                   14
+Setup WNS before the repair         -221.7 ps            -134.1 ps            -156.1 ps            -74.3 ps
+Setup WNS after the repair          no repair            no repair            -256.3 ps            -9.1 ps
+Setup TNS after the repair          -22.3 ns             -9.4 ns              -6.4 ns              -9 ps
+Setup on the scaled estimate        not measured         not measured         -380.0 ps            -53.4 ps
+Hold WNS                            -38.9 ps             -22.5 ps             +3.0 ps              +4.5 ps
+Hold buffers added at this stage    0                    0                    9                    1,845
+Port registers (slow / fast)        39.6 / 41.8 ps       33.7 / 27.8 ps       46.2 / 40.1 ps       37.1 / 25.0 ps
+==================================  ===================  ===================  ===================  ===================
+
+Run route_12 shows the rebuilt tree on the frozen RTL. Its worst paths were still the read pointer to
+``ltx_data_reg`` (101 endpoints, -134.1 ps), where the launch and capture clocks share the port and three
+levels of the tree.
+
+In run route_13 the repair took setup from -206.8 to -101.5 ps on the scaled estimate, but after hold
+repair, legalization and the incremental reroute setup read -256.3 ps. The worst paths then ran from
+``ltx_data_reg`` to the ``ltx_data`` pins and from ``xrs_hdr`` into the response path's decode. The new
+wire estimate had drawn ``ltx_data_reg[381]`` 140 um from its pin toward the receive buffer, where the
+old placement kept it beside the pin, and an ``INVx1`` drove the rest of the way (441 ps). The response
+stage of the RTL takes the select out of that register's input path, so the next runs took the RTL with
+it.
+
+Runs route_14 and route_15, the first with the response stage, did not converge. Each was stopped after
+40 or more extra iterations and about 25 minutes. The stage had doubled the lockup latches to 6,619,
+since every gate copy counted as a clock branch. Run route_16, with each copy named by its gate (3,022
+lockups), had no overflow after 11 extra iterations, but its placement still packed the logic into the
+south and middle of the core and left the east empty, and global route saw hold at -94.4 ps. It was
+stopped in its hold repair. Run route_17 placed at a density of 0.55 instead of 0.62.
+
+Hold reads far worse at global route than at the tree stage (+6.0 ps in cts_13, -40.5 ps here), because
+the tree stage times short paths on the new signal estimate, which is slower than the routes for short
+nets. The stage's hold repair took the 1,845 buffers that the tree stage did not. The scaled estimate's
+-53.4 ps is what the extraction is expected to show before the ECO, within the 15 ps mean and 27 ps
+spread of the estimate record.

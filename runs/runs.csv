@@ -37,3 +37,21 @@ eco_5,eco,route_10 with a full reroute (clock nets too),,,,-411.3,-72663.6,-73.3
 signoff_4,signoff,eco_5 filled (make signoff from a clean checkout of f222a5d),68795,,50.4,-411.3,-71460.0,-53.4,,0 deck markers beyond the stock rules and 0 router markers,,signoff.rst
 eco_6,eco,route_10 with the clock nets' wires kept (888f067),,,,-462.4,-96908.4,-20.4,none after 12 extra iterations,0 markers after 9 passes,,route.rst
 signoff_5,signoff,eco_6 filled (make signoff of 888f067 from the clean run's route),68795,,50.4,-462.4,-98940.0,-11.1,,0 deck markers beyond the stock rules and 0 router markers,,signoff.rst
+place_10,detail_place,61c758f with gate copies and a scan_en tree,68807,,,11.2,0.0,,,,,cts.rst
+cts_8,cts,place_10 with one tree for gates and registers,,,50.0,-0.6,-0.6,5.5,,,19471,cts.rst
+route_12,global_route,cts_8,,,50.0,-134.1,-9366.6,-22.5,none after 11 extra iterations,,19471,route.rst
+place_11,detail_place,61c758f with the wire estimates of estimate.rst,68807,,,0.2,0.0,,,,,estimate.rst
+cts_9,cts,place_11,,,50.0,-87.0,-1357.6,-70.5,,,19697,cts.rst
+route_13,global_route,cts_9 with setup and hold repair and an incremental reroute,,,51.0,-256.3,-6383.7,3.0,none after 12 extra iterations,,19770,route.rst
+place_12,detail_place,response stage (afcf42d) on the flow of cts_9 with TAP balancing,70402,,,0.4,0.0,,,,,cts.rst
+cts_10,cts,place_12,,,51.0,-38.7,-893.6,5.7,,,19993,cts.rst
+route_14,global_route,cts_10 (stopped),,,51.0,,,,not converged after 40 extra iterations,,19993,route.rst
+place_13,detail_place,as place_12 with the platform's wire estimates through placement,70402,,,12.9,0.0,,,,,cts.rst
+cts_11,cts,place_13,,,51.0,-67.1,-7428.5,4.7,,,20020,cts.rst
+route_15,global_route,cts_11 (stopped),,,51.0,,,,not converged after 42 extra iterations,,20020,route.rst
+place_14,detail_place,as place_12 with each gate copy named by its gate in the chains,70402,,,0.4,0.0,,,,,cts.rst
+cts_12,cts,place_14,,,49.0,-62.5,-2590.5,4.4,,,19288,cts.rst
+route_16,global_route,cts_12 (stopped in its hold repair),,,49.0,-112.1,-11771.8,-94.4,none after 11 extra iterations,,19288,route.rst
+place_15,detail_place,as place_14 with a placement density of 0.55,70402,,,0.0,0.0,,,,,cts.rst
+cts_13,cts,place_15,,,50.0,-26.0,-751.2,6.0,,,19400,cts.rst
+route_17,global_route,cts_13 with setup and hold repair and an incremental reroute,,,50.0,-9.1,-9.1,4.5,none after 14 extra iterations,,19543,route.rst

@@ -13,6 +13,7 @@ MAX_HOP_UM = 40.0
 MAX_SPREAD_PCT = 1.0
 WEST_PORTS = ["scan_en", "test_mode"] + [f"scan_{side}[{index}]" for side in ("in", "out") for index in range(CHAIN_COUNT)]
 REPEATER = re.compile(r"^(BUF|HB|INV)")
+COPY_SUFFIX = re.compile(r"_copy_[0-9]+$")
 FLOP = re.compile(r"^SDF[HL]x")
 LATCH = re.compile(r"^DLLx")
 
@@ -42,7 +43,8 @@ def output_of(inst):
 
 # Name the clock branch of a clock pin
 # The branch is the clock gate, the port or the other cell (such as the TAP clock mux) that drives the pin,
-# seen through the tree's buffers and inverters.
+# seen through the tree's buffers and inverters. The placed copies of one clock gate are leaves of one
+# branch and take the gate's name.
 def clock_branch(iterm):
     net = iterm.getNet()
     for _ in range(64):
@@ -56,7 +58,7 @@ def clock_branch(iterm):
         inst = source.getInst()
         master = inst.getMaster().getName()
         if master.startswith("ICG"):
-            return inst.getName()
+            return COPY_SUFFIX.sub("", inst.getName())
         if not REPEATER.match(master):
             return net.getName()
         inputs = [pin for pin in inst.getITerms() if pin.isInputSignal()]
