@@ -11,8 +11,10 @@ Crossbar responses return to the host, and fabric-manager packets on the crossba
 program the decoders and the ownership table.
 
 The block is implemented flat as one level, ``greywacke_psp``, in ASAP7 at 1.125 GHz (SS corner,
-0.63 V, 100 C). It holds about 12,700 flip-flops, about 50,000 cells as placed and 12 SRAM macros.
-The cell figures are estimates until the first synthesis. It takes one request decision a cycle and
+0.63 V, 100 C). It holds 12 SRAM macros and about 70,000 synthesized cells. The planned size is the
+measured one: the 12 SRAMs fix the tracker at 8 ways, and the 512-bit data stages, the receive and
+response buffers, the decoders and the ownership table, which do not depend on the ways, make up most of
+the rest (run records, section Tracker way count). It takes one request decision a cycle and
 moves 64 bytes each way a cycle, which is 72 GB/s.
 
 The ports, header fields, credit counts, registers and every outcome that you can observe are given
@@ -556,7 +558,7 @@ Static IR drop                   3% at 1.25 times the workload power is 2.4% at 
                                  1.2% from bumps to M7 and 1.2% from M7 to the rails
 Power                            about 71 mW: 35 mW logic, 36 mW SRAMs (8 x 3 + 2 x 2 + 2 x 4)
                                  over 0.026 mm2, about 2.7 W/mm2
-SLVT share                       at most 35% of cells, about 17,500 of 50,000
+SLVT share                       at most 35% of cells
 MBIST                            10 operations x 128 words = 1,280 cycles, about 1,300 with the
                                  pipeline, of 20,000
 ================================ ================================================================
