@@ -79,6 +79,7 @@ set setup_repair_tns 5
 set setup_passes 1
 set setup_iterations 100
 set hold_margin 6
+set eco_setup_margin 20
 set hold_buffer BUFx2_ASAP7_75t_L
 # Slew and load are repaired with a margin, since the routed wires come out longer than the estimate
 set slew_margin 20

@@ -46,17 +46,20 @@ file delete $eco_drc
 if {$setup_before >= 0 && $hold_before >= 0} {
     puts "eco: no setup or hold violations, the routed database goes on unchanged"
     file copy -force $build_dir/9_route.odb $build_dir/10_eco.odb
-    return
+    exit
 }
 
 # Repair on the extracted wires
-# Repair slew, then hold, then the slew of the nets that the hold buffers load
-# Setup is not repaired here. On the extraction of the clean route the repair stopped twice in its second
-# iteration on an assertion in the database's journal (commitEco, stack empty), with and without
-# rebuffering, and what it misses lies on the response data's long nets, which need an RTL change.
+# Repair slew, then setup, then hold, then the slew of the nets that the hold buffers load
 # Slew is repaired with the tree stage's margin. Without it the repair found 260 nets over the limit, and
 # after the full reroute 691 pins were over (runs eco_3 and signoff_3).
+# Setup repair runs without an iteration cap. A pass that ends on -max_iterations stops OpenROAD on an
+# assertion in the database's journal (commitEco, stack empty), whichever moves are allowed, and a setup
+# repair as the session's first repair faults in the global router, so slew comes first (run eco_7).
+# Its margin covers part of what the full reroute below costs.
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $setup_repair_tns -max_passes $setup_passes
+report_worst_slack -max
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 

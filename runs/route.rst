@@ -591,3 +591,147 @@ the tree stage times short paths on the new signal estimate, which is slower tha
 nets. The stage's hold repair took the 1,845 buffers that the tree stage did not. The scaled estimate's
 -53.4 ps is what the extraction is expected to show before the ECO, within the 15 ps mean and 27 ps
 spread of the estimate record.
+
+Incremental ECO with setup repair (run eco_7)
+---------------------------------------------
+
+Run eco_7 tried an ECO stage that repairs setup, clears and routes only the nets that its repairs change,
+and repairs slew again on the extraction of each reroute. It ran by hand on a copy of the clean run's route
+(route_10 with its extraction), on four cores and four threads instead of make's twelve. That stage is not
+in the repository, since its route did not converge.
+
+The journal assertion
+~~~~~~~~~~~~~~~~~~~~~
+
+The setup repair of runs eco_1 and eco_2 stopped on this assertion, and so it did again on route_10's
+extraction::
+
+    /usr/include/c++/14/bits/stl_stack.h:232: std::stack<_Tp, _Sequence>::reference std::stack<_Tp,
+    _Sequence>::top() [with _Tp = odb::dbJournal*; ...]: Assertion '!this->empty()' failed.
+     6# odb::dbDatabase::commitEco(odb::dbBlock*)
+     7# rsz::Resizer::journalEnd()
+     8# rsz::RepairSetup::repairSetup_Legacy(float, int, int, int, bool, int&, float, float&, char)
+
+No single move triggers it. Each try below ran ``repair_timing -setup -repair_tns 5`` on route_10's
+extraction with one or more moves left out, and each stopped exactly when the pass reached its
+``-max_iterations`` cap. This tool's moves are ``UnbufferMove``, ``VTSwapSpeed``, ``SizeUpMove``,
+``SwapPinsMove``, ``BufferMove``, ``CloneMove`` and ``SplitLoadMove``.
+
+==========================================  ==========  ================================================
+Moves                                       Cap         Result
+==========================================  ==========  ================================================
+all                                         50          assertion at iteration 50
+all but buffering (``-skip_buffering``)     50          assertion at iteration 50
+all but pin swaps (``-skip_pin_swap``)      50          assertion at iteration 50
+all but buffering and cloning               20          assertion at iteration 20, after the slew repair
+all but buffering                           20          assertion at iteration 20, after the slew repair
+all but cloning (``-skip_gate_cloning``)    20          assertion at iteration 20, after the slew repair
+all                                         none        ends after 713 iterations, -223.1 to -28.8 ps
+==========================================  ==========  ================================================
+
+The first three tries and a fourth without cloning ran after a global route and
+``global_route -start_incremental``. The fourth stopped earlier on another error, from the buffering
+estimate::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place13774/Y' and net 'net13773'
+    at grid (307515, 7125): found route to 2 pins, expected 39
+
+The global router skips every net that keeps its wires, so its incremental mode holds no route for them,
+and the stage no longer starts it. Without any global route, a setup repair that came first in the session
+stopped at its first Vt swap on a segmentation fault in ``grt::GlobalRouter::addDirtyNet``. After the slew
+repair it did not. The stage therefore repairs slew first and setup next, with every move and no
+iteration cap, bounded by ``-repair_tns 5`` and one pass. Runs eco_1 and eco_2 had capped the pass at 150
+iterations, so leaving rebuffering out could not help there either.
+
+Repair and reroute
+~~~~~~~~~~~~~~~~~~
+
+The changed nets fall back to the placement estimate, which the stage now makes before it reads the
+extraction, so hold repair no longer warns ``EST-0027``. On that timing:
+
+===========================  ==========  ===========  ==========  =========  ========================================
+Step                         Setup (ps)  TNS (ns)     Hold at FF  Slew pins  Changes
+===========================  ==========  ===========  ==========  =========  ========================================
+route_10, extracted          -329.0      -66.4        -35.2       932
+slew repair                  -223.1                                          542 buffers on 645 nets, 21 resized
+setup repair                 -28.8       -0.03                               420 resized (383 to another Vt), 6
+                                                                             buffers, 2 removed, 8 pin swaps
+hold repair                              -0.03        +6.0                   383 buffers for 1,971 endpoints
+second slew repair           -28.8       -0.03        +6.0        46         4 buffers on 84 nets
+===========================  ==========  ===========  ==========  =========  ========================================
+
+Legalization moved 2,940 cells, 0.2 um on average and 19.2 um at most, and 6,222 nets changed, against
+the 86,923 that eco_6 routed again. Their wires were cleared and the design routed globally. The router
+took 26 s for 6,220 nets with no overflow once the layer adjustment was dropped. With the route stage's
+0.25 it counted the kept wires on top of the derated tracks and was still in its 33rd extra iteration after
+about two minutes, so that first try was stopped.
+
+The detailed router kept the wired nets and stopped in its first pass on a pin that its changes never
+touched::
+
+    [ERROR DRT-1231] Pin response_path.g_buffer\[2\].held_data_reg\[171\]/SE does not have access point
+
+The stage cleared that pin's net and routed again, and the second attempt went through. Its first pass
+left 53,076 markers after 20.5 minutes, mostly shorts and end-of-line keep-outs on M2 to M6:
+
+.. code-block:: text
+
+    Viol/Layer          M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Short             5521    247   4584     67   6334    225   2874     72   5099     28    155
+    eolKeepOut        3465      0   2804      0   5368      0   2299      0   1572      0    153
+
+The second pass brought the markers to 17,749, close to the 18,598 of eco_2's second pass. In the third
+pass the router stopped again, on another flop pin that no change touched::
+
+    [ERROR DRT-1231] Pin slot_stage3.data_out_reg\[83\]/SI does not have access point
+
+The stage cleared that net as well, and the router began again from its first pass. The error discards the
+whole route, so each retry costs the pin access and every pass before it, about 15 to 20 minutes a pass on
+four threads. The third attempt's passes left 57,215 and 21,863 markers, and the run was stopped in its
+third pass, 93 minutes after it started, to report within its time. It wrote no database, so the slew
+rounds after the reroute did not run.
+
+Figures
+~~~~~~~
+
+Run eco_6's figures come from its own database and extraction, read with the stage's report. Its slew
+count, ``sta::max_slew_violation_count`` at the Liberty limit of 320 ps, gave the same 301 pins that
+sign-off found at SS in signoff_5. Run eco_7's figures are the repair session's, before rerouting, with
+the changed nets on the placement estimate:
+
+==============================  ======================  ======================================
+Figure                          eco_6                   eco_7
+==============================  ======================  ======================================
+setup at SS                     -462.4 ps, 96.9 ns TNS  -28.8 ps, 0.03 ns TNS (before reroute)
+hold at FF                      -20.4 ps                +6.0 ps (before reroute)
+pins over the slew limit        301                     46 (before reroute)
+hold buffers                    2,181                   383
+nets routed again               86,923                  6,222
+markers                         0 after 9 passes        17,749 after 2 passes, then DRT-1231
+time                            3,433 s on 12 threads   stopped after 93 minutes on 4 threads
+==============================  ======================  ======================================
+
+The repairs are the gain: setup and hold closed on the estimate, with 1,800 fewer hold buffers, and the
+worst setup path moved from the read pointer's data muxes to ``allowed_reg/D``. Whether they
+hold after a reroute was not measured.
+
+Not done
+~~~~~~~~
+
+- The incremental detailed route has not converged, and each DRT-1231 restarts it. Two ways remain
+  untried: clear before routing the nets of every cell beside a new or moved cell, which the blocked
+  pins suggest, or route the changed nets and their neighbours with their guides from a full route.
+- The slew rounds after the reroute, the child extraction inside the stage and the final figures did not
+  run. The extraction session was checked alone on route_10's database, where it wrote the same SPEF as the
+  route stage.
+- The setup repair's 383 Vt swaps were not counted against the SLVT share. The tree stage still caps its
+  setup repair at 100 iterations and can meet the same assertion.
+- No sign-off run was made on the result, and make did not run the stage, so its target with the SPEF
+  and the stamps were not exercised.
+
+What the flow took from it
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage keeps its full reroute of the signal nets, which converged in every run so far, and now
+repairs setup on the extraction between the slew and the hold repairs, without an iteration cap and with
+a margin of 20 ps against the reroute's loss. The release run is its first use.
