@@ -8,7 +8,11 @@ with hold also timed at FF. The block is not signed off: its last whole sign-off
 ended SIGNOFF OPEN, and the misses that concern you are listed in section Open items at the end.
 
 Every figure in these notes names the run that produced it, and each run has its record in the
-project's run records.
+project's run records. Most come from run signoff_5, whose RTL predates the response stage ahead of
+the ``ltx_`` registers (specification, section Response path). The release run will take the RTL
+with that stage and the rebuilt clock tree through layout and sign-off. Its clock insertion, port
+skew, power, cell and latch counts and Liberty comparison will differ from the figures of run
+signoff_5 given here. The ports, the pin order and the outline are frozen and will not change.
 
 Instantiation
 -------------
@@ -60,7 +64,8 @@ transmit byte-interleaved with byte 0 at the west corner, then the link header a
 then ``bis_`` and ``bir_``. The east half carries the crossbar, request and response
 byte-interleaved and mirrored, with byte 0 at the east corner. The floorplan script starts each field
 about 1.7 um from its corner of the die, so the 1,292 link pins end at about x = 125.6 um and the
-1,225 crossbar pins start at about x = 196.0 um, with no pin in between. The pin order view gives every pin's edge, layer and slot.
+1,225 crossbar pins start at about x = 196.0 um, with no pin in between. The pin order view gives
+every pin's edge, layer, slot and offset from its corner.
 
 The RTL is frozen, and with it the pin order and the outline: a core of 313.038 x 125.010 um inside a
 die of 315.198 x 127.170 um. The block routes signals on M1 to M7, and M8 and M9 carry its power
@@ -87,9 +92,11 @@ Clocks and reset
      - synchronized inside in function
 
 Port budgets count from the mean clock arrival at the block's registers. In run signoff_5 that mean
-``core_clk`` arrival was 507 ps at SS, 381 ps at TT and 313 ps at FF, and the Liberty views carry the
-block's own insertion. Balance the chip's clock tree so that the neighbours' port registers are
-clocked at that mean arrival, since the budgets below hold only then.
+``core_clk`` arrival was 507 ps at SS, 381 ps at TT and 313 ps at FF (sign-off's clocks check), and
+the Liberty views carry the block's own insertion. Balance the chip's clock tree so that the
+neighbours' port registers are clocked at that mean arrival, since the budgets below hold only then.
+The clock tree has been rebuilt since run signoff_5 and is shorter at the tree stage (run record
+Clock tree on the stitched design), so take the insertion for your tree from the release run's views.
 
 A core reset resets the port, lowers ``ltx_up`` and ``xrq_up`` to both neighbours, and clears the
 decoders, the ownership table and the tracker. The ports rise again 128 to 132 cycles after
@@ -154,16 +161,46 @@ In run signoff_5 every output met its budget at every corner. One input path did
 ``xrs_hdr[28]`` to the receive buffer misses by 11.1 ps at FF. Until that is repaired, give the
 crossbar's launch of ``xrs_hdr`` at least 12 ps of minimum delay at the fast corner. The port
 registers were clocked within 47.2 ps of their mean at SS, 45.5 ps at TT and 43.9 ps at FF, against
-sign-off's 44.4 ps (run signoff_5).
+sign-off's 44.4 ps (run signoff_5). Both figures will be measured again in the release run.
+
+If you time the chip with the block's Liberty models rather than flat, add the port margins of
+section Liberty models below.
 
 Latency and ordering
 --------------------
 
-A request that goes straight to the crossbar leaves on ``xrq_`` in the sixth cycle after the cycle
-in which it transferred on ``lrx_``. Crossbar responses leave on ``ltx_`` in the order in which they
-arrived on ``xrs_``, and local responses (poisoned requests and BIConflictAck) share ``ltx_`` with
-them. The Greywacke-PSP interface, section Ordering, gives no fixed cycle count from ``xrs_`` to
-``ltx_``, so a neighbour must not depend on one. The order of BISnps on ``bis_`` is free.
+Without contention for credits, the issue slot or ``ltx_``, transfers leave the block at these
+latencies (Greywacke-PSP interface, section Latency):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Transfer
+     - Leaves
+     - Register to register
+   * - request that goes straight to the crossbar
+     - on ``xrq_`` in the sixth cycle after its ``lrx_`` transfer
+     - 5
+   * - crossbar response
+     - on ``ltx_`` in the third cycle after its ``xrs_`` transfer
+     - 2
+   * - local response (poisoned request, BIConflictAck)
+     - on ``ltx_`` in the seventh cycle after its ``lrx_`` transfer
+     - 6
+
+These are the earliest cycles, so a neighbour may rely on them as a minimum but never as a fixed
+latency. A response waits longer while the block holds no ``ltx_`` credit, and a crossbar and a
+local response that are ready together take turns. A BIConflictAck also waits for its fence
+(section Neighbours' obligations). Crossbar responses leave on ``ltx_`` in the order in which they
+arrived on ``xrs_``, and local responses share ``ltx_`` with them. Apart from the BIConflictAck
+fence, the order between crossbar and local responses is free, and so is the order of BISnps on
+``bis_``.
+
+The ``ltx_`` latencies are those of the RTL with the response stage. The netlist of run signoff_5
+was built before that stage, which adds one register to both ``ltx_`` paths, so its ``ltx_``
+responses leave one cycle earlier. A chip simulation with the hand-off netlist of run signoff_5
+therefore does not show the released latencies.
 
 Neighbours' obligations
 -----------------------
@@ -174,7 +211,11 @@ Link layer:
   it rises (the block then holds 8 ``ltx_`` and 8 ``bis_`` credits). Drop everything in flight when
   it falls.
 * Return one credit a cycle on ``ltx_credit`` and ``bis_credit`` as your receive buffers free, and
-  never more than the block has sent.
+  never more than the block has sent. The block sends no credit pulses to grant the initial counts.
+* Return each ``ltx_`` credit no later than the fifth cycle after the cycle in which you took the
+  transfer, if ``ltx_`` is to carry one response a cycle. With the response stage, a credit returned
+  d cycles after the transfer is used again 3 + d cycles after it was taken, and the 8 credits cover
+  d up to 5 (specification, section Response path). A later return only slows ``ltx_``.
 * Pass write-backs. While a request waits for ``lrx_ready``, present any pending MemWr or BIConflict
   ahead of it and send it under ``lrx_wb_ready``. The block can hold ``lrx_ready`` low until a
   back-invalidate completes, and the host completes it only after its write-back or BIConflict has
@@ -185,6 +226,9 @@ Crossbar:
 * Send nothing on ``xrs_`` while ``xrq_up`` is low, and reload the counts when it rises (the block
   then holds 16 ``xrq_`` credits and the crossbar 4 ``xrs_`` credits). Drop everything in flight
   when it falls. ``xrs_`` has no ready, so a send without a credit is a protocol error.
+* Return one ``xrq_credit`` a cycle as your buffers free, and never more than the block has sent.
+  The block returns an ``xrs_credit`` in each cycle in which a slot of its four-slot receive buffer
+  frees.
 * Return the responses to this port's requests in the order in which the requests left on ``xrq_``.
   Fabric-manager packets may come in between. This is the obligation that costs you the most: the
   responses of one port come from several pooled devices with different latencies, so you need a
@@ -231,27 +275,36 @@ exactly these sites, because sign-off solved the grid with its feed points there
 
 In run signoff_5 the block drew 82.5 mW at TT on the full-rate write workload, 16.2 mW of it in the
 clock tree and 36.0 mW in the twelve SRAMs at their stated powers. That is about 118 mA from the
-0.7 V supply.
+0.7 V supply. The release run will measure the power again, with the response stage and the rebuilt
+clock tree.
 
-The chip's static IR-drop budget is 3% per rail at 1.25 times the power of full-rate write traffic.
-In a hierarchy the drops of the levels add, so the block's drop and the drop of everything between
-the supply and the block's M9 straps (bumps, package and any chip grid) must share those 3%. Sign-off
-fed the block's grid at ideal points under the bumps, so its figure is the block's share alone.
-Static drop is linear in current, so the figure at the workload scales by 1.25:
+The specification gives the block the whole static IR-drop budget of the chip, 3% per rail at
+1.25 times the power of full-rate write traffic, or 2.4% at the workload's power, since static drop
+is linear in current. Sign-off fed the block's grid at ideal points under the bump sites, so its
+figure is the drop inside the block alone. The figures below are those of run signoff_5 (run record
+Whole sign-off of the frozen outline, section The ECO that keeps the clock wires):
 
 ==============================================  ===============  ===============
 Figure (run signoff_5)                          VDD              VSS
 ==============================================  ===============  ===============
 Block drop at the workload (82.5 mW)            1.95%            1.71%
 Block drop at 1.25 times that power             2.44%            2.14%
-Left for the levels above the block             0.56%, 3.9 mV    0.86%, 6.0 mV
+Left of 3% for the levels above the block       0.56%, 3.9 mV    0.86%, 6.0 mV
 ==============================================  ===============  ===============
+
+The block therefore uses 2.44% of the 3% on VDD and 2.14% on VSS. In a hierarchy the drops of the
+levels add, so the drop from the supply through the package, the bumps and any chip grid to the
+block's M9 straps comes on top of the block's own. If the chip holds the whole path to 3%, that
+leaves its bumps and package 0.56% (3.9 mV) on VDD and 0.86% (6.0 mV) on VSS. How the 3% is split
+between the levels is the chip's decision. If it gives the block less than the figures above, the
+block's grid must be strengthened, first its M5 and M6 straps, which take about half of its drop
+(run record IR drop by grid level, run signoff_1).
 
 At 1.25 times the workload the block draws about 147 mA, or about 16 mA a bump on average, so the
 path from the supply to each VDD bump may have about 0.24 ohm and to each VSS bump about 0.37 ohm.
 These are averages, since the bumps do not share the current equally. Nearly all of the block's drop
-is taken below M7 (run record IR drop by grid level, run signoff_1), so a wider M8 and M9 would gain
-you little. Dynamic drop was not analysed.
+is taken below M7 (same run record), so a wider M8 and M9 would gain little. Dynamic drop was not
+analysed.
 
 Test
 ----
@@ -285,8 +338,9 @@ For at-speed capture, lower ``scan_en`` with ``test_mode`` still high and give t
 pulses at 888.8 ps. ``tck`` is not used, since the TAP registers take ``core_clk``. Capture is timed
 with the functional constraints, so it carries the setup miss listed under Open items.
 
-In run signoff_5 shift met setup with 355 ps to spare at SS and missed hold by 10.5 ps at FF on the
-same 7 endpoints from ``xrs_hdr[28]`` as in function.
+In run signoff_5 shift met setup with 355 ps to spare at SS (the flow's timing of the final
+database) and missed hold by 10.5 ps at FF on the same 7 endpoints from ``xrs_hdr[28]`` as in
+function.
 
 Chains
 ~~~~~~
@@ -307,8 +361,10 @@ Shift simulation through every chain  passes on the final netlist
 ====================================  ================================================================
 
 The figures are those of run signoff_5 (``scripts/check_chains`` and ``scripts/check_scan_shift``)
-with the committed chain definition. A lockup latch stands wherever a chain passes from one clock-gate
-branch to another or into the TCK domain, and at every scan-out. Each latch is clocked by the branch
+with the committed chain definition. The rebuilt clock tree changes the clock-gate branches, and with
+them the lockup latches and the flip-flops a chain holds, so take the chains from the release run's
+chain definition view. A lockup latch stands wherever a chain passes from one clock-gate branch to
+another or into the TCK domain, and at every scan-out. Each latch is clocked by the branch
 of the flip-flop ahead of it, and the scan-out latch by an early tap of ``core_clk``. The latches
 hold a bit for half a cycle and add no shift cycle. ``SDFHx1`` drives only QN, so the chain
 definition marks every cell that holds the complement of the bit shifted in at ``scan_in``. Your test
@@ -361,72 +417,148 @@ Greywacke-PSP interface, sections TAP and MBIST, gives the abort rules in full.
 Hand-off views
 --------------
 
-``make handoff`` writes the views below from the final database.
+``make handoff`` builds the back end where it is out of date, writes the views below into
+``build/greywacke_psp/handoff/`` from the final database, the views stage and the RTL, and reads
+each view back once with an installed tool. A read-back that fails stops the make. In run signoff_5
+every read-back passed (run record Hand-off views of run signoff_5). The views of that run predate
+the response stage, and the release run will write them again.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 27 55
+   :widths: 14 20 36 30
 
    * - View
      - File
+     - How it was read back
      - How you use it
    * - GDS
-     -
+     - ``greywacke_psp.gds``
+     - KLayout: one top cell, ``greywacke_psp``, with shapes on M1 to M9 and V1 to V8, an outline
+       equal to the LEF's size, and as many cell instances as the DEF has components (733,799 in
+       run signoff_5)
      - Merge it into the chip layout at stream-out, and run the chip's DRC and LVS over it.
    * - LEF
-     -
+     - ``greywacke_psp.lef``
+     - OpenROAD ``read_lef`` after the technology LEF: size equal to the die, every signal pin of the
+       pin table on its layer, at its position and with its direction, ``VDD`` and ``VSS`` on M8 and
+       M9, and blockage on M1 to M7 only
      - Place and route the chip around the abstract. It gives the outline, the pins with their layers,
-       the supply pins and the blockage of every layer that the block occupies.
+       the supply pins and the blockage of the signal layers.
    * - Liberty, SS
-     -
-     - Time the chip's setup against the block's port arcs and clock insertion at the slow corner.
+     - ``greywacke_psp_ss.lib``
+     - OpenSTA: every pin of the pin table is found, and the model is timed in a wrapper against the
+       block (section Liberty models)
+     - Time the chip's setup against the block's port arcs and clock insertion at the slow corner,
+       with the margins of section Liberty models.
    * - Liberty, FF
-     -
+     - ``greywacke_psp_ff.lib``
+     - As for SS, at the fast corner
      - Time the chip's hold at the fast corner in the same way.
    * - Netlist
-     -
+     - ``greywacke_psp.v``
+     - Yosys with the ASAP7 cells and the memories: every cell defined, no filler, 12 memories, as
+       many port bits as the pin table has pins, and as many scan flip-flops and latches as the chains
+       hold (93,205 cells, 16,182 flip-flops and 3,124 latches in run signoff_5)
      - Simulate the chip with the real block, scan chains included, run chip LVS against the GDS, and
        generate test patterns.
    * - SPEF
-     -
+     - ``greywacke_psp.spef``
+     - OpenSTA, with the netlist, in the read-back of each SDC and in the Liberty comparison
      - Time the chip flat through the block's netlist instead of the Liberty model, with the block's
        extracted wires.
    * - SDC, ``func``
-     -
+     - ``greywacke_psp_func.sdc``
+     - OpenSTA on the netlist and the SPEF at SS: no warning on any line of the file, and setup and
+       hold WNS and TNS equal to the flow's own timing of the mode
      - Check that your clocks, budgets and exceptions for the block agree with its own, and time the
        block in context, in normal operation.
    * - SDC, ``shift``
-     -
+     - ``greywacke_psp_shift.sdc``
+     - As for ``func``
      - As above, for scan shift at 10 ns.
    * - SDC, ``capture``
-     -
+     - ``greywacke_psp_capture.sdc``
+     - As for ``func``
      - As above, for at-speed capture.
    * - SDC, ``mbist``
-     -
+     - ``greywacke_psp_mbist.sdc``
+     - As for ``func``
      - As above, for MBIST with the select register set by case analysis.
    * - Pin order
-     -
-     - Place the neighbours' port registers and the channel wiring to the same byte order, and check the
-       chip floorplan against each pin's edge, layer and slot.
+     - ``greywacke_psp_pins.csv``
+     - Written from the final database with each pin's direction, edge, corner, slot, layer, offset
+       from its corner and centre, and checked against the frozen pin order (``flow/pin_order.csv``)
+     - Place the neighbours' port registers and the channel wiring to the same byte order, and check
+       the chip floorplan against each pin's edge, layer and offset.
    * - Chain definition
-     -
-     - Build the chip's scan description and translate patterns, with each chain's order, lockup latches
-       and inverted cells.
+     - ``greywacke_psp_chains.csv`` and ``greywacke_psp_chain_summary.csv``
+     - Each chain traced in the final database from its ``scan_in`` to its ``scan_out`` and checked
+       cell by cell against the stitching's chain definition (``flow/scan_chains.csv``)
+     - Build the chip's scan description and translate patterns, with each chain's order, lockup
+       latches and inverted cells. The summary gives each chain's length and its inversion at
+       ``scan_out``.
    * - MBIST and TAP description
-     -
-     - Add the block to the chip's TAP chain description and write the MBIST steps of the test program.
+     - ``greywacke_psp_mbist_tap.txt``
+     - Generated from the RTL of the TAP, the MBIST controller and the memories, and checked against
+       the Greywacke-PSP interface, sections TAP and MBIST
+     - Add the block to the chip's TAP chain description and write the MBIST steps of the test
+       program from its run sequence.
+   * - Liberty comparison
+     - ``liberty_comparison.rpt``
+     - Written by OpenSTA sessions on the block and on each model
+     - Read it before you time the chip with the Liberty models.
+
+``make -f flow/handoff.mk handoff-bad-inputs`` spoils one view for each generator and read-back and
+shows that each fails with its own message. The read-backs leave some things unchecked. The GDS
+read-back counts cells, layers and the outline and does not compare shapes with the DEF. The
+constraints were read back at SS only. No chip-level route was tried against the abstract, whose
+M1 to M7 blockage covers the whole outline, pin shapes included, so route to a few south-edge pins of
+each layer early in your floorplan.
+
+Liberty models
+~~~~~~~~~~~~~~
+
+The hand-off compared each Liberty model with the block on 16 inputs and 18 outputs over both halves
+of the south edge, at SS and FF. The block was timed on its netlist and SPEF with the constraints that
+the models were written from, and each model in a wrapper with the block's derates and output loads.
+The models are optimistic at the ports. Their arcs were written without the 5% OCV derate, so the
+derate of the port's data path and of the clock tree is missing from their setup and hold checks.
+Each model also has one clock-to-output table, taken from the latest path, so the early derate starts
+from a late delay.
+
+==========================================================  ==================  ==================
+How far the model is optimistic (run signoff_5)             SS                  FF
+==========================================================  ==================  ==================
+Setup at a block input                                      40.7 ps             26.6 ps
+Hold at a block input                                       38.2 ps             23.1 ps
+Hold at a register that takes a block output                38.0 ps             21.5 ps
+Setup at a register that takes a block output               none                none
+==========================================================  ==================  ==================
+
+The latest clock to output is pessimistic in the models, by up to 10.9 ps at SS and 5.5 ps at FF, so
+it needs no margin. If you time the chip with the models, add at least 41 ps of setup and hold margin
+at SS and 27 ps at FF at every port of the block. These are the largest differences on the sampled
+ports, and an unsampled port may differ by more. Otherwise time the block flat with its netlist and
+SPEF, which the constraint read-back showed to reproduce the block's own timing. The figures come
+from run signoff_5 (run record Hand-off views of run signoff_5, section Liberty models against the
+block) and will be measured again on the release database.
 
 Open items
 ----------
 
-These misses of run signoff_5 stand in the sign-off's pending list and affect how you place the
-block:
+These open items of run signoff_5 affect how you place the block. The first four stand in
+sign-off's pending list.
 
 * Setup misses by 462.4 ps at SS (1,144 endpoints) and by 65.7 ps at FF, inside the block, from the
   response path's read pointer to the ``ltx_data`` and fabric data registers. The block does not yet
-  run at 1.125 GHz at SS in function, capture or MBIST.
+  run at 1.125 GHz at SS in function, capture or MBIST. The RTL now holds lane copies of the pointer
+  and the response stage for this path, and has not yet been through a whole layout and sign-off.
 * Hold misses by 11.1 ps at FF on 7 endpoints from ``xrs_hdr[28]`` (section Port budgets).
-* Port registers reach 47.2 ps from their mean at SS against 44.4 ps.
+* Port registers reach 47.2 ps from their mean at SS and 45.5 ps at TT against 44.4 ps.
 * 301 pins exceed the slew limit at SS, and clock slew reaches 114.4 ps at TT against 60 ps.
 * The BIConflictAck order depends on the crossbar's response order (section Neighbours'
-  obligations).
+  obligations, design review row T1).
+* The Liberty models are optimistic at the ports by up to 40.7 ps of setup and 38.2 ps of hold at SS
+  (section Liberty models).
+* The views of run signoff_5 predate the response stage, so their ``ltx_`` latencies are one cycle
+  shorter than the interface states (section Latency and ordering).
