@@ -161,7 +161,7 @@ In run signoff_5 every output met its budget at every corner. One input path did
 ``xrs_hdr[28]`` to the receive buffer misses by 11.1 ps at FF. Until that is repaired, give the
 crossbar's launch of ``xrs_hdr`` at least 12 ps of minimum delay at the fast corner. The port
 registers were clocked within 47.2 ps of their mean at SS, 45.5 ps at TT and 43.9 ps at FF, against
-sign-off's 44.4 ps (run signoff_5). Both figures will be measured again in the release run.
+sign-off's 44.4 ps (run signoff_5). The release run will measure the hold and the skew again.
 
 If you time the chip with the block's Liberty models rather than flat, add the port margins of
 section Liberty models below.
@@ -539,9 +539,9 @@ The latest clock to output is pessimistic in the models, by up to 10.9 ps at SS 
 it needs no margin. If you time the chip with the models, add at least 41 ps of setup and hold margin
 at SS and 27 ps at FF at every port of the block. These are the largest differences on the sampled
 ports, and an unsampled port may differ by more. Otherwise time the block flat with its netlist and
-SPEF, which the constraint read-back showed to reproduce the block's own timing. The figures come
-from run signoff_5 (run record Hand-off views of run signoff_5, section Liberty models against the
-block) and will be measured again on the release database.
+SPEF, which the constraint read-back showed to reproduce the block's own timing at SS. The figures
+come from run signoff_5 (run record Hand-off views of run signoff_5, section Liberty models against
+the block) and will be measured again on the release database.
 
 Open items
 ----------
