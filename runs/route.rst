@@ -735,3 +735,37 @@ What the flow took from it
 The ECO stage keeps its full reroute of the signal nets, which converged in every run so far, and now
 repairs setup on the extraction between the slew and the hold repairs, without an iteration cap and with
 a margin of 20 ps against the reroute's loss. The release run is its first use.
+
+Detailed routing of the rebuilt tree (runs route_18 and eco_8)
+---------------------------------------------------------------
+
+Run route_18 routed run route_17 in detail on eight cores with twelve threads, in 2,265 s. The markers
+fell over eight passes from 42,548 to 8,138, 6,452, 211, 4, 3, 3 and 0. The first pass had 45,119 in the
+clean run (route_10). On the extraction, under the flow's constraints at SS and FF:
+
+==========================  ======================  ======================
+Figure                      route_10 (clean run)    route_18
+==========================  ======================  ======================
+Setup WNS                   -329.0 ps               -45.4 ps
+Setup TNS                   not recorded            -59.2 ps
+Hold WNS                    -35.2 ps                -2.7 ps
+Hold TNS                    not recorded            -8.0 ps
+==========================  ======================  ======================
+
+The global-route stage's scaled estimate had given -53.4 ps, and its platform estimate -9.1 ps, so the
+extraction fell between them, as the estimate record predicts.
+
+Run eco_8 ran the ECO stage of commit 29a3511 on a copy of route_18, by hand on three cores, and stopped
+after its repairs, before the reroute. Slew repair found 149 nets and inserted 143 buffers, the setup
+repair fixed 36 of 37 endpoints to its 20 ps margin, and hold repair inserted 221 buffers::
+
+    [INFO RSZ-0094] Found 37 endpoints with setup violations.
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    [INFO RSZ-0032] Inserted 221 hold buffers.
+    worst slack max -19.76
+    worst slack min 6.04
+
+The one endpoint left is ``allowed_reg/D``, the ownership table's verdict. Its path from
+``address_decoder.granule_copies_reg[31]`` passes 17 cells (856 ps), and its capture clock arrives 50 ps
+before the launch clock (317.0 against 366.6 ps). It needs a shorter compare in the RTL or a later clock
+at ``allowed_reg``.

@@ -56,3 +56,5 @@ place_15,detail_place,as place_14 with a placement density of 0.55,70402,,,0.0,0
 cts_13,cts,place_15,,,50.0,-26.0,-751.2,6.0,,,19400,cts.rst
 route_17,global_route,cts_13 with setup and hold repair and an incremental reroute,,,50.0,-9.1,-9.1,4.5,none after 14 extra iterations,,19543,route.rst
 eco_7,eco,route_10 with setup repair and only the changed nets rerouted (stopped in detailed route),,,,-28.8,-28.8,6.0,none (6222 nets),17749 markers after 2 passes then DRT-1231 restarts; timing before reroute,,route.rst
+route_18,detail_route,route_17,,,,-45.4,-59.2,-2.7,none (global),0 markers after 8 passes,,route.rst
+eco_8,eco,route_18 repairs only (stopped before the reroute),,,,-19.8,-19.8,6.0,,,,route.rst
