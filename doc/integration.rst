@@ -527,38 +527,36 @@ Each model also has one clock-to-output table, taken from the latest path, so th
 from a late delay.
 
 ==========================================================  ==================  ==================
-How far the model is optimistic (run signoff_5)             SS                  FF
+How far the model is optimistic (run signoff_6)             SS                  FF
 ==========================================================  ==================  ==================
-Setup at a block input                                      40.7 ps             26.6 ps
-Hold at a block input                                       38.2 ps             23.1 ps
-Hold at a register that takes a block output                38.0 ps             21.5 ps
+Setup at a block input                                      30.6 ps             21.0 ps
+Hold at a block input                                       29.3 ps             17.6 ps
+Hold at a register that takes a block output                41.6 ps             23.7 ps
 Setup at a register that takes a block output               none                none
 ==========================================================  ==================  ==================
 
-The latest clock to output is pessimistic in the models, by up to 10.9 ps at SS and 5.5 ps at FF, so
-it needs no margin. If you time the chip with the models, add at least 41 ps of setup and hold margin
-at SS and 27 ps at FF at every port of the block. These are the largest differences on the sampled
+The latest clock to output is pessimistic in the models, by up to 10.9 ps at SS and 5.0 ps at FF, so
+it needs no margin. If you time the chip with the models, add at least 42 ps of setup and hold margin
+at SS and 24 ps at FF at every port of the block. These are the largest differences on the sampled
 ports, and an unsampled port may differ by more. Otherwise time the block flat with its netlist and
 SPEF, which the constraint read-back showed to reproduce the block's own timing at SS. The figures
-come from run signoff_5 (run record Hand-off views of run signoff_5, section Liberty models against
-the block) and will be measured again on the release database.
+come from the release database (run record Hand-off views of run signoff_5, section Release views).
 
 Open items
 ----------
 
-These open items of run signoff_5 affect how you place the block. The first four stand in
-sign-off's pending list.
+These open items of the release run (signoff_6) affect how you place the block. The first three stand
+in sign-off's pending list.
 
-* Setup misses by 462.4 ps at SS (1,144 endpoints) and by 65.7 ps at FF, inside the block, from the
-  response path's read pointer to the ``ltx_data`` and fabric data registers. The block does not yet
-  run at 1.125 GHz at SS in function, capture or MBIST. The RTL now holds lane copies of the pointer
-  and the response stage for this path, and has not yet been through a whole layout and sign-off.
-* Hold misses by 11.1 ps at FF on 7 endpoints from ``xrs_hdr[28]`` (section Port budgets).
-* Port registers reach 47.2 ps from their mean at SS and 45.5 ps at TT against 44.4 ps.
-* 301 pins exceed the slew limit at SS, and clock slew reaches 114.4 ps at TT against 60 ps.
+* Setup misses by 49.6 ps at SS on 14 endpoints inside the block, from the address decoder's granule
+  copies to the ownership table's verdict ``allowed_reg``. The block does not yet run at 1.125 GHz at
+  SS in function, capture or MBIST. It meets at TT and FF.
+* Port registers reach 44.9 ps from their mean at SS (49.2 ps in capture) against 44.4 ps, and clock
+  slew reaches 176.8 ps at TT against 60 ps on 2,810 clock pins, most of them below the clock gates.
+* 53 pins exceed the slew limit at SS.
 * The BIConflictAck order depends on the crossbar's response order (section Neighbours'
   obligations, design review row T1).
-* The Liberty models are optimistic at the ports by up to 40.7 ps of setup and 38.2 ps of hold at SS
+* The Liberty models are optimistic at the ports by up to 30.6 ps of setup and 41.6 ps of hold at SS
   (section Liberty models).
 * The views of run signoff_5 predate the response stage, so their ``ltx_`` latencies are one cycle
   shorter than the interface states (section Latency and ordering).

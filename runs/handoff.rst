@@ -125,3 +125,29 @@ Not checked
 The GDS read-back counts cells, layers and the outline, and does not compare shapes with the DEF. The
 constraints were read back at SS only, and the models compared on 34 sampled ports. No chip-level route
 was tried against the abstract, whose M1 to M7 blockage covers the whole outline, pin shapes included.
+
+Release views (run signoff_6)
+-----------------------------
+
+``make handoff`` ran on the release database, after ``make signoff`` in the same clean clone of commit
+f1565f0, in 276 s. It wrote the 14 views and every read-back passed::
+
+    handoff: 14 views in build/greywacke_psp/handoff, each read back
+
+The Liberty comparison on the release database, from ``liberty_comparison.rpt``:
+
+======  ======================  =====  ============  ================
+Corner  Quantity                Paths  Largest (ps)  At port
+======  ======================  =====  ============  ================
+SS      input setup             16     -30.6         ``xrs_hdr[0]``
+SS      input hold              16     -29.3         ``xrs_data[255]``
+SS      clock to output, max    18     +10.9         ``xrq_valid``
+SS      clock to output, min    18     +41.6         ``xrq_data[0]``
+FF      input setup             16     -21.0         ``xrs_valid``
+FF      input hold              16     -17.6         ``xrs_data[0]``
+FF      clock to output, max    18     +5.0          ``xrq_valid``
+FF      clock to output, min    18     +23.7         ``xrq_data[0]``
+======  ======================  =====  ============  ================
+
+The report marks 104 differences over 10 ps. The scan shift and MBIST simulations ran on the final
+netlist inside ``make signoff`` and both passed. They were not run again on the hand-off netlist.

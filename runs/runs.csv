@@ -58,3 +58,9 @@ route_17,global_route,cts_13 with setup and hold repair and an incremental rerou
 eco_7,eco,route_10 with setup repair and only the changed nets rerouted (stopped in detailed route),,,,-28.8,-28.8,6.0,none (6222 nets),17749 markers after 2 passes then DRT-1231 restarts; timing before reroute,,route.rst
 route_18,detail_route,route_17,,,,-45.4,-59.2,-2.7,none (global),0 markers after 8 passes,,route.rst
 eco_8,eco,route_18 repairs only (stopped before the reroute),,,,-19.8,-19.8,6.0,,,,route.rst
+place_16,detail_place,f1565f0 (make signoff from a clean checkout),70402,,,0.0,0.0,,,,,signoff.rst
+cts_14,cts,place_16,,,50.0,-26.0,-751.2,6.0,,,19400,signoff.rst
+route_19,global_route,cts_14,,,50.0,-9.1,-9.1,4.5,none after 14 extra iterations,,19543,signoff.rst
+route_20,detail_route,route_19,,,,-45.4,-59.2,-2.7,none (global),0 markers after 8 passes,,signoff.rst
+eco_9,eco,route_20 with setup repair and a full reroute of the signal nets,,,,-49.6,-178.5,-11.1,none,0 markers after 8 passes,,signoff.rst
+signoff_6,signoff,eco_9 filled (make signoff from a clean checkout of f1565f0),70390,89971,50.0,-49.6,-186.6,0.4,,0 deck markers beyond the stock rules and 0 router markers,13584,signoff.rst

@@ -343,3 +343,80 @@ is at ``response_path.g_buffer[1].held_header_reg[28]/CLK``.
 The project's own scripts on the same final netlist and database all passed, with the figures of
 signoff_4 (longest hop 37.4 um, 6.9% SLVT, 50.4% with 93,193 cells and taps). The flow's own
 port-skew report gave 47.2 ps slow and 43.9 ps fast against its 30 ps.
+
+Release run from a clean checkout (run signoff_6)
+-------------------------------------------------
+
+``make signoff SIGNOFF_CORES=14 SIGNOFF_ARGS=--record`` ran once, uninterrupted, in a fresh clone of
+commit f1565f0 with an empty build folder, followed by ``make handoff``. It holds the response stage in the
+RTL, the rebuilt clock tree, the wire estimates of the estimate record, the global-route repair and the
+ECO's setup repair. Its stages were runs place_16, cts_14, route_19, route_20 and eco_9, whose figures
+equal those of runs place_15, cts_13, route_17 and route_18, made earlier on three and four threads.
+
+=================  ============  ===============================================================================
+Stage (run)        Time          Result
+=================  ============  ===============================================================================
+synthesis          87 s          70,402 cells
+pdn, placement     351 s         setup met on the placement estimate
+scan stitch        58 s          32 chains of 523 or 524 flops, 3,192 lockup latches, longest hop 36.9 um
+tree (cts_14)      555 s         setup -26.0 ps, hold +6.0 ps, port registers 29.2 / 18.3 ps, 354 hold buffers
+global (route_19)  824 s         no overflow, setup -9.1 ps (-53.4 ps scaled), hold +4.5 ps, 1,845 hold buffers
+detail (route_20)  1,492 s       no marker after 8 passes, setup -45.4 ps and hold -2.7 ps on the extraction
+ECO (eco_9)        2,358 s       repairs to -19.8 ps, full reroute to no marker, then -49.6 ps and -11.1 ps
+finish to views    about 10 min  fill, GDS, final timing in every mode, one corner a session, and the models
+sign-off           about 47 min  14 cores
+=================  ============  ===============================================================================
+
+``make signoff`` took 9,362 s (2 h 36 min) and ``make handoff`` 276 s. The ECO changed 1,075 nets with
+143 slew buffers, 76 resized cells and 221 hold buffers, but rerouted all 90,822 signal nets, and the
+reroute moved setup from -19.8 to -49.6 ps. Its two-corner session read hold at -11.1 ps, and the final
+views, one corner a session, read +0.4 ps.
+
+The run ended ``SIGNOFF OPEN``: 25 checks passed, and slack, clocks and electrical are open on rows of
+``signoff/pending``. Frozen, antenna, rebuilt, levels, faults and record had nothing to judge.
+
+=================  ===========================  ===========================
+Figure             signoff_5                    signoff_6
+=================  ===========================  ===========================
+setup, SS          -462.4 ps, 98.9 ns TNS       -49.6 ps, 14 endpoints, 186.6 ps TNS
+setup, TT and FF   -205.0 and -65.7 ps          +94.6 and +136.3 ps
+hold, FF           -11.1 ps                     +0.4 ps
+port registers     47.2 ps at SS, 45.5 at TT    44.9 ps at SS (49.2 in capture), met at TT and FF
+clock slew, TT     114.4 ps, 6 pins             176.8 ps, 2,810 pins
+slew, SS           301 pins, worst 726.8 ps     53 pins, worst 448.4 ps
+cells              93,193 with taps             89,971, 95,404 with taps
+power (TT)         82.5 mW, 16.2 in the clock   78.8 mW, 11.9 in the clock
+IR drop            1.95% VDD, 1.71% VSS         1.95% worst rail (13.6 mV)
+mutants            28 of 30, 19 of 20           29 of 30, 19 of 20
+coverage           99.57%                       99.58% of lines, 99.57% of branches
+=================  ===========================  ===========================
+
+Routing, DRC, LVS, grid, macros, placement, power, IR, equivalence, crossings, the bench (16 of 16) and
+gatesim (24 of 24) pass. The six own scripts pass on the final netlist and database: reset X, scan shift
+through all 32 chains, ``check_chains`` (16,762 flops, 3,192 lockups, longest hop 38.6 um), MBIST through
+the TAP (all 12 memories clean), SLVT 6.8% and the floorplan rules (50.0% with 95,404 cells). The flow's
+own port-skew report gave 44.9 ps slow and 32.6 ps fast against its 30 ps.
+
+The worst setup path is in ``runs/signoff_paths.txt``. It runs from
+``address_decoder.granule_copies_reg[51]`` to ``allowed_reg/D`` through the ownership table's row match,
+owner select and host compare. Thirteen more endpoints miss by up to 22.3 ps, the granule copies and the
+granule gates' enables.
+
+Clock slew
+~~~~~~~~~~
+
+The clock slew count rose from 6 to 2,810 pins. A slow-corner session on the final netlist and SPEF,
+counting clock pins by the cell that drives them, shows where:
+
+==================  ==========  ====================  ==========
+Driver              Clock pins  Over 90 ps at SS      Worst
+==================  ==========  ====================  ==========
+``ICGx3``           16,834      2,526                 228.9 ps
+``BUFx16f``         3,591       80                    178.4 ps
+``BUFx8``           637         0                     43.2 ps
+==================  ==========  ====================  ==========
+
+Each gate copy drives up to 20 registers and their lockup latches directly, and the tree stage neither
+sizes nor buffers the nets below a gate, since the tree is built only for the nets that no gate drives.
+The old tree put its own buffers below each gate. A stronger gate, smaller clusters, or a repair of the
+gated nets after the tree should mend this. None was tried, since no time was left for another run.
