@@ -4,15 +4,18 @@ Greywacke-PSP integration notes
 Greywacke-PSP (``greywacke_psp``) is one port of the memory-pooling switch. You place it 16 times,
 once for each host, with its south edge against the host's link layer and, across the channel, the
 crossbar. It is delivered as one hard macro in ASAP7 for 1.125 GHz at the SS corner (0.63 V, 100 C),
-with hold also timed at FF. The block is not signed off: its last whole sign-off, run signoff_5,
-ended SIGNOFF OPEN, and the misses that concern you are listed in section Open items at the end.
+with hold also timed at FF.
+
+The block is not signed off. Its release run, signoff_6, ended SIGNOFF OPEN. Setup misses by
+49.6 ps at SS on 14 endpoints, the clock slew and the skew at the port registers exceed their limits,
+and 53 pins exceed the slew limit. Hold meets in every mode and corner. Section Open items at the end
+lists the misses that concern you.
 
 Every figure in these notes names the run that produced it, and each run has its record in the
-project's run records. Most come from run signoff_5, whose RTL predates the response stage ahead of
-the ``ltx_`` registers (specification, section Response path). The release run will take the RTL
-with that stage and the rebuilt clock tree through layout and sign-off. Its clock insertion, port
-skew, power, cell and latch counts and Liberty comparison will differ from the figures of run
-signoff_5 given here. The ports, the pin order and the outline are frozen and will not change.
+project's run records. Most come from run signoff_6, which ran ``make signoff`` from a clean
+checkout. Its RTL holds the response stage ahead of the ``ltx_`` registers (specification, section
+Response path) and its layout the rebuilt clock tree, and its views are the ones handed off. The
+ports, the pin order and the outline are frozen and will not change.
 
 Instantiation
 -------------
@@ -91,12 +94,10 @@ Clocks and reset
      - asynchronous, active low, at least 4 ``core_clk`` cycles low
      - synchronized inside in function
 
-Port budgets count from the mean clock arrival at the block's registers. In run signoff_5 that mean
-``core_clk`` arrival was 507 ps at SS, 381 ps at TT and 313 ps at FF (sign-off's clocks check), and
+Port budgets count from the mean clock arrival at the block's registers. In run signoff_6 that mean
+``core_clk`` arrival was 352 ps at SS, 273 ps at TT and 231 ps at FF (sign-off's clocks check), and
 the Liberty views carry the block's own insertion. Balance the chip's clock tree so that the
 neighbours' port registers are clocked at that mean arrival, since the budgets below hold only then.
-The clock tree has been rebuilt since run signoff_5 and is shorter at the tree stage (run record
-Clock tree on the stitched design), so take the insertion for your tree from the release run's views.
 
 A core reset resets the port, lowers ``ltx_up`` and ``xrq_up`` to both neighbours, and clears the
 decoders, the ownership table and the tracker. The ports rise again 128 to 132 cycles after
@@ -157,11 +158,11 @@ the clock edge. In ``shift`` the tester drives and strobes every functional pin 
 as it does the scan ports. In ``capture`` the TAP registers run on ``core_clk`` and their pins are
 timed at half the core period.
 
-In run signoff_5 every output met its budget at every corner. One input path did not: hold from
-``xrs_hdr[28]`` to the receive buffer misses by 11.1 ps at FF. Until that is repaired, give the
-crossbar's launch of ``xrs_hdr`` at least 12 ps of minimum delay at the fast corner. The port
-registers were clocked within 47.2 ps of their mean at SS, 45.5 ps at TT and 43.9 ps at FF, against
-sign-off's 44.4 ps (run signoff_5). The release run will measure the hold and the skew again.
+In run signoff_6 every input and output met its budget in every mode and corner. Hold from
+``xrs_hdr`` into the receive buffer has the least margin, 0.4 ps at FF (``xrs_hdr[27]``), so the
+crossbar must not launch ``xrs_hdr`` before the clock edge. The port registers were clocked within
+44.9 ps of their mean at SS (49.2 ps in ``capture``), 35.8 ps at TT and 32.6 ps at FF, against
+sign-off's 44.4 ps (run signoff_6), so they miss at SS (section Open items).
 
 If you time the chip with the block's Liberty models rather than flat, add the port margins of
 section Liberty models below.
@@ -197,10 +198,8 @@ arrived on ``xrs_``, and local responses share ``ltx_`` with them. Apart from th
 fence, the order between crossbar and local responses is free, and so is the order of BISnps on
 ``bis_``.
 
-The ``ltx_`` latencies are those of the RTL with the response stage. The netlist of run signoff_5
-was built before that stage, which adds one register to both ``ltx_`` paths, so its ``ltx_``
-responses leave one cycle earlier. A chip simulation with the hand-off netlist of run signoff_5
-therefore does not show the released latencies.
+The hand-off netlist of run signoff_6 holds the response stage, so a chip simulation with it shows
+these latencies.
 
 Neighbours' obligations
 -----------------------
@@ -273,35 +272,34 @@ site (32.599, 13.585 um) and VDD and VSS alternating in a checkerboard, so 9 bum
 16 um pad feeds its net where an M9 strap crosses an M8 strap beneath it. Place the chip's bumps on
 exactly these sites, because sign-off solved the grid with its feed points there.
 
-In run signoff_5 the block drew 82.5 mW at TT on the full-rate write workload, 16.2 mW of it in the
-clock tree and 36.0 mW in the twelve SRAMs at their stated powers. That is about 118 mA from the
-0.7 V supply. The release run will measure the power again, with the response stage and the rebuilt
-clock tree.
+In run signoff_6 the block drew 78.8 mW at TT on the full-rate write workload, 11.9 mW of it in the
+clock tree and 36.0 mW in the twelve SRAMs. That is about 113 mA from the 0.7 V supply. The SRAM
+models give only their stated powers, so the power and the IR drop below are estimates.
 
 The specification gives the block the whole static IR-drop budget of the chip, 3% per rail at
 1.25 times the power of full-rate write traffic, or 2.4% at the workload's power, since static drop
 is linear in current. Sign-off fed the block's grid at ideal points under the bump sites, so its
-figure is the drop inside the block alone. The figures below are those of run signoff_5 (run record
-Whole sign-off of the frozen outline, section The ECO that keeps the clock wires):
+figure is the drop inside the block alone. The figures below are those of run signoff_6 (run record
+Whole sign-off of the frozen outline, section Release run from a clean checkout):
 
 ==============================================  ===============  ===============
-Figure (run signoff_5)                          VDD              VSS
+Figure (run signoff_6)                          VDD              VSS
 ==============================================  ===============  ===============
-Block drop at the workload (82.5 mW)            1.95%            1.71%
-Block drop at 1.25 times that power             2.44%            2.14%
-Left of 3% for the levels above the block       0.56%, 3.9 mV    0.86%, 6.0 mV
+Block drop at the workload (78.8 mW)            1.95%, 13.6 mV   1.61%, 11.3 mV
+Block drop at 1.25 times that power             2.44%            2.01%
+Left of 3% for the levels above the block       0.56%, 3.9 mV    0.99%, 6.9 mV
 ==============================================  ===============  ===============
 
-The block therefore uses 2.44% of the 3% on VDD and 2.14% on VSS. In a hierarchy the drops of the
+The block therefore uses 2.44% of the 3% on VDD and 2.01% on VSS. In a hierarchy the drops of the
 levels add, so the drop from the supply through the package, the bumps and any chip grid to the
 block's M9 straps comes on top of the block's own. If the chip holds the whole path to 3%, that
-leaves its bumps and package 0.56% (3.9 mV) on VDD and 0.86% (6.0 mV) on VSS. How the 3% is split
+leaves its bumps and package 0.56% (3.9 mV) on VDD and 0.99% (6.9 mV) on VSS. How the 3% is split
 between the levels is the chip's decision. If it gives the block less than the figures above, the
 block's grid must be strengthened, first its M5 and M6 straps, which take about half of its drop
 (run record IR drop by grid level, run signoff_1).
 
-At 1.25 times the workload the block draws about 147 mA, or about 16 mA a bump on average, so the
-path from the supply to each VDD bump may have about 0.24 ohm and to each VSS bump about 0.37 ohm.
+At 1.25 times the workload the block draws about 141 mA, or about 16 mA a bump on average, so the
+path from the supply to each VDD bump may have about 0.25 ohm and to each VSS bump about 0.44 ohm.
 These are averages, since the bumps do not share the current equally. Nearly all of the block's drop
 is taken below M7 (same run record), so a wider M8 and M9 would gain little. Dynamic drop was not
 analysed.
@@ -338,9 +336,8 @@ For at-speed capture, lower ``scan_en`` with ``test_mode`` still high and give t
 pulses at 888.8 ps. ``tck`` is not used, since the TAP registers take ``core_clk``. Capture is timed
 with the functional constraints, so it carries the setup miss listed under Open items.
 
-In run signoff_5 shift met setup with 355 ps to spare at SS (the flow's timing of the final
-database) and missed hold by 10.5 ps at FF on the same 7 endpoints from ``xrs_hdr[28]`` as in
-function.
+In run signoff_6 shift met setup with 800.1 ps to spare at SS (the flow's timing of the final
+database) and met hold at every corner, by 0.5 ps at FF.
 
 Chains
 ~~~~~~
@@ -353,17 +350,15 @@ and return. The chain definition view lists every cell of every chain from ``sca
 ====================================  ================================================================
 Item                                  Value
 ====================================  ================================================================
-Flip-flops                            16,182 ``SDFHx1``, 505 or 506 a chain, lengths within 0.20%
-Shift cycles for a full load          506
-Lockup latches                        3,124 ``DLLx1``, 32 of them at the scan-outs
-Longest hop                           37.4 um, against 40 um
+Flip-flops                            16,762 ``SDFHx1``, 523 or 524 a chain, lengths within 0.19%
+Shift cycles for a full load          524
+Lockup latches                        3,192 ``DLLx1``, 32 of them at the scan-outs
+Longest hop                           38.6 um, against 40 um
 Shift simulation through every chain  passes on the final netlist
 ====================================  ================================================================
 
-The figures are those of run signoff_5 (``scripts/check_chains`` and ``scripts/check_scan_shift``)
-with the committed chain definition. The rebuilt clock tree changes the clock-gate branches, and with
-them the lockup latches and the flip-flops a chain holds, so take the chains from the release run's
-chain definition view. A lockup latch stands wherever a chain passes from one clock-gate branch to
+The figures are those of run signoff_6 (``scripts/check_chains`` and ``scripts/check_scan_shift``)
+with the chain definition that the run wrote, which is the committed one. A lockup latch stands wherever a chain passes from one clock-gate branch to
 another or into the TCK domain, and at every scan-out. Each latch is clocked by the branch
 of the flip-flop ahead of it, and the scan-out latch by an early tap of ``core_clk``. The latches
 hold a bit for half a cycle and add no shift cycle. ``SDFHx1`` drives only QN, so the chain
@@ -411,7 +406,7 @@ To run MBIST:
 Lowering the start bit or resetting the TAP before done aborts the run, and the tracker is cleared
 whenever the run had begun. A core reset stops a run, which does not restart until the start bit
 falls and rises again. On the final netlist, all twelve memories ran clean through the TAP in 1,436
-core cycles (``scripts/check_mbist_tap``, run signoff_5), against the limit of 20,000. The
+core cycles (``scripts/check_mbist_tap``, run signoff_6), against the limit of 20,000. The
 Greywacke-PSP interface, sections TAP and MBIST, gives the abort rules in full.
 
 Hand-off views
@@ -419,9 +414,8 @@ Hand-off views
 
 ``make handoff`` builds the back end where it is out of date, writes the views below into
 ``build/greywacke_psp/handoff/`` from the final database, the views stage and the RTL, and reads
-each view back once with an installed tool. A read-back that fails stops the make. In run signoff_5
-every read-back passed (run record Hand-off views of run signoff_5). The views of that run predate
-the response stage, and the release run will write them again.
+each view back once with an installed tool. A read-back that fails stops the make. In run signoff_6
+every read-back passed (run record Hand-off views of run signoff_5, section Release views).
 
 .. list-table::
    :header-rows: 1
@@ -434,8 +428,8 @@ the response stage, and the release run will write them again.
    * - GDS
      - ``greywacke_psp.gds``
      - KLayout: one top cell, ``greywacke_psp``, with shapes on M1 to M9 and V1 to V8, an outline
-       equal to the LEF's size, and as many cell instances as the DEF has components (733,799 in
-       run signoff_5)
+       equal to the LEF's size, and as many cell instances as the DEF has components (743,047 in
+       run signoff_6)
      - Merge it into the chip layout at stream-out, and run the chip's DRC and LVS over it.
    * - LEF
      - ``greywacke_psp.lef``
@@ -458,7 +452,7 @@ the response stage, and the release run will write them again.
      - ``greywacke_psp.v``
      - Yosys with the ASAP7 cells and the memories: every cell defined, no filler, 12 memories, as
        many port bits as the pin table has pins, and as many scan flip-flops and latches as the chains
-       hold (93,205 cells, 16,182 flip-flops and 3,124 latches in run signoff_5)
+       hold (95,416 cells, 16,762 flip-flops and 3,192 latches in run signoff_6)
      - Simulate the chip with the real block, scan chains included, run chip LVS against the GDS, and
        generate test patterns.
    * - SPEF
@@ -540,7 +534,8 @@ it needs no margin. If you time the chip with the models, add at least 42 ps of 
 at SS and 24 ps at FF at every port of the block. These are the largest differences on the sampled
 ports, and an unsampled port may differ by more. Otherwise time the block flat with its netlist and
 SPEF, which the constraint read-back showed to reproduce the block's own timing at SS. The figures
-come from the release database (run record Hand-off views of run signoff_5, section Release views).
+come from run signoff_6 on the release database (run record Hand-off views of run signoff_5, section
+Release views).
 
 Open items
 ----------
@@ -558,5 +553,3 @@ in sign-off's pending list.
   obligations, design review row T1).
 * The Liberty models are optimistic at the ports by up to 30.6 ps of setup and 41.6 ps of hold at SS
   (section Liberty models).
-* The views of run signoff_5 predate the response stage, so their ``ltx_`` latencies are one cycle
-  shorter than the interface states (section Latency and ordering).
