@@ -14,30 +14,8 @@ python=${PYTHON_EXE:-python3}
 passed=0
 failed=0
 
-# Run one case and compare its verdict with the expected one
-# expect is PASS, or a text that the log of a failing run must hold
-run_case() {
-    local name=$1 expect=$2
-    shift 2
-    local log=$work/$name.log
-    CHECK_WORK=$work/$name "$@" >"$log" 2>&1
-    local status=$?
-    local verdict
-    verdict=$(grep -m1 ": FAIL" "$log" || true)
-    if [ "$expect" = PASS ]; then
-        if [ $status -eq 0 ] && [ -z "$verdict" ] && grep -q ": PASS" "$log"; then
-            echo "run_handoff_bad_inputs: $name: passes as it should"
-            passed=$((passed + 1))
-            return
-        fi
-    elif [ $status -ne 0 ] && [ -n "$verdict" ] && grep -qF "$expect" "$log"; then
-        echo "run_handoff_bad_inputs: $name: fails as it should ($(grep -m1 -F "$expect" "$log"))"
-        passed=$((passed + 1))
-        return
-    fi
-    echo "run_handoff_bad_inputs: $name: expected ${expect}, got status $status ${verdict:-without a FAIL line}, see $log"
-    failed=$((failed + 1))
-}
+label=run_handoff_bad_inputs
+source tests/cases/run_case.sh
 
 # Check that the hand-off is built
 for view in $top.gds $top.lef $top.v $top.spef ${top}_ss.lib ${top}_func.sdc ${top}_pins.csv ${top}_chain_summary.csv; do
@@ -58,6 +36,7 @@ layout.create_cell("other").shapes(layout.layer(19, 0)).insert(kdb.Box(0, 0, 100
 layout.write(sys.argv[1])
 EOF
 sed '0,/^ DLLx1_ASAP7_75t_L scan_lockup_0_0 /s//\ DHLx1_ASAP7_75t_L scan_lockup_0_0 /' "$handoff/$top.v" >"$work/latch_swapped.v"
+lockups=$(grep -c " DLLx1_ASAP7_75t_L scan_lockup_" "$handoff/$top.v")
 cp "$handoff/${top}_func.sdc" "$work/unknown_port.sdc"
 echo "set_input_delay 10 -clock core_clk [get_ports {lrx_data[512]}]" >>"$work/unknown_port.sdc"
 sed 's/pin("ltx_up")/pin("ltx_upx")/' "$handoff/${top}_ss.lib" >"$work/renamed_pin.lib"
@@ -91,7 +70,7 @@ run_case gds_wrong_top "the top cells are other, not $top alone" "${gds_check[@]
 run_case gds_missing "not read" "${gds_check[@]}" "$work/absent.gds"
 
 # Netlist in Yosys
-run_case netlist_latch_swapped "3123 latches against 3124 lockup latches on the chains" \
+run_case netlist_latch_swapped "$((lockups - 1)) latches against $lockups lockup latches on the chains" \
     scripts/read_back_netlist "$work/latch_swapped.v" "$handoff/${top}_pins.csv" "$handoff/${top}_chain_summary.csv"
 run_case netlist_missing "missing netlist" \
     scripts/read_back_netlist "$work/absent.v" "$handoff/${top}_pins.csv" "$handoff/${top}_chain_summary.csv"
