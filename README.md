@@ -60,7 +60,7 @@ flow stage.
 | Static IR drop | at most 2.4% at the workload | 1.95% (13.6 mV) on the worse rail | sign-off ir, run signoff_6 |
 | DRC and LVS | clean | clean | sign-off, run signoff_6 |
 | Hand-off views, each read back | all | 14 views, all read back | `make handoff`, `runs/handoff.rst`, run signoff_6 |
-| CI time | about 20 minutes | 16 min 24 s on 3 cores, empty HOME, fresh clone of f1565f0 | `.ci/run` |
+| CI time | about 20 minutes | 16 min 24 s on 3 cores for f1565f0, 14 min 28 s on 8 cores for 42d2966, each in a fresh clone with an empty HOME | `.ci/run` |
 
 The planned size is the measured one. The 12 SRAMs fix the tracker at 8 ways, and most of the cells
 are in the 512-bit data stages, the buffers, the decoders and the ownership table, which do not depend
