@@ -316,6 +316,15 @@ proc count_overflow {congestion_report} {
     return $overflow
 }
 
+# Scale every signal layer's capacitance from the platform's values
+proc scale_signal_layer_capacitance {scale} {
+    global signal_layer_rc
+    foreach layer $signal_layer_rc {
+        lassign $layer name resistance capacitance
+        set_layer_rc -layer $name -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+    }
+}
+
 # Report the spread of clock arrival at the port registers, against their mean and the mean of every register
 proc report_port_skew {limit} {
     set ports {}

@@ -33,6 +33,21 @@ proc split_groups {points size} {
     set half [expr {[llength $sorted] / 2}]
     return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $size] [split_groups [lrange $sorted $half end] $size]]
 }
+# Place a cell at the centroid of its pins and return that point
+proc place_among {inst points} {
+    set x 0
+    set y 0
+    foreach point $points {
+        incr x [lindex $point 1]
+        incr y [lindex $point 2]
+    }
+    set x [expr {$x / [llength $points]}]
+    set y [expr {$y / [llength $points]}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return [list $x $y]
+}
+
 # Drive a port's loads through a tree of buffers
 # Left to slew repair, the 16,000 loads of scan_en were driven through a chain of about 90 buffers in series
 # along one Steiner tree, 5.5 ns from the port to the receive buffer (run route_11). The loads are grouped
@@ -99,22 +114,13 @@ proc build_buffer_tree {port leaf_cell branch_cell leaf_size branch_size} {
             set name ${port}_tree_${level}_$index
             set buffer [odb::dbInst_create $block [$db findMaster $cell] $name]
             set out [odb::dbNet_create $block ${name}_net]
-            set x 0
-            set y 0
             foreach load $group {
-                lassign $load iterm load_x load_y
-                $iterm disconnect
-                $iterm connect $out
-                incr x $load_x
-                incr y $load_y
+                [lindex $load 0] disconnect
+                [lindex $load 0] connect $out
             }
             [$buffer findITerm Y] connect $out
             [$buffer findITerm A] connect $net
-            set x [expr {$x / [llength $group]}]
-            set y [expr {$y / [llength $group]}]
-            $buffer setLocation $x $y
-            $buffer setPlacementStatus PLACED
-            lappend next [list [$buffer findITerm A] $x $y]
+            lappend next [list [$buffer findITerm A] {*}[place_among $buffer $group]]
             incr index
         }
         puts "place_detail: $port tree level $level has $index buffers"
@@ -175,14 +181,7 @@ proc clone_clock_gates {size master_name} {
                 }
                 incr clones
             }
-            set x 0
-            set y 0
-            foreach sink $group {
-                incr x [lindex $sink 1]
-                incr y [lindex $sink 2]
-            }
-            $copy setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
-            $copy setPlacementStatus PLACED
+            place_among $copy $group
             incr index
         }
     }

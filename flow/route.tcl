@@ -94,10 +94,7 @@ if {$step eq "global"} {
     # extraction than at global route, and 15 ps less with every signal layer's capacitance 20% higher. The
     # clock wires came out faster than either estimate, so hold is repaired on the platform's values.
     global_route -start_incremental
-    foreach layer $signal_layer_rc {
-        lassign $layer name resistance capacitance
-        set_layer_rc -layer $name -resistance $resistance -capacitance [expr {$capacitance * $route_cap_scale}]
-    }
+    scale_signal_layer_capacitance $route_cap_scale
     estimate_parasitics -global_routing
     report_worst_slack -max
     repair_timing -setup -setup_margin $route_setup_margin -repair_tns $route_repair_tns -max_passes $route_setup_passes \
@@ -106,9 +103,7 @@ if {$step eq "global"} {
     report_tns
 
     # Repair hold on the platform's values
-    foreach layer $signal_layer_rc {
-        set_layer_rc -layer [lindex $layer 0] -resistance [lindex $layer 1] -capacitance [lindex $layer 2]
-    }
+    scale_signal_layer_capacitance 1.0
     estimate_parasitics -global_routing
     repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
     detailed_placement
@@ -133,10 +128,7 @@ if {$step eq "global"} {
     report_design_area
 
     # Report setup on the scaled estimate
-    foreach layer $signal_layer_rc {
-        lassign $layer name resistance capacitance
-        set_layer_rc -layer $name -resistance $resistance -capacitance [expr {$capacitance * $route_cap_scale}]
-    }
+    scale_signal_layer_capacitance $route_cap_scale
     estimate_parasitics -global_routing
     puts "route: setup on signal capacitance scaled by $route_cap_scale"
     report_worst_slack -max

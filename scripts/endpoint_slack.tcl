@@ -28,10 +28,7 @@ if {[string match spef:* $parasitics]} {
         set_wire_rc -clock -resistance $clock_resistance -capacitance $clock_capacitance
     }
     if {[info exists ::env(CAP_SCALE)]} {
-        foreach layer $signal_layer_rc {
-            lassign $layer name resistance capacitance
-            set_layer_rc -layer $name -resistance $resistance -capacitance [expr {$capacitance * $::env(CAP_SCALE)}]
-        }
+        scale_signal_layer_capacitance $::env(CAP_SCALE)
     }
     estimate_parasitics -$parasitics
 }

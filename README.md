@@ -19,9 +19,11 @@ ended in SIGNOFF OPEN with 25 checks passing. Setup misses by 49.6 ps at SS on 1
 ownership table's verdict, clock slew misses below the clock gates, port-register skew misses by 0.5 ps
 (5 ps in capture), and 53 pins exceed the slew limit. Each miss stands in `signoff/pending` with its
 figure and cause. Hold meets in every mode and corner, and the six own scripts pass. The figures below
-are those of signoff_6 unless a row names another run. The commits after f1565f0 add records, the
-generated chain definition, the layout picture and `scripts/worst_paths.py`, and change no input of a
-flow stage.
+are those of signoff_6 unless a row names another run. Up to the tag v1.0, the commits after f1565f0
+add records, the generated chain definition, the layout picture and `scripts/worst_paths.py`, and change
+no input of a flow stage. A later commit on main moves repeated code of the placement and global-route
+stages into procedures. Those two stages, rerun on the release run's inputs, gave the same placement and
+the same global-route figures.
 
 ## Targets and results
 
