@@ -27,8 +27,7 @@ module ownership_table
     logic [GRANULES-1:0] leaving;
 
     logic [GRANULES-1:0] row;
-    logic [GRANULES-1:0] owner_bit [4];
-    logic [3:0]          read_owner;
+    logic [GRANULES-1:0] row_allowed;
     logic                read_valid;
     logic                read_leaving;
     logic                check_clk;
@@ -90,13 +89,8 @@ module ownership_table
         assign carry = {generate_bits | (propagate_bits & ~7'(index)), sum.carry};
         assign row[index] = (sum.window ^ sum.bias ^ 8'(index)) == carry;
 
-        for (genvar position = 0; position < 4; position++) begin : g_bit
-            assign owner_bit[position][index] = owner[index][position];
-        end
-    end
-
-    for (genvar position = 0; position < 4; position++) begin : g_read
-        assign read_owner[position] = |(row & owner_bit[position]);
+        // Judge the row's owner beside the match
+        assign row_allowed[index] = valid[index] & (owner[index] == host) & (!leaving[index] | write_back);
     end
 
     assign read_valid = |(row & valid);
@@ -109,8 +103,11 @@ module ownership_table
         .gated_clk (check_clk)
     );
 
+    // Register the verdicts
+    // The OR of the row verdicts equals the verdict of the row read, because exactly one row matches at a
+    // check. The decoder loads its four addend copies together, in the cycle before the check.
     always_ff @(posedge check_clk) begin
-        allowed <= read_valid & (read_owner == host) & (!read_leaving | write_back);
+        allowed <= |(row & row_allowed);
         leaving_now <= read_valid & read_leaving;
         had_owner <= read_valid;
     end
