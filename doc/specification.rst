@@ -144,9 +144,13 @@ shifted by the size: its high byte, and a low limit and fill from which a plain 
 out of the low size bits. The granule index is bits size + 7 to size of window plus granule bias. C1
 selects its three addends beside the range compares (the window's high byte, the bias's high byte and
 the low carry) and registers them with the hit and the one-hot decoder select. C2 reads the ownership
-row whose index equals their sum by a carry-free test on every row, so the read waits for no adder. C2
-also reads the target, the write count and the device bias of the selected decoder, and the device
-address is the window plus the device bias, added over C2 and C3.
+row whose index equals their sum by a carry-free test on every row, so the read waits for no adder.
+Each row also compares its owner with the request's host and applies its valid and leaving bits beside
+the match, and the verdict is the OR over the rows of the match and the row's result. In the release
+run signoff_6 the owner read, the host compare and the verdict were in series on the worst setup path,
+from ``granule_copies_reg[51]`` to ``allowed_reg``, which missed by 49.6 ps at SS. C2 also reads the
+target, the write count and the device bias of the selected decoder, and the device address is the
+window plus the device bias, added over C2 and C3.
 
 The ingress register to the egress register takes 5 cycles against a limit of 8. Write data follows
 the header through flops in C1 to C4. These flops are also the repeaters of each data byte, which
