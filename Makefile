@@ -23,7 +23,7 @@ floorplan_inputs := $(BUILD)/synth.v flow/floorplan.tcl flow/floorplan_settings.
 scan_inputs := $(BUILD)/1_floorplan.odb flow/scan.tcl $(FLOW_COMMON)
 pdn_inputs := $(BUILD)/2_scan.odb flow/pdn.tcl $(FLOW_COMMON)
 place_global_inputs := $(BUILD)/3_pdn.odb flow/place_global.tcl flow/floorplan_settings.tcl $(TIMING_COMMON)
-place_detail_inputs := $(BUILD)/4_global_place.odb flow/place_detail.tcl $(TIMING_COMMON)
+place_detail_inputs := $(BUILD)/4_global_place.odb flow/place_detail.tcl flow/clock_gates.tcl $(TIMING_COMMON)
 timing_place_inputs := $(BUILD)/5_detail_place.odb flow/timing.tcl $(TIMING_COMMON)
 
 # Content stamps

@@ -30,7 +30,7 @@ endef
 
 # Inputs of each stage
 scan_stitch_inputs := $(BACKEND_BUILD)/5_detail_place.odb flow/scan_stitch.tcl scripts/write_chain_def $(BACKEND_COMMON)
-cts_inputs := $(BACKEND_BUILD)/6_scan_stitch.odb flow/cts.tcl $(BACKEND_COMMON)
+cts_inputs := $(BACKEND_BUILD)/6_scan_stitch.odb flow/cts.tcl flow/clock_gates.tcl $(BACKEND_COMMON)
 global_route_inputs := $(BACKEND_BUILD)/7_cts.odb flow/route.tcl $(BACKEND_COMMON)
 detail_route_inputs := $(BACKEND_BUILD)/8_global_route.odb flow/route.tcl $(BACKEND_COMMON)
 eco_inputs := $(BACKEND_BUILD)/9_route.odb $(BACKEND_BUILD)/9_route.spef flow/eco.tcl $(BACKEND_COMMON)

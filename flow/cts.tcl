@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/backend_settings.tcl
+source flow/clock_gates.tcl
 set_thread_count $thread_count
 read_db $build_dir/6_scan_stitch.odb
 read_corners
@@ -22,6 +23,11 @@ if {[llength $port_buffers]} {
     puts "cts: removing the clock port buffers $port_buffers"
     remove_buffers {*}$port_buffers
 }
+
+# Split the gate clusters again with their lockup latches
+# Scan stitching hangs each lockup latch on the gate of the flop ahead of it, halfway to the next flop, so a
+# cluster can gain latches well outside its box.
+clone_clock_gates $gate_cluster_size $gate_cell $gate_fits $gate_keep
 
 # Take the memory clock pins off their gates
 # The tree builder would put the memories on a macro tree of their own, clocked well ahead of the

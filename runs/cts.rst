@@ -323,3 +323,61 @@ Each copy of a gate counted as a clock branch of its own, so the chains changed 
 and the lockup latches doubled. A copy is a leaf of its gate's branch, just as the leaf buffers of an
 ungated branch are, so the stitch and ``check_chains`` now name a copy by its gate (first used in run
 cts_12).
+
+Gate clusters sized by their clock slew (runs cts_15 to cts_18)
+---------------------------------------------------------------
+
+Run signoff_6 ended with 2,810 clock pins over 60 ps at TT, each below an ``ICGx3`` copy that drove up to 20
+registers and their lockup latches. The tree stage now splits each gate's cluster again after scan
+stitching, with the lockups counted. It estimates a gate net's slew at TT as 1.55 ps per clock pin plus
+0.77 ps per um of width plus height for an ``ICGx3`` (a fit over the 1,096 gate nets of signoff_6, within
+5 ps), and 0.65 of that for an ``ICGx5``. Every gate becomes an ``ICGx5``, and a cluster over 40 ps is
+split in halves until each part is within it (``flow/clock_gates.tcl``).
+
+All four runs started from one placement of commit 82e58dc, whose ownership table judges the owner in
+each row (run place_17). Clock slew is counted at TT on the placement estimate at register and latch
+clock pins, by a session outside the flow, and is more pessimistic than the extracted figure of
+signoff_6.
+
+=====================================  ================  ================  ================  ================
+Figure                                 cts_15            cts_16            cts_17            cts_18
+=====================================  ================  ================  ================  ================
+Clock gates                            ``ICGx3``, 1,096  ``ICGx5``, 1,266  580 ``ICGx5``     as cts_16
+                                                                           of 1,266
+Setup WNS after repair                 -69.3 ps          -56.0 ps          stopped           -145.5 ps
+Setup TNS after repair                 -5.66 ns          -0.82 ns          stopped           -2.07 ns
+Hold WNS after repair                  +5.6 ps           +5.8 ps           stopped           +5.8 ps
+Port registers, slow / fast            51.7 / 48.3 ps    26.0 / 14.0 ps    50.0 / 29.8 ps    22.2 / 23.6 ps
+                                                                           before balancing
+Setup skew at SS, before repair        243.5 ps          194.7 ps          189.7 ps          208.9 ps
+Clock pins over 60 ps at TT            4,054 of 20,094   12 of 20,094      not counted       not counted
+=====================================  ================  ================  ================  ================
+
+Run cts_15 is the flow of signoff_6. Run cts_16 adds the split and sizes every gate to ``ICGx5``. Run
+cts_17 kept an ``ICGx3`` wherever its cluster was within the budget as one, and was stopped before its
+repairs once cts_16 had shown the way. Run cts_18 took cts_16's flow with the write-back term of the
+ownership verdict moved after the OR of the rows, proven equal to commit 82e58dc by a Yosys induction
+(257 of 257 cells). Synthesis then built a slower verdict, and that change was dropped.
+
+The worst path of cts_15 and cts_16 is ``s1_slot_reg[0]`` to ``allowed_reg/D``. The opcode compare that
+makes the write-back term fans out to all 256 rows through six buffers (325 ps at SS). In cts_15 the
+launch clock also came 41 ps late, behind an ``ICGx3`` with 56 ps of slew, and the snoop tracker's hit path
+lost 90 ps to skew, with 143 ps of clock to Q behind an 84 ps clock slew.
+
+At global route (route.tcl's repair, 8 threads):
+
+=====================================  ================  ================
+Figure                                 route_21          route_22
+=====================================  ================  ================
+Tree                                   cts_15            cts_16
+Overflow                               none              none
+Setup WNS after repair                 -37.3 ps          +17.3 ps
+Setup WNS, capacitance scaled by 1.2   -97.7 ps          -11.3 ps
+Setup TNS after repair                 -51.7 ps          0
+Hold WNS after repair                  +4.4 ps           +4.3 ps
+Port registers, slow / fast            58.7 / 49.3 ps    38.6 / 26.4 ps
+=====================================  ================  ================
+
+The gate split is the first tree that meets setup at global route on the flow's estimate and comes within
+11.3 ps on the scaled one. Port registers still miss 30 ps at SS after global route. Detailed routing,
+the ECO and a sign-off of this tree were not run.

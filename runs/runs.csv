@@ -64,3 +64,10 @@ route_19,global_route,cts_14,,,50.0,-9.1,-9.1,4.5,none after 14 extra iterations
 route_20,detail_route,route_19,,,,-45.4,-59.2,-2.7,none (global),0 markers after 8 passes,,signoff.rst
 eco_9,eco,route_20 with setup repair and a full reroute of the signal nets,,,,-49.6,-178.5,-11.1,none,0 markers after 8 passes,,signoff.rst
 signoff_6,signoff,eco_9 filled (make signoff from a clean checkout of f1565f0),70390,89971,50.0,-49.6,-186.6,0.4,,0 deck markers beyond the stock rules and 0 router markers,13584,signoff.rst
+place_17,detail_place,82e58dc (ownership owner judged in each row),71321,,,,,,,,,cts.rst
+cts_15,cts,place_17 with the flow of signoff_6,,,,-69.3,-5662.7,5.6,,,,cts.rst
+cts_16,cts,place_17 with every gate an ICGx5 and its cluster split by estimated clock slew,,,,-56.0,-817.9,5.8,,,,cts.rst
+cts_17,cts,place_17 with ICGx5 only where the cluster is over budget (stopped before repair),,,,,,,,,,cts.rst
+cts_18,cts,cts_16's flow with the write-back term after the OR of the rows (dropped),,,,-145.5,-2073.4,5.8,,,,cts.rst
+route_21,global_route,cts_15,,,,-37.3,-51.7,4.4,none,,,cts.rst
+route_22,global_route,cts_16,,,,17.3,0.0,4.3,none,,,cts.rst
