@@ -62,12 +62,11 @@ set trunk_ndr_layers M4:M7
 # An ICGx3 that drove 20 registers and up to 14 lockups over as much as 90 um gave 176.8 ps of clock slew at
 # TT against 60 ps (run signoff_6). Over that run's 1,096 gate nets, the slew at TT was about 1.55 ps per
 # clock pin plus 0.77 ps per um of width plus height, within 5 ps. An ICGx5 has the same clock pin and about
-# 0.65 of that slew. A gate whose cluster is estimated over the budget becomes an ICGx5, and its cluster is
-# split until each part is within the budget.
+# 0.65 of that slew. Every gate becomes an ICGx5, and its cluster is split until each part is within the
+# budget.
 set gate_cell ICGx5_ASAP7_75t_L
 set gate_cluster_size 32
 set gate_fits {gate_slew_fits 1.0 0.5 40.0}
-set gate_keep ""
 set memory_clock_pins {clk rclk wclk}
 set memory_clock_buffer BUFx12f_ASAP7_75t_L
 set port_skew_limit 30.0

@@ -6,13 +6,13 @@
 proc split_groups {points size {fits ""}} {
     set xs [lmap point $points {lindex $point 1}]
     set ys [lmap point $points {lindex $point 2}]
-    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] \
-        - [tcl::mathfunc::min {*}$ys]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-    if {[llength $points] <= $size && ($fits eq "" || [llength $points] < 2 || [{*}$fits [llength $points] $span])} {
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $points] <= $size && ($fits eq "" || [llength $points] < 2 || [{*}$fits [llength $points] \
+            [expr {($width + $height) / double([[ord::get_db_block] getDbUnitsPerMicron])}]])} {
         return [list $points]
     }
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set axis [expr {$width >= $height ? 1 : 2}]
     set sorted [lsort -integer -index $axis $points]
     set half [expr {[llength $sorted] / 2}]
     return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $size $fits] \
@@ -46,8 +46,8 @@ proc place_among {inst points} {
 # and every gate is a sink of the one tree, like a leaf buffer. Gates that clock a memory keep their
 # place, since the tree stage moves them itself.
 # A copy is named after its gate with the next free number, since the scan rules count every copy of a
-# gate as one clock branch. A gate whose whole cluster passes keep is left as it is.
-proc clone_clock_gates {size master_name {fits ""} {keep ""}} {
+# gate as one clock branch.
+proc clone_clock_gates {size master_name {fits ""}} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $master_name]
     set gates [lmap inst [$block getInsts] {expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]}}]
@@ -76,7 +76,6 @@ proc clone_clock_gates {size master_name {fits ""} {keep ""}} {
             lappend sinks [list $iterm $x $y]
         }
         if {$memory || [llength $sinks] < 2} continue
-        if {$keep ne "" && [llength [split_groups $sinks [llength $sinks] $keep]] == 1} continue
         $gate swapMaster $master
         incr resized
 

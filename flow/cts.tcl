@@ -27,7 +27,7 @@ if {[llength $port_buffers]} {
 # Split the gate clusters again with their lockup latches
 # Scan stitching hangs each lockup latch on the gate of the flop ahead of it, halfway to the next flop, so a
 # cluster can gain latches well outside its box.
-clone_clock_gates $gate_cluster_size $gate_cell $gate_fits $gate_keep
+clone_clock_gates $gate_cluster_size $gate_cell $gate_fits
 
 # Take the memory clock pins off their gates
 # The tree builder would put the memories on a macro tree of their own, clocked well ahead of the
