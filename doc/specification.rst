@@ -146,7 +146,9 @@ selects its three addends beside the range compares (the window's high byte, the
 the low carry) and registers them with the hit and the one-hot decoder select. C2 reads the ownership
 row whose index equals their sum by a carry-free test on every row, so the read waits for no adder.
 Each row also compares its owner with the request's host and applies its valid and leaving bits beside
-the match, and the verdict is the OR over the rows of the match and the row's result. In the release
+the match, and the verdict is the OR over the rows of the match and the row's result. The host and
+the write-back term (the opcode is MemWr) are registered in C1 with the slot, in one copy for each
+quarter of the table, so that C2 compares no opcode and fans neither out to all 256 rows. In the release
 run signoff_6 the owner read, the host compare and the verdict were in series on the worst setup path,
 from ``granule_copies_reg[51]`` to ``allowed_reg``, which missed by 49.6 ps at SS. C2 also reads the
 target, the write count and the device bias of the selected decoder, and the device address is the

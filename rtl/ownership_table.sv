@@ -9,8 +9,9 @@ module ownership_table
 
     input  logic        check,
     input  granule_sum_t [3:0] granule,
-    input  logic [3:0]  host,
-    input  logic        write_back,
+    input  logic        load,
+    input  logic [3:0]  next_host,
+    input  logic        next_write_back,
     output logic        allowed,
     output logic        leaving_now,
     output logic        had_owner,
@@ -31,6 +32,9 @@ module ownership_table
     logic                read_valid;
     logic                read_leaving;
     logic                check_clk;
+    logic                load_clk;
+    logic [3:0]          host [4];
+    logic [3:0]          write_back;
 
     // Hold each granule behind its own gate
     for (genvar index = 0; index < GRANULES; index++) begin : g_granule
@@ -74,6 +78,23 @@ module ownership_table
         assign leaving[index] = held_leaving;
     end
 
+    // Register the slot's host and write-back term in C1
+    // Each quarter of the table reads its own copy, loaded with the slot register, so that neither
+    // fans out to all 256 rows behind a compare in C2.
+    clock_gate load_gate (
+        .clk       (clk),
+        .enable    (load),
+        .scan_en   (scan_en),
+        .gated_clk (load_clk)
+    );
+
+    always_ff @(posedge load_clk) begin
+        for (int copy = 0; copy < 4; copy++) begin
+            host[copy] <= next_host;
+            write_back[copy] <= next_write_back;
+        end
+    end
+
     // Read the granule of the slot in C2, each quarter of the table from its own copy of the addends
     // A row is read when window + bias + carry equals its index. Each bit of that test needs only the
     // carry that the row's own index implies, so the rows are matched without waiting for the sum.
@@ -90,7 +111,8 @@ module ownership_table
         assign row[index] = (sum.window ^ sum.bias ^ 8'(index)) == carry;
 
         // Judge the row's owner beside the match
-        assign row_allowed[index] = valid[index] & (owner[index] == host) & (!leaving[index] | write_back);
+        assign row_allowed[index] = valid[index] & (owner[index] == host[index / 64])
+                                  & (!leaving[index] | write_back[index / 64]);
     end
 
     assign read_valid = |(row & valid);
