@@ -89,6 +89,8 @@ set setup_passes 1
 set setup_iterations 100
 set hold_margin 6
 set eco_setup_margin 20
+# The ECO reroutes only the nets that it changes (changed) or every signal net (full)
+set eco_reroute full
 set hold_buffer BUFx2_ASAP7_75t_L
 # Slew and load are repaired with a margin, since the routed wires come out longer than the estimate
 set slew_margin 20

@@ -49,6 +49,14 @@ if {$setup_before >= 0 && $hold_before >= 0} {
     exit
 }
 
+# Track the changed nets for the router
+# With eco_reroute changed, the global router is started incrementally on the routed database, so that it
+# routes only the nets that the repairs below change and every other wire stays.
+if {$eco_reroute eq "changed"} {
+    set_global_routing_layer_adjustment [join $signal_layers -] $layer_adjustment
+    global_route -start_incremental
+}
+
 # Repair on the extracted wires
 # Repair slew, then setup, then hold, then the slew of the nets that the hold buffers load
 # Slew is repaired with the tree stage's margin. Without it the repair found 260 nets over the limit, and
@@ -113,27 +121,35 @@ proc clear_wires {names} {
     }
 }
 
-# Route every signal net again
-# Routing only the changed nets did not converge on the clean route of run route_7. The detailed router
-# still had 12,757 markers after five passes, shorts and end-of-line spacing on M2 to M4 around the new
-# hold buffers. Every signal wire is cleared, and the design is routed globally with the route stage's
-# settings, stopping on overflow, and then in detail.
-# The clock nets keep their wires, since the ECO changes none of them. Rerouted, one branch of the
-# response data's clock came 78 ps later at the fast corner, which undid the hold repair there (run eco_5).
-set signal_nets {}
-set clock_nets 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    if {[$net getSigType] eq "CLOCK"} {
-        incr clock_nets
-        continue
-    }
-    lappend signal_nets [$net getName]
-}
-puts "eco: rerouting [llength $signal_nets] signal nets, keeping the wires of $clock_nets clock nets"
-clear_wires $signal_nets
+# Route the changed nets again
+# Each changed net loses its wires and gets a new guide, and the detailed router draws only those nets.
 set congestion_report $build_dir/eco_congestion.rpt
-set overflow [route_globally $congestion_report]
+if {$eco_reroute eq "changed"} {
+    puts "eco: rerouting [dict size $touched] changed nets, keeping every other wire"
+    clear_wires [dict keys $touched]
+    set overflow [route_globally_incremental $congestion_report]
+} else {
+    # Route every signal net again
+    # Routing only the changed nets did not converge on the clean route of run route_7. The detailed router
+    # still had 12,757 markers after five passes, shorts and end-of-line spacing on M2 to M4 around the new
+    # hold buffers. Every signal wire is cleared, and the design is routed globally with the route stage's
+    # settings, stopping on overflow, and then in detail.
+    # The clock nets keep their wires, since the ECO changes none of them. Rerouted, one branch of the
+    # response data's clock came 78 ps later at the fast corner, which undid the hold repair there (run eco_5).
+    set signal_nets {}
+    set clock_nets 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        if {[$net getSigType] eq "CLOCK"} {
+            incr clock_nets
+            continue
+        }
+        lappend signal_nets [$net getName]
+    }
+    puts "eco: rerouting [llength $signal_nets] signal nets, keeping the wires of $clock_nets clock nets"
+    clear_wires $signal_nets
+    set overflow [route_globally $congestion_report]
+}
 if {$overflow} {
     error "eco: global routing overflows in $overflow places, see $congestion_report"
 }
