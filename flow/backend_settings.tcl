@@ -89,8 +89,9 @@ set setup_passes 1
 set setup_iterations 100
 set hold_margin 6
 set eco_setup_margin 20
-# The ECO reroutes only the nets that it changes (changed) or every signal net (full)
-set eco_reroute full
+# The ECO routes every signal net again in detail, with new guides for the changed nets only (guides) or for
+# every net (full). On one route, guides ended setup at +20.8 ps and full at +7.3 ps (runs eco_11 and eco_10).
+set eco_reroute guides
 set hold_buffer BUFx2_ASAP7_75t_L
 # Slew and load are repaired with a margin, since the routed wires come out longer than the estimate
 set slew_margin 20

@@ -49,14 +49,6 @@ if {$setup_before >= 0 && $hold_before >= 0} {
     exit
 }
 
-# Track the changed nets for the router
-# With eco_reroute changed, the global router is started incrementally on the routed database, so that it
-# routes only the nets that the repairs below change and every other wire stays.
-if {$eco_reroute eq "changed"} {
-    set_global_routing_layer_adjustment [join $signal_layers -] $layer_adjustment
-    global_route -start_incremental
-}
-
 # Repair on the extracted wires
 # Repair slew, then setup, then hold, then the slew of the nets that the hold buffers load
 # Slew is repaired with the tree stage's margin. Without it the repair found 260 nets over the limit, and
@@ -121,13 +113,40 @@ proc clear_wires {names} {
     }
 }
 
-# Route the changed nets again
-# Each changed net loses its wires and gets a new guide, and the detailed router draws only those nets.
+# Route again
 set congestion_report $build_dir/eco_congestion.rpt
-if {$eco_reroute eq "changed"} {
-    puts "eco: rerouting [dict size $touched] changed nets, keeping every other wire"
+set signal_nets {}
+set clock_nets 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    if {[$net getSigType] eq "CLOCK"} {
+        incr clock_nets
+        continue
+    }
+    lappend signal_nets [$net getName]
+}
+if {$eco_reroute eq "guides"} {
+    # Give only the changed nets new guides
+    # The global router routes only the nets without wires and counts the kept wires as used tracks, so
+    # the layer adjustment is dropped here. With the route stage's 0.25 it was still iterating after two
+    # minutes (run eco_7). Every other net keeps the guide of the route stage.
+    puts "eco: routing [dict size $touched] changed nets globally around the kept wires"
     clear_wires [dict keys $touched]
-    set overflow [route_globally_incremental $congestion_report]
+    set_global_routing_layer_adjustment [join $signal_layers -] 0
+    file delete $congestion_report
+    global_route -congestion_iterations 100 -congestion_report_file $congestion_report -allow_congestion -verbose
+    set overflow [count_overflow $congestion_report]
+    set unguided [llength [lmap name $signal_nets {
+        set net [$block findNet $name]
+        expr {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0 ? $name : [continue]}
+    }]]
+    if {$unguided} {
+        error "eco: $unguided signal nets have no guide after the global route"
+    }
+    # Route every signal net in detail on its guide
+    # Routing only the changed nets among the kept wires did not converge (runs route_7 and eco_7).
+    puts "eco: rerouting [llength $signal_nets] signal nets on their guides, keeping the wires of $clock_nets clock nets"
+    clear_wires $signal_nets
 } else {
     # Route every signal net again
     # Routing only the changed nets did not converge on the clean route of run route_7. The detailed router
@@ -136,16 +155,6 @@ if {$eco_reroute eq "changed"} {
     # settings, stopping on overflow, and then in detail.
     # The clock nets keep their wires, since the ECO changes none of them. Rerouted, one branch of the
     # response data's clock came 78 ps later at the fast corner, which undid the hold repair there (run eco_5).
-    set signal_nets {}
-    set clock_nets 0
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} continue
-        if {[$net getSigType] eq "CLOCK"} {
-            incr clock_nets
-            continue
-        }
-        lappend signal_nets [$net getName]
-    }
     puts "eco: rerouting [llength $signal_nets] signal nets, keeping the wires of $clock_nets clock nets"
     clear_wires $signal_nets
     set overflow [route_globally $congestion_report]
