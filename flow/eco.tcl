@@ -5,8 +5,6 @@ source flow/backend_settings.tcl
 set_thread_count $thread_count
 read_db $build_dir/9_route.odb
 read_corners
-set ::clock_tree_built 1
-read_constraints
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]
 
@@ -33,6 +31,14 @@ lassign [snapshot] cells_before nets_before
 foreach corner $corner_names {
     read_spef -corner $corner $build_dir/9_route.spef
 }
+
+# Read the constraints on the extracted wires
+# The port budgets count from the register nearest the mean clock arrival, picked when the SDC is read.
+# Read before the extraction, the SDC picked that register on a clock without wires, whose clock came
+# 8.8 ps later at FF than the register that sign-off picks, and the ECO passed port hold misses of up to
+# 3.6 ps at FF (run eco_11).
+set ::clock_tree_built 1
+read_constraints
 report_worst_slack -max
 report_worst_slack -min
 report_tns
