@@ -94,8 +94,8 @@ Clocks and reset
      - asynchronous, active low, at least 4 ``core_clk`` cycles low
      - synchronized inside in function
 
-Port budgets count from the mean clock arrival at the block's registers. In run signoff_6 that mean
-``core_clk`` arrival was 352 ps at SS, 273 ps at TT and 231 ps at FF (sign-off's clocks check), and
+Port budgets count from the mean clock arrival at the block's registers. In run signoff_9 that mean
+``core_clk`` arrival was 345 ps at SS, 265 ps at TT and 222 ps at FF (sign-off's clocks check), and
 the Liberty views carry the block's own insertion. Balance the chip's clock tree so that the
 neighbours' port registers are clocked at that mean arrival, since the budgets below hold only then.
 
@@ -540,16 +540,13 @@ Release views).
 Open items
 ----------
 
-These open items of the release run (signoff_6) affect how you place the block. The first three stand
-in sign-off's pending list.
+Run signoff_9 (commit 7fd5222) met setup, hold, clock slew, port-register skew and signal slew in every
+mode and corner, so sign-off holds no open item for the block. These points still affect how you place
+it.
 
-* Setup misses by 49.6 ps at SS on 14 endpoints inside the block, from the address decoder's granule
-  copies to the ownership table's verdict ``allowed_reg``. The block does not yet run at 1.125 GHz at
-  SS in function, capture or MBIST. It meets at TT and FF.
-* Port registers reach 44.9 ps from their mean at SS (49.2 ps in capture) against 44.4 ps, and clock
-  slew reaches 176.8 ps at TT against 60 ps on 2,810 clock pins, most of them below the clock gates.
-* 53 pins exceed the slew limit at SS.
+* Hold at FF meets by only 3.3 ps on port inputs such as ``lrx_hdr[152]``. Drive the inputs no earlier
+  than the budgets of section Port budgets allow.
 * The BIConflictAck order depends on the crossbar's response order (section Neighbours'
   obligations, design review row T1).
-* The Liberty models are optimistic at the ports by up to 30.6 ps of setup and 41.6 ps of hold at SS
-  (section Liberty models).
+* The Liberty models are optimistic at the ports by up to 31.1 ps of setup at an input and 34.3 ps of
+  hold at a register that takes a block output, at SS in ``make handoff`` of run signoff_9. Section Liberty models gives the figures of run signoff_6.

@@ -381,3 +381,59 @@ Port registers, slow / fast            58.7 / 49.3 ps    38.6 / 26.4 ps
 The gate split is the first tree that meets setup at global route on the flow's estimate and comes within
 11.3 ps on the scaled one. Port registers still miss 30 ps at SS after global route. Detailed routing,
 the ECO and a sign-off of this tree were not run.
+
+Write-back term registered in C1 (runs cts_19 and route_23)
+-----------------------------------------------------------
+
+Commit 668af34 registers the ownership table's host and write-back term in C1, one copy for each quarter
+of the table, beside the slot register and under its enable. C2 then compares no opcode, and neither
+term fans out to all 256 rows. The runs below are stages of ``make signoff`` in a fresh clone of commit
+824fc8b with an empty build folder, on seven cores (placement place_18). Run cts_16's flow and settings
+are unchanged. A second clone of c47fea5, the RTL of cts_16, repeated cts_16 and route_22 to the
+figure on eight cores.
+
+=====================================  ================  ================
+Figure                                 cts_16            cts_19
+=====================================  ================  ================
+Synthesized cells                      71,321            71,171
+Clock gates                            1,266             1,247
+Setup WNS after repair                 -56.0 ps          -36.6 ps
+Setup TNS after repair                 -0.82 ns          -0.44 ns
+Hold WNS after repair                  +5.8 ps           +5.9 ps
+Hold buffers                           5,066 and 237     5,121 and 71
+Port registers, slow / fast            26.0 / 14.0 ps    25.0 / 16.5 ps
+=====================================  ================  ================
+
+The worst setup endpoints after the tree are now the granule copies of the address decoder, from
+``granule_copies_reg[50]`` at -36.6 ps, and no longer ``allowed_reg``.
+
+At global route:
+
+=====================================  ================  ================
+Figure                                 route_22          route_23
+=====================================  ================  ================
+Tree                                   cts_16            cts_19
+Overflow                               none              none
+Setup WNS after repair                 +17.3 ps          +16.4 ps
+Setup WNS, capacitance scaled by 1.2   -11.3 ps          -7.9 ps
+Setup TNS, scaled                      -54.0 ps          -20.1 ps
+Hold WNS after repair                  +4.3 ps           +5.5 ps
+Hold buffers                           631               370
+Port registers, slow / fast            38.6 / 26.4 ps    25.1 / 17.3 ps
+=====================================  ================  ================
+
+Port registers meet 30 ps at both corners after global route for the first time.
+
+Hold buffers at the tree
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The split tree needs about 5,100 hold buffers at the tree stage, against 354 in cts_14. Before repair,
+cts_19 had 4,008 hold misses, 2,884 of them on data pins, the worst -61.1 ps at
+``response_path.g_buffer[1].held_data_reg[104]/D``. A session on cts_19's database (fast corner,
+placement estimate) read that path after repair. Its start is the port ``xrs_data[104]``, whose minimum
+input delay of 0 counts from the clock arrival at a register at the mean of every register, as the port
+budgets of the constraints set it. On the early launch and late capture clock delays, the port register's
+clock came 23.5 ps after that reference at FF. With 8 ps of uncertainty and 6.5 ps of hold time, the
+path from the pin must take about 38 ps, and its input buffer gives 15 ps. After repair the path runs
+through five hold buffers and meets hold at FF by 45.5 ps. Which corner set that many buffers, and how
+many of the 5,121 buffers lie on port paths, was not read.

@@ -151,3 +151,26 @@ FF      clock to output, min    18     +23.7         ``xrq_data[0]``
 
 The report marks 104 differences over 10 ps. The scan shift and MBIST simulations ran on the final
 netlist inside ``make signoff`` and both passed. They were not run again on the hand-off netlist.
+
+
+Hand-off views of run signoff_9
+===============================
+
+``make handoff`` ran once on run signoff_9's build folder after its sign-off, in 277 s. It wrote the 14
+views and read each one back: pins in the order of ``flow/pin_order.csv``, chains as
+``flow/scan_chains.csv`` gives them, the GDS, the LEF, the netlist, and the four mode SDCs, each giving
+the flow's timing at the slow corner. Its comparison of the Liberty models with the block marked 103
+differences over 10 ps. The largest were these:
+
+======  =====================  ==========  ===============
+Corner  Quantity               Largest     At port
+======  =====================  ==========  ===============
+SS      input setup            -31.1 ps    ``lrx_valid``
+SS      input hold             -25.5 ps    ``xrs_data[0]``
+SS      clock to output, max   +10.7 ps    ``xrq_hdr[0]``
+SS      clock to output, min   +34.3 ps    ``xrq_data[0]``
+FF      input setup            -18.6 ps    ``lrx_hdr[0]``
+FF      input hold             -15.5 ps    ``xrq_credit``
+FF      clock to output, max   +4.9 ps     ``xrq_hdr[0]``
+FF      clock to output, min   +18.5 ps    ``xrq_data[0]``
+======  =====================  ==========  ===============

@@ -239,3 +239,13 @@ why it cannot show this.
 
 Both readings are by hand from the RTL and were not proved by a tool. Their earlier runs with each
 mutant switched on, recorded above, still stand.
+
+Host and write-back term registered in C1 (commit 668af34)
+----------------------------------------------------------
+
+``signoff run --only mutants`` on the RTL of commit 668af34 (``mut``, three cores, 250 s) caught 29 of 30
+and 19 of 20. Its survivors are numbers 12 and 95 of this draw, the same two mutations as 13 and 96
+above: the fail-address clock gate of tracker way 6 and the controller's first-failing-address load.
+The draw now takes its ownership mutants from the new row term, and all of them were caught: an inverted
+``valid`` in the row's owner compare (``test=reassign``) and an inverted ``read_leaving``
+(``test=evict``) among them. Bench 16 of 16 and coverage passed on the same RTL (``fn``, 137 s).

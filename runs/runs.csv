@@ -71,3 +71,15 @@ cts_17,cts,place_17 with ICGx5 only where the cluster is over budget (stopped be
 cts_18,cts,cts_16's flow with the write-back term after the OR of the rows (dropped),,,,-145.5,-2073.4,5.8,,,,cts.rst
 route_21,global_route,cts_15,,,,-37.3,-51.7,4.4,none,,,cts.rst
 route_22,global_route,cts_16,,,,17.3,0.0,4.3,none,,,cts.rst
+place_18,detail_place,668af34 (host and write-back term registered in C1) in make signoff of 824fc8b,71171,,,,,,,,,cts.rst
+cts_19,cts,place_18,,,,-36.6,-439.8,5.9,,,19487,cts.rst
+route_23,global_route,cts_19,,,,16.4,0.0,5.5,none,,19547,cts.rst
+route_24,detail_route,route_23,,,,4.1,0.0,-13.5,none (global),0 markers after 8 passes,,route.rst
+route_25,detail_route,route_22 repeated on c47fea5,,,,-3.3,-8.5,-3.5,none (global),0 markers after 8 passes,,route.rst
+eco_10,eco,route_24 with a full reroute,,,,7.3,0.0,-3.1,none,0 markers after 7 passes,,route.rst
+eco_11,eco,route_24 with new guides for the changed nets only (by hand),,,,20.8,0.0,4.6,none,0 markers after 7 passes,,route.rst
+signoff_7,signoff,eco_10 filled (make signoff from a clean checkout of 824fc8b),71159,88150,50.0,7.3,0.0,-8.7,,0 deck markers beyond the stock rules and 0 router markers,13577,signoff.rst
+eco_12,eco,route_24 repeated with new guides for the changed nets only (make signoff of 2f3b034),,,,20.8,0.0,4.6,none,0 markers after 7 passes,,route.rst
+signoff_8,signoff,eco_12 filled (make signoff from a clean checkout of 2f3b034),71159,88150,50.0,26.8,0.0,-3.5,,0 deck markers beyond the stock rules and 0 router markers,13577,signoff.rst
+eco_13,eco,route_24 repeated with the constraints read after the extraction (make signoff of 7fd5222),,,,21.7,0.0,2.8,none,0 markers after 7 passes,,route.rst
+signoff_9,signoff,eco_13 filled (make signoff of 7fd5222 on the build folder of signoff_8) with SIGNOFF PASS,71159,88392,50.0,21.7,0.0,3.3,,0 deck markers beyond the stock rules and 0 router markers,13594,signoff.rst

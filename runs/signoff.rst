@@ -420,3 +420,64 @@ Each gate copy drives up to 20 registers and their lockup latches directly, and 
 sizes nor buffers the nets below a gate, since the tree is built only for the nets that no gate drives.
 The old tree put its own buffers below each gate. A stronger gate, smaller clusters, or a repair of the
 gated nets after the tree should mend this. None was tried, since no time was left for another run.
+
+
+The split tree and the ECO on kept guides (runs signoff_7 to signoff_9)
+=======================================================================
+
+Three runs of ``make signoff SIGNOFF_CORES=14 SIGNOFF_ARGS=--record`` judged the RTL of commit 668af34
+(the ownership table's host and write-back term registered in C1) on the tree that splits each clock
+gate's cluster by its estimated slew.
+
+- ``signoff_7``: a fresh clone of commit 824fc8b with an empty build folder, on seven cores (placement
+  place_18 to ECO eco_10, ``runs/cts.rst`` and ``runs/route.rst``). The ECO rerouted every signal net on
+  new guides.
+- ``signoff_8``: a fresh clone of commit 2f3b034 with an empty build folder, on 15 cores. Its stages
+  repeated place_18 to route_24 to the figure, and its ECO (eco_12) repeated eco_11, which routes every
+  signal net in detail on the route stage's guides and gives new guides only to the changed nets.
+- ``signoff_9``: a fresh clone of commit 7fd5222, whose build folder was a copy of signoff_8's. Make
+  found every stage up to the detailed route unchanged and redid the ECO (eco_13), the finish, GDS and
+  views, ``signoff run`` and the own scripts. Its ECO reads the constraints after the routed extraction.
+  Commit 7fd5222 also removes every row of ``signoff/pending``.
+
+=====================  ===========================  ===========================  ===========================
+Figure                 signoff_7                    signoff_8                    signoff_9
+=====================  ===========================  ===========================  ===========================
+verdict                ``SIGNOFF FAIL``             ``SIGNOFF FAIL``             ``SIGNOFF PASS``
+ECO reroute            new global route             kept guides                  kept guides, SDC read after
+                                                                                 the extraction
+setup, SS              +7.3 ps                      +26.8 ps                     +21.7 ps
+setup, TT and FF       +130.5 and +180.9 ps         +138.6 and +194.9 ps         +121.6 and +171.2 ps
+hold, SS and TT        -1.9 and -4.2 ps             +6.6 and +2.1 ps             +14.7 and +9.0 ps
+hold, FF               -8.7 ps, 72 endpoints        -3.5 ps, 48 endpoints        +3.3 ps
+port registers, SS     23.5 ps                      25.7 ps                      29.5 ps
+clock slew, TT         58.4 ps, no pin over         57.4 ps, no pin over         57.2 ps, no pin over
+slew                   3 pins over at SS, 394.7 ps  none over, 259.8 ps          none over, 259.1 ps
+placed cells           88,150                       88,150                       88,392
+power (TT)             78.8 mW, 12.7 in the clock   78.8 mW, 12.7 in the clock   78.8 mW, 12.7 in the clock
+IR drop                1.85%                        1.85%                        1.85%
+mutants                29 of 30, 19 of 20           29 of 30, 19 of 20           29 of 30, 19 of 20
+=====================  ===========================  ===========================  ===========================
+
+Signoff_7 and signoff_8 failed clocks, and signoff_8 electrical too, only because ``signoff/pending``
+still held rows under which nothing failed. Routing, DRC, LVS, grid, macros, placement, power, IR,
+equivalence, crossings, the bench (16 of 16) and gatesim (24 of 24) passed in all three runs, and the
+six own scripts passed on each final netlist and database.
+
+The split tree met clock slew and port skew in every mode and corner, where signoff_6 had 2,810 clock
+pins over 60 ps at TT. With setup met, the misses left in signoff_7 were hold on port inputs at FF and
+three pins over the slew limit after the ECO's new global route. Keeping the guides (signoff_8) left
+only the port-input hold at FF, which the ECO had not seen because its SDC picked the port reference on
+a clock without wires (``runs/route.rst``, section Constraints read after the extraction). Signoff_9
+repaired it.
+
+The worst setup path of signoff_9 runs from ``address_decoder.inserted_windows_reg[45]`` to
+``address_decoder.granule_reg[16]``, the decoder's C1 granule select, and the worst hold path from the
+port ``lrx_hdr[152]`` to ``ingress.header_stage.data_out_reg[152]`` (``runs/signoff_paths.txt``).
+
+The six own scripts passed on signoff_9's final netlist and database: reset X, scan shift through all
+32 chains, ``check_chains`` (16,779 flops, 3,184 lockups, longest hop 37.0 um), MBIST through the TAP
+(all 12 memories clean), SLVT 6.6% and the floorplan rules (50.0% with 93,825 cells). The flow's own
+port-skew report gave 25.8 ps slow and 18.6 ps fast against its 30 ps. ``make signoff`` took 95 minutes
+from the ECO on, on 15 cores that it shared with run signoff_8's sign-off for its first 50 minutes, and
+with CI for 17 of them.
