@@ -102,11 +102,24 @@ set repair_max_utilization 75
 # Detailed routing, the longest stage, runs on twelve cores
 set route_threads 12
 set layer_adjustment 0.25
-# Signal layers' resistance in kohm/um and capacitance in fF/um, as the platform gives them
-set signal_layer_rc {
-    {M2 4.62311E-02 1.84542E-01} {M3 3.63251E-02 1.53955E-01} {M4 2.03083E-02 1.89434E-01}
-    {M5 1.93005E-02 1.71593E-01} {M6 1.18619E-02 1.76146E-01} {M7 1.25311E-02 1.47030E-01}
+# Signal layers' resistance in kohm/um and capacitance in fF/um, read from the platform's layer values
+proc platform_signal_layer_rc {} {
+    global platform_dir signal_layers
+    set source [open $platform_dir/setRC.tcl]
+    set text [read $source]
+    close $source
+    lassign [lmap layer $signal_layers {string range $layer 1 end}] lowest highest
+    set values {}
+    for {set level $lowest} {$level <= $highest} {incr level} {
+        if {![regexp -line "^set_layer_rc -layer M$level -resistance (\\S+) -capacitance (\\S+)\\s*\$" $text - \
+                resistance capacitance]} {
+            error "backend_settings: the platform's layer values have no line for M$level"
+        }
+        lappend values [list M$level $resistance $capacitance]
+    }
+    return $values
 }
+set signal_layer_rc [platform_signal_layer_rc]
 set route_cap_scale 1.2
 set route_setup_margin 10
 set route_repair_tns 20
@@ -303,9 +316,12 @@ proc balance_port_registers {tag} {
 }
 
 # Route globally and count the overflow in the congestion report
-proc route_globally {congestion_report} {
+proc route_globally {congestion_report {adjustment ""}} {
     global signal_layers layer_adjustment
-    set_global_routing_layer_adjustment [join $signal_layers -] $layer_adjustment
+    if {$adjustment eq ""} {
+        set adjustment $layer_adjustment
+    }
+    set_global_routing_layer_adjustment [join $signal_layers -] $adjustment
     file delete $congestion_report
     global_route -congestion_iterations 100 -congestion_report_file $congestion_report -allow_congestion -verbose
     return [count_overflow $congestion_report]

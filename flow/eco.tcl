@@ -138,10 +138,7 @@ if {$eco_reroute eq "guides"} {
     # minutes (run eco_7). Every other net keeps the guide of the route stage.
     puts "eco: routing [dict size $touched] changed nets globally around the kept wires"
     clear_wires [dict keys $touched]
-    set_global_routing_layer_adjustment [join $signal_layers -] 0
-    file delete $congestion_report
-    global_route -congestion_iterations 100 -congestion_report_file $congestion_report -allow_congestion -verbose
-    set overflow [count_overflow $congestion_report]
+    set overflow [route_globally $congestion_report 0]
     set unguided [llength [lmap name $signal_nets {
         set net [$block findNet $name]
         expr {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0 ? $name : [continue]}

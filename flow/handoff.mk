@@ -35,10 +35,6 @@ $(HANDOFF)/$(HANDOFF_TOP).lef $(HANDOFF)/$(HANDOFF_TOP).v &: $(BACKEND_VIEWS)/$(
 	@mkdir -p $(@D)
 	cp $(BACKEND_VIEWS)/$(HANDOFF_TOP).lef $(BACKEND_VIEWS)/$(HANDOFF_TOP).v $(HANDOFF)/
 
-$(HANDOFF)/$(HANDOFF_TOP)_%.lib: $(BACKEND_VIEWS)/$(HANDOFF_TOP)_$$(call handoff_corner,$$*).lib
-	@mkdir -p $(@D)
-	cp $< $@
-
 $(HANDOFF)/$(HANDOFF_TOP).spef: $(BACKEND_BUILD)/final.spef
 	@mkdir -p $(@D)
 	cp $< $@
@@ -92,28 +88,46 @@ $(HANDOFF_READBACK)/sdc_%.pass: $(HANDOFF)/$(HANDOFF_TOP)_%.sdc $(HANDOFF)/$(HAN
 # The model stage writes the constraints without driving cells beside the models
 $(BACKEND_BUILD)/views_model.sdc: $(BACKEND_VIEWS)/$(HANDOFF_TOP)_slow.lib ;
 
-# Compare the Liberty models with the block
-# The block is timed at each corner on the netlist and SPEF with the constraints that the models were
-# written from, and each model in a wrapper. The model sessions also check every pin against the pin table.
+# Liberty models margined to the block
+# The block is timed at each corner on the netlist and SPEF with the constraints that the model was
+# written from, and so is the model that OpenSTA wrote, in a wrapper with the block's derates and loads.
+# Each port's arcs are then shifted by the difference into a late model for max delays and an early
+# model for min delays, since OpenSTA writes one clock-to-output table from the latest path and leaves
+# the derates out. The model sessions also check every pin against the pin table.
 $(HANDOFF_WORK)/block_%.csv: $(HANDOFF)/$(HANDOFF_TOP).v $(HANDOFF)/$(HANDOFF_TOP).spef $(BACKEND_BUILD)/views_model.sdc \
-		scripts/compare_liberty.tcl
+		$(HANDOFF)/$(HANDOFF_TOP)_pins.csv scripts/compare_liberty.tcl
 	$(call handoff_run,block_$*,env ROLE=block CORNER=$(call handoff_corner,$*) NETLIST=$(HANDOFF)/$(HANDOFF_TOP).v \
-		SPEF=$(HANDOFF)/$(HANDOFF_TOP).spef SDC=$(BACKEND_BUILD)/views_model.sdc OUTPUT=$@ \
+		SPEF=$(HANDOFF)/$(HANDOFF_TOP).spef PINS=$(HANDOFF)/$(HANDOFF_TOP)_pins.csv SDC=$(BACKEND_BUILD)/views_model.sdc \
+		OUTPUT=$@ sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit scripts/compare_liberty.tcl)
+
+$(HANDOFF_WORK)/written_%.csv: $(BACKEND_VIEWS)/$(HANDOFF_TOP)_$$(call handoff_corner,$$*).lib \
+		$(HANDOFF)/$(HANDOFF_TOP)_pins.csv $(BACKEND_BUILD)/views_model.sdc scripts/compare_liberty.tcl
+	$(call handoff_run,written_$*,env ROLE=model CORNER=$(call handoff_corner,$*) LIBERTY=$< \
+		PINS=$(HANDOFF)/$(HANDOFF_TOP)_pins.csv SDC=$(BACKEND_BUILD)/views_model.sdc OUTPUT=$@ \
 		sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit scripts/compare_liberty.tcl)
 
-$(HANDOFF_WORK)/model_%.csv: $(HANDOFF)/$(HANDOFF_TOP)_%.lib $(HANDOFF)/$(HANDOFF_TOP)_pins.csv $(BACKEND_BUILD)/views_model.sdc \
-		scripts/compare_liberty.tcl
-	$(call handoff_run,model_$*,env ROLE=model CORNER=$(call handoff_corner,$*) LIBERTY=$< \
+$(HANDOFF)/$(HANDOFF_TOP)_%_late.lib $(HANDOFF)/$(HANDOFF_TOP)_%_early.lib: \
+		$(BACKEND_VIEWS)/$(HANDOFF_TOP)_$$(call handoff_corner,$$*).lib $(HANDOFF_WORK)/block_%.csv \
+		$(HANDOFF_WORK)/written_%.csv $(BACKEND_BUILD)/views_model.sdc scripts/margin_liberty.py
+	$(call handoff_run,margin_$*,$(PYTHON_EXE) scripts/margin_liberty.py --liberty $< --block $(HANDOFF_WORK)/block_$*.csv \
+		--model $(HANDOFF_WORK)/written_$*.csv --sdc $(BACKEND_BUILD)/views_model.sdc \
+		--late $(HANDOFF)/$(HANDOFF_TOP)_$*_late.lib --early $(HANDOFF)/$(HANDOFF_TOP)_$*_early.lib)
+
+# Compare the handed-off models with the block
+$(HANDOFF_WORK)/model_%.csv: $(HANDOFF)/$(HANDOFF_TOP)_%_late.lib $(HANDOFF)/$(HANDOFF_TOP)_%_early.lib \
+		$(HANDOFF)/$(HANDOFF_TOP)_pins.csv $(BACKEND_BUILD)/views_model.sdc scripts/compare_liberty.tcl
+	$(call handoff_run,model_$*,env ROLE=model CORNER=$(call handoff_corner,$*) \
+		LIBERTY="$(HANDOFF)/$(HANDOFF_TOP)_$*_late.lib $(HANDOFF)/$(HANDOFF_TOP)_$*_early.lib" \
 		PINS=$(HANDOFF)/$(HANDOFF_TOP)_pins.csv SDC=$(BACKEND_BUILD)/views_model.sdc OUTPUT=$@ \
 		sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit scripts/compare_liberty.tcl)
 
 $(HANDOFF)/liberty_comparison.rpt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/block_$(corner).csv \
-		$(HANDOFF_WORK)/model_$(corner).csv) scripts/liberty_comparison.py
+		$(HANDOFF_WORK)/written_$(corner).csv $(HANDOFF_WORK)/model_$(corner).csv) scripts/liberty_comparison.py
 	$(call handoff_run,liberty_comparison,$(PYTHON_EXE) scripts/liberty_comparison.py --work $(HANDOFF_WORK) \
 		--corners $(HANDOFF_CORNERS) --output $@)
 
 # Targets
-handoff_views := $(foreach name,.gds .lef .v .spef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) \
+handoff_views := $(foreach name,.gds .lef .v .spef $(foreach corner,$(HANDOFF_CORNERS),_$(corner)_late.lib _$(corner)_early.lib) \
 	$(foreach mode,$(BACKEND_MODES),_$(mode).sdc) _pins.csv _chains.csv _chain_summary.csv _mbist_tap.txt,\
 	$(HANDOFF)/$(HANDOFF_TOP)$(name))
 handoff_readbacks := $(foreach check,gds lef netlist $(foreach mode,$(BACKEND_MODES),sdc_$(mode)),$(HANDOFF_READBACK)/$(check).pass)

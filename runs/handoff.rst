@@ -174,3 +174,77 @@ FF      input hold             -15.5 ps    ``xrq_credit``
 FF      clock to output, max   +4.9 ps     ``xrq_hdr[0]``
 FF      clock to output, min   +18.5 ps    ``xrq_data[0]``
 ======  =====================  ==========  ===============
+
+
+Liberty models margined to the block (release 1.1)
+==================================================
+
+The models that OpenSTA writes were optimistic at the ports (section Hand-off views of run signoff_9).
+The writer leaves the 5% derate out of its arcs and writes one clock-to-output table, taken from the
+latest path. ``make handoff`` now builds the handed-off models from the written one:
+
+1. ``scripts/compare_liberty.tcl`` times the block flat on its netlist and SPEF at the corner, with
+   the derates and port loads of its constraints, and the written model in a wrapper in the same way.
+   Every port of the pin table but the two clocks is timed at each edge of its data. Each figure is
+   read from the port's worst slack, and a port whose slack reads zero is looked up by a path search.
+2. ``scripts/margin_liberty.py`` shifts each port's setup and hold values by the difference, and
+   writes a late model whose clock to output meets the block's late figure and an early model whose
+   clock to output meets the early one, each plus 0.5 ps. The shift of a clock-to-output table is the
+   difference divided by the derate that the chip applies to it.
+3. The pair is timed again, with ``read_liberty -max`` and ``-min``, and
+   ``scripts/liberty_comparison.py`` fails if any of its figures is optimistic by more than 1 ps.
+
+The written model's figures were those below, against the handed-off pair's, on the database of run
+signoff_9 (``make handoff`` in a fresh clone of the release scripts whose build folder was a copy of
+signoff_9's). Optimism is the model's error in the unsafe direction, so a negative figure is
+pessimistic. The written model's input setup leaves out ``core_rst_n``, whose figure it gave 291.5 ps
+short at SS and 199.5 ps at FF, because the block bounds that pin at one period without the clock
+insertion.
+
+======  ======================  =======  =========================  =================
+Corner  Quantity                Figures  Written model, largest     Handed-off pair
+======  ======================  =======  =========================  =================
+SS      input setup             2,458    +31.1 ``lrx_valid`` fall   -0.49 to -0.51
+SS      input hold              2,456    +27.4 ``xrs_data[35]``     -0.50 at all
+SS      clock to output, late   2,626    -3.1                       -0.49 to -0.51
+SS      clock to output, early  2,626    +36.7 ``xrq_data[44]``     -0.49 to -0.51
+FF      input setup             2,458    +19.0 ``xrs_hdr[1]``       -0.49 to -0.51
+FF      input hold              2,456    +16.4 ``xrs_data[50]``     -0.49 to -0.51
+FF      clock to output, late   2,626    -1.6                       -0.49 to -0.51
+FF      clock to output, early  2,626    +20.0 ``xrq_data[44]``     -0.49 to -0.50
+======  ======================  =======  =========================  =================
+
+Each corner has 10,166 figures, and 186 quantities have no path in the block and none in the models:
+``scan_in``, ``scan_en`` and ``test_mode``, which the ``func`` constraints hold, and the port bits
+that reach no register. The earlier comparison sampled 16 inputs and 18 outputs and found at most
+31.1 ps of setup, 25.5 ps of hold and 34.3 ps of early clock to output.
+
+What was tried first
+--------------------
+
+One model with both clock-to-output arcs did not serve. OpenSTA keeps only the first of two timing
+groups of the same type between the same two pins. With the late arc first, the early clock to output
+of ``tdo_en`` came out 16.0 ps optimistic, and with the early arc first, the late one came out 17.7 ps
+optimistic. So each corner has two files, one for max delays and one for min delays.
+
+A path search for each port and edge (``find_timing_paths``) took 19 minutes a corner on the block.
+Reading the ports' slacks takes 53 s and gave the same figures within 0.02 ps at all 10,166 of them.
+Launch and capture share no clock path on these paths, since the port side is the clock source, so
+the slacks need no reconvergence credit.
+
+Bad inputs
+----------
+
+``make -f flow/handoff.mk handoff-bad-inputs`` has three new Liberty cases, and the short-model case
+now reads the new figures. Each failed as it should on the database of run signoff_9:
+
+=============================  ====================================================================
+Case                           Message
+=============================  ====================================================================
+comparison_written_model       7540 figures of the handed-off models are optimistic by more than
+                               1.0 ps (the written model handed off without its margins)
+comparison_optimistic_model    1 figures of the handed-off models are optimistic by more than 1.0 ps
+                               (one setup figure set 2 ps short of the block's)
+comparison_short_model         the block and the handed-off model give different sets of quantities
+margin_short_block             the block and the model give different sets of quantities
+=============================  ====================================================================

@@ -6,25 +6,46 @@ set role $::env(ROLE)
 set corner $::env(CORNER)
 set output $::env(OUTPUT)
 set period 888.8
+set tap_period 20000
 
 proc fail {message} {
     puts "compare_liberty: FAIL: $message"
     exit 1
 }
 
-# Ports sampled at both halves of the south edge, the first, middle and last bit of each data bus
-set inputs {
-    lrx_data[0] lrx_data[255] lrx_data[511] lrx_hdr[0] lrx_hdr[155] lrx_valid ltx_credit
-    bis_credit bir_valid bir_hdr[11] xrs_data[0] xrs_data[255] xrs_data[511] xrs_hdr[0] xrs_valid xrq_credit
+# Every port of the pin table but the clocks, timed on core_clk or, at the TAP, on tck
+foreach file [list $::env(PINS) $::env(SDC)] {
+    if {![file exists $file]} {
+        fail "missing input $file"
+    }
 }
-set outputs {
-    ltx_data[0] ltx_data[255] ltx_data[511] ltx_hdr[0] ltx_valid ltx_up lrx_ready lrx_wb_ready
-    bis_valid bis_hdr[57] bir_ready xrq_data[0] xrq_data[255] xrq_data[511] xrq_hdr[0] xrq_valid xrq_up xrs_credit
+set tap_ports {tms tdi tdo tdo_en}
+set clock_ports {core_clk tck}
+set source [open $::env(PINS)]
+set table {}
+set inputs {}
+set outputs {}
+foreach line [split [read $source] \n] {
+    if {$line eq "" || [string match #* $line] || [string match pin,* $line]} continue
+    lassign [split $line ,] pin direction
+    lappend table $pin $direction
+    if {$pin in $clock_ports} continue
+    if {$direction eq "input"} {
+        lappend inputs $pin
+    } elseif {$direction eq "output"} {
+        lappend outputs $pin
+    } else {
+        fail "pin $pin has direction $direction"
+    }
+}
+close $source
+if {[llength $inputs] < 100 || [llength $outputs] < 100} {
+    fail "$::env(PINS) gives [llength $inputs] inputs and [llength $outputs] outputs"
 }
 
 if {$role eq "block"} {
     # Read the block with its parasitics and the constraints that the model was written from
-    foreach file [list $::env(NETLIST) $::env(SPEF) $::env(SDC)] {
+    foreach file [list $::env(NETLIST) $::env(SPEF)] {
         if {![file exists $file]} {
             fail "missing input $file"
         }
@@ -40,36 +61,34 @@ if {$role eq "block"} {
     set ::clock_tree_built 1
     read_sdc $::env(SDC)
 
-    # Time each sampled port alone from the clock pin, as the model counts it
+    # Time each port alone from the clock pin, as the model counts it
     # The budgets stand relative to the mean register clock, which the model holds inside its arcs, so
     # each port gets a zero delay from the clock edge at the pin instead, and no uncertainty.
-    unset_clock_uncertainty -setup -hold [get_clocks core_clk]
+    unset_clock_uncertainty -setup -hold [all_clocks]
     unset_input_delay [get_ports $inputs]
     unset_output_delay [get_ports $outputs]
 } elseif {$role eq "model"} {
     # Read the model in a wrapper that instantiates it
-    foreach file [list $::env(LIBERTY) $::env(PINS) $::env(SDC)] {
-        if {![file exists $file]} {
-            fail "missing input $file"
+    # LIBERTY names one model for every delay, or a late and an early model for max and min delays.
+    set models $::env(LIBERTY)
+    if {[llength $models] ni {1 2}} {
+        fail "LIBERTY names [llength $models] models"
+    }
+    foreach model $models usage [expr {[llength $models] == 2 ? {-max -min} : {{}}}] {
+        if {![file exists $model]} {
+            fail "missing input $model"
+        }
+        if {[catch {read_liberty {*}$usage $model} message]} {
+            fail "$model not read: $message"
         }
     }
-    if {[catch {read_liberty $::env(LIBERTY)} message]} {
-        fail "$::env(LIBERTY) not read: $message"
-    }
-    set cell [get_lib_cells */$design]
-    if {![llength $cell]} {
-        fail "$::env(LIBERTY) has no cell $design"
-    }
 
-    # Compare the model's pins with the pin table
-    set source [open $::env(PINS)]
+    # Compare each model's pins with the pin table
     set widths {}
     set directions {}
-    set table {}
-    foreach line [split [read $source] \n] {
-        if {$line eq "" || [string match #* $line] || [string match pin,* $line]} continue
-        lassign [split $line ,] pin direction
-        lappend table $pin
+    set listed {}
+    foreach {pin direction} $table {
+        lappend listed $pin
         regexp {^([^\[]+)(?:\[(\d+)\])?$} $pin - bus bit
         set width [expr {$bit eq "" ? 0 : $bit + 1}]
         if {![dict exists $widths $bus] || [dict get $widths $bus] < $width} {
@@ -77,23 +96,26 @@ if {$role eq "block"} {
         }
         dict set directions $bus $direction
     }
-    close $source
-    set cell_name [get_name [lindex [get_libs *] 0]]/[get_name $cell]
-    set missing [lmap pin $table {expr {[llength [get_lib_pins -quiet $cell_name/$pin]] ? [continue] : $pin}}]
-    set extra {}
-    foreach pin [get_lib_pins $cell_name/*] {
-        set name [get_name $pin]
-        regexp {^[^\[]+} $name bus
-        if {![dict exists $widths $bus] && $bus ni {VDD VSS}} {
-            lappend extra $name
+    foreach library [get_libs *] model $models {
+        set cell_name [get_name $library]/$design
+        if {![llength [get_lib_cells -quiet $cell_name]]} {
+            fail "$model has no cell $design"
         }
+        set missing [lmap pin $listed {expr {[llength [get_lib_pins -quiet $cell_name/$pin]] ? [continue] : $pin}}]
+        set extra {}
+        foreach pin [get_lib_pins $cell_name/*] {
+            set name [get_name $pin]
+            regexp {^[^\[]+} $name bus
+            if {![dict exists $widths $bus] && $bus ni {VDD VSS}} {
+                lappend extra $name
+            }
+        }
+        if {[llength $missing] || [llength $extra]} {
+            fail "the model's pins differ from the pin table: [llength $missing] missing ([lrange $missing 0 4]),\
+                [llength $extra] not in the table ([lrange $extra 0 4])"
+        }
+        puts "compare_liberty: the model [file tail $model] has all [llength $listed] pins of the table"
     }
-    if {[llength $missing] || [llength $extra]} {
-        fail "the model's pins differ from the pin table: [llength $missing] missing ([lrange $missing 0 4]),\
-            [llength $extra] not in the table ([lrange $extra 0 4])"
-    }
-    set listed $table
-    puts "compare_liberty: the model has all [llength $listed] pins of the table"
 
     # Write and link the wrapper
     set wrapper [file rootname $output].wrapper.v
@@ -111,11 +133,12 @@ if {$role eq "block"} {
     read_verilog $wrapper
     link_design ${design}_model
 
-    # Clock the model at its pin, with the block's loads
-    # The clock is propagated, since with an ideal clock the tool takes the model's clock tree delay off
+    # Clock the model at its pins, with the block's loads
+    # The clocks are propagated, since with an ideal clock the tool takes the model's clock tree delay off
     # every arc.
     create_clock -name core_clk -period $period [get_ports core_clk]
-    set_propagated_clock [get_clocks core_clk]
+    create_clock -name tck -period $tap_period [get_ports tck]
+    set_propagated_clock [all_clocks]
 
     # Derate the model's delays as the block's constraints derate every cell, as the chip's timing will
     set source [open $::env(SDC)]
@@ -128,47 +151,68 @@ if {$role eq "block"} {
     foreach {- edge factor} $derates {
         set_timing_derate -$edge -cell_delay $factor
     }
-    set_load 2 [get_ports -filter "direction == output" {lrx_* ltx_* bis_* bir_*}]
-    set_load 6 [get_ports -filter "direction == output" {xrq_* xrs_*}]
+    set loads [regexp -all -line -inline {^set_load [0-9.]+ \[get_ports [^\]]+\]$} $constraints]
+    if {[llength $loads] != 3} {
+        fail "[llength $loads] port loads in $::env(SDC), not 3"
+    }
+    foreach line $loads {
+        eval $line
+    }
 } else {
     fail "unknown role $role"
 }
 
-# Measure each sampled port
-set_input_delay 0 -clock core_clk [get_ports $inputs]
-set_output_delay 0 -clock core_clk [get_ports $outputs]
-set target [open $output w]
-puts $target "port,direction,quantity,ps"
-set missing 0
-foreach port $inputs {
-    foreach {quantity delay} {setup max hold min} {
-        set ends [find_timing_paths -from [get_ports $port] -path_delay $delay -group_path_count 1]
-        if {![llength $ends]} {
-            puts "compare_liberty: no $quantity path from $port"
-            incr missing
-            continue
-        }
-        set slack [sta::time_sta_ui [[lindex $ends 0] slack]]
-        # Setup at the pin is what the period leaves, hold the negative of the hold slack
-        set value [expr {$quantity eq "setup" ? $period - $slack : -$slack}]
-        puts $target [format "%s,input,%s,%.1f" $port $quantity $value]
+# Measure each port at each edge of its data
+# Setup at an input is what the capture period leaves of the slack, hold the negative of the hold slack,
+# and clock to output the arrival at the output from the launching clock's rising edge at its pin. Each
+# is read from the port's worst slack. With the port at the clock source and the registers behind the
+# tree, launch and capture share no clock path, so no reconvergence credit is lost. A quantity without
+# a path is written as none. A port that reaches no timing check reads a slack of exactly zero, so a
+# path search decides that case.
+proc port_slack {port direction delay transition} {
+    set slack [get_property [get_ports $port] slack_${delay}_$transition]
+    if {![string is double -strict $slack]} {
+        fail "$port has slack_${delay}_$transition $slack"
     }
-}
-foreach port $outputs {
-    foreach {quantity delay} {clock_to_output_max max clock_to_output_min min} {
-        set ends [find_timing_paths -to [get_ports $port] -path_delay $delay -group_path_count 1]
-        if {![llength $ends]} {
-            puts "compare_liberty: no $quantity path to $port"
-            incr missing
-            continue
+    if {abs($slack) > 1e6} {
+        return ""
+    }
+    if {$slack == 0.0} {
+        set through [expr {$direction eq "input" ? "-${transition}_from" : "-${transition}_to"}]
+        if {![llength [find_timing_paths $through [get_ports $port] -path_delay $delay]]} {
+            return ""
         }
-        set slack [sta::time_sta_ui [[lindex $ends 0] slack]]
-        set value [expr {$delay eq "max" ? $period - $slack : $slack}]
-        puts $target [format "%s,output,%s,%.1f" $port $quantity $value]
+    }
+    return $slack
+}
+set core_inputs [lmap port $inputs {expr {$port in $tap_ports ? [continue] : $port}}]
+set core_outputs [lmap port $outputs {expr {$port in $tap_ports ? [continue] : $port}}]
+set_input_delay 0 -clock core_clk [get_ports $core_inputs]
+set_output_delay 0 -clock core_clk [get_ports $core_outputs]
+set_input_delay 0 -clock tck [get_ports {tms tdi}]
+set_output_delay 0 -clock tck [get_ports {tdo tdo_en}]
+set target [open $output w]
+puts $target "port,direction,quantity,transition,ps"
+set found 0
+foreach port [concat $inputs $outputs] {
+    set direction [expr {$port in $inputs ? "input" : "output"}]
+    set cycle [expr {$port in $tap_ports ? $tap_period : $period}]
+    set quantities [expr {$direction eq "input" ? {setup max hold min} : {clock_to_output_max max clock_to_output_min min}}]
+    foreach {quantity delay} $quantities {
+        foreach transition {rise fall} {
+            set slack [port_slack $port $direction $delay $transition]
+            if {$slack eq ""} {
+                set value none
+            } else {
+                incr found
+                set value [format %.2f [expr {$delay eq "max" ? $cycle - $slack : ($direction eq "input" ? -$slack : $slack)}]]
+            }
+            puts $target "$port,$direction,$quantity,$transition,$value"
+        }
     }
 }
 close $target
-if {$missing} {
-    fail "$missing sampled paths not found"
+if {!$found} {
+    fail "no port has a path"
 }
-puts "compare_liberty: $role at the $corner corner, [llength $inputs] inputs and [llength $outputs] outputs written to $output"
+puts "compare_liberty: PASS: $role at the $corner corner, [llength $inputs] inputs and [llength $outputs] outputs timed, $found quantities with a path, written to $output"

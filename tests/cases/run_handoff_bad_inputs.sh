@@ -18,7 +18,7 @@ label=run_handoff_bad_inputs
 source tests/cases/run_case.sh
 
 # Check that the hand-off is built
-for view in $top.gds $top.lef $top.v $top.spef ${top}_ss.lib ${top}_func.sdc ${top}_pins.csv ${top}_chain_summary.csv; do
+for view in $top.gds $top.lef $top.v $top.spef ${top}_ss_late.lib ${top}_func.sdc ${top}_pins.csv ${top}_chain_summary.csv; do
     [ -s "$handoff/$view" ] || { echo "run_handoff_bad_inputs: FAIL: missing $handoff/$view, run make handoff first"; exit 1; }
 done
 mkdir -p "$work"
@@ -39,7 +39,7 @@ sed '0,/^ DLLx1_ASAP7_75t_L scan_lockup_0_0 /s//\ DHLx1_ASAP7_75t_L scan_lockup_
 lockups=$(grep -c " DLLx1_ASAP7_75t_L scan_lockup_" "$handoff/$top.v")
 cp "$handoff/${top}_func.sdc" "$work/unknown_port.sdc"
 echo "set_input_delay 10 -clock core_clk [get_ports {lrx_data[512]}]" >>"$work/unknown_port.sdc"
-sed 's/pin("ltx_up")/pin("ltx_upx")/' "$handoff/${top}_ss.lib" >"$work/renamed_pin.lib"
+sed 's/pin("ltx_up")/pin("ltx_upx")/' "$handoff/${top}_ss_late.lib" >"$work/renamed_pin.lib"
 $python - flow/scan_chains.csv "$work/swapped_chain.csv" <<'EOF'
 import sys
 lines = open(sys.argv[1]).read().splitlines()
@@ -52,9 +52,18 @@ EOF
 cp flow/pin_order.csv "$work/pin_order_swapped.csv"
 patch -s "$work/pin_order_swapped.csv" tests/cases/pin_order_swapped.patch
 sed "s/32'h1C05_00A3/32'h1C05_00A5/" doc/interface.rst >"$work/idcode_changed.rst"
-mkdir -p "$work/short_model"
-grep -v "^lrx_valid,input,hold," "$handoff/work/model_ss.csv" >"$work/short_model/model_ss.csv"
-cp "$handoff/work/block_ss.csv" "$work/short_model/block_ss.csv"
+mkdir -p "$work/short_model" "$work/written_model" "$work/optimistic_model" "$work/short_block"
+grep -v "^lrx_valid,input,hold,rise," "$handoff/work/model_ss.csv" >"$work/short_model/model_ss.csv"
+cp "$handoff/work/block_ss.csv" "$handoff/work/written_ss.csv" "$work/short_model/"
+# The model that OpenSTA wrote, handed off without its margins
+cp "$handoff/work/block_ss.csv" "$handoff/work/written_ss.csv" "$work/written_model/"
+cp "$handoff/work/written_ss.csv" "$work/written_model/model_ss.csv"
+# One setup figure 2 ps short of the block's
+cp "$handoff/work/block_ss.csv" "$handoff/work/written_ss.csv" "$work/optimistic_model/"
+awk -F, -v OFS=, 'NR == FNR {if ($1 == "lrx_valid" && $3 == "setup" && $4 == "rise") block = $5; next}
+    $1 == "lrx_valid" && $3 == "setup" && $4 == "rise" {$5 = sprintf("%.2f", block - 2)} {print}' \
+    "$handoff/work/block_ss.csv" "$handoff/work/model_ss.csv" >"$work/optimistic_model/model_ss.csv"
+grep -v "^xrs_valid,input,setup,fall," "$handoff/work/block_ss.csv" >"$work/short_block/block_ss.csv"
 
 # Abstract in OpenROAD
 lef_check=(openroad -python -exit scripts/read_back_lef.py --tech "$platform/lef/asap7_tech_1x_201209.lef" --top $top
@@ -79,8 +88,17 @@ run_case netlist_missing "missing netlist" \
 run_case liberty_renamed_pin "the model's pins differ from the pin table: 1 missing (ltx_up)" \
     env ROLE=model CORNER=slow LIBERTY="$work/renamed_pin.lib" PINS="$handoff/${top}_pins.csv" \
     SDC="$build/views_model.sdc" OUTPUT="$work/renamed_pin.csv" sta -no_init -no_splash -exit scripts/compare_liberty.tcl
-run_case comparison_short_model "the block and the model give different sets of paths" \
+run_case comparison_short_model "the block and the handed-off model give different sets of quantities" \
     $python scripts/liberty_comparison.py --work "$work/short_model" --corners ss --output "$work/short_model.rpt"
+run_case comparison_written_model "figures of the handed-off models are optimistic by more than 1.0 ps" \
+    $python scripts/liberty_comparison.py --work "$work/written_model" --corners ss --output "$work/written_model.rpt"
+run_case comparison_optimistic_model "1 figures of the handed-off models are optimistic by more than 1.0 ps" \
+    $python scripts/liberty_comparison.py --work "$work/optimistic_model" --corners ss \
+    --output "$work/optimistic_model.rpt"
+run_case margin_short_block "the block and the model give different sets of quantities" \
+    $python scripts/margin_liberty.py --liberty "$build/views/${top}_slow.lib" --block "$work/short_block/block_ss.csv" \
+    --model "$handoff/work/written_ss.csv" --sdc "$build/views_model.sdc" --late "$work/short_block/late.lib" \
+    --early "$work/short_block/early.lib"
 
 # Generators checked against their sources
 run_case chains_swapped "chain 0: the database differs from the definition at position 0" \
