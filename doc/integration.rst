@@ -6,16 +6,16 @@ once for each host, with its south edge against the host's link layer and, acros
 crossbar. It is delivered as one hard macro in ASAP7 for 1.125 GHz at the SS corner (0.63 V, 100 C),
 with hold also timed at FF.
 
-The block is not signed off. Its release run, signoff_6, ended SIGNOFF OPEN. Setup misses by
-49.6 ps at SS on 14 endpoints, the clock slew and the skew at the port registers exceed their limits,
-and 53 pins exceed the slew limit. Hold meets in every mode and corner. Section Open items at the end
-lists the misses that concern you.
+This is release 1.1 of the block, and it is signed off. Run signoff_10 ran ``make signoff`` in a
+fresh clone of commit 910529e with an empty build folder, followed by ``make handoff``, and
+ended SIGNOFF PASS. Setup and hold meet in every mode and corner, and so do the clock slew, the skew
+at the port registers and the slew at every pin. Section Open items at the end lists what you must
+still allow for.
 
 Every figure in these notes names the run that produced it, and each run has its record in the
-project's run records. Most come from run signoff_6, which ran ``make signoff`` from a clean
-checkout. Its RTL holds the response stage ahead of the ``ltx_`` registers (specification, section
-Response path) and its layout the rebuilt clock tree, and its views are the ones handed off. The
-ports, the pin order and the outline are frozen and will not change.
+project's run records. Most come from run signoff_10, whose views are the ones handed off. A figure
+that the records give only for an earlier run names that run. The ports, the pin order and the
+outline are frozen and will not change.
 
 Instantiation
 -------------
@@ -70,8 +70,8 @@ about 1.7 um from its corner of the die, so the 1,292 link pins end at about x =
 1,225 crossbar pins start at about x = 196.0 um, with no pin in between. The pin order view gives
 every pin's edge, layer, slot and offset from its corner.
 
-The RTL is frozen, and with it the pin order and the outline: a core of 313.038 x 125.010 um inside a
-die of 315.198 x 127.170 um. The block routes signals on M1 to M7, and M8 and M9 carry its power
+The outline is frozen with the pin order. Its core is 313.038 x 125.010 um, inside a die of
+315.198 x 127.170 um. The block routes signals on M1 to M7, and M8 and M9 carry its power
 grid, so route no chip wiring over the block on any layer.
 
 Clocks and reset
@@ -94,7 +94,7 @@ Clocks and reset
      - asynchronous, active low, at least 4 ``core_clk`` cycles low
      - synchronized inside in function
 
-Port budgets count from the mean clock arrival at the block's registers. In run signoff_9 that mean
+Port budgets count from the mean clock arrival at the block's registers. In run signoff_10 that mean
 ``core_clk`` arrival was 345 ps at SS, 265 ps at TT and 222 ps at FF (sign-off's clocks check), and
 the Liberty views carry the block's own insertion. Balance the chip's clock tree so that the
 neighbours' port registers are clocked at that mean arrival, since the budgets below hold only then.
@@ -158,14 +158,14 @@ the clock edge. In ``shift`` the tester drives and strobes every functional pin 
 as it does the scan ports. In ``capture`` the TAP registers run on ``core_clk`` and their pins are
 timed at half the core period.
 
-In run signoff_6 every input and output met its budget in every mode and corner. Hold from
-``xrs_hdr`` into the receive buffer has the least margin, 0.4 ps at FF (``xrs_hdr[27]``), so the
-crossbar must not launch ``xrs_hdr`` before the clock edge. The port registers were clocked within
-44.9 ps of their mean at SS (49.2 ps in ``capture``), 35.8 ps at TT and 32.6 ps at FF, against
-sign-off's 44.4 ps (run signoff_6), so they miss at SS (section Open items).
+In run signoff_10 every input and output met its budget in every mode and corner. Hold from
+``lrx_hdr`` into the ingress header register has the least margin, 3.3 ps at FF (``lrx_hdr[152]``),
+so the link layer must not launch ``lrx_hdr`` before the clock edge. The port registers were clocked
+within 25.8 ps of their mean at SS (29.5 ps in ``capture``), 20.7 ps at TT and 18.6 ps at FF, against
+sign-off's limit of 44.4 ps.
 
-If you time the chip with the block's Liberty models rather than flat, add the port margins of
-section Liberty models below.
+If you time the chip with the block's Liberty models rather than flat, read the late model for max
+delays and the early model for min delays, as section Liberty models below describes.
 
 Latency and ordering
 --------------------
@@ -198,7 +198,7 @@ arrived on ``xrs_``, and local responses share ``ltx_`` with them. Apart from th
 fence, the order between crossbar and local responses is free, and so is the order of BISnps on
 ``bis_``.
 
-The hand-off netlist of run signoff_6 holds the response stage, so a chip simulation with it shows
+The hand-off netlist of run signoff_10 holds the response stage, so a chip simulation with it shows
 these latencies.
 
 Neighbours' obligations
@@ -246,7 +246,7 @@ the case with a crossbar that answers a later read to device 3 ahead of an earli
 the BIConflictAck leaves one cycle after the later read's MemData and 179 cycles ahead of the earlier
 one, and the bench's ordering check fails. This is a known limitation of the block, listed in the
 Greywacke-PSP design review as row T1. A fence that waits for the tags outstanding at the BIConflict,
-and so does not depend on the crossbar's order, is a functional change left for a release after 1.0.
+and so does not depend on the crossbar's order, is a functional change left for a later release.
 Until then the order obligation above stands.
 
 Fabric manager:
@@ -272,37 +272,37 @@ site (32.599, 13.585 um) and VDD and VSS alternating in a checkerboard, so 9 bum
 16 um pad feeds its net where an M9 strap crosses an M8 strap beneath it. Place the chip's bumps on
 exactly these sites, because sign-off solved the grid with its feed points there.
 
-In run signoff_6 the block drew 78.8 mW at TT on the full-rate write workload, 11.9 mW of it in the
-clock tree and 36.0 mW in the twelve SRAMs. That is about 113 mA from the 0.7 V supply. The SRAM
-models give only their stated powers, so the power and the IR drop below are estimates.
+In run signoff_10 the block drew 78.8 mW at TT on the full-rate write workload, 12.7 mW of it in the
+clock tree. That is about 113 mA from the 0.7 V supply. The twelve SRAMs count exactly their stated
+powers, 36 mW in all (specification, section Memories), so the power and the IR drop below are
+estimates.
 
 The specification gives the block the whole static IR-drop budget of the chip, 3% per rail at
 1.25 times the power of full-rate write traffic, or 2.4% at the workload's power, since static drop
 is linear in current. Sign-off fed the block's grid at ideal points under the bump sites, so its
-figure is the drop inside the block alone. The figures below are those of run signoff_6 (run record
-Whole sign-off of the frozen outline, section Release run from a clean checkout):
+figure is the drop inside the block alone. Run signoff_10 gives the drop on the worse of the two
+rails, so the figures below bound both:
 
-==============================================  ===============  ===============
-Figure (run signoff_6)                          VDD              VSS
-==============================================  ===============  ===============
-Block drop at the workload (78.8 mW)            1.95%, 13.6 mV   1.61%, 11.3 mV
-Block drop at 1.25 times that power             2.44%            2.01%
-Left of 3% for the levels above the block       0.56%, 3.9 mV    0.99%, 6.9 mV
-==============================================  ===============  ===============
+==============================================  =================
+Figure (run signoff_10)                         Worse rail
+==============================================  =================
+Block drop at the workload (78.8 mW)            1.85%, 12.9 mV
+Block drop at 1.25 times that power             2.31%
+Left of 3% for the levels above the block       0.69%, 4.8 mV
+==============================================  =================
 
-The block therefore uses 2.44% of the 3% on VDD and 2.01% on VSS. In a hierarchy the drops of the
+The block therefore uses at most 2.31% of the 3% on either rail. In a hierarchy the drops of the
 levels add, so the drop from the supply through the package, the bumps and any chip grid to the
 block's M9 straps comes on top of the block's own. If the chip holds the whole path to 3%, that
-leaves its bumps and package 0.56% (3.9 mV) on VDD and 0.99% (6.9 mV) on VSS. How the 3% is split
-between the levels is the chip's decision. If it gives the block less than the figures above, the
-block's grid must be strengthened, first its M5 and M6 straps, which take about half of its drop
-(run record IR drop by grid level, run signoff_1).
+leaves its bumps and package at least 0.69% (4.8 mV) on each rail. How the 3% is split between the
+levels is the chip's decision. If it gives the block less than the figures above, the block's grid
+must be strengthened, first its M5 and M6 straps, which take about half of its drop (run record IR
+drop by grid level, run signoff_1).
 
 At 1.25 times the workload the block draws about 141 mA, or about 16 mA a bump on average, so the
-path from the supply to each VDD bump may have about 0.25 ohm and to each VSS bump about 0.44 ohm.
-These are averages, since the bumps do not share the current equally. Nearly all of the block's drop
-is taken below M7 (same run record), so a wider M8 and M9 would gain little. Dynamic drop was not
-analysed.
+path from the supply to each bump may have about 0.3 ohm on either rail. These are averages, since
+the bumps do not share the current equally. Nearly all of the block's drop is taken below M7 (same
+run record), so a wider M8 and M9 would gain little. Dynamic drop was not analysed.
 
 Test
 ----
@@ -334,10 +334,10 @@ about 80 ps (design review row R9). Raise ``scan_en`` for the whole load and unl
 
 For at-speed capture, lower ``scan_en`` with ``test_mode`` still high and give the launch and capture
 pulses at 888.8 ps. ``tck`` is not used, since the TAP registers take ``core_clk``. Capture is timed
-with the functional constraints, so it carries the setup miss listed under Open items.
+with the functional constraints, and in run signoff_10 it met setup by 21.7 ps at SS.
 
-In run signoff_6 shift met setup with 800.1 ps to spare at SS (the flow's timing of the final
-database) and met hold at every corner, by 0.5 ps at FF.
+In run signoff_10 shift met setup with 816.7 ps to spare at SS and met hold at every corner, by 3.3 ps
+at FF (sign-off's timing with extracted parasitics).
 
 Chains
 ~~~~~~
@@ -350,21 +350,22 @@ and return. The chain definition view lists every cell of every chain from ``sca
 ====================================  ================================================================
 Item                                  Value
 ====================================  ================================================================
-Flip-flops                            16,762 ``SDFHx1``, 523 or 524 a chain, lengths within 0.19%
-Shift cycles for a full load          524
-Lockup latches                        3,192 ``DLLx1``, 32 of them at the scan-outs
-Longest hop                           38.6 um, against 40 um
+Flip-flops                            16,779 ``SDFHx1``, 524 or 525 a chain, lengths within 0.19%
+Shift cycles for a full load          525
+Lockup latches                        3,184 ``DLLx1``, 32 of them at the scan-outs
+Longest hop                           37.0 um, against 40 um
 Shift simulation through every chain  passes on the final netlist
 ====================================  ================================================================
 
-The figures are those of run signoff_6 (``scripts/check_chains`` and ``scripts/check_scan_shift``)
-with the chain definition that the run wrote, which is the committed one. A lockup latch stands wherever a chain passes from one clock-gate branch to
-another or into the TCK domain, and at every scan-out. Each latch is clocked by the branch
-of the flip-flop ahead of it, and the scan-out latch by an early tap of ``core_clk``. The latches
-hold a bit for half a cycle and add no shift cycle. ``SDFHx1`` drives only QN, so the chain
-definition marks every cell that holds the complement of the bit shifted in at ``scan_in``. Your test
-patterns must follow those inversions. Every register bank with an enable is clock gated, and the
-gate's SE pin is ``scan_en``, so every gated flip-flop shifts.
+The figures are those of run signoff_10 (``scripts/check_chains`` and ``scripts/check_scan_shift``),
+with the chain definition that the scan stitch stage writes for this RTL, which is the committed one.
+A lockup latch stands wherever a chain passes from one clock-gate branch to another or into the TCK
+domain, and at every scan-out. Each latch is clocked by the branch of the flip-flop ahead of it, and
+the scan-out latch by an early tap of ``core_clk``. The latches hold a bit for half a cycle and add
+no shift cycle. ``SDFHx1`` drives only QN, so the chain definition marks every cell that holds the
+complement of the bit shifted in at ``scan_in``. Your test patterns must follow those inversions.
+Every register bank with an enable is clock gated, and the gate's SE pin is ``scan_en``, so every
+gated flip-flop shifts.
 
 MBIST through the TAP
 ~~~~~~~~~~~~~~~~~~~~~
@@ -405,17 +406,18 @@ To run MBIST:
 
 Lowering the start bit or resetting the TAP before done aborts the run, and the tracker is cleared
 whenever the run had begun. A core reset stops a run, which does not restart until the start bit
-falls and rises again. On the final netlist, all twelve memories ran clean through the TAP in 1,436
-core cycles (``scripts/check_mbist_tap``, run signoff_6), against the limit of 20,000. The
-Greywacke-PSP interface, sections TAP and MBIST, gives the abort rules in full.
+falls and rises again. In run signoff_10 all twelve memories ran clean through the TAP on the final
+netlist (``scripts/check_mbist_tap``), and sign-off's bench on the RTL counted 1,435 core cycles from
+the start to the end of the tracker clear, against the limit of 20,000. The Greywacke-PSP interface,
+sections TAP and MBIST, gives the abort rules in full.
 
 Hand-off views
 --------------
 
 ``make handoff`` builds the back end where it is out of date, writes the views below into
 ``build/greywacke_psp/handoff/`` from the final database, the views stage and the RTL, and reads
-each view back once with an installed tool. A read-back that fails stops the make. In run signoff_6
-every read-back passed (run record Hand-off views of run signoff_5, section Release views).
+each view back once with an installed tool. A read-back that fails stops the make. In run signoff_10
+it wrote the 16 views below and every read-back passed.
 
 .. list-table::
    :header-rows: 1
@@ -439,20 +441,21 @@ every read-back passed (run record Hand-off views of run signoff_5, section Rele
      - Place and route the chip around the abstract. It gives the outline, the pins with their layers,
        the supply pins and the blockage of the signal layers.
    * - Liberty, SS
-     - ``greywacke_psp_ss.lib``
-     - OpenSTA: every pin of the pin table is found, and the model is timed in a wrapper against the
-       block (section Liberty models)
-     - Time the chip's setup against the block's port arcs and clock insertion at the slow corner,
-       with the margins of section Liberty models.
+     - ``greywacke_psp_ss_late.lib`` and ``greywacke_psp_ss_early.lib``
+     - OpenSTA: every pin of the pin table is found in each model, and the pair is timed in a wrapper
+       against the block at every port (section Liberty models)
+     - Time the chip at the slow corner, the late model for max delays and the early model for min
+       delays.
    * - Liberty, FF
-     - ``greywacke_psp_ff.lib``
+     - ``greywacke_psp_ff_late.lib`` and ``greywacke_psp_ff_early.lib``
      - As for SS, at the fast corner
-     - Time the chip's hold at the fast corner in the same way.
+     - Time the chip at the fast corner in the same way.
    * - Netlist
      - ``greywacke_psp.v``
      - Yosys with the ASAP7 cells and the memories: every cell defined, no filler, 12 memories, as
        many port bits as the pin table has pins, and as many scan flip-flops and latches as the chains
-       hold (95,416 cells, 16,762 flip-flops and 3,192 latches in run signoff_6)
+       hold (16,779 flip-flops and 3,184 latches in run signoff_10). The read-back of run signoff_6
+       counted 95,416 cells.
      - Simulate the chip with the real block, scan chains included, run chip LVS against the GDS, and
        generate test patterns.
    * - SPEF
@@ -499,7 +502,9 @@ every read-back passed (run record Hand-off views of run signoff_5, section Rele
        program from its run sequence.
    * - Liberty comparison
      - ``liberty_comparison.rpt``
-     - Written by OpenSTA sessions on the block and on each model
+     - Written from OpenSTA sessions on the block, on the model that OpenSTA wrote and on each pair of
+       handed-off models. ``make handoff`` fails if any figure of a handed-off model is optimistic by
+       more than 1 ps.
      - Read it before you time the chip with the Liberty models.
 
 ``make -f flow/handoff.mk handoff-bad-inputs`` spoils one view for each generator and read-back and
@@ -512,41 +517,60 @@ each layer early in your floorplan.
 Liberty models
 ~~~~~~~~~~~~~~
 
-The hand-off compared each Liberty model with the block on 16 inputs and 18 outputs over both halves
-of the south edge, at SS and FF. The block was timed on its netlist and SPEF with the constraints that
-the models were written from, and each model in a wrapper with the block's derates and output loads.
-The models are optimistic at the ports. Their arcs were written without the 5% OCV derate, so the
-derate of the port's data path and of the clock tree is missing from their setup and hold checks.
-Each model also has one clock-to-output table, taken from the latest path, so the early derate starts
-from a late delay.
+Each corner has two models of the block, a late one and an early one. They hold the same setup and
+hold checks at the inputs and differ in the clock to output. Read both into OpenSTA like this, and
+derate the models' cells as the block's constraints derate its own, 5% early and late:
 
-==========================================================  ==================  ==================
-How far the model is optimistic (run signoff_6)             SS                  FF
-==========================================================  ==================  ==================
-Setup at a block input                                      30.6 ps             21.0 ps
-Hold at a block input                                       29.3 ps             17.6 ps
-Hold at a register that takes a block output                41.6 ps             23.7 ps
-Setup at a register that takes a block output               none                none
-==========================================================  ==================  ==================
+.. code-block:: tcl
 
-The latest clock to output is pessimistic in the models, by up to 10.9 ps at SS and 5.0 ps at FF, so
-it needs no margin. If you time the chip with the models, add at least 42 ps of setup and hold margin
-at SS and 24 ps at FF at every port of the block. These are the largest differences on the sampled
-ports, and an unsampled port may differ by more. Otherwise time the block flat with its netlist and
-SPEF, which the constraint read-back showed to reproduce the block's own timing at SS. The figures
-come from run signoff_6 on the release database (run record Hand-off views of run signoff_5, section
-Release views).
+   read_liberty -max greywacke_psp_ss_late.lib
+   read_liberty -min greywacke_psp_ss_early.lib
+   set_timing_derate -early -cell_delay 0.95
+   set_timing_derate -late -cell_delay 1.05
+
+OpenSTA's model writer leaves the derates out of the arcs and writes one clock-to-output table, taken
+from the latest path. ``make handoff`` therefore times the block flat on its netlist and SPEF with the
+derates and the port loads of its constraints, times the written model in a wrapper in the same way,
+and shifts each port's arcs by the difference, plus 0.5 ps. The late model takes the late clock to
+output and the early model the early one. ``scripts/margin_liberty.py`` generates both, and each file
+says so in its first lines.
+
+The comparison times every port at each edge of its data, 2,456 input setup and hold figures and
+2,626 clock-to-output figures at each corner. Every port has the same set of paths in the block and
+in the models. The table gives how far the models are optimistic against the block, so a negative
+figure is pessimistic (``make handoff`` of run signoff_10). The written model's first column leaves
+out ``core_rst_n``, whose setup it gave 291.5 ps short, since the block bounds that pin at one period
+without the clock insertion. The handed-off models carry the bound.
+
+==========================  ====================  ====================  ====================
+Quantity                    Written model, SS     Handed-off, SS        Handed-off, FF
+==========================  ====================  ====================  ====================
+Input setup                 +31.1 ps              -0.49 ps              -0.49 ps
+Input hold                  +27.4 ps              -0.50 ps              -0.49 ps
+Clock to output, late       -3.1 ps               -0.49 ps              -0.49 ps
+Clock to output, early      +36.7 ps              -0.49 ps              -0.49 ps
+==========================  ====================  ====================  ====================
+
+The handed-off models are pessimistic by 0.49 to 0.51 ps at every compared figure, so they need no
+margin of your own. They are exact only at the conditions of the comparison: an ideal edge at each
+input and at the clock pins, the port loads of the block's constraints (2 fF on the link ports, 6 fF
+on the crossbar ports, 4 fF on the TAP and scan outputs) and the 5% derate. The setup and hold checks
+are single values with no input-slew index, and the clock-to-output tables keep the written model's
+dependence on load. If your drivers are slow or your loads differ much from these, time the block flat
+with its netlist and SPEF.
+
+The models are written in ``func``. ``scan_in`` and ``scan_en`` are held low there and have no arcs,
+and the block has no path from them either. Time scan with the netlist and the ``shift`` constraints.
 
 Open items
 ----------
 
-Run signoff_9 (commit 7fd5222) met setup, hold, clock slew, port-register skew and signal slew in every
-mode and corner, so sign-off holds no open item for the block. These points still affect how you place
-it.
+Run signoff_10 (commit 910529e) met setup, hold, clock slew, port-register skew and signal slew
+in every mode and corner, so sign-off holds no open item for the block. These points still affect how
+you integrate it.
 
-* Hold at FF meets by only 3.3 ps on port inputs such as ``lrx_hdr[152]``. Drive the inputs no earlier
-  than the budgets of section Port budgets allow.
-* The BIConflictAck order depends on the crossbar's response order (section Neighbours'
-  obligations, design review row T1).
-* The Liberty models are optimistic at the ports by up to 31.1 ps of setup at an input and 34.3 ps of
-  hold at a register that takes a block output, at SS in ``make handoff`` of run signoff_9. Section Liberty models gives the figures of run signoff_6.
+* Hold at FF meets by only 3.3 ps on port inputs such as ``lrx_hdr[152]`` (run signoff_10). Drive the
+  inputs no earlier than the budgets of section Port budgets allow.
+* The BIConflictAck fence counts responses and does not look at their tags, so the crossbar must
+  return this port's responses in request order (section Neighbours' obligations, design review row
+  T1). Release 1.1 does not change this.

@@ -248,3 +248,7 @@ comparison_optimistic_model    1 figures of the handed-off models are optimistic
 comparison_short_model         the block and the handed-off model give different sets of quantities
 margin_short_block             the block and the model give different sets of quantities
 =============================  ====================================================================
+
+In the release run signoff_10, ``make handoff`` on the final database of commit 910529e wrote the same
+four Liberty models byte for byte and the same comparison report as the run above. Its steps took
+327 s.

@@ -83,3 +83,4 @@ eco_12,eco,route_24 repeated with new guides for the changed nets only (make sig
 signoff_8,signoff,eco_12 filled (make signoff from a clean checkout of 2f3b034),71159,88150,50.0,26.8,0.0,-3.5,,0 deck markers beyond the stock rules and 0 router markers,13577,signoff.rst
 eco_13,eco,route_24 repeated with the constraints read after the extraction (make signoff of 7fd5222),,,,21.7,0.0,2.8,none,0 markers after 7 passes,,route.rst
 signoff_9,signoff,eco_13 filled (make signoff of 7fd5222 on the build folder of signoff_8) with SIGNOFF PASS,71159,88392,50.0,21.7,0.0,3.3,,0 deck markers beyond the stock rules and 0 router markers,13594,signoff.rst
+signoff_10,signoff,place_18 to eco_13 repeated and filled (make signoff from a clean checkout of 910529e for release 1.1) with SIGNOFF PASS,71159,88392,50.0,21.7,0.0,3.3,,0 deck markers beyond the stock rules and 0 router markers,13594,signoff.rst

@@ -481,3 +481,42 @@ The six own scripts passed on signoff_9's final netlist and database: reset X, s
 port-skew report gave 25.8 ps slow and 18.6 ps fast against its 30 ps. ``make signoff`` took 95 minutes
 from the ECO on, on 15 cores that it shared with run signoff_8's sign-off for its first 50 minutes, and
 with CI for 17 of them.
+
+
+Release 1.1 (run signoff_10)
+============================
+
+``signoff_10`` is the release run of release 1.1. It ran ``make signoff BACKEND_CPUS=0-14
+BACKEND_ROUTE_CPUS=0-14 SIGNOFF_CORES=14 SIGNOFF_ARGS=--record`` and then ``make handoff`` in a fresh
+clone of commit 910529e with an empty build folder. Commit 910529e adds the late and early Liberty
+models and their comparison, the ECO's global route through ``route_globally`` with an adjustment
+argument, and the signal layers' RC read from the platform's layer values.
+
+It ended ``SIGNOFF PASS`` with 28 checks passed. Every one of its 127 figures equals signoff_9's except
+the bench's simulation time, so the two code changes in the flow left every stage's result as it was.
+The synthesized netlist was identical to signoff_9's, the tree stage ended with hold at +5.9 ps (as
+cts_19), global route at -7.9 ps on the scaled estimate (as route_23) and the ECO at +21.7 ps setup
+and +2.8 ps hold (as eco_13). ``--record`` wrote ``runs/signoff.csv`` again without a change, and
+``scripts/worst_paths.py`` gave the same eight paths (``runs/signoff_paths.txt``).
+
+==========================  ==============================================
+Figure                      signoff_10
+==========================  ==============================================
+verdict                     ``SIGNOFF PASS``, 28 checks passed
+setup, SS, TT and FF        +21.7, +121.6 and +171.2 ps
+hold, SS, TT and FF         +14.7, +9.0 and +3.3 ps
+port registers, SS          25.8 ps (29.5 ps in capture)
+clock slew, TT              57.2 ps, no pin over
+slew                        none over, worst 259.1 ps at SS
+cells                       71,159 synthesized, 88,392 placed
+power (TT)                  78.8 mW, 12.7 mW in the clock
+IR drop                     1.85%
+bench, gatesim              16 of 16, 24 of 24
+mutants                     29 of 30, 19 of 20
+==========================  ==============================================
+
+The six own scripts passed on the final netlist and database, and ``make handoff`` wrote the 16 views
+and read each back in 327 s of steps. No Liberty figure of the handed-off models is optimistic by more
+than 1 ps (``runs/handoff.rst``, section Liberty models margined to the block). The whole run took
+2 h 41 min on 15 cores, which it shared with CI for 16 minutes and with bench, coverage and mutant
+runs of the next release's sources for about 40 minutes.

@@ -9,60 +9,71 @@ request and 64 bytes each way per cycle. The block is one flat level, `greywacke
 1.125 GHz (888.8 ps) at the slow corner (SS, 0.63 V, 100 C), with 12 SRAM macros, full scan, and MBIST
 run through an IEEE 1149.1 TAP.
 
-<img src="runs/route_layout.png" width="600" alt="Routed greywacke_psp of run signoff_9, signal wires on M2 to M7 by layer, SRAM row along the north edge">
+<img src="runs/route_layout.png" width="600" alt="Routed greywacke_psp of run signoff_10, signal wires on M2 to M7 by layer, SRAM row along the north edge">
 
-The block is signed off at this level: run signoff_9 of commit 7fd5222 ended in SIGNOFF PASS
-(`runs/signoff.rst`). It was `make signoff` in a fresh clone of 7fd5222 whose build folder was a copy
-of run signoff_8's, a `make signoff` of commit 2f3b034 from an empty build folder. The stage inputs
-up to the detailed route are the same in both commits, so make redid only the ECO, the finish, GDS,
-the final views, `signoff run`, the project's own scripts and then `make handoff`. Commit 7fd5222 has
-not yet run from an empty build folder. Setup meets by 21.7 ps at SS and hold by 3.3 ps at FF, clock
-slew and port-register skew meet, and `signoff/pending` is gone since nothing is open. The figures
-below are those of signoff_9 unless a row names another run. Commits after 7fd5222 add records only
-and change no input of a flow stage or a check.
+Release 1.1 of the block is signed off at this level. Run signoff_10 ran
+`make signoff SIGNOFF_ARGS=--record` and then `make handoff` in a fresh clone of commit 910529e
+with an empty build folder, and ended in SIGNOFF PASS (`runs/signoff.rst`). Setup meets by 21.7 ps at
+SS and hold by 3.3 ps at FF, clock slew and port-register skew meet, no pin exceeds the slew limit, and
+the project's own scripts pass. The figures below are those of run signoff_10 unless a row names
+another run.
 
 ## Targets and results
 
 | Target | Bar | Measured | Run |
 |---|---|---|---|
-| Decisions per cycle (bench `test=workload`) | 1.0 | 1.000 | sign-off bench, run signoff_9 |
-| Write throughput (bench `test=workload`) | 72 GB/s | 72.0 GB/s | sign-off bench, run signoff_9 |
-| Read throughput over 2,048 lines (bench `test=read`) | 72 GB/s | 72.0 GB/s | sign-off bench, run signoff_9 |
+| Decisions per cycle (bench `test=workload`) | 1.0 | 1.000 | sign-off bench, run signoff_10 |
+| Write throughput (bench `test=workload`) | 72 GB/s | 72.0 GB/s | sign-off bench, run signoff_10 |
+| Read throughput over 2,048 lines (bench `test=read`) | 72 GB/s | 72.0 GB/s | sign-off bench, run signoff_10 |
 | Ingress to egress register, no contention | at most 8 cycles | 5 cycles (6th cycle after transfer on `xrq_`) | bench latency checks |
 | Crossbar response to `ltx_` register, no contention | at most 8 cycles | 2 cycles (3rd cycle after transfer on `xrs_`) | bench latency checks |
 | Local response to `ltx_` register, no contention | at most 8 cycles | 6 cycles (7th cycle after transfer on `lrx_`) | bench latency checks |
-| Bench runs on the RTL | all pass | 16 of 16 | sign-off bench, run signoff_9 |
-| Bench on the synthesized and the final netlist | all pass | 24 of 24 | sign-off gatesim, run signoff_9 |
-| RTL line and branch coverage (in CI) | 90% | 99.58% of lines, 99.57% of branches | sign-off coverage, run signoff_9 |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | sign-off mutants, run signoff_9 (`runs/mutants.rst`) |
-| Equivalence, RTL match, structure, size, crossings | pass | pass | sign-off, run signoff_9 |
-| Cells | the measured size, about 70,000 synthesized (ceiling 100,000) | 71,159 synthesized, 88,392 placed, 93,825 with taps | sign-off size and `scripts/check_floorplan.tcl`, run signoff_9 |
+| Bench runs on the RTL | all pass | 16 of 16 | sign-off bench, run signoff_10 |
+| Bench on the synthesized and the final netlist | all pass | 24 of 24 | sign-off gatesim, run signoff_10 |
+| RTL line and branch coverage (in CI) | 90% | 99.58% of lines, 99.57% of branches | sign-off coverage, run signoff_10 |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | sign-off mutants, run signoff_10 (`runs/mutants.rst`) |
+| Equivalence, RTL match, structure, size, crossings | pass | pass | sign-off, run signoff_10 |
+| Cells | the measured size, about 70,000 synthesized (ceiling 100,000) | 71,159 synthesized, 88,392 placed, 93,825 with taps | sign-off size and `scripts/check_floorplan.tcl`, run signoff_10 |
 | SRAMs | 12 | 12 | floorplan |
-| Die area | at most 40,084 um2 | 40,083.7 um2 (315.198 x 127.170 um) | sign-off goals, run signoff_9 |
-| Utilization | 52% at RTL freeze | 50.0% final without fill | `scripts/check_floorplan.tcl`, run signoff_9 |
-| SLVT share | at most 35% | 6.6% of the final cells | `scripts/check_slvt`, run signoff_9 |
-| Scan chains | 32, lengths within 1%, hops at most 40 um | 32 chains of 524 or 525 flops, 3,184 lockup latches, longest hop 37.0 um, shift simulation passes | `scripts/check_chains` and `scripts/check_scan_shift`, run signoff_9 |
-| MBIST through the TAP on the final netlist | passes | passes, all 12 memories clean | `scripts/check_mbist_tap`, run signoff_9 |
-| Clock insertion at the registers | about 300 ps at SS | 345 ps at SS, 265 ps at TT, 222 ps at FF (mean) | sign-off clocks, run signoff_9 |
-| Port-register clock arrival | within 30 ps of the mean in the flow, 44.4 ps in sign-off | 25.8 ps at SS, 20.7 ps at TT, 18.6 ps at FF (29.5 ps at SS in capture), and 25.8 ps slow and 18.6 ps fast in the flow's report | sign-off clocks, run signoff_9 |
-| Clock slew | at most 60 ps at TT | 57.2 ps, no pin over | sign-off clocks, run signoff_9 |
-| Signal slew | at most 320 ps | no pin over, worst 259.1 ps at SS | sign-off electrical, run signoff_9 |
+| Die area | at most 40,084 um2 | 40,083.7 um2 (315.198 x 127.170 um) | sign-off goals, run signoff_10 |
+| Utilization | 52% at RTL freeze | 50.0% final without fill | `scripts/check_floorplan.tcl`, run signoff_10 |
+| SLVT share | at most 35% | 6.6% of the final cells | `scripts/check_slvt`, run signoff_10 |
+| Scan chains | 32, lengths within 1%, hops at most 40 um | 32 chains of 524 or 525 flops, 3,184 lockup latches, longest hop 37.0 um, shift simulation passes | `scripts/check_chains` and `scripts/check_scan_shift`, run signoff_10 |
+| MBIST through the TAP on the final netlist | passes | passes, all 12 memories clean | `scripts/check_mbist_tap`, run signoff_10 |
+| Clock insertion at the registers | about 300 ps at SS | 345 ps at SS, 265 ps at TT, 222 ps at FF (mean) | sign-off clocks, run signoff_10 |
+| Port-register clock arrival | within 30 ps of the mean in the flow, 44.4 ps in sign-off | 25.8 ps at SS, 20.7 ps at TT, 18.6 ps at FF (29.5 ps at SS in capture), and 25.8 ps slow and 18.6 ps fast in the flow's report | sign-off clocks, run signoff_10 |
+| Clock slew | at most 60 ps at TT | 57.2 ps, no pin over | sign-off clocks, run signoff_10 |
+| Signal slew | at most 320 ps | no pin over, worst 259.1 ps at SS | sign-off electrical, run signoff_10 |
 | Protocol models | no error, each under 5 minutes | both pass, 40 s and 162 s | `doc/protocol_models.rst` |
 | Global routing | no overflow | none | `runs/cts.rst`, run route_23 |
 | Setup and hold after the clock tree, flow constraints, SS and FF | met | setup -36.6 ps, hold +5.9 ps, 5,192 hold buffers | `runs/cts.rst`, run cts_19 |
 | Setup and hold on the global-route estimate, flow constraints | met | setup +16.4 ps (-7.9 ps on the scaled estimate), hold +5.5 ps | `runs/cts.rst`, run route_23 |
 | Detailed routing | no marker | none after 8 passes, and none after 7 passes of the ECO's route | `runs/route.rst`, runs route_24 and eco_13 |
-| Setup with extracted parasitics, every mode | met | +21.7 ps at SS, +121.6 ps at TT, +171.2 ps at FF | `runs/signoff.rst`, `runs/signoff_paths.txt`, run signoff_9 |
-| Hold with extracted parasitics, every mode | met | +3.3 ps at FF the least, +9.0 ps at TT, +14.7 ps at SS | `runs/signoff.rst`, run signoff_9 |
-| Power at the workload (TT) | about 71 mW | 78.8 mW, 12.7 mW of it in the clock | sign-off power, run signoff_9 |
-| Static IR drop | at most 2.4% at the workload | 1.85% (12.9 mV) on the worse rail | sign-off ir, run signoff_9 |
-| DRC and LVS | clean | clean | sign-off, run signoff_9 |
-| Hand-off views, each read back | all | 14 views, all read back, in 277 s | `make handoff`, `runs/handoff.rst`, run signoff_9 |
-| CI time | about 20 minutes | 17 min 5 s for 7fd5222 in a fresh clone with an empty HOME, beside a sign-off run on the same 15 cores | `.ci/run` |
+| Setup with extracted parasitics, every mode | met | +21.7 ps at SS, +121.6 ps at TT, +171.2 ps at FF | `runs/signoff.rst`, `runs/signoff_paths.txt`, run signoff_10 |
+| Hold with extracted parasitics, every mode | met | +3.3 ps at FF the least, +9.0 ps at TT, +14.7 ps at SS | `runs/signoff.rst`, run signoff_10 |
+| Power at the workload (TT) | about 71 mW | 78.8 mW, 12.7 mW of it in the clock | sign-off power, run signoff_10 |
+| Static IR drop | at most 2.4% at the workload | 1.85% (12.9 mV) on the worse rail | sign-off ir, run signoff_10 |
+| DRC and LVS | clean | clean | sign-off, run signoff_10 |
+| Hand-off views, each read back | all | 16 views, all read back, in 327 s | `make handoff`, `runs/handoff.rst`, run signoff_10 |
+| Liberty models against the block, every port, SS and FF | none optimistic by more than 1 ps | pessimistic by 0.49 to 0.51 ps at all 10,166 figures of each corner | `make handoff`, `runs/handoff.rst`, run signoff_10 |
+| CI time | about 20 minutes | 16 min 11 s for 910529e in a fresh clone with an empty HOME, beside the release run on the same 15 cores | `.ci/run` |
 
 The planned size is the measured one. The 12 SRAMs fix the tracker at 8 ways, and most of the cells
 are in the 512-bit data stages, the buffers, the decoders and the ownership table, which do not depend
 on the ways (`runs/way_count.rst`).
+
+## Releases
+
+Git tags do not travel with the repository, so this table records each release by its commit and the
+run of `make signoff` that judged it.
+
+| Version | Commit | Run | Verdict | What changed |
+|---|---|---|---|---|
+| 1.0 | e38d674 | signoff_6, a clean checkout of f1565f0 | SIGNOFF OPEN | The first release of the full layout. Setup missed by 49.6 ps at SS on 14 endpoints, clock slew and port-register skew were over their limits, and 53 pins were over the slew limit. |
+| 1.1 | 910529e | signoff_10, a fresh clone with an empty build folder | SIGNOFF PASS | The ownership table judges the owner in each row and takes its host and write-back term from a C1 register. Each clock gate's cluster is split again after scan stitching by its estimated slew. The ECO keeps the route stage's guides for every net that its repairs leave unchanged, and reads its constraints after the extraction. The Liberty models are margined to the block's own timing, so that no model figure is optimistic. |
+
+You build a release by checking out its commit in a fresh clone and running `make signoff` with an
+empty build folder.
 
 ## Using the repository
 
@@ -76,7 +87,7 @@ OpenROAD-flow-scripts under `$FLOW_HOME`, and Debian's `rumur` for the protocol 
 | `make place` and `make timing-place` | Synthesis to detailed placement in `build/greywacke_psp/`, then placed timing in every mode. |
 | `make -f flow/backend.mk backend` | Scan stitching, clock tree, routing, ECO, fill, GDS and hand-off views. |
 | `make signoff` | The whole flow from a clean checkout, `signoff run` at this level, and the project's own scripts on the final netlist and database. It takes hours and runs outside CI. |
-| `make handoff` | The hand-off views of the final database in `build/greywacke_psp/handoff/`, each read back by an installed tool, and the Liberty models compared with the block (`doc/integration.rst`, section Hand-off views). |
+| `make handoff` | The hand-off views of the final database in `build/greywacke_psp/handoff/`, each read back by an installed tool, and the late and early Liberty models margined to the block and compared with it. It fails if any model figure is optimistic by more than 1 ps (`doc/integration.rst`, section Hand-off views). |
 | `make routed-picture` | The layout picture of a routed build, its signal wires by layer (`runs/route_layout.png`). |
 | `make model` | The two Murphi protocol models (outside CI). |
 | `tests/unit/run_mbist.sh` | Unit benches of the TAP, the MBIST controller and the SRAM wrappers. |
@@ -100,19 +111,18 @@ OpenROAD-flow-scripts under `$FLOW_HOME`, and Debian's `rumur` for the protocol 
 
 ## Open items
 
-- Commit 7fd5222 has not run `make signoff` from an empty build folder. Its sign-off (run signoff_9)
-  reused the stages up to the detailed route of run signoff_8, whose inputs are the same.
-- Hold at FF meets by 3.3 ps, on port inputs such as `lrx_hdr[152]`. The port budgets count from the
-  register nearest the mean clock arrival, which the SDC picks when it is read. The ECO now reads it
-  after the extraction, but the tree and global-route stages read it before any wire estimate
-  (`runs/route.rst`, section Constraints read after the extraction).
+- Hold at FF meets by 3.3 ps (run signoff_10), on port inputs such as `lrx_hdr[152]`. The port
+  budgets count from the register nearest the mean clock arrival, which the SDC picks when it is read.
+  The ECO reads it after the extraction, but the tree and global-route stages read it before any wire
+  estimate (`runs/route.rst`, section Constraints read after the extraction).
 - The tree stage adds about 5,200 hold buffers (run cts_19), against 354 in run cts_14 before the gate
   split. Port inputs whose registers sit late of the mean take chains of them (`runs/cts.rst`, section
   Hold buffers at the tree). How many of them lie on port paths was not counted.
 - The ECO routes all 89,097 signal nets again in detail, on the route stage's guides, for 909 changed
   nets, in about 28 minutes (run eco_13).
-- The Liberty models are optimistic at the ports by up to 31.1 ps of setup at an input and 34.3 ps
-  of hold at a register that takes a block output, at SS (`make handoff` of run signoff_9), so a parent must add margin or time the block flat (`doc/integration.rst`, section Liberty models).
+- The Liberty models match the block within 0.51 ps, pessimistic, only at the conditions of their
+  comparison: ideal input edges, the port loads of the constraints and the 5% derate. Their setup and
+  hold checks have no input-slew index (`doc/integration.rst`, section Liberty models).
 - Two mutants survive (12 and 95 of sign-off's draw, the same mutations as 13 and 96 of earlier
   draws). Both are equivalent at the ports by a reading of the RTL that no tool has proved
   (`runs/mutants.rst`).
