@@ -60,7 +60,6 @@
     "plusargs": [
       "+test=workload",
       "+test=read",
-      "+test=evict",
       "+test=conflict",
       "+test=replay",
       "+test=reassign",
@@ -68,8 +67,9 @@
       "+test=reset",
       "+test=mbist",
       "+test=isolation",
-      "+test=mixed",
-      "+test=models"
+      "+test=models",
+      "+test=reorder",
+      "+test=scatter"
     ]
   },
   "spec": "doc/specification.rst",

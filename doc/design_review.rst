@@ -2,10 +2,16 @@ Greywacke-PSP design review
 ===========================
 
 Reviewers who had no part in the plan worked concrete cases through it, and each fix below went into
-the plan before design work started. Rows R1 to R13 come from the first review of the plan. Rows
-S1 to S6 come from a second review of the fixed plan, read against the requirements without running anything, and were fixed in the specification before the RTL of those units. Rows P1 to P4 come from a pipeline review of the response stage that was added to the response path after RTL freeze (specification, section Response path), worked cycle by cycle through the RTL. No requirement was eased. Row T1 is a
-later finding on the crossbar's response order, worked through the RTL of the response path and shown
-in the bench. It is not fixed, and its obligation on the crossbar stands in the integration notes.
+the plan before design work started. Rows R1 to R13 come from the first review of the plan. Rows S1
+to S6 come from a second review of the fixed plan, read against the requirements without running
+anything, and were fixed in the specification before the RTL of those units. Rows P1 to P4 come from
+a pipeline review of the response stage that was added to the response path after RTL freeze
+(specification, section Response path), worked cycle by cycle through the RTL. No requirement was
+eased. Row T1 is a later finding on the crossbar's response order, worked through the RTL of the
+response path and shown in the bench. It is fixed by the drain fence of the specification, section
+BIConflictAck fence, which puts no order obligation on the crossbar. Rows F1 to F10 come from a review
+of the drain fence before its RTL was written, worked through the specification and the RTL of
+release 1.1 without running anything.
 
 .. list-table::
    :header-rows: 1
@@ -20,7 +26,7 @@ in the bench. It is not fixed, and its obligation on the crossbar stands in the 
      - high
      - A MemRd to L misses in a full set, evicts V and waits on V's entry. A MemWr to L two cycles later matches no entry and reaches the crossbar first, so the read returns the new data.
      - An evicting request no longer waits, and the entry fences the victim's line alone. C3 checks each request against the line of the request ahead and any entry that request allocated.
-     - Bench run ``test=evict``: back-to-back and one-apart requests to a line whose first request evicts. Pipeline model.
+     - Bench run ``test=conflict``: back-to-back and one-apart requests to a line whose first request evicts. Pipeline model.
    * - R2
      - high
      - Every eviction cost an ingress bubble and a BISnp round trip. Random caching reads over 1,100 lines reach at most 0.93 decisions a cycle, and a sweep over 2 MB at most 0.35 with a 40-cycle round trip.
@@ -30,7 +36,7 @@ in the bench. It is not fixed, and its obligation on the crossbar stands in the 
      - high
      - A dirty victim's write-back matches its own entry and queues behind it. The host sends BIRsp only after the write-back completes, so the port hangs. With 16 live entries ``lrx_ready`` is low and no write-back can enter at all.
      - Write-backs never wait, and ``lrx_ready`` reserves no entry. A request that finds no entry waits undecided and is replayed from the queue head.
-     - Message model with the host sending BIRsp after the write-back's completion. Bench run ``test=evict``: 16 dirty evictions outstanding.
+     - Message model with the host sending BIRsp after the write-back's completion. Bench run ``test=conflict``: 16 dirty evictions outstanding.
    * - R4
      - high
      - BIConflict for V matches V's live entry and queues behind it, while the entry waits for a BIRsp that waits for the BIConflictAck.
@@ -45,7 +51,7 @@ in the bench. It is not fixed, and its obligation on the crossbar stands in the 
      - high
      - An entry retires in the cycle a new request matches it in C2. The request is tied to the retired entry, the entry is reused for another line, and a later write to the first line passes the request.
      - Each entry counts its requests from the C2 match until they leave the queue, and retires only at zero.
-     - Pipeline model. Bench run ``test=evict``: requests from four cycles before to two after the cycle the entry completes.
+     - Pipeline model. Bench run ``test=conflict``: requests from four cycles before to two after the cycle the entry completes.
    * - R7
      - high
      - A fabric-manager write lands in C3 after requests in C1 and C2 have read the old decoders and owner. Those requests, and queued ones, leave for the old device or owner.
@@ -85,11 +91,11 @@ in the bench. It is not fixed, and its obligation on the crossbar stands in the 
      - high
      - Sixteen read misses evict sixteen lines that host 1 holds modified and take every entry. Each later request waits undecided, and about 64 cycles on the queue is full, before any snoop can return. ``lrx_ready`` falls, so the victims' write-backs cannot enter, the host never sends BIRsp, and the port hangs. Eight waiting partial writes fill the mask store with the same effect.
      - ``lrx_wb_ready`` admits MemWr and BIConflict with only a crossbar credit and a local response slot, and the link layer may present a write-back or BIConflict ahead of a stalled request.
-     - Bench runs ``test=evict`` (16 dirty evictions with a full queue) and ``test=partial`` (mask store full behind a modified victim). Message model.
+     - Bench runs ``test=conflict`` (16 dirty evictions with a full queue) and ``test=partial`` (mask store full behind a modified victim). Message model.
    * - S2
      - high
      - Host 1 reads nine lines 8 KB apart, starting with X, so the ninth evicts X while X's read is still at the device. The host answers the BISnp with BIConflict, and a BIConflictAck sent at once overtakes X's data. The host takes the snoop as older than its read, answers BIRspI, and then caches X with no tracker entry, so a later reassignment never invalidates it.
-     - BIConflictAck waits until every crossbar request issued before the BIConflict reached C4 has had its response sent on ``ltx_``. The crossbar returns this port's responses in request order, so a count of issued and answered requests is enough.
+     - BIConflictAck waits until every crossbar request issued before the BIConflict reached C4 has had its response sent on ``ltx_``. Release 1.0 counted issued and answered requests and relied on the crossbar's request order (row T1). Release 1.2 drains the port instead (specification, section BIConflictAck fence).
      - Bench run ``test=conflict``. Message model.
    * - S3
      - high
@@ -118,13 +124,17 @@ in the bench. It is not fixed, and its obligation on the crossbar stands in the 
        from device 3, which answers first. The fence counts responses, not tags, so Y's MemData
        releases the BIConflictAck, which leaves ahead of X's MemData. The host takes the snoop as older
        than its read, as in S2, and caches X with no tracker entry.
-     - None before release 1.0. The crossbar must return this port's responses in request order, which
-       costs it a reorder buffer per port, and the integration notes state this obligation. A fence
-       that records the tags outstanding at the BIConflict's C4 and waits for them does not depend on
-       the crossbar's order. It is a functional change left for a release after 1.0.
-     - Bench run ``test=reorder``, outside sign-off's runs, is expected to fail: the BIConflictAck
-       leaves one cycle after Y's MemData and 179 cycles ahead of X's, and the ordering check reports
-       it. It is a known limitation, not a passing test.
+     - The drain fence of the specification, section BIConflictAck fence, replaces the count. A
+       BIConflictAck leaves only in a cycle in which as many crossbar responses have been sent on
+       ``ltx_`` as crossbar requests were issued in C4, and while it waits the fence hold stops new
+       requests and queue drains. Each response answers one request, so the counts come level only
+       once every earlier request is answered, in whatever order the crossbar returns them. No order
+       obligation on the crossbar remains.
+     - Bench run ``test=reorder``, a passing sign-off run. The BIConflictAck must leave after the
+       MemData of the earlier read to device 1, both when the later read to device 3 transfers right
+       behind the BIConflict and when it is presented while the acknowledgement waits, and the
+       ordering check passes. The run also holds the directed cases of rows F1 to F7. Message model
+       with a crossbar that answers in any order (finding M6).
 
    * - P1
      - medium
@@ -145,7 +155,161 @@ in the bench. It is not fixed, and its obligation on the crossbar stands in the 
      - medium
      - ``ltx_credit`` is held back while responses queue. A stage that could wait on a credit would have to stall, and one that loaded without a credit would send a ninth response on 8 credits.
      - None needed. A send takes its credit as the stage loads, so the stage never holds a response without one and never waits.
-     - Bench run ``test=reset`` (exactly 8 ``ltx_`` transfers with every return held), runs ``test=isolation`` and ``test=mixed`` with 20% to 60% of the returns held, the host's check of every transfer against its credits, and the reference model's order check. ``test=reset`` also checks an uncontended local response at the stated latency.
+     - Bench run ``test=reset`` (exactly 8 ``ltx_`` transfers with every return held), runs ``test=isolation`` and ``test=models`` with 20% to 60% of the returns held, the host's check of every transfer against its credits, and the reference model's order check. ``test=reset`` also checks an uncontended local response at the stated latency.
+   * - F1
+     - low
+     - A BIConflict reaches C4 with no crossbar request outstanding. A fence that waited for a
+       response event would never release it, and a hold with nothing to drain would close the port
+       for good. The acknowledgement could also leave later than the local latency that the
+       Greywacke-PSP interface states.
+     - None needed. The counts are level in the push cycle, so the readiness registered in that cycle
+       is set and the BIConflictAck is sent in the next one. It is on ``ltx_`` in the seventh cycle
+       after its transfer, like any local response. The hold is on only while the acknowledgement
+       waits, so both readies are low for one cycle.
+     - Bench run ``test=reorder``, with a BIConflict alone and one that transfers in the cycle after a
+       poisoned request, both with nothing outstanding. It checks the seven-cycle latency and that
+       ``lrx_ready`` is low for at most one cycle.
+   * - F2
+     - medium
+     - In the cycle in which the BIConflict reaches C4, the last outstanding response is sent on
+       ``ltx_``, or another response arrives on ``xrs_``, and the read just ahead left C4 one cycle
+       earlier. A fence that counted arrivals on ``xrs_`` would let the acknowledgement pass a
+       response still in the receive buffer. A fence that took the counts from before the push cycle
+       would miss the read just ahead, which may be the very read that the BIConflict is about.
+     - None needed in the mechanism. In the push cycle ``issued`` already holds the read that left C4
+       the cycle before, and C4 carries the BIConflict, so no request issues in that cycle. ``sent``
+       counts sends on ``ltx_``, never arrivals. A response sent in the push cycle enters the next
+       value of ``sent``, so the acknowledgement can follow it in the next cycle. A response that
+       arrives in the push cycle is still outstanding and leaves first.
+     - Bench run ``test=reorder``. The crossbar places a response in each of the cycles from two before
+       to two after the BIConflict reaches C4, and the read directly ahead of the BIConflict is
+       answered last. Every BIConflictAck must follow on ``ltx_`` the response to every request
+       issued before its BIConflict reached C4.
+   * - F3
+     - medium
+     - Two BIConflicts are in flight at once, the second in C0 to C3 when the first reaches C4, with a
+       read to a slow device between them. The hold could drop when the first acknowledgement leaves
+       while the second still waits, or the second could leave before the read between them is
+       answered.
+     - The counts are shared, and each acknowledgement needs them level in its own send cycle. The read
+       between the two is counted once it leaves C4, so the second waits for it. The count of waiting
+       acknowledgements stays above zero from the first push until the last send, so the hold stays on
+       and nothing new is issued. At most six can wait at once (the first and the five slots admitted
+       before the hold reaches the readies), and never more than the eight local response slots that
+       ``lrx_wb_ready`` reserves, so the count needs 4 bits.
+     - Bench run ``test=reorder``, with BIConflict A, a read to a slow device and BIConflict B back to
+       back behind an earlier slow read. It checks that A follows the earlier read, that B follows
+       both reads, that A leaves before B, and that both readies stay low from A's push until B has
+       left.
+   * - F4
+     - medium
+     - Outstanding requests reach 1,000 with no BIConflict, or acknowledgements and poisoned responses
+       fill the local response slots. Past 1,023 outstanding the 10-bit counts would come level with
+       every request unanswered, and a full local store would lose a response.
+     - The hold rises at 1,000 outstanding and lets through at most the 6 requests already admitted,
+       so no more than 1,006 are outstanding and the counts never wrap past each other. The crossbar's
+       responses end this hold without any action of the host. Local slots are reserved at admission,
+       one for each request in flight plus one, so acknowledgements cannot overflow the eight slots. A
+       BIConflict that meets either bound waits in the link layer, as at any low ready.
+     - Bench run ``test=reorder``, with a crossbar that holds every response until the port stops
+       issuing and then returns them in random order. It checks that issue stops with at most 1,006
+       requests outstanding, that both readies fall and rise again as the responses drain, and that a
+       BIConflict presented at the bound follows every earlier response. A second case fills the
+       local slots with poisoned requests behind a waiting acknowledgement.
+   * - F5
+     - medium
+     - A core reset acts while a BIConflictAck waits and reads are outstanding. If the waiting count,
+       ``issued``, ``sent`` or the registered readiness survived the reset, the first BIConflict after
+       the clear would leave early or never, and the hold could keep the readies low after the clear.
+       A response from before the reset that the crossbar delivered after ``xrq_up`` rises would put
+       ``sent`` one ahead of ``issued``. That reads as 1,023 outstanding, so the hold rises and never
+       falls, and the port takes no request until the next core reset.
+     - The reset clears the local responses, the waiting count, the registered readiness, ``issued``
+       and ``sent`` in the same cycle, and the acknowledgement is lost with everything else in flight,
+       as the Greywacke-PSP interface states in section Resets. The crossbar must drop its responses
+       in flight when ``xrq_up`` falls. To keep one stray response from closing the port, ``sent``
+       does not count a response sent while the counts are level. A real response always finds its
+       request outstanding, so this changes nothing in correct operation.
+     - Bench run ``test=reorder``, with a core reset while an acknowledgement waits on reads to a slow
+       device, then a read and a BIConflict after the clear. It checks that nothing from before the
+       reset leaves on ``ltx_``, that both readies rise with ``ltx_up``, and that the new
+       acknowledgement follows the new read's MemData. A crossbar that delivers one stale response
+       after ``xrq_up`` rises must not stop the port.
+   * - F6
+     - medium
+     - Fabric-manager packets and poisoned responses interleave with a waiting BIConflictAck. A packet
+       counted as a response would release the acknowledgement one response early. The packet's
+       acknowledgement on ``xrq_``, counted as a request, would never be answered, so the counts would
+       never come level. An acknowledgement that held ``ltx_`` while waiting would block the responses
+       that it waits for. A hold added to ``blocked`` would stop the walk and the packets.
+     - ``sent`` counts only crossbar responses sent on ``ltx_``, and a packet leaves the receive buffer
+       without a send. ``issued`` counts only slots with the crossbar outcome. The registered readiness
+       of a waiting acknowledgement is low, so crossbar responses take every ``ltx_`` cycle. Poisoned
+       responses keep their order in the local store, so one ahead of the acknowledgement leaves
+       first and one behind it waits for the drain. The hold masks only the queue head's request.
+       Packets and walk steps still need ``room``, so they wait while the local store holds more than
+       five responses, until the drain ends.
+     - Bench run ``test=reorder``, with a decoder write and an ownership write with a walk arriving
+       between the outstanding reads' responses while an acknowledgement waits, and poisoned requests
+       before and after the BIConflict. It checks that the packet is acknowledged and the walk sends
+       its BISnps during the hold, and that the BIConflictAck follows every earlier crossbar response
+       and the poisoned responses ahead of it.
+   * - F7
+     - low
+     - A host reuses a tag in the cycle after its response left on ``ltx_``, while a BIConflictAck
+       waits. A fence that tracked tags would take the new request for the answered one, and would
+       either release the acknowledgement on the new request's response or wait on a tag that is
+       already answered.
+     - None needed. The drain holds no tags. A request with a reused tag either waits for the hold to
+       end or, when it was admitted before the hold rose, counts as one more request, which can only
+       delay the acknowledgement.
+     - Bench run ``test=reorder``, with an acknowledgement waiting on reads to two devices and the host
+       reusing the tag of the first answered read in the next cycle. It checks that each request is
+       answered once with its own data, and that the acknowledgement follows every earlier response.
+   * - F8
+     - medium
+     - While the hold keeps ``lrx_ready`` and ``lrx_wb_ready`` low, the host cannot send a write-back or
+       a BIConflict, and an entry that waits for the host's BIRsp cannot complete. If the drain needed
+       anything from the host, the port would hang as in rows R3 and S1.
+     - None needed in the mechanism. The drain waits only for crossbar requests already issued, which
+       pooled devices answer without any host. A request that waits on a snoop sits in the queue and
+       is never counted. Two conditions keep this true. ``bir_ready`` stays high during the hold, so
+       the hold must not enter ``open_write_back``, which drives ``bir_ready``. The link layer returns
+       ``ltx_`` credits without waiting for ``lrx_``, as CXL requires of a response channel. A hold
+       never stops ``xrs_`` or ``ltx_``, so the holds of several ports cannot wait on each other
+       through the crossbar.
+     - Bench run ``test=conflict``, with the host holding its write-backs and BIRsps until each
+       BIConflictAck, a 40-cycle crossbar and part of the ``ltx_credit`` returns held. It checks that
+       ``bir_ready`` stays high during every hold and that every round completes.
+   * - F9
+     - medium
+     - The response path registers the local head's readiness one cycle ahead, and the data gate
+       enable and the zero choice are registered from the same next value. If the level check were
+       applied late to the send instead of inside that register, a crossbar MemData sent in place of a
+       waiting acknowledgement would be zeroed, or would not load the stage, and would leave with the
+       wrong data.
+     - The level check goes into the registered readiness. Its next value needs a next head and, for an
+       acknowledgement, ``issued`` plus this cycle's C4 issue equal to ``sent`` plus this cycle's
+       counted crossbar send. The send, the stage gate and the zero choice keep using that one
+       register. The fence field of each local response and its gap adders are removed. A level
+       compare from any cycle on or after the push is safe, since the responses already sent answer
+       distinct requests issued before them, so the exact next value only saves a cycle.
+     - Bench run ``test=scatter``, which checks every MemData against the reference model's data and
+       every BIConflictAck against the responses before it, with acknowledgements and crossbar
+       responses contending for ``ltx_`` at each BIConflict.
+   * - F10
+     - medium
+     - Each BIConflict that finds requests outstanding closes the port for the slowest outstanding
+       round trip L plus about 8 cycles. With one BIConflict in 200 requests, ``test=scatter`` can reach
+       at most about 200 / (208 + L) decisions a cycle, so its bar of 0.5 cannot be met for L above
+       about 192 cycles. The specification gives no latency range for the run, and it weighs the
+       mechanisms at latencies of hundreds of cycles.
+     - The specification states the latency range of the run's crossbar and derives the bar from it,
+       together with the run's own rate without BIConflicts. A slowest latency of 120 cycles, for
+       example, bounds the run at about 0.61 decisions a cycle.
+     - Bench run ``test=scatter``, which prints decisions a cycle, GB/s, the number of BIConflicts, the
+       slowest latency in its window and the cycles with the hold on, and fails below the derived
+       bar.
 
 The models are the message model and the pipeline model of the specification, section Protocol
 models.

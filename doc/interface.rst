@@ -103,6 +103,9 @@ Both ready signals are registered and never depend on ``lrx_valid`` in the same 
 * Both are low during a core reset and the tracker clear after it, during an MBIST run and the
   tracker clear after it, and for single cycles that the block keeps free for its own work (queue
   drain, replay of a waiting request, a fabric-manager packet and the reassignment walk).
+* Both are low while a BIConflictAck waits for the crossbar requests outstanding ahead of it, and
+  while 1,000 crossbar requests are outstanding (section Requests to a line with a live entry). They
+  rise again without any action of the host.
 * Between an MBIST start and the start of the run, ``lrx_ready`` is low and ``lrx_wb_ready``
   keeps its own condition (section MBIST).
 
@@ -389,8 +392,11 @@ The block decides each request three cycles after its ingress register, in arriv
 
 * BIConflict never waits. Its BIConflictAck is sent on ``ltx_`` after the responses to every
   crossbar request that had left for the crossbar, straight from the issue stage (C4) or from the
-  queue, before the BIConflict reached C4. Requests still waiting in the queue at that point are not
-  included.
+  queue, before the BIConflict reached C4, in whatever order the crossbar returns them. Requests
+  still waiting in the queue at that point are not included. While the BIConflictAck waits, the block
+  issues no new crossbar request and takes no request on ``lrx_``, and it sends the acknowledgement
+  once no crossbar request is outstanding. A BIConflict that finds nothing outstanding is answered at
+  the latency of any local response.
 * MemWr never waits. It goes to the crossbar at once, even when its line has a live entry, and its
   tracker update is applied at decision time.
 * A MemRd or MemWrPtl whose line has a live entry takes its tracker update at decision time and
@@ -624,9 +630,12 @@ functional ports, traffic  unchanged
 Ordering
 --------
 
-The crossbar must return the responses to this port's requests in the order in which the requests
-left on ``xrq_``. Fabric-manager packets may come at any point between them. The BIConflictAck rule
-relies on this order.
+The crossbar may return the responses to this port's requests in any order, and fabric-manager
+packets may come at any point between them. The block forwards crossbar responses on ``ltx_`` in the
+order in which they arrive on ``xrs_``, and the BIConflictAck rule of section Requests to a line with
+a live entry holds for any response order. The host's tags need not be unique for it. The crossbar
+sends exactly one response for each request, and none for a request from before ``xrq_up`` last
+fell.
 
 Latency
 ~~~~~~~
@@ -691,9 +700,14 @@ The table gives the outcome wherever two events can meet on one address or resou
    * - Eviction of a line that the host is still requesting
      - The BISnp may reach the host before its response. The host answers with BIConflict, whose
        BIConflictAck follows the responses to every crossbar request issued before it.
+   * - BIConflict while crossbar requests are outstanding, answered out of order
+     - ``lrx_ready`` and ``lrx_wb_ready`` fall and the queue issues nothing until every outstanding
+       request has its response on ``ltx_``. Then the BIConflictAck leaves and both readies return.
+       Responses, BISnps and BIRsps carry on meanwhile.
    * - Write-back (MemWr) or BIConflict crossing a BISnp to its line
-     - Both are accepted under ``lrx_wb_ready`` even while ``lrx_ready`` is low. The MemWr goes to
-       the crossbar and is completed with Cmp, and the entry completes when the BIRsp arrives.
+     - Both are accepted under ``lrx_wb_ready`` even while ``lrx_ready`` is low, except while a
+       BIConflictAck waits. The MemWr goes to the crossbar and is completed with Cmp, and the entry
+       completes when the BIRsp arrives.
    * - BIRsp for an entry that has retired
      - Dropped.
    * - Decoder write against traffic to its window

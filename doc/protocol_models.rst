@@ -21,11 +21,15 @@ Message model
 The message model (``model/messages.m``) contains:
 
 * two hosts, each with a cache state per line (I, E or M), a link buffer of two messages towards the
-  port, outstanding requests, a write-back flag per line and a snoop state per back-invalidate entry,
+  port, outstanding requests, a count of write-backs in flight per line and a snoop state per
+  back-invalidate entry,
 * two lines of one granule in one tracker set,
 * the tracker, two back-invalidate entries with their holder masks and counts, and a queue of two
   requests, decided or undecided,
-* the crossbar and devices as one in-order step, and a response buffer of two towards the hosts,
+* devices that act on each request as it is issued, and a crossbar that holds up to two issued
+  requests and returns their responses in any order,
+* a buffer of two local responses (poisoned requests and BIConflictAck) towards the hosts, and the
+  BIConflictAck fence with its hold,
 * a fabric manager that reassigns the granule, with the leaving state, the walk, the drain of the
   entries and the acknowledgement.
 
@@ -38,9 +42,26 @@ drop clean lines silently and write dirty lines back. At most two requests are o
 hosts, and write-backs are not counted against that limit. A host that does not own the granule only
 tries exclusive reads. On a BISnp, a host with an outstanding request to the line sends BIConflict
 and waits for BIConflictAck. It then invalidates its copy, writes it back if dirty, and sends BIRspI
-only after the write-back has completed. The link may put a MemWr or BIConflict ahead of a request
-that is stalled for ``lrx_ready``. The port admits a MemRd or MemWrPtl only with a free queue slot
-and a response slot, and a MemWr or BIConflict with a response slot alone.
+only after the write-back has completed. Since responses pass each other, a host may read a line
+again and write it back while its earlier write-back of the line is still in flight, so the host
+counts its write-backs. The link may put a MemWr or BIConflict ahead of a request that is stalled for
+``lrx_ready``. The port admits a MemRd or MemWrPtl only with a free queue slot, a local response slot
+and room at the crossbar, and a MemWr or BIConflict with a local response slot and room at the
+crossbar.
+
+Any outstanding request may be answered next. A crossbar response reaches the host in the step in
+which the crossbar returns it, since the hardware forwards crossbar responses in arrival order and
+so adds no reordering of its own. A BIConflict that finds no crossbar request outstanding is
+acknowledged at once. Otherwise its BIConflictAck is held, and while it is held the port admits
+nothing from either host and the queue neither releases nor replays its head. BISnps, BIRsps, the
+walk and crossbar responses carry on. The acknowledgement joins the local responses as soon as no
+crossbar request is outstanding, which is the level of the issued and sent counts in the
+specification, section BIConflictAck fence.
+
+The switch ``DRAIN_FENCE`` selects the fence and is true by default. Set to false, it gives the
+count fence of release 1.1 instead. Each held acknowledgement then waits for as many crossbar
+responses as requests were outstanding when its BIConflict was admitted, any response counts, and
+nothing is held. This variant exists only for finding M6.
 
 The model checks:
 
@@ -59,7 +80,10 @@ The model checks:
        never passes an earlier queued request to its line.
    * - Order
      - Requests to one line reach the devices in arrival order, except that a MemWr may pass an
-       earlier MemRd or MemWrPtl that waits in the queue (finding M5).
+       earlier MemRd or MemWrPtl that waits in the queue (finding M5). A BIConflictAck reaches its
+       host only after the response to every crossbar request that was outstanding when its
+       BIConflict was admitted. Those requests are marked at the admission, and the host checks that
+       none of them is still at the crossbar when it takes the acknowledgement.
    * - Messages
      - A completion, BIConflictAck or BIRsp that the receiver does not expect is an error, and so is
        a BISnp for a tag that the host still answers.
@@ -69,10 +93,20 @@ The model checks:
        stuttering``), so every request, snoop and reassignment must complete.
 
 The model leaves out the decoders and decoder writes, shared reads, MemWr with meta S or A, a
-granule without an owner, credits other than the queue and response slots, and the sets that the
-walk reads in other cycles. Local responses share one buffer with crossbar responses, which orders
-them more strictly than the hardware does. The walk allocates a second entry for a line that already
+granule without an owner, credits other than the queue, local response and crossbar slots, and the
+sets that the walk reads in other cycles. The walk allocates a second entry for a line that already
 has a live entry, where the hardware invalidates the way without one. This only adds snoops.
+
+The crossbar reorders responses but not requests. Requests to one line take effect at their device
+in issue order. At most two requests are outstanding at the crossbar, and a third waits for room.
+Admission is one step, so the requests that the hardware still has in C0 to C3 when the hold rises
+are not modelled. They are issued after the BIConflict and can only delay its acknowledgement. The
+hold for 1,000 outstanding requests, the reset of the counts and stray responses are left to the
+testbench. The model checks the fence for order but not for progress under load. Its deadlock check
+first stops new work, after which every outstanding request drains. A copy of the model without the
+hold, with the level check alone, also passes (9,060,554 states). That the hold keeps a stream of
+new requests from starving a waiting acknowledgement therefore rests on the argument in the
+specification and on the testbench.
 
 Pipeline model
 --------------
@@ -137,18 +171,20 @@ Runs
      - Verifier time
      - Result
    * - Messages
-     - 2,140,550
-     - 7,759,774
-     - 40 s
+     - 7,373,998
+     - 32,457,585
+     - 115 s
      - no error
    * - Pipeline
      - 1,056,289
      - 7,301,696
-     - 162 s
+     - 103 s
      - no error
 
-Both ran on two threads. ``make -C model`` took 3 minutes 46 seconds with generation and compilation,
-and ``make -C model findings`` takes about 2.5 minutes.
+The figures come from the run of ``make model`` for release 1.2, on two threads bound to two cores.
+It took 3 minutes 57 seconds with generation and compilation. With the in-order crossbar of release
+1.1 the message model had 2,140,550 states. It has more now because responses wait at the crossbar
+and may return in either order. ``make -C model findings`` takes about 1.5 minutes.
 
 Findings
 --------
@@ -173,11 +209,13 @@ lines, and E is an entry.
        and BIConflict without a queue slot.
    * - M2
      - ``ACK_AFTER_READ_DATA``
-     - Ownership. H reads L1 with meta A and its MemData waits in the response buffer. A reassignment
-       walk snoops L1 into E. H sends BIConflict, and its BIConflictAck is sent ahead of the MemData.
-       H concludes that the snoop came before its read, answers BIRspI, and E retires. The MemData
-       then arrives and H caches L1, which neither the tracker nor an entry lists. Kept:
-       BIConflictAck follows the responses of every crossbar request issued before the BIConflict.
+     - Order ("BIConflictAck ahead of the response to an earlier request"). H reads L0 with meta A,
+       and the read is still at the crossbar when a reassignment walk snoops L0 into E. H sends
+       BIConflict, which is acknowledged at once, so the BIConflictAck reaches H ahead of the MemData.
+       H would conclude that the snoop came before its read and answer BIRspI, E would retire, and
+       the MemData would then leave L0 cached by H with neither the tracker nor an entry listing it.
+       Kept: BIConflictAck follows the responses of every crossbar request issued before the
+       BIConflict.
    * - M3
      - ``LEAVING_ACCEPTS_WRITEBACK``
      - Data. H holds L0 dirty when the ownership write marks the granule leaving. H writes L0 back,
@@ -199,6 +237,16 @@ lines, and E is an entry.
        free. A MemWr must not wait behind a snoop that may need its data, and the link may already
        put a MemWr ahead of a stalled request. The read returns the MemWr's data. The specification
        states this outcome, and a host that needs the order waits for the read's completion.
+   * - M6
+     - ``DRAIN_FENCE``
+     - Order ("BIConflictAck ahead of the response to an earlier request"). The count fence of
+       release 1.1 with responses out of order. H reads L0 with meta A, and a reassignment walk snoops
+       L0 into E while the read is at the crossbar. H sends BIConflict, whose acknowledgement is held
+       for one response. H then writes L1 with MemWr, which the old owner of a leaving granule may
+       still do. The crossbar returns the MemWr's Cmp first, the count reaches zero and the
+       BIConflictAck reaches H ahead of the MemData for L0. Change: the drain fence of the
+       specification, section BIConflictAck fence. The acknowledgement waits until no crossbar request
+       is outstanding, and the port admits nothing and issues nothing from the queue while it waits.
    * - P1
      - ``FORWARD_C3_UPDATE``
      - Holders. MemRd L1 and MemRd L0 enter back to back into an empty set. L0 reads the set in C1
@@ -227,7 +275,8 @@ Findings M1 to M3 reproduce the second review's cases 1 to 3. The fourth of thos
 ownership change during a walk, cannot arise in the model because the manager sends its next packet
 only after the acknowledgement, and that acknowledgement follows the walk and every BIRsp. The
 ownership check then shows that the old owner holds nothing once the new owner is written. The case
-of a packet that arrives while one is outstanding is left to the testbench.
+of a packet that arrives while one is outstanding is left to the testbench. Finding M6 reproduces
+row T1 of the Greywacke-PSP design review.
 
 Testbench runs
 --------------
@@ -257,6 +306,10 @@ Each counterexample becomes one testbench run:
    * - M5
      - Queue a MemRd behind an entry of its line, then send a MemWr to the same line. The MemWr must
        leave on ``xrq_`` first, and the read must return its data.
+   * - M6
+     - ``test=reorder``. Snoop a line while the host's read of it waits at a slow device, answer with
+       BIConflict, and let a later request to a fast device be answered first. The BIConflictAck must
+       follow the read's MemData on ``ltx_``.
    * - P1
      - Send exclusive reads of two lines of one set back to back into an empty set, then evict both.
        Both lines must be snooped.

@@ -256,10 +256,9 @@ In C3, a request that is not poisoned is decided as follows.
 
 #. BIConflict never waits and changes nothing. It goes to the response path, which sends
    BIConflictAck once every crossbar request that had been issued when the BIConflict reached C4 has
-   had its response sent on ``ltx_``. The crossbar returns this port's responses in request order
-   and the block forwards them in that order, so a count of issued requests is a sufficient fence.
-   Requests waiting in the queue are not counted, because they would wait on a snoop that the host
-   answers only after the acknowledgement.
+   had its response sent on ``ltx_``, in whatever order the crossbar returns them (section
+   BIConflictAck fence). Requests waiting in the queue are not covered, because they would wait on a
+   snoop that the host answers only after the acknowledgement.
 #. A MemWr never waits. It is not tied to a live entry of its line. It takes the tracker update for
    its meta and goes straight to the crossbar. It never needs a victim: a MemWr with meta S or A that
    misses in a full set installs nothing. A MemWr to a leaving granule never installs a line, so no
@@ -336,7 +335,90 @@ Admission
 local response slot and a byte-mask slot. The mask slot counts only the partial writes in flight,
 plus one for the next request. ``lrx_wb_ready`` requires only an ``xrq_`` credit and a local
 response slot for every request in flight plus one. Neither waits for a free entry, so a write-back
-or BIConflict can always enter while a snoop is pending.
+or BIConflict can always enter while a snoop is pending. Both are low while the fence hold is on
+(section BIConflictAck fence), which ends without any action of the host.
+
+BIConflictAck fence
+~~~~~~~~~~~~~~~~~~~
+
+The fence drains the port instead of tracking requests. The response path counts the crossbar
+requests issued in C4 and the crossbar responses sent on ``ltx_``, and a BIConflictAck may leave only
+in a cycle in which both counts are equal, that is, with no crossbar request outstanding. While a
+BIConflictAck waits in the local responses, the fence hold is on: ``lrx_ready`` and
+``lrx_wb_ready`` are low and the queue head enters no slot, so after the requests already in C0 to
+C3 have passed C4, no crossbar request is issued until the acknowledgement has left. Every request
+issued before the BIConflict reached C4 is then answered before the count can come level, whatever
+the order of the responses, since a response answers exactly one request.
+
+The hold also rises while 1,000 crossbar requests are outstanding, so that the 10-bit counts never
+wrap past each other. The requests in C0 to C4 when it rises add at most 6, and the crossbar's
+responses bring the count down.
+
+A BIConflict with nothing outstanding is answered at once, at the latency of any local response. A
+BIConflict that finds requests outstanding closes the port until the last of them is answered, so its
+cost is one round trip of the slowest outstanding request, plus the 5 cycles from C0 to C4. A second
+BIConflict in C0 to C3 while the first waits joins the same drain, and the local responses hold at
+most 8. Fabric-manager packets and poisoned requests are not crossbar requests and do not count.
+Neither does the fabric-manager acknowledgement on ``xrq_``, which has no response. The reassignment
+walk and fabric-manager packets keep their slots while the hold is on, as long as the local responses
+have room for the slots in flight, the same condition as at any other time.
+
+The count of sent responses counts only a response that finds a request outstanding. The crossbar
+sends one response for each request and none for a request from before a core reset, so this changes
+nothing in correct operation. A stray response is still forwarded, but it cannot make the counts read
+1,023 outstanding and hold the port until the next reset.
+
+The fence puts no obligation on the crossbar's order or on the host's tags. The mechanisms below
+were weighed for one port with 16 devices behind the crossbar, latencies of hundreds of cycles and
+full-rate traffic.
+
+===================================  ======================  ======================  ===================
+Mechanism                            State in flops          Throughput              Obligation kept
+===================================  ======================  ======================  ===================
+Count of issued against sent         one 10-bit count        full                    the crossbar
+requests (release 1.1)                                                               returns the port's
+                                                                                     responses in order
+Outstanding requests by host tag,    about 8,000 for 256     full up to 256          host tags unique
+a mask of them for each waiting      requests: 16-bit tags,  outstanding, then held  among a host's
+acknowledgement                      valid bits and 8 masks                          outstanding
+                                                                                     requests
+Count for each device, a snapshot    16 sent counts and 8    full                    each device
+for each waiting acknowledgement     snapshots of 16                                 answers the port
+                                     counts, about 1,600                             in request order
+Drain: hold issue until nothing is   a 4-bit count of        one round trip lost     none
+outstanding (chosen)                 waiting                 for each BIConflict
+                                     acknowledgements                                that finds
+                                                                                     requests
+                                                                                     outstanding
+===================================  ======================  ======================  ===================
+
+The drain is chosen because it removes the order obligation without adding one, and costs a few
+dozen cells where tag tracking costs a content-addressed table on the response path that bounds the
+requests in flight. Its price is paid only when the host sends BIConflict, which it does when a snoop
+crosses its own outstanding request to the snooped line. BIConflict is rare in normal traffic: the
+bench's full-rate read run, which evicts continually, has none.
+
+The random workload run with BIConflicts (``test=scatter``) sets the bar for the price. Its crossbar
+gives each of the 16 devices a base latency from 24 to 204 cycles, in steps of 12, and adds up to half
+of the base again at random to each response, so the slowest response takes about 306 cycles and
+responses leave out of order throughout. The host sends one BIConflict in about 180 requests, most of
+them spurious, as a stress. A BIConflict then costs at most about 306 + 8 cycles, so the port makes at
+least about 180 / (180 + 314) = 0.36 request decisions a cycle. The bars are:
+
+==========================================  =========  =============================================
+Figure of ``test=scatter``, over its        Bar        Reason
+20,000-cycle window
+==========================================  =========  =============================================
+``scatter_decisions_per_cycle``             0.35       the bound above, rounded down
+``scatter_write_gbps``                      6.0 GB/s   the run's share of writes, about a quarter of
+                                                       the decisions, at 72 GB/s a decision a cycle
+``scatter_read_gbps``                       15.0 GB/s  the run's share of reads, about 60% of the
+                                                       decisions
+==========================================  =========  =============================================
+
+The run prints its BIConflicts, the responses out of order and the cycles in which an
+acknowledgement waited, and fails if the window holds no BIConflict or no response out of order.
+The full-rate runs without BIConflicts keep their bars of one decision and 72 GB/s a cycle.
 
 Reassignment
 ~~~~~~~~~~~~

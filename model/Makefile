@@ -9,7 +9,8 @@ CFLAGS := -O2 -mcx16
 
 # Switch and value that bring back a rule each finding removed
 MESSAGES_SWITCHES := WB_READY_PATH:false ACK_AFTER_READ_DATA:false \
-  LEAVING_ACCEPTS_WRITEBACK:false LEAVING_ACCEPTS_CONFLICT:false STRICT_WRITE_ORDER:true
+  LEAVING_ACCEPTS_WRITEBACK:false LEAVING_ACCEPTS_CONFLICT:false STRICT_WRITE_ORDER:true \
+  DRAIN_FENCE:false
 PIPELINE_SWITCHES := FORWARD_C3_UPDATE:false CHECK_REQUEST_AHEAD:false \
   COUNT_FROM_C2:false VICTIM_HAS_NO_ENTRY:false STRICT_WRITE_ORDER:true
 

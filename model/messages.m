@@ -8,6 +8,8 @@ const
   SLOT_COUNT : 2;
   LINK_DEPTH : 2;
   RESPONSE_DEPTH : 2;
+  CROSSBAR_DEPTH : 2;
+  HELD_DEPTH : 2;
 
   -- Rule switches. The values here are the specification's rules. Each one
   -- flipped brings back the rule that a finding of the protocol models removed.
@@ -16,6 +18,7 @@ const
   LEAVING_ACCEPTS_WRITEBACK : true;
   LEAVING_ACCEPTS_CONFLICT : true;
   STRICT_WRITE_ORDER : false;
+  DRAIN_FENCE : true;
 
 type
   Host : scalarset(2);
@@ -32,6 +35,11 @@ type
   LinkCount : 0..LINK_DEPTH;
   ResponseIndex : 0..RESPONSE_DEPTH - 1;
   ResponseCount : 0..RESPONSE_DEPTH;
+  CrossbarIndex : 0..CROSSBAR_DEPTH - 1;
+  CrossbarCount : 0..CROSSBAR_DEPTH;
+  HeldIndex : 0..HELD_DEPTH - 1;
+  HeldCount : 0..HELD_DEPTH;
+  WritebackCount : 0..LINK_DEPTH + CROSSBAR_DEPTH + RESPONSE_DEPTH;
 
   Opcode : enum { MemRd, MemWr, MemWrPtl, BIConflict };
   Meta : enum { MetaI, MetaS, MetaA };
@@ -61,6 +69,9 @@ type
     slot : SlotIndex;
     snoop : EntryIndex;
     poison : boolean;
+    -- Crossbar responses only. Set while the BIConflictAck for that host
+    -- and entry must still follow this response.
+    earlier : array [Host] of array [EntryIndex] of boolean;
   end;
 
   TrackerWay : record
@@ -96,12 +107,24 @@ var
   entry : array [EntryIndex] of BackInvalidate;
   queue : array [QueueIndex] of Request;
   queueCount : QueueCount;
+  -- Local responses, poisoned or BIConflictAck
   response : array [ResponseIndex] of Response;
   responseCount : ResponseCount;
 
+  -- Requests at the devices, in issue order, each with its response
+  crossbar : array [CrossbarIndex] of Response;
+  crossbarCount : CrossbarCount;
+
+  -- Acknowledgements held by the fence, with the count fence's remainder
+  held : array [HeldIndex] of Response;
+  heldRemaining : array [HeldIndex] of CrossbarCount;
+  heldCount : HeldCount;
+
   cache : array [Host] of array [Line] of CacheState;
   slot : array [Host] of array [SlotIndex] of HostSlot;
-  writing : array [Host] of array [Line] of boolean;
+  -- Responses may pass each other, so a host can have a second write-back
+  -- of a line in flight once it has read the line again
+  writing : array [Host] of array [Line] of WritebackCount;
   snoop : array [Host] of array [EntryIndex] of SnoopState;
   link : array [Host] of array [LinkIndex] of Request;
   linkCount : array [Host] of LinkCount;
@@ -292,19 +315,6 @@ begin
   responseCount := responseCount + 1;
 end;
 
--- Send a BIConflictAck ahead of every response still waiting
-procedure RespondFirst(a : Response);
-begin
-  assert responseCount < RESPONSE_DEPTH "response overflow";
-  for i : ResponseIndex do
-    if RESPONSE_DEPTH - 1 - i < responseCount then
-      response[RESPONSE_DEPTH - i] := response[RESPONSE_DEPTH - 1 - i];
-    end;
-  end;
-  response[0] := a;
-  responseCount := responseCount + 1;
-end;
-
 procedure Poison(r : Request);
 var answer : Response;
 begin
@@ -325,13 +335,23 @@ begin
   Respond(answer);
 end;
 
--- Crossbar and device, which serve requests in issue order
+-- Crossbar and devices
+
+-- A device acts on a request as it is issued, so requests to one line take
+-- effect in issue order. The crossbar may return the response at any later
+-- time, ahead of or behind the other outstanding responses.
 procedure Issue(r : Request);
 var answer : Response;
 begin
+  assert crossbarCount < CROSSBAR_DEPTH "crossbar overflow";
   answer.host := r.host;
   answer.poison := false;
   answer.writeback := r.writeback;
+  for h : Host do
+    for e : EntryIndex do
+      answer.earlier[h][e] := false;
+    end;
+  end;
   if r.writeback then
     answer.line := r.line;
   else
@@ -350,7 +370,81 @@ begin
   else
     answer.kind := RespCmp;
   end;
-  Respond(answer);
+  crossbar[crossbarCount] := answer;
+  crossbarCount := crossbarCount + 1;
+end;
+
+procedure PopCrossbar(x : CrossbarIndex);
+begin
+  for i : CrossbarIndex do
+    if i >= x & i < crossbarCount - 1 then
+      crossbar[i] := crossbar[i + 1];
+    end;
+  end;
+  undefine crossbar[crossbarCount - 1];
+  crossbarCount := crossbarCount - 1;
+end;
+
+-- BIConflictAck fence
+
+-- The drain fence holds new requests and queue issue while an
+-- acknowledgement waits. The count fence of release 1.1 holds nothing.
+function FenceHold() : boolean;
+begin
+  return DRAIN_FENCE & heldCount > 0;
+end;
+
+-- The drain fence waits until no crossbar request is outstanding. The count
+-- fence waits for as many crossbar responses as requests were outstanding
+-- when the BIConflict was admitted, counting any response.
+function FenceOpen() : boolean;
+begin
+  if DRAIN_FENCE then
+    return crossbarCount = 0;
+  end;
+  return heldRemaining[0] = 0;
+end;
+
+procedure Hold(a : Response);
+begin
+  assert heldCount < HELD_DEPTH "held acknowledgement overflow";
+  held[heldCount] := a;
+  if !DRAIN_FENCE then
+    heldRemaining[heldCount] := crossbarCount;
+  end;
+  heldCount := heldCount + 1;
+end;
+
+procedure PopHeld();
+begin
+  for i : HeldIndex do
+    if i < heldCount - 1 then
+      held[i] := held[i + 1];
+      if !DRAIN_FENCE then
+        heldRemaining[i] := heldRemaining[i + 1];
+      end;
+    end;
+  end;
+  undefine held[heldCount - 1];
+  undefine heldRemaining[heldCount - 1];
+  heldCount := heldCount - 1;
+end;
+
+-- Mark the requests outstanding when a BIConflict is admitted
+procedure MarkEarlier(h : Host; e : EntryIndex);
+begin
+  for x : CrossbarIndex do
+    if x < crossbarCount then
+      crossbar[x].earlier[h][e] := true;
+    end;
+  end;
+end;
+
+function EarlierOutstanding(h : Host; e : EntryIndex) : boolean;
+begin
+  return exists x : CrossbarIndex do
+    x < crossbarCount & crossbar[x].earlier[h][e]
+  end;
 end;
 
 -- Decision for MemRd and MemWrPtl
@@ -442,7 +536,7 @@ end;
 
 function WritebackOutstanding(h : Host; l : Line) : boolean;
 begin
-  return writing[h][l];
+  return writing[h][l] > 0;
 end;
 
 -- Two requests at most are outstanding over both hosts
@@ -470,7 +564,7 @@ end;
 procedure SendWriteback(h : Host; l : Line);
 var r : Request;
 begin
-  writing[h][l] := true;
+  writing[h][l] := writing[h][l] + 1;
   r.op := MemWr;
   r.host := h;
   r.line := l;
@@ -513,20 +607,26 @@ begin
   return r.op = MemWr | r.op = BIConflict;
 end;
 
+function Room() : boolean;
+begin
+  return responseCount < RESPONSE_DEPTH & crossbarCount < CROSSBAR_DEPTH
+       & heldCount < HELD_DEPTH;
+end;
+
 function ReadyAll() : boolean;
 begin
-  return queueCount < QUEUE_DEPTH & responseCount < RESPONSE_DEPTH;
+  return queueCount < QUEUE_DEPTH & Room();
 end;
 
 function ReadyWriteback() : boolean;
 begin
-  return WB_READY_PATH & responseCount < RESPONSE_DEPTH;
+  return WB_READY_PATH & Room();
 end;
 
 -- The link layer may move a write-back or BIConflict ahead of a stalled request
 function Admissible(h : Host; k : LinkIndex) : boolean;
 begin
-  if k >= linkCount[h] then
+  if k >= linkCount[h] | FenceHold() then
     return false;
   end;
   if k = 0 then
@@ -574,10 +674,13 @@ ruleset h : Host; k : LinkIndex; v : Way do
       answer.snoop := r.snoop;
       answer.poison := false;
       answer.writeback := false;
-      if ACK_AFTER_READ_DATA then
+      MarkEarlier(r.host, r.snoop);
+      if !ACK_AFTER_READ_DATA then
+        Respond(answer);
+      elsif heldCount = 0 & crossbarCount = 0 then
         Respond(answer);
       else
-        RespondFirst(answer);
+        Hold(answer);
       end;
 
     elsif r.op = MemWr then
@@ -615,7 +718,7 @@ end;
 
 rule "queue releases its head"
   queueCount > 0 & queue[0].decided & Complete(queue[0].tie)
-  & responseCount < RESPONSE_DEPTH
+  & Room() & !FenceHold()
 ==>
 var r : Request;
 begin
@@ -633,7 +736,7 @@ end;
 ruleset v : Way do
   rule "queue replays its undecided head"
     queueCount > 0 & !queue[0].decided & ReplayChoice(v)
-    & responseCount < RESPONSE_DEPTH
+    & Room() & !FenceHold()
   ==>
   var r : Request;
       outcome : Outcome;
@@ -669,6 +772,14 @@ ruleset h : Host; e : EntryIndex do
   end;
 end;
 
+rule "port sends a held BIConflictAck"
+  heldCount > 0 & FenceOpen() & responseCount < RESPONSE_DEPTH
+==>
+begin
+  Respond(held[0]);
+  PopHeld();
+end;
+
 -- Deadlock check. Once the hosts and the manager stop starting work, every
 -- request must complete. A closed state that can only repeat itself is a
 -- deadlock, which the verifier reports.
@@ -676,10 +787,11 @@ end;
 function Idle() : boolean;
 begin
   return manager = ManagerIdle & queueCount = 0 & responseCount = 0
+       & crossbarCount = 0 & heldCount = 0
        & forall h : Host do
            linkCount[h] = 0
            & (forall s : SlotIndex do !slot[h][s].busy end)
-           & (forall l : Line do !writing[h][l] end)
+           & (forall l : Line do writing[h][l] = 0 end)
            & (forall e : EntryIndex do snoop[h][e] = SnoopIdle & !bisnp[h][e] & !birsp[h][e] end)
          end;
 end;
@@ -855,28 +967,18 @@ ruleset h : Host; e : EntryIndex do
   end;
 end;
 
-rule "host takes a response"
-  responseCount > 0
-==>
-var a : Response;
-    h : Host;
+-- Host takes a response
+procedure Deliver(a : Response);
+var h : Host;
 begin
-  a := response[0];
-  for i : ResponseIndex do
-    if i < responseCount - 1 then
-      response[i] := response[i + 1];
-    end;
-  end;
-  undefine response[responseCount - 1];
-  responseCount := responseCount - 1;
   h := a.host;
-
   if a.kind = RespAck then
     assert snoop[h][a.snoop] = SnoopConflict "BIConflictAck without a BIConflict";
+    assert !EarlierOutstanding(h, a.snoop) "BIConflictAck ahead of the response to an earlier request";
     snoop[h][a.snoop] := SnoopInvalidate;
   elsif a.writeback then
-    assert writing[h][a.line] "write-back completion without a write-back";
-    writing[h][a.line] := false;
+    assert writing[h][a.line] > 0 "write-back completion without a write-back";
+    writing[h][a.line] := writing[h][a.line] - 1;
   else
     assert isundefined(a.snoop) "BIConflict answered by a poisoned completion";
     assert slot[h][a.slot].busy "completion without a request";
@@ -891,6 +993,48 @@ begin
     end;
     undefine slot[h][a.slot];
     slot[h][a.slot].busy := false;
+  end;
+end;
+
+rule "host takes a local response"
+  responseCount > 0
+==>
+var a : Response;
+begin
+  a := response[0];
+  for i : ResponseIndex do
+    if i < responseCount - 1 then
+      response[i] := response[i + 1];
+    end;
+  end;
+  undefine response[responseCount - 1];
+  responseCount := responseCount - 1;
+  Deliver(a);
+end;
+
+-- The crossbar returns any outstanding response, and the port forwards it
+-- to the host in the same step.
+ruleset x : CrossbarIndex do
+  rule "host takes a crossbar response"
+    x < crossbarCount
+  ==>
+  var a : Response;
+  begin
+    a := crossbar[x];
+    PopCrossbar(x);
+
+    -- Count every response against the held acknowledgements
+    if !DRAIN_FENCE then
+      for i : HeldIndex do
+        if i < heldCount then
+          if heldRemaining[i] > 0 then
+            heldRemaining[i] := heldRemaining[i] - 1;
+          end;
+        end;
+      end;
+    end;
+
+    Deliver(a);
   end;
 end;
 
@@ -918,11 +1062,16 @@ begin
   queueCount := 0;
   undefine response;
   responseCount := 0;
+  undefine crossbar;
+  crossbarCount := 0;
+  undefine held;
+  undefine heldRemaining;
+  heldCount := 0;
 
   for h : Host do
     for l : Line do
       cache[h][l] := CacheI;
-      writing[h][l] := false;
+      writing[h][l] := 0;
     end;
     for s : SlotIndex do
       undefine slot[h][s];

@@ -213,6 +213,7 @@ module greywacke_psp
 
     // Egress and responses
     logic [9:0]                issued;
+    logic                      fence_hold;
     logic [4:0]                crossbar_credits;
     logic [3:0]                local_count;
     logic                      fabric_request;
@@ -341,8 +342,8 @@ module greywacke_psp
         .lrx_data         (lrx_data),
         .lrx_ready        (lrx_ready),
         .lrx_wb_ready     (lrx_wb_ready),
-        .open_any         (open_any),
-        .open_write_back  (open_write_back),
+        .open_any         (open_any & !fence_hold),
+        .open_write_back  (open_write_back & !fence_hold),
         .bubble           (bubble),
         .stage1_valid     (s1_valid),
         .stage2_valid     (s2_valid),
@@ -711,7 +712,7 @@ module greywacke_psp
         .room              (room),
         .bubble_now        (bubble_now),
         .blocked           (blocked),
-        .head_request      (head_request),
+        .head_request      (head_request & !fence_hold),
         .head_slot         (head_slot),
         .fabric_request    (fabric_request),
         .fabric_slot       (fabric_slot),
@@ -744,6 +745,7 @@ module greywacke_psp
         .issue_outcome  (outcome),
         .issued         (issued),
         .local_count    (local_count),
+        .fence_hold     (fence_hold),
         .fabric_hold    (hold_ingress),
         .fabric_request (fabric_request),
         .fabric_slot    (fabric_slot),

@@ -23,6 +23,7 @@ module response_path
     input  outcome_t      issue_outcome,
     input  logic [9:0]    issued,
     output logic [3:0]    local_count,
+    output logic          fence_hold,
 
     input  logic          fabric_hold,
     output logic          fabric_request,
@@ -48,7 +49,6 @@ module response_path
         logic        conflict;
         logic [3:0]  host;
         logic [15:0] tag;
-        logic [9:0]  fence;
     } local_t;
 
     localparam int DATA_LANES = 16;
@@ -92,9 +92,11 @@ module response_path
     logic                 keep_ready_sent;
     logic                 pop_ready;
     logic [9:0]           sent;
-    logic [9:0]           keep_gap;
-    logic [9:0]           keep_gap_sent;
-    logic [9:0]           pop_gap;
+    logic [9:0]           outstanding;
+    logic                 drained;
+    logic                 drained_sent;
+    logic [3:0]           waiting_acks;
+    logic [3:0]           waiting_acks_next;
 
     logic [3:0]           ltx_count;
     logic                 ltx_open;
@@ -233,7 +235,6 @@ module response_path
     assign local_new.conflict = !issue_outcome.poisoned;
     assign local_new.host = issue_slot.request.host;
     assign local_new.tag = issue_slot.request.tag;
-    assign local_new.fence = issued;
 
     for (genvar slot = 0; slot < LOCAL_SLOTS; slot++) begin : g_local
         always_ff @(posedge clk) begin
@@ -248,13 +249,16 @@ module response_path
     assign keep_entry = (local_count == 4'd0) ? local_new : local_head;
     assign pop_entry = (local_count == 4'd1) ? local_new : locals[local_read + 3'd1];
 
-    // Hold a BIConflictAck until every response issued ahead of it has gone
-    assign keep_gap = sent - keep_entry.fence;
-    assign keep_gap_sent = sent + 10'd1 - keep_entry.fence;
-    assign pop_gap = sent - pop_entry.fence;
-    assign keep_ready = ((local_count != 4'd0) | local_push) & (!keep_entry.conflict | !keep_gap[9]);
-    assign keep_ready_sent = ((local_count != 4'd0) | local_push) & (!keep_entry.conflict | !keep_gap_sent[9]);
-    assign pop_ready = ((local_count > 4'd1) | local_push) & (!pop_entry.conflict | !pop_gap[9]);
+    // Hold a BIConflictAck until no crossbar request is outstanding
+    // The fence hold stops new issue while one waits, so the count comes level after every request issued
+    // ahead of it has been answered, in any response order. A request issued in this cycle came after
+    // every waiting acknowledgement.
+    assign outstanding = issued - sent;
+    assign drained = issued == sent;
+    assign drained_sent = issued == sent + 10'd1;
+    assign keep_ready = ((local_count != 4'd0) | local_push) & (!keep_entry.conflict | drained);
+    assign keep_ready_sent = ((local_count != 4'd0) | local_push) & (!keep_entry.conflict | drained_sent);
+    assign pop_ready = ((local_count > 4'd1) | local_push) & (!pop_entry.conflict | drained);
 
     assign local_head_next = send_local ? pop_entry : keep_entry;
     assign local_ready_next = !reset & (send_local ? pop_ready : (send_response ? keep_ready_sent : keep_ready));
@@ -277,7 +281,8 @@ module response_path
                 local_read <= local_read + 3'd1;
             end
             local_count <= local_count + 4'(local_push) - 4'(send_local);
-            if (send_response) begin
+            // A response with nothing outstanding is forwarded but not counted
+            if (send_response && !drained) begin
                 sent <= sent + 10'd1;
             end
         end
@@ -285,6 +290,20 @@ module response_path
 
     always_ff @(posedge clk) begin
         local_ready <= local_ready_next;
+    end
+
+    // Fence hold while an acknowledgement waits or the count nears its wrap
+    assign waiting_acks_next = waiting_acks + 4'(local_push & local_new.conflict)
+                             - 4'(send_local & local_head.conflict);
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            waiting_acks <= 4'd0;
+            fence_hold <= 1'b0;
+        end else begin
+            waiting_acks <= waiting_acks_next;
+            fence_hold <= (waiting_acks_next != 4'd0) | (outstanding >= 10'd1000);
+        end
     end
 
     // Alternate between crossbar and local responses on ltx_
