@@ -249,3 +249,15 @@ above: the fail-address clock gate of tracker way 6 and the controller's first-f
 The draw now takes its ownership mutants from the new row term, and all of them were caught: an inverted
 ``valid`` in the row's owner compare (``test=reassign``) and an inverted ``read_leaving``
 (``test=evict``) among them. Bench 16 of 16 and coverage passed on the same RTL (``fn``, 137 s).
+
+Drain fence (release 1.2, commit accfb8e)
+-----------------------------------------
+
+``signoff run --only lock,design,bench,coverage,mutants`` on the sources of commit accfb8e (``r12_func``,
+five cores, 378 s for the mutants) passed: bench 16 of 16, coverage, and 29 of 30 and 19 of 20 mutants.
+The survivors are numbers 13 and 95 of this draw, the same clock-gate and first-failing-address
+mutations as before. The control draw reaches the new logic: number 108 inverts ``!drained`` in the
+count of sent responses and is caught by ``test=reset``: the counts no longer come level, the hold
+stays on, and the run's progress check fails with 525 requests queued at the host. The bench now has the runs ``test=reorder`` and ``test=scatter``, and the cases of
+``test=evict`` and ``test=mixed`` run inside ``test=conflict`` and ``test=models``, so the runs named
+for earlier draws above are those of their time.

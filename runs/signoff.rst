@@ -520,3 +520,61 @@ and read each back in 327 s of steps. No Liberty figure of the handed-off models
 than 1 ps (``runs/handoff.rst``, section Liberty models margined to the block). The whole run took
 2 h 41 min on 15 cores, which it shared with CI for 16 minutes and with bench, coverage and mutant
 runs of the next release's sources for about 40 minutes.
+
+
+Release 1.2, the drain fence (run signoff_11)
+=============================================
+
+``signoff_11`` is the release run of release 1.2. It ran the same command as signoff_10 in a fresh
+clone of commit accfb8e with an empty build folder. Commit accfb8e changes the response path and the
+top level only: the BIConflictAck waits until no crossbar request is outstanding, and a 4-bit count
+of waiting acknowledgements holds ``lrx_ready``, ``lrx_wb_ready`` and the queue head while it is not
+zero (specification, section BIConflictAck fence). The floorplan, macro placement, pin order, clock
+structure and flow settings are those of release 1.1.
+
+The stages against release 1.1's (signoff_10), in the flow's own timing with flow constraints. Power
+at the tree and at global route is ``scripts/endpoint_slack.tcl`` with ``POWER=1`` on the stage's
+database, vectorless at SS, for comparison only.
+
+=====================================  ========================  ========================
+Figure                                 1.1 (signoff_10)          1.2 (signoff_11)
+=====================================  ========================  ========================
+synthesized cells                      71,171                    71,036
+placed cells, detail placement         78,021                    78,369
+setup at detail placement              -5.2 ps                   +1.6 ps
+cells after the tree                   87,126                    87,380
+setup and hold after the tree          -36.6 and +5.9 ps         -45.1 and +5.9 ps
+hold buffers at the tree               5,192                     4,877
+port registers after the tree          25.0 ps slow, 16.5 fast   32.6 ps slow, 33.6 fast
+power after the tree (vectorless)      115.33 mW                 116.59 mW
+cells after global route               87,940                    89,624
+setup and hold at global route         +16.4 and +5.5 ps         -44.7 and +4.6 ps
+setup on the scaled estimate           -7.9 ps                   -138.7 ps
+power at global route (vectorless)     115.46 mW                 116.96 mW
+ECO, setup on its extraction           +13.3 to +21.7 ps         -86.6 to -4.2 ps
+ECO, hold on its extraction            -13.5 to +2.8 ps          -5.7 to -2.1 ps
+final ``func``, SS setup and hold      +21.7 and +14.7 ps        -3.3 and +17.2 ps
+final ``func``, FF hold                +3.4 ps                   -2.1 ps
+flow's port-skew report, slow, fast    25.8 and 18.6 ps          35.3 and 39.7 ps
+=====================================  ========================  ========================
+
+The fence removes 135 synthesized cells, the 10-bit fence field of each of the 8 local responses, and
+adds two 10-bit compares and the count. The worst setup path at global route is not in the new logic.
+It runs from ``response_path.g_lane[5].lane_pointer_reg[1]`` through the head select to
+``response_path.stage_data_reg[179]``, with 445 ps in three buffers on the way. The lane pointer sits
+at x = 282.8 um beside the receive buffer, and the stage register at x = 35.1 um beside the ``ltx_``
+pins, so the wire crosses the block in the cycle that the stage was meant to keep short. Release 1.1's
+tree database has the same placement (x = 280.4 and 37.8 um), so the response stage has never sat
+beside the buffer as the specification, section Response path, intends. Release 1.1 met that path by
+a margin that the new placement does not leave.
+
+The final views of signoff_11 miss in two places, and neither path runs through the new logic:
+
+- Setup at SS, -3.3 ps: the port ``lrx_hdr[0]`` through the write-back decode to the enable of the
+  clock gate ``ingress.data_stage.gate.gate_copy_5``. The gate's clock arrives at 245 ps against the
+  port reference register's 343 ps, and two hold buffers (40 ps) sit on the port input.
+- Hold at FF, -2.1 ps: ``slot_stage3.data_out_reg[41]`` to the lockup latch ``scan_lockup_8_25`` in
+  ``func``.
+
+The flow's port-skew report is over its 30 ps at 35.3 ps slow and 39.7 ps fast, under sign-off's
+44.4 ps. The register that the port budgets count from moved with the tree.

@@ -1,7 +1,9 @@
 # Endpoint slack under one parasitic estimate
 # DB, PARASITICS (placement, global_routing or spef:FILE) and OUT are required. ENDPOINTS names a file of
 # pins to time, else the 300 worst endpoints are written. WIRE_RC gives signal and clock wire values in
-# kohm/um and fF/um, and CAP_SCALE scales every signal layer's capacitance.
+# kohm/um and fF/um, and CAP_SCALE scales every signal layer's capacitance. POWER set to 1 also prints
+# the vectorless power at the slow corner with OpenSTA's default input activity, for comparing stages
+# and releases only.
 
 source flow/settings.tcl
 source flow/backend_settings.tcl
@@ -33,6 +35,20 @@ if {[string match spef:* $parasitics]} {
     estimate_parasitics -$parasitics
 }
 report_worst_slack -max
+
+# Vectorless power of the stage
+if {[info exists ::env(POWER)] && $::env(POWER)} {
+    set report [file rootname $::env(OUT)].power.rpt
+    report_power -digits 6 > $report
+    set source [open $report]
+    set total ""
+    regexp -line {^Total\s+\S+\s+\S+\s+\S+\s+(\S+)} [read $source] - total
+    close $source
+    if {![string is double -strict $total] || $total <= 0} {
+        error "endpoint_slack: no power from the design ($total)"
+    }
+    puts [format "endpoint_slack: power with %s parasitics: %.2f mW" $parasitics [expr {$total * 1e3}]]
+}
 
 # Write slack, arrival, required time and capture clock delay in ps
 proc write_end {out name path_end} {

@@ -28,6 +28,9 @@ another run.
 | Ingress to egress register, no contention | at most 8 cycles | 5 cycles (6th cycle after transfer on `xrq_`) | bench latency checks |
 | Crossbar response to `ltx_` register, no contention | at most 8 cycles | 2 cycles (3rd cycle after transfer on `xrs_`) | bench latency checks |
 | Local response to `ltx_` register, no contention | at most 8 cycles | 6 cycles (7th cycle after transfer on `lrx_`) | bench latency checks |
+| Decisions per cycle with BIConflicts and responses out of order (bench `test=scatter`) | 0.35 | 0.403 | bench of run r12_func on accfb8e |
+| Write and read throughput in the same run | 6.0 and 15.0 GB/s | 7.3 and 18.8 GB/s | bench of run r12_func on accfb8e |
+| BIConflictAck after every earlier response, any crossbar order (bench `test=reorder`) | passes | passes | bench of run r12_func on accfb8e |
 | Bench runs on the RTL | all pass | 16 of 16 | sign-off bench, run signoff_10 |
 | Bench on the synthesized and the final netlist | all pass | 24 of 24 | sign-off gatesim, run signoff_10 |
 | RTL line and branch coverage (in CI) | 90% | 99.58% of lines, 99.57% of branches | sign-off coverage, run signoff_10 |
@@ -111,6 +114,14 @@ OpenROAD-flow-scripts under `$FLOW_HOME`, and Debian's `rumur` for the protocol 
 
 ## Open items
 
+- The RTL at the head of this repository is release 1.2's (commit accfb8e, the drain fence of the
+  specification, section BIConflictAck fence). Its release run, signoff_11, was still running when this
+  was written, so release 1.1 (910529e) stays the signed-off release until the table above names 1.2.
+  The stages of signoff_11 so far are in `runs/signoff.rst`, section Release 1.2.
+- The response stage registers sit beside the `ltx_` pins, not beside the receive buffer as the
+  specification, section Response path, intends (x = 35 um against 283 um in run signoff_11, and the
+  same in signoff_10). The head select to `response_path.stage_data_reg[179]` was the worst setup path
+  at global route in signoff_11 (-44.7 ps).
 - Hold at FF meets by 3.3 ps (run signoff_10), on port inputs such as `lrx_hdr[152]`. The port
   budgets count from the register nearest the mean clock arrival, which the SDC picks when it is read.
   The ECO reads it after the extraction, but the tree and global-route stages read it before any wire
@@ -126,9 +137,15 @@ OpenROAD-flow-scripts under `$FLOW_HOME`, and Debian's `rumur` for the protocol 
 - Two mutants survive (12 and 95 of sign-off's draw, the same mutations as 13 and 96 of earlier
   draws). Both are equivalent at the ports by a reading of the RTL that no tool has proved
   (`runs/mutants.rst`).
-- The BIConflictAck fence relies on the crossbar returning this port's responses in request order.
-  Bench run `test=reorder` shows the violation with a crossbar that reorders, and is kept out of
-  sign-off's runs as a known limitation (`doc/design_review.rst`, row T1).
+- The BIConflictAck fence drains the port: a BIConflict that finds crossbar requests outstanding
+  closes `lrx_` for about the slowest outstanding round trip. With one BIConflict in about 180 requests
+  and device latencies up to about 306 cycles the port makes 0.403 decisions a cycle (bench
+  `test=scatter`). The message model shows that the old count fails under reordering, but it cannot show
+  that the hold is needed for progress, which rests on the specification's argument and the bench
+  (`doc/protocol_models.rst`).
+- The bench's drain checks (hold, release within 24 cycles, readies back within 3 cycles) use margins
+  that the bench chose, not figures of the specification. Poisoned responses behind a waiting
+  acknowledgement are checked for content, not for when they leave.
 - The routed-layer rule that `scripts/check_floorplan.tcl` and the finish stage share
   (`flow/routed_layers.tcl`) was seen to fail once by hand, on the final database of run route_5 with an
   M8 wire added to one net. CI builds no routed database, so that case is not kept as a test.
