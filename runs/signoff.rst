@@ -578,3 +578,10 @@ The final views of signoff_11 miss in two places, and neither path runs through 
 
 The flow's port-skew report is over its 30 ps at 35.3 ps slow and 39.7 ps fast, under sign-off's
 44.4 ps. The register that the port budgets count from moved with the tree.
+
+Sign-off of signoff_11 failed slack and electrical. Slack misses as the final views above show:
+setup by 3.3 ps at SS in ``func`` and ``mbist`` (4 endpoints) and by 5.7 ps in ``capture`` (7
+endpoints), and hold by 2.1 ps at FF in every mode at one endpoint. Electrical finds 3 pins over the
+320 ps slew limit at SS, the worst ``_066425_/A`` at 354.0 ps. Lock, design, size, structure,
+placement, bench (16 of 16), coverage, mutants, equivalence, gatesim (24 of 24), DRC, LVS, power,
+grid, crossings, parasitics, corners, IR, macros and RTL passed.

@@ -115,9 +115,13 @@ OpenROAD-flow-scripts under `$FLOW_HOME`, and Debian's `rumur` for the protocol 
 ## Open items
 
 - The RTL at the head of this repository is release 1.2's (commit accfb8e, the drain fence of the
-  specification, section BIConflictAck fence). Its release run, signoff_11, was still running when this
-  was written, so release 1.1 (910529e) stays the signed-off release until the table above names 1.2.
-  The stages of signoff_11 so far are in `runs/signoff.rst`, section Release 1.2.
+  specification, section BIConflictAck fence). It is not signed off. Its release run, signoff_11
+  (`make signoff` from a fresh clone of accfb8e with an empty build folder), failed slack and
+  electrical: setup misses by 3.3 ps at SS (5.7 ps in capture) on `lrx_hdr[0]` into an ingress clock
+  gate, hold by 2.1 ps at FF at one lockup latch, and 3 pins exceed the slew limit at SS. Neither
+  timing path runs through the new logic. `signoff/pending` lists each miss with its figure and cause.
+  Release 1.1 (910529e) stays the signed-off release. The stages of signoff_11 are in
+  `runs/signoff.rst`, section Release 1.2.
 - The response stage registers sit beside the `ltx_` pins, not beside the receive buffer as the
   specification, section Response path, intends (x = 35 um against 283 um in run signoff_11, and the
   same in signoff_10). The head select to `response_path.stage_data_reg[179]` was the worst setup path
