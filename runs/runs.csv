@@ -84,4 +84,4 @@ signoff_8,signoff,eco_12 filled (make signoff from a clean checkout of 2f3b034),
 eco_13,eco,route_24 repeated with the constraints read after the extraction (make signoff of 7fd5222),,,,21.7,0.0,2.8,none,0 markers after 7 passes,,route.rst
 signoff_9,signoff,eco_13 filled (make signoff of 7fd5222 on the build folder of signoff_8) with SIGNOFF PASS,71159,88392,50.0,21.7,0.0,3.3,,0 deck markers beyond the stock rules and 0 router markers,13594,signoff.rst
 signoff_10,signoff,place_18 to eco_13 repeated and filled (make signoff from a clean checkout of 910529e for release 1.1) with SIGNOFF PASS,71159,88392,50.0,21.7,0.0,3.3,,0 deck markers beyond the stock rules and 0 router markers,13594,signoff.rst
-signoff_11,signoff,make signoff from a clean checkout of accfb8e for release 1.2 with SIGNOFF FAIL (slack and electrical),71036,,,-3.3,-8.8,-2.1,,,,signoff.rst
+signoff_11,signoff,make signoff from a clean checkout of accfb8e for release 1.2 with SIGNOFF FAIL (slack, clocks and electrical),71036,,,-3.3,-8.8,-2.1,,,,signoff.rst

@@ -579,9 +579,15 @@ The final views of signoff_11 miss in two places, and neither path runs through 
 The flow's port-skew report is over its 30 ps at 35.3 ps slow and 39.7 ps fast, under sign-off's
 44.4 ps. The register that the port budgets count from moved with the tree.
 
-Sign-off of signoff_11 failed slack and electrical. Slack misses as the final views above show:
+Sign-off of signoff_11 ended ``SIGNOFF FAIL`` with 25 checks passed and slack, clocks and electrical
+failed. Slack misses as the final views above show:
 setup by 3.3 ps at SS in ``func`` and ``mbist`` (4 endpoints) and by 5.7 ps in ``capture`` (7
 endpoints), and hold by 2.1 ps at FF in every mode at one endpoint. Electrical finds 3 pins over the
 320 ps slew limit at SS, the worst ``_066425_/A`` at 354.0 ps. Lock, design, size, structure,
 placement, bench (16 of 16), coverage, mutants, equivalence, gatesim (24 of 24), DRC, LVS, power,
-grid, crossings, parasitics, corners, IR, macros and RTL passed.
+grid, crossings, parasitics, corners, IR, macros, RTL, routing, exceptions, constrained, SDC and goals
+passed. Clocks finds 5 clock pins at 65.1 ps of slew at TT against 60 ps, the worst
+``slot_stage2.data_out_reg[3]/CLK``, and in ``capture`` 27 port registers over 44.4 ps from the
+mean at SS, the worst ``tap.state_reg[14]`` at 116.5 ps. The TAP registers take ``core_clk`` through
+the test clock mux in that mode, and release 1.1 kept them within 29.5 ps. The six own scripts
+passed (SLVT 6.9%). ``make handoff`` did not run, since ``make signoff`` stopped with the failure.

@@ -116,10 +116,12 @@ OpenROAD-flow-scripts under `$FLOW_HOME`, and Debian's `rumur` for the protocol 
 
 - The RTL at the head of this repository is release 1.2's (commit accfb8e, the drain fence of the
   specification, section BIConflictAck fence). It is not signed off. Its release run, signoff_11
-  (`make signoff` from a fresh clone of accfb8e with an empty build folder), failed slack and
-  electrical: setup misses by 3.3 ps at SS (5.7 ps in capture) on `lrx_hdr[0]` into an ingress clock
-  gate, hold by 2.1 ps at FF at one lockup latch, and 3 pins exceed the slew limit at SS. Neither
-  timing path runs through the new logic. `signoff/pending` lists each miss with its figure and cause.
+  (`make signoff` from a fresh clone of accfb8e with an empty build folder), ended SIGNOFF FAIL with
+  25 checks passed and slack, clocks and electrical failed: setup misses by 3.3 ps at SS (5.7 ps in
+  capture) on `lrx_hdr[0]` into an ingress clock gate, hold by 2.1 ps at FF at one lockup latch, 5
+  clock pins reach 65.1 ps of slew at TT, the TAP registers sit up to 116.5 ps from the mean in
+  capture, and 3 pins exceed the signal slew limit at SS. None of these paths runs through the new
+  logic, and the six own scripts passed. `signoff/pending` lists each miss with its figure and cause.
   Release 1.1 (910529e) stays the signed-off release. The stages of signoff_11 are in
   `runs/signoff.rst`, section Release 1.2.
 - The response stage registers sit beside the `ltx_` pins, not beside the receive buffer as the
