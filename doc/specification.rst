@@ -154,6 +154,12 @@ from ``granule_copies_reg[51]`` to ``allowed_reg``, which missed by 49.6 ps at S
 target, the write count and the device bias of the selected decoder, and the device address is the
 window plus the device bias, added over C2 and C3.
 
+The ingress data register loads whenever ``lrx_valid`` is high and either ready is up, without the
+opcode decode that decides a transfer. C1 reads it only in the cycle after a transfer, so a load without
+one is harmless. Its gate copies then see ``lrx_valid`` and the two ready registers alone. In the
+run signoff_11 the enable through the opcode decode missed setup by 3.3 ps at SS, since a gate is
+clocked about 100 ps ahead of the port registers.
+
 The ingress register to the egress register takes 5 cycles against a limit of 8. Write data follows
 the header through flops in C1 to C4. These flops are also the repeaters of each data byte, which
 crosses half the block on average.

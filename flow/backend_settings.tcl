@@ -67,6 +67,8 @@ set trunk_ndr_layers M4:M7
 set gate_cell ICGx5_ASAP7_75t_L
 set gate_cluster_size 32
 set gate_fits {gate_slew_fits 1.0 0.5 40.0}
+# Most loads on a net that takes a gate moved up one buffer, the most that the tree builder gives such a net
+set gate_move_fanout 16
 set memory_clock_pins {clk rclk wclk}
 set memory_clock_buffer BUFx12f_ASAP7_75t_L
 set port_skew_limit 30.0
@@ -89,6 +91,8 @@ set setup_passes 1
 set setup_iterations 100
 set hold_margin 6
 set eco_setup_margin 20
+# The ECO's full reroute moved one repaired hold endpoint by 8.1 ps, to -2.1 ps at FF (run signoff_11)
+set eco_hold_margin 10
 # The ECO routes every signal net again in detail, with new guides for the changed nets only (guides) or for
 # every net (full). On one route, guides ended setup at +20.8 ps and full at +7.3 ps (runs eco_11 and eco_10).
 set eco_reroute guides
@@ -96,6 +100,8 @@ set hold_buffer BUFx2_ASAP7_75t_L
 # Slew and load are repaired with a margin, since the routed wires come out longer than the estimate
 set slew_margin 20
 set cap_margin 10
+# Buffer for a routed net that still breaks the slew limit after repair
+set eco_slew_buffer BUFx4_ASAP7_75t_L
 set repair_max_utilization 75
 
 # Routing

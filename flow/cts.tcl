@@ -104,19 +104,33 @@ foreach inst [$block getInsts] {
     }
     set driver_name [string map {\\ ""} [$driver getName]]
     set step [expr {[pin_arrival $driver_name/Y slow] - [pin_arrival $driver_name/A slow]}]
-    if {abs($offset - $step) < abs($offset)} {
-        lappend gate_moves [list $inst [[$driver findITerm A] getNet]]
-        lappend gate_offsets [expr {$offset - $step}]
+    set gain [expr {abs($offset) - abs($offset - $step)}]
+    if {$gain > 0} {
+        lappend gate_moves [list $gain $inst [[$driver findITerm A] getNet] $offset $step]
     } else {
         lappend gate_offsets $offset
     }
 }
+
+# Move the gates that gain most, while the upper net stays within the leaf fanout
+# In run signoff_11, 15 gates moved onto one upper net, which then drove 30 loads and 95 fF. Its clock pins
+# reached 65.1 ps of slew at TT against 60, and a lockup latch on it missed hold at FF.
+proc input_loads {net} {
+    llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
 set left {}
-foreach move $gate_moves {
-    lassign $move inst net
+set moved 0
+foreach move [lsort -real -decreasing -index 0 $gate_moves] {
+    lassign $move gain inst net offset step
+    if {[input_loads $net] >= $gate_move_fanout} {
+        lappend gate_offsets $offset
+        continue
+    }
     dict set left [net_driver_inst [[$inst findITerm CLK] getNet]] 1
     [$inst findITerm CLK] disconnect
     [$inst findITerm CLK] connect $net
+    lappend gate_offsets [expr {$offset - $step}]
+    incr moved
 }
 
 # Remove leaf buffers left driving nothing
@@ -129,7 +143,7 @@ foreach buffer [dict keys $left] {
 }
 estimate_parasitics -placement
 puts [format "cts: %d of %d clock gates moved up one buffer, estimated gated registers %.1f to %.1f ps from the mean %.1f ps" \
-    [llength $gate_moves] [llength $gate_offsets] [tcl::mathfunc::min {*}$gate_offsets] [tcl::mathfunc::max {*}$gate_offsets] $mean]
+    $moved [llength $gate_offsets] [tcl::mathfunc::min {*}$gate_offsets] [tcl::mathfunc::max {*}$gate_offsets] $mean]
 
 # Balance the TAP clock against the registers
 # In test mode the TAP registers take core_clk through the test clock mux and a tree of their own, which
@@ -172,7 +186,10 @@ foreach tree_net $tree_nets {
         set best [list [expr {abs($offset)}] [$iterm getNet] 0]
         set level 0
         set candidate $driver
-        while {$candidate ne "NULL" && [string match clkbuf* [$candidate getName]]} {
+        # Any buffer of the tree counts, since the repair after the tree can put a wire buffer by the root.
+        # Stopped at one such buffer, the mux moved up 4 levels and the TAP registers stayed 116.5 ps late
+        # of the mean in capture at SS (run signoff_11).
+        while {$candidate ne "NULL" && [string match BUF* [[$candidate getMaster] getName]]} {
             incr level
             set input [[$candidate findITerm A] getNet]
             set upper [net_driver_inst $input]

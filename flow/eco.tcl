@@ -46,11 +46,36 @@ report_tns -min
 set setup_before [sta::worst_slack_cmd max]
 set hold_before [sta::worst_slack_cmd min]
 
+# Nets over the slew limit on the routed wires
+proc slew_violators {report} {
+    report_check_types -max_slew -violators > $report
+    set nets {}
+    set source [open $report]
+    foreach line [split [read $source] \n] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+            set object [get_pins -quiet $pin_name]
+            if {$object eq ""} {
+                set object [get_ports -quiet $pin_name]
+            }
+            set net [expr {$object eq "" ? "" : [get_nets -quiet -of_objects $object]}]
+            if {$net eq ""} {
+                error "eco: no net on slew violator $pin_name"
+            }
+            dict set nets [get_full_name $net] 1
+        } elseif {[string match *VIOLATED* $line]} {
+            error "eco: unparsed line in $report: $line"
+        }
+    }
+    close $source
+    return $nets
+}
+set slew_before [slew_violators $build_dir/eco_slew_before.rpt]
+
 # Stop here when nothing is left to fix
 set eco_drc $build_dir/eco_drc.rpt
 file delete $eco_drc
-if {$setup_before >= 0 && $hold_before >= 0} {
-    puts "eco: no setup or hold violations, the routed database goes on unchanged"
+if {$setup_before >= 0 && $hold_before >= 0 && ![dict size $slew_before]} {
+    puts "eco: no setup, hold or slew violations, the routed database goes on unchanged"
     file copy -force $build_dir/9_route.odb $build_dir/10_eco.odb
     exit
 }
@@ -66,8 +91,38 @@ if {$setup_before >= 0 && $hold_before >= 0} {
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $setup_repair_tns -max_passes $setup_passes
 report_worst_slack -max
-repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
+repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $repair_max_utilization
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+
+# Buffer each routed net that repair left over the slew limit
+# Repair judges a net on its own estimate of the wire. It left ltx_data_reg[461]/QN driving 23.5 fF of
+# routed wire, and 354 ps of slew reached _066425_/A against 320 ps (run signoff_11). A net that is over
+# the limit on the extracted wires both before and after repair, with the same pins, now gets a buffer
+# beside its driver that takes the wire and every load. A net that repair changed is left out, since its
+# extracted wire no longer stands.
+lassign [snapshot] - nets_repaired
+set slew_nets {}
+foreach name [dict keys [slew_violators $build_dir/eco_slew_after.rpt]] {
+    if {![dict exists $slew_before $name] || ![dict exists $nets_repaired $name]
+        || [dict get $nets_repaired $name] ne [dict get $nets_before $name]} continue
+    set net [$block findNet $name]
+    if {[$net getSigType] eq "CLOCK"} {
+        puts "eco: clock net $name breaks the slew limit and is left to the tree"
+        continue
+    }
+    set driver [net_driver_inst $net]
+    if {$driver eq "NULL"} {
+        error "eco: slew violator net $name has no driving cell"
+    }
+    set location [$driver getLocation]
+    set dbu [$block getDbUnitsPerMicron]
+    set index [expr {[dict size $slew_nets] + 1}]
+    insert_buffer -net [get_nets $name] -buffer_cell $eco_slew_buffer -buffer_name eco_slew_$index \
+        -net_name eco_slew_net_$index \
+        -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
+    dict set slew_nets $name 1
+}
+puts "eco: [dict size $slew_before] nets over the slew limit on the routed wires, [dict size $slew_nets] still over after repair and buffered"
 
 # Legalize only the new and resized cells
 # Each keeps a site clear on both sides, so that no new cell abuts the pins of a routed one. The first ECO's

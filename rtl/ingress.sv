@@ -44,6 +44,7 @@ module ingress
     logic         room_write_back;
     logic         room_any;
     logic         r0_partial;
+    logic         data_capture;
 
     assign presented = request_t'(lrx_hdr);
     assign write_back = (presented.opcode == OP_MEM_WR) | (presented.opcode == OP_BI_CONFLICT);
@@ -76,10 +77,15 @@ module ingress
         .data_out (r0_windows)
     );
 
+    // Capture data whenever a transfer can happen
+    // C1 reads the data only in the cycle after a transfer, so a capture without one is harmless. The
+    // gate's enable then skips the opcode decode, which left it 3.3 ps short at SS (run signoff_11).
+    assign data_capture = lrx_valid & (lrx_ready | lrx_wb_ready);
+
     pipeline_stage #(.WIDTH(512)) data_stage (
         .clk      (clk),
         .scan_en  (scan_en),
-        .enable   (transfer),
+        .enable   (data_capture),
         .data_in  (lrx_data),
         .data_out (r0_data)
     );
