@@ -545,7 +545,8 @@ one band of the die and returns.
 
 A ``DLLx1`` lockup latch is placed wherever a chain passes from one clock-gate branch to another or
 into the TCK domain, and at every scan-out. The scan-out latch opens when the shift clock falls, so
-the shift clock is high for 4 ns of its 10 ns. Every register bank with an enable is clock gated by a
+the shift clock is high for 4 ns of its 10 ns. No chain ends on a TAP register, so each scan-out
+latch takes its bit from the ``core_clk`` domain. Every register bank with an enable is clock gated by a
 ``clock_gate`` wrapper (``ICGx1``) whose SE pin is ``scan_en``.
 
 MBIST and TAP

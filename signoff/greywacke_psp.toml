@@ -163,12 +163,6 @@ from = ["mbist.fail_reg", "mbist.first_fail_address_reg"]
 to = ["tap.dr_shift_reg"]
 reason = "the status register captures the fail mask and address only while the synchronized done bit is high, and they do not change until the next start"
 
-[[crossing]]
-scheme = "other"
-from = ["tap.*"]
-to = ["scan_lockup_*_out"]
-reason = "a chain that ends on a TAP register passes it to its core_clk scan-out latch, which feeds only the scan_out port, and the tester reads that port in shift, where test_mode puts the TAP registers on core_clk"
-
 [power]
 workload = "test=workload"
 
