@@ -6,7 +6,11 @@ once for each host, with its south edge against the host's link layer and, acros
 crossbar. It is delivered as one hard macro in ASAP7 for 1.125 GHz at the SS corner (0.63 V, 100 C),
 with hold also timed at FF.
 
-This is release 1.1 of the block, and it is signed off. Run signoff_10 ran ``make signoff`` in a
+These notes describe release 1.2, whose BIConflictAck fence lets the crossbar return responses in
+any order. Release 1.2 is not signed off: its release run, signoff_13 of commit 8af4412, ended
+SIGNOFF FAIL on one clock item, 5 chain-head registers 51.8 ps from the mean in ``capture`` at SS
+against 44.4 ps, and ``make handoff`` did not run for it. Release 1.1 is the signed-off release, and
+its views are the ones handed off. Run signoff_10 ran ``make signoff`` in a
 fresh clone of commit 910529e with an empty build folder, followed by ``make handoff``, and
 ended SIGNOFF PASS. Setup and hold meet in every mode and corner, and so do the clock slew, the skew
 at the port registers and the slew at every pin. Section Open items at the end lists what you must
@@ -193,7 +197,7 @@ latencies (Greywacke-PSP interface, section Latency):
 These are the earliest cycles, so a neighbour may rely on them as a minimum but never as a fixed
 latency. A response waits longer while the block holds no ``ltx_`` credit, and a crossbar and a
 local response that are ready together take turns. A BIConflictAck also waits for its fence
-(section Neighbours' obligations). Crossbar responses leave on ``ltx_`` in the order in which they
+(section BIConflictAck fence). Crossbar responses leave on ``ltx_`` in the order in which they
 arrived on ``xrs_``, and local responses share ``ltx_`` with them. Apart from the BIConflictAck
 fence, the order between crossbar and local responses is free, and so is the order of BISnps on
 ``bis_``.
@@ -228,26 +232,14 @@ Crossbar:
 * Return one ``xrq_credit`` a cycle as your buffers free, and never more than the block has sent.
   The block returns an ``xrs_credit`` in each cycle in which a slot of its four-slot receive buffer
   frees.
-* Return the responses to this port's requests in the order in which the requests left on ``xrq_``.
-  Fabric-manager packets may come in between. This is the obligation that costs you the most: the
-  responses of one port come from several pooled devices with different latencies, so you need a
-  reorder buffer for each port.
+* Send exactly one response for each request, in any order, and none for a request from before
+  ``xrq_up`` last fell. Fabric-manager packets may come at any point between the responses. You
+  need no reorder buffer for the port.
 * Treat a request with opcode 4'hF as a fabric-manager acknowledgement, expect no response for it,
   and route it to the fabric manager with its tag.
 
-The response order matters because the block sends a BIConflictAck only once it has forwarded as
-many crossbar responses as it had issued crossbar requests when the BIConflict reached C4. It counts
-responses and does not look at their tags. If a later request is answered first, its response is
-counted in place of the earlier one, and the BIConflictAck can leave ahead of the response to the
-very read that the host's BIConflict was about. The host then takes the snoop as older than its
-read, answers BIRspI, and keeps the line that arrives afterwards while the tracker no longer lists it,
-so a later reassignment or eviction never invalidates that copy. The bench run ``test=reorder`` shows
-the case with a crossbar that answers a later read to device 3 ahead of an earlier read to device 1:
-the BIConflictAck leaves one cycle after the later read's MemData and 179 cycles ahead of the earlier
-one, and the bench's ordering check fails. This is a known limitation of the block, listed in the
-Greywacke-PSP design review as row T1. A fence that waits for the tags outstanding at the BIConflict,
-and so does not depend on the crossbar's order, is a functional change left for a later release.
-Until then the order obligation above stands.
+Release 1.1 also asked you to return the responses in request order. Release 1.2 drops that
+obligation (section BIConflictAck fence).
 
 Fabric manager:
 
@@ -261,6 +253,33 @@ Host:
 
 * Drop every line held from this port when ``ltx_up`` falls, since the tracker is cleared.
 * Start MBIST only while the host holds no line from this port, since MBIST overwrites the tracker.
+
+The host's tags need not be unique among its outstanding requests.
+
+BIConflictAck fence
+-------------------
+
+A BIConflictAck leaves only when no crossbar request of the port is outstanding, so every request
+issued before the BIConflict reached C4 has had its response sent on ``ltx_``, whatever order the
+crossbar returned them in (Greywacke-PSP specification, section BIConflictAck fence). While an
+acknowledgement waits, the block holds ``lrx_ready`` and ``lrx_wb_ready`` low and issues no new
+crossbar request. ``bir_ready``, ``xrs_`` and ``ltx_`` keep running, so the host can answer snoops
+and the responses drain. A core reset drops a waiting acknowledgement with everything else in flight.
+
+==============================================  ==================================================
+What you see                                    When
+==============================================  ==================================================
+BIConflictAck at the local-response latency     no crossbar request outstanding at the BIConflict
+``lrx_ready`` low for one round trip            requests outstanding: until the slowest of them is
+                                                answered, plus about 5 cycles
+``lrx_ready`` low until responses come back     1,000 crossbar requests outstanding
+==============================================  ==================================================
+
+The hold costs throughput only when the host sends BIConflict. In the bench run ``test=scatter``
+the crossbar answers from 16 devices with latencies from 24 to about 306 cycles, out of order, and
+the host sends one BIConflict in about 180 requests. There the port made 0.403 request decisions a
+cycle, 18.8 GB/s of reads and 7.3 GB/s of writes, with 44 BIConflicts and 6,755 responses out of
+order (runs signoff_12 and signoff_13). Without BIConflicts the port keeps one decision a cycle and 72 GB/s each way.
 
 Power and the bump array
 ------------------------
@@ -571,6 +590,6 @@ you integrate it.
 
 * Hold at FF meets by only 3.3 ps on port inputs such as ``lrx_hdr[152]`` (run signoff_10). Drive the
   inputs no earlier than the budgets of section Port budgets allow.
-* The BIConflictAck fence counts responses and does not look at their tags, so the crossbar must
-  return this port's responses in request order (section Neighbours' obligations, design review row
-  T1). Release 1.1 does not change this.
+* Release 1.1's BIConflictAck fence counts responses and does not look at their tags, so with its
+  views the crossbar must return this port's responses in request order (design review row T1).
+  Release 1.2 removes that obligation, but it is not signed off (run signoff_13).

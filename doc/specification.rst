@@ -424,7 +424,7 @@ Figure of ``test=scatter``, over its        Bar        Reason
 
 The run prints its BIConflicts, the responses out of order and the cycles in which an
 acknowledgement waited, and fails if the window holds no BIConflict or no response out of order.
-The full-rate runs without BIConflicts keep their bars of one decision and 72 GB/s a cycle.
+The full-rate runs without BIConflicts keep their bars of one decision a cycle and 72 GB/s.
 
 Reassignment
 ~~~~~~~~~~~~

@@ -85,3 +85,5 @@ eco_13,eco,route_24 repeated with the constraints read after the extraction (mak
 signoff_9,signoff,eco_13 filled (make signoff of 7fd5222 on the build folder of signoff_8) with SIGNOFF PASS,71159,88392,50.0,21.7,0.0,3.3,,0 deck markers beyond the stock rules and 0 router markers,13594,signoff.rst
 signoff_10,signoff,place_18 to eco_13 repeated and filled (make signoff from a clean checkout of 910529e for release 1.1) with SIGNOFF PASS,71159,88392,50.0,21.7,0.0,3.3,,0 deck markers beyond the stock rules and 0 router markers,13594,signoff.rst
 signoff_11,signoff,make signoff from a clean checkout of accfb8e for release 1.2 with SIGNOFF FAIL (slack, clocks and electrical),71036,,,-3.3,-8.8,-2.1,,,,signoff.rst
+signoff_12,signoff,make signoff from a clean checkout of 2f4c20a for release 1.2 with SIGNOFF FAIL (crossings; the other checks were not read),71182,,,12.4,0.0,5.8,,,13670,signoff.rst
+signoff_13,signoff,make signoff from a clean checkout of 8af4412 for release 1.2 with SIGNOFF FAIL (clocks: port registers in capture),71182,89112,50.2,12.6,0.0,5.8,none,0 router markers,13670,signoff.rst

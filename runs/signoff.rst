@@ -591,3 +591,113 @@ passed. Clocks finds 5 clock pins at 65.1 ps of slew at TT against 60 ps, the wo
 mean at SS, the worst ``tap.state_reg[14]`` at 116.5 ps. The TAP registers take ``core_clk`` through
 the test clock mux in that mode, and release 1.1 kept them within 29.5 ps. The six own scripts
 passed (SLVT 6.9%). ``make handoff`` did not run, since ``make signoff`` stopped with the failure.
+
+
+Release 1.2, second run (run signoff_12)
+========================================
+
+``signoff_12`` ran the same command as signoff_11 in a fresh clone of commit 2f4c20a with an empty
+build folder. Commit 2f4c20a mends the misses of signoff_11 at their causes:
+
+- The ingress data register's clock gate is enabled by ``lrx_valid`` and either ready, not by the
+  transfer decode. C1 reads the data only in the cycle after a transfer, so the extra loads are
+  harmless, and the opcode decode leaves the gate's enable path (setup -3.3 ps at SS in signoff_11).
+- The tree stage lifts a clock gate by one buffer only while the upper net keeps at most 16 loads
+  (``gate_move_fanout``). Signoff_11 moved 15 gates onto one net, 30 loads and 65.1 ps of clock
+  slew at TT.
+- The tree stage balances the TAP clock through any buffer of the tree, the root's wire buffer too.
+  In signoff_11 the walk stopped there and the TAP registers arrived 116.5 ps late in ``capture``.
+- The ECO repairs hold with a 10 ps margin (``eco_hold_margin``), since its reroute lost 8.1 ps at a
+  lockup latch, and buffers each routed net that repair leaves over the slew limit.
+
+The flow met every final view: ``func`` setup +12.6 ps and hold +22.8 ps at SS, hold +6.0 ps at FF,
+``shift`` hold +5.8 ps at FF, ``capture`` setup +12.4 ps at SS and hold +5.8 ps at FF. Its stages are
+listed with those of signoff_13 below, which repeated them.
+
+Sign-off ended ``SIGNOFF FAIL`` on crossings. Its entry for a chain that ends on a TAP register
+ahead of the ``core_clk`` scan-out latch matched no crossing, because this placement ended every
+chain on a core register, chain 31 on ``snoop_tracker.pointers_reg[59]``. Lock, design, size,
+structure, bench (16 of 16) and coverage passed, and frozen, rebuilt and antenna had nothing to judge.
+The machine was shut down after the run, with its build folder, before the rest of its report was
+read, so the results of the other checks are not known. ``--record`` had written ``runs/signoff.csv``
+by then, with setup +12.4 ps, hold +5.8 ps and 78.5 mW at the workload. ``make handoff`` did not run.
+
+
+Release 1.2 (run signoff_13)
+============================
+
+``signoff_13`` is the release run of release 1.2. It ran the same command in a fresh clone of commit
+8af4412 with an empty build folder. Against signoff_12's commit, 8af4412 ends no scan chain on a
+TAP register (``scripts/write_chain_def``), drops the crossing entry for such a chain, and removes
+``signoff/pending``, since sign-off fails a pending row under which nothing fails. The chain order
+on this placement is the one that signoff_12 wrote, so the checkout stayed unchanged after the run.
+
+Every stage repeated signoff_12 to the figure. The stages against releases 1.1 and 1.2's first run,
+in the flow's own timing with flow constraints. Power at the tree and at global route is
+``scripts/endpoint_slack.tcl`` with ``POWER=1`` on signoff_12's databases, vectorless at SS, for
+comparison only.
+
+=====================================  ==================  ==================  ==================
+Figure                                 1.1 (signoff_10)    signoff_11          signoff_12 and 13
+=====================================  ==================  ==================  ==================
+synthesized cells                      71,171              71,036              71,194
+placed cells, detail placement         78,021              78,369              77,871
+setup at detail placement              -5.2 ps             +1.6 ps             +0.1 ps
+gates lifted by one buffer             not counted         not counted         11 of 1,245
+cells after the tree                   87,126              87,380              87,115
+setup and hold after the tree          -36.6 and +5.9 ps   -45.1 and +5.9 ps   -47.9 and +5.6 ps
+hold buffers at the tree               5,192               4,877               5,019 and 74
+port registers after the tree, slow    25.0 ps             32.6 ps             19.5 ps
+port registers after the tree, fast    16.5 ps             33.6 ps             14.1 ps
+power after the tree (vectorless)      115.33 mW           116.59 mW           123.00 mW
+cells after global route               87,940              89,624              87,666
+setup and hold at global route         +16.4 and +5.5 ps   -44.7 and +4.6 ps   +11.2 and +5.1 ps
+setup on the scaled estimate           -7.9 ps             -138.7 ps           -22.1 ps
+power at global route (vectorless)     115.46 mW           116.96 mW           123.08 mW
+ECO, setup on its extraction           +13.3 to +21.7 ps   -86.6 to -4.2 ps    -2.2 to +11.0 ps
+ECO, hold on its extraction            -13.5 to +2.8 ps    -5.7 to -2.1 ps     -6.0 to +5.9 ps
+final ``func``, SS setup and hold      +21.7 and +14.7 ps  -3.3 and +17.2 ps   +12.6 and +22.8 ps
+final ``func``, FF hold                +3.4 ps             -2.1 ps             +6.0 ps
+=====================================  ==================  ==================  ==================
+
+The tree stage moved the TAP clock mux up 7 levels of the tree, from 220.1 ps off the mean of the
+registers. The ECO found 11 nets over the slew limit on the routed wires, and its repair left none
+of them over, so it buffered none. It changed 2,979 nets and routed all 89,812 signal nets again on their
+guides. The tree's vectorless power rose by 6.4 mW against signoff_11, which was not traced to a
+cause. Sign-off's power at the workload is the figure that counts.
+
+Sign-off of signoff_13 ended ``SIGNOFF FAIL`` with 27 checks passed and clocks failed on one of its
+26 items. In ``capture`` at SS, 5 of 4,341 port registers sit over 44.4 ps from the mean, the worst
+``bi_engine.outstanding_reg[156]`` at 51.8 ps early (298.9 ps against 350.7 ps). Capture times the
+``scan_in`` ports, so the first register of each chain is a port register in that mode only. The tree
+stage balances the south ports and the scan-out latches but not the chain heads, and chains 13 to 19
+begin on ungated ``core_clk`` registers of ``bi_engine``, which arrive early. Capture meets at TT
+(39.3 ps) and FF (32.3 ps), and ``func``, ``shift`` and ``mbist`` meet at every corner (27.0 ps at
+SS in ``func``). Signoff_12 had the same placement and tree, so it had the same miss.
+
+==========================  ==============================================
+Figure                      signoff_13
+==========================  ==============================================
+verdict                     ``SIGNOFF FAIL``, 27 checks passed, clocks failed
+setup, SS, TT and FF        +12.4, +136.1 and +193.0 ps (``capture``)
+hold, SS, TT and FF         +22.8, +15.3 and +5.8 ps
+port registers, SS          27.0 ps in ``func``, 51.8 ps in ``capture``
+clock slew, TT              51.8 ps, no pin over
+slew                        none over, worst 268.6 ps at SS
+cells                       71,182 synthesized, 89,112 placed
+power (TT)                  78.5 mW, 12.4 mW in the clock
+IR drop                     1.94% (13.6 mV) on VDD
+bench, gatesim              16 of 16, 24 of 24
+coverage                    99.59% of lines, 99.57% of branches
+mutants                     29 of 30, 19 of 20
+crossings                   13 of 13
+==========================  ==============================================
+
+The six own scripts passed: chains of 521 or 522 flops with 3,364 lockup latches and a longest hop
+of 36.9 um, shift simulation, MBIST through the TAP, reset, SLVT 6.8% and the floorplan rules at
+50.2%. ``make handoff`` did not run, since ``make signoff`` stopped with the failure. ``--record``
+wrote ``runs/signoff.csv``, equal to signoff_12's. The run took about 4 h 45 min on 15 cores, which it
+shared with CI for 29 minutes.
+
+To close the miss, the tree stage should balance the first register of each chain with the other
+port registers, or the stitch should begin each chain on a register near the mean. Neither was run.

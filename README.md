@@ -18,6 +18,11 @@ SS and hold by 3.3 ps at FF, clock slew and port-register skew meet, no pin exce
 the project's own scripts pass. The figures below are those of run signoff_10 unless a row names
 another run.
 
+Release 1.2 (the drain fence of the specification, section BIConflictAck fence) is not signed off.
+Its release run, signoff_13 of commit 8af4412, ended SIGNOFF FAIL on one clock item: in capture at
+SS, 5 of 4,341 port registers sit up to 51.8 ps from the mean against 44.4 ps. Every other check and
+the six own scripts passed. Release 1.1 stays the signed-off release.
+
 ## Targets and results
 
 | Target | Bar | Measured | Run |
@@ -28,7 +33,7 @@ another run.
 | Ingress to egress register, no contention | at most 8 cycles | 5 cycles (6th cycle after transfer on `xrq_`) | bench latency checks |
 | Crossbar response to `ltx_` register, no contention | at most 8 cycles | 2 cycles (3rd cycle after transfer on `xrs_`) | bench latency checks |
 | Local response to `ltx_` register, no contention | at most 8 cycles | 6 cycles (7th cycle after transfer on `lrx_`) | bench latency checks |
-| Decisions per cycle with BIConflicts and responses out of order (bench `test=scatter`) | 0.35 | 0.403 | bench of run r12_func on accfb8e |
+| Decisions per cycle with BIConflicts and responses out of order (bench `test=scatter`) | 0.35 | 0.403 | bench of run r12_func on accfb8e, and of signoff_13 on 8af4412 |
 | Write and read throughput in the same run | 6.0 and 15.0 GB/s | 7.3 and 18.8 GB/s | bench of run r12_func on accfb8e |
 | BIConflictAck after every earlier response, any crossbar order (bench `test=reorder`) | passes | passes | bench of run r12_func on accfb8e |
 | Bench runs on the RTL | all pass | 16 of 16 | sign-off bench, run signoff_10 |
@@ -59,7 +64,7 @@ another run.
 | DRC and LVS | clean | clean | sign-off, run signoff_10 |
 | Hand-off views, each read back | all | 16 views, all read back, in 327 s | `make handoff`, `runs/handoff.rst`, run signoff_10 |
 | Liberty models against the block, every port, SS and FF | none optimistic by more than 1 ps | pessimistic by 0.49 to 0.51 ps at all 10,166 figures of each corner | `make handoff`, `runs/handoff.rst`, run signoff_10 |
-| CI time | about 20 minutes | 16 min 11 s for 910529e in a fresh clone with an empty HOME, beside the release run on the same 15 cores | `.ci/run` |
+| CI time | about 20 minutes | 16 min 11 s for 910529e, and 29 min 7 s for 8af4412 beside the ECO of run signoff_13, each in a fresh clone with an empty HOME on the same 15 cores as a release run | `.ci/run` |
 
 The planned size is the measured one. The 12 SRAMs fix the tracker at 8 ways, and most of the cells
 are in the 512-bit data stages, the buffers, the decoders and the ownership table, which do not depend
@@ -74,6 +79,7 @@ run of `make signoff` that judged it.
 |---|---|---|---|---|
 | 1.0 | e38d674 | signoff_6, a clean checkout of f1565f0 | SIGNOFF OPEN | The first release of the full layout. Setup missed by 49.6 ps at SS on 14 endpoints, clock slew and port-register skew were over their limits, and 53 pins were over the slew limit. |
 | 1.1 | 910529e | signoff_10, a fresh clone with an empty build folder | SIGNOFF PASS | The ownership table judges the owner in each row and takes its host and write-back term from a C1 register. Each clock gate's cluster is split again after scan stitching by its estimated slew. The ECO keeps the route stage's guides for every net that its repairs leave unchanged, and reads its constraints after the extraction. The Liberty models are margined to the block's own timing, so that no model figure is optimistic. |
+| 1.2 | 8af4412 | signoff_13, a fresh clone with an empty build folder | SIGNOFF FAIL | The BIConflictAck fence drains the port, so the crossbar may return responses in any order. Clocks failed in capture at SS: 5 chain-head registers 51.8 ps early against 44.4 ps. Not signed off, and 1.1 stays the signed-off release. |
 
 You build a release by checking out its commit in a fresh clone and running `make signoff` with an
 empty build folder.
@@ -114,20 +120,20 @@ OpenROAD-flow-scripts under `$FLOW_HOME`, and Debian's `rumur` for the protocol 
 
 ## Open items
 
-- The RTL at the head of this repository is release 1.2's (commit accfb8e, the drain fence of the
-  specification, section BIConflictAck fence). It is not signed off. Its release run, signoff_11
-  (`make signoff` from a fresh clone of accfb8e with an empty build folder), ended SIGNOFF FAIL with
-  25 checks passed and slack, clocks and electrical failed: setup misses by 3.3 ps at SS (5.7 ps in
-  capture) on `lrx_hdr[0]` into an ingress clock gate, hold by 2.1 ps at FF at one lockup latch, 5
-  clock pins reach 65.1 ps of slew at TT, the TAP registers sit up to 116.5 ps from the mean in
-  capture, and 3 pins exceed the signal slew limit at SS. None of these paths runs through the new
-  logic, and the six own scripts passed. `signoff/pending` lists each miss with its figure and cause.
-  Release 1.1 (910529e) stays the signed-off release. The stages of signoff_11 are in
-  `runs/signoff.rst`, section Release 1.2.
+- Release 1.2 (commit 8af4412) is not signed off. Its release run, signoff_13 (`make signoff`
+  from a fresh clone with an empty build folder), ended SIGNOFF FAIL with 27 checks passed and clocks
+  failed: in capture at SS, 5 of 4,341 port registers sit over 44.4 ps from the mean, the worst
+  `bi_engine.outstanding_reg[156]` at 51.8 ps early. Capture times `scan_in`, so each chain's first
+  register is a port register there, and the tree stage does not balance chain heads. Setup meets by
+  12.4 ps at SS, hold by 5.8 ps at FF, and no pin exceeds a slew limit. `make handoff` did not run.
+  `signoff/pending` lists the miss with its cause. Release 1.1 (910529e) stays the signed-off
+  release. The runs of 1.2 (signoff_11 to signoff_13) are in `runs/signoff.rst`.
+- The vectorless power after the tree rose from 116.6 mW (signoff_11) to 123.0 mW (signoff_13) and
+  was not traced to a cause. Sign-off's power at the workload is 78.5 mW.
 - The response stage registers sit beside the `ltx_` pins, not beside the receive buffer as the
   specification, section Response path, intends (x = 35 um against 283 um in run signoff_11, and the
   same in signoff_10). The head select to `response_path.stage_data_reg[179]` was the worst setup path
-  at global route in signoff_11 (-44.7 ps).
+  at global route in signoff_11 (-44.7 ps). The placement of signoff_13 was not measured for it.
 - Hold at FF meets by 3.3 ps (run signoff_10), on port inputs such as `lrx_hdr[152]`. The port
   budgets count from the register nearest the mean clock arrival, which the SDC picks when it is read.
   The ECO reads it after the extraction, but the tree and global-route stages read it before any wire
