@@ -238,8 +238,9 @@ Crossbar:
 * Treat a request with opcode 4'hF as a fabric-manager acknowledgement, expect no response for it,
   and route it to the fabric manager with its tag.
 
-Release 1.1 also asked you to return the responses in request order. Release 1.2 drops that
-obligation (section BIConflictAck fence).
+Release 1.1 also asks you to return the responses in request order, and release 1.2 drops that
+obligation (section BIConflictAck fence). Release 1.1's views are the signed-off ones, so if you
+integrate them, the order obligation still stands (section Open items).
 
 Fabric manager:
 
@@ -279,7 +280,8 @@ The hold costs throughput only when the host sends BIConflict. In the bench run 
 the crossbar answers from 16 devices with latencies from 24 to about 306 cycles, out of order, and
 the host sends one BIConflict in about 180 requests. There the port made 0.403 request decisions a
 cycle, 18.8 GB/s of reads and 7.3 GB/s of writes, with 44 BIConflicts and 6,755 responses out of
-order (runs signoff_12 and signoff_13). Without BIConflicts the port keeps one decision a cycle and 72 GB/s each way.
+order (runs signoff_12 and signoff_13). Without BIConflicts the port keeps one decision a cycle and
+72 GB/s each way.
 
 Power and the bump array
 ------------------------

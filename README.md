@@ -34,7 +34,7 @@ the six own scripts passed. Release 1.1 stays the signed-off release.
 | Crossbar response to `ltx_` register, no contention | at most 8 cycles | 2 cycles (3rd cycle after transfer on `xrs_`) | bench latency checks |
 | Local response to `ltx_` register, no contention | at most 8 cycles | 6 cycles (7th cycle after transfer on `lrx_`) | bench latency checks |
 | Decisions per cycle with BIConflicts and responses out of order (bench `test=scatter`) | 0.35 | 0.403 | bench of run r12_func on accfb8e, and of signoff_13 on 8af4412 |
-| Write and read throughput in the same run | 6.0 and 15.0 GB/s | 7.3 and 18.8 GB/s | bench of run r12_func on accfb8e |
+| Write and read throughput in the same run | 6.0 and 15.0 GB/s | 7.3 and 18.8 GB/s | bench of run r12_func on accfb8e, and of signoff_13 on 8af4412 |
 | BIConflictAck after every earlier response, any crossbar order (bench `test=reorder`) | passes | passes | bench of run r12_func on accfb8e |
 | Bench runs on the RTL | all pass | 16 of 16 | sign-off bench, run signoff_10 |
 | Bench on the synthesized and the final netlist | all pass | 24 of 24 | sign-off gatesim, run signoff_10 |
