@@ -53,8 +53,10 @@ if {$step eq "timing"} {
     set hold_tns [sta::total_negative_slack_cmd min]
     puts [format "views: %s %s %s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" \
         $stage $mode $corner [sta::time_sta_ui $setup] [sta::time_sta_ui $setup_tns] [sta::time_sta_ui $hold] [sta::time_sta_ui $hold_tns]]
-    if {$mode eq "func"} {
+    if {$mode in {func capture}} {
         report_port_skew $port_skew_limit
+    }
+    if {$mode eq "func"} {
         set insertion [lmap {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
             expr {[lindex [dict values $corners] 0] * 1e12}
         }]
