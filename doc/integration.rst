@@ -7,18 +7,15 @@ crossbar. It is delivered as one hard macro in ASAP7 for 1.125 GHz at the SS cor
 with hold also timed at FF.
 
 These notes describe release 1.2, whose BIConflictAck fence lets the crossbar return responses in
-any order. Release 1.2 is not signed off: its release run, signoff_13 of commit 8af4412, ended
-SIGNOFF FAIL on one clock item, 5 chain-head registers 51.8 ps from the mean in ``capture`` at SS
-against 44.4 ps, and ``make handoff`` did not run for it. Release 1.1 is the signed-off release, and
-its views are the ones handed off. Run signoff_10 ran ``make signoff`` in a
-fresh clone of commit 910529e with an empty build folder, followed by ``make handoff``, and
-ended SIGNOFF PASS. Setup and hold meet in every mode and corner, and so do the clock slew, the skew
-at the port registers and the slew at every pin. Section Open items at the end lists what you must
-still allow for.
+any order. Run signoff_14 ran ``make signoff`` in a fresh clone of commit 3f02dbc with an empty build
+folder, followed by ``make handoff``, and ended SIGNOFF PASS. Its views are the ones handed off. Setup
+and hold meet in every mode and corner (setup +19.3 ps at SS, hold +5.8 ps at FF), and so do the
+clock slew, the skew at the port registers and the slew at every pin. Section Open items at the end
+lists what you must still allow for.
 
 Every figure in these notes names the run that produced it, and each run has its record in the
-project's run records. Most come from run signoff_10, whose views are the ones handed off. A figure
-that the records give only for an earlier run names that run. The ports, the pin order and the
+project's run records. Many come from run signoff_10 of release 1.1 and were not measured again
+for release 1.2. Where run signoff_14 gave a figure, the notes name it. The ports, the pin order and the
 outline are frozen and will not change.
 
 Instantiation
@@ -239,8 +236,8 @@ Crossbar:
   and route it to the fabric manager with its tag.
 
 Release 1.1 also asks you to return the responses in request order, and release 1.2 drops that
-obligation (section BIConflictAck fence). Release 1.1's views are the signed-off ones, so if you
-integrate them, the order obligation still stands (section Open items).
+obligation (section BIConflictAck fence). If you still integrate release 1.1's views, the order
+obligation stands for them.
 
 Fabric manager:
 
@@ -280,7 +277,7 @@ The hold costs throughput only when the host sends BIConflict. In the bench run 
 the crossbar answers from 16 devices with latencies from 24 to about 306 cycles, out of order, and
 the host sends one BIConflict in about 180 requests. There the port made 0.403 request decisions a
 cycle, 18.8 GB/s of reads and 7.3 GB/s of writes, with 44 BIConflicts and 6,755 responses out of
-order (runs signoff_12 and signoff_13). Without BIConflicts the port keeps one decision a cycle and
+order (runs signoff_12 to signoff_14). Without BIConflicts the port keeps one decision a cycle and
 72 GB/s each way.
 
 Power and the bump array
@@ -586,12 +583,13 @@ and the block has no path from them either. Time scan with the netlist and the `
 Open items
 ----------
 
-Run signoff_10 (commit 910529e) met setup, hold, clock slew, port-register skew and signal slew
+Run signoff_14 (commit 3f02dbc) met setup, hold, clock slew, port-register skew and signal slew
 in every mode and corner, so sign-off holds no open item for the block. These points still affect how
 you integrate it.
 
-* Hold at FF meets by only 3.3 ps on port inputs such as ``lrx_hdr[152]`` (run signoff_10). Drive the
+* Hold at FF meets by only 5.8 ps (run signoff_14), and by 3.3 ps on port inputs such as
+  ``lrx_hdr[152]`` in run signoff_10. Drive the
   inputs no earlier than the budgets of section Port budgets allow.
 * Release 1.1's BIConflictAck fence counts responses and does not look at their tags, so with its
   views the crossbar must return this port's responses in request order (design review row T1).
-  Release 1.2 removes that obligation, but it is not signed off (run signoff_13).
+  Release 1.2 removes that obligation and is signed off (run signoff_14).

@@ -87,3 +87,4 @@ signoff_10,signoff,place_18 to eco_13 repeated and filled (make signoff from a c
 signoff_11,signoff,make signoff from a clean checkout of accfb8e for release 1.2 with SIGNOFF FAIL (slack, clocks and electrical),71036,,,-3.3,-8.8,-2.1,,,,signoff.rst
 signoff_12,signoff,make signoff from a clean checkout of 2f4c20a for release 1.2 with SIGNOFF FAIL (crossings; the other checks were not read),71182,,,12.4,0.0,5.8,,,13670,signoff.rst
 signoff_13,signoff,make signoff from a clean checkout of 8af4412 for release 1.2 with SIGNOFF FAIL (clocks: port registers in capture),71182,89112,50.2,12.6,0.0,5.8,none,0 router markers,13670,signoff.rst
+signoff_14,signoff,make signoff and make handoff from a clean checkout of 3f02dbc for release 1.2 with SIGNOFF PASS,71182,89298,50.3,19.3,0.0,5.8,none,0 router markers,13684,signoff.rst

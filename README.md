@@ -9,19 +9,18 @@ request and 64 bytes each way per cycle. The block is one flat level, `greywacke
 1.125 GHz (888.8 ps) at the slow corner (SS, 0.63 V, 100 C), with 12 SRAM macros, full scan, and MBIST
 run through an IEEE 1149.1 TAP.
 
-<img src="runs/route_layout.png" width="600" alt="Routed greywacke_psp of run signoff_10, signal wires on M2 to M7 by layer, SRAM row along the north edge">
+<img src="runs/route_layout.png" width="600" alt="Routed greywacke_psp of run signoff_14, signal wires on M2 to M7 by layer, SRAM row along the north edge">
 
-Release 1.1 of the block is signed off at this level. Run signoff_10 ran
-`make signoff SIGNOFF_ARGS=--record` and then `make handoff` in a fresh clone of commit 910529e
-with an empty build folder, and ended in SIGNOFF PASS (`runs/signoff.rst`). Setup meets by 21.7 ps at
-SS and hold by 3.3 ps at FF, clock slew and port-register skew meet, no pin exceeds the slew limit, and
-the project's own scripts pass. The figures below are those of run signoff_10 unless a row names
-another run.
+Release 1.2 of the block is signed off at this level. Run signoff_14 ran
+`make signoff SIGNOFF_ARGS=--record` and then `make handoff` in a fresh clone of commit 3f02dbc
+with an empty build folder, and ended in SIGNOFF PASS (`runs/signoff.rst`). Setup meets by 19.3 ps at
+SS and hold by 5.8 ps at FF, clock slew and port-register skew meet in every mode, no pin exceeds the
+slew limit, and the project's own scripts pass. Release 1.2 adds the BIConflictAck fence of the
+specification, section BIConflictAck fence, so the crossbar may return responses in any order.
+Release 1.1 (910529e, run signoff_10) stays buildable from its commit.
 
-Release 1.2 (the drain fence of the specification, section BIConflictAck fence) is not signed off.
-Its release run, signoff_13 of commit 8af4412, ended SIGNOFF FAIL on one clock item: in capture at
-SS, 5 of 4,341 port registers sit up to 51.8 ps from the mean against 44.4 ps. Every other check and
-the six own scripts passed. Release 1.1 stays the signed-off release.
+The figures below are those of run signoff_14 where a row names it. Rows that name signoff_10 were
+not measured again for release 1.2 and are release 1.1's.
 
 ## Targets and results
 
@@ -33,38 +32,38 @@ the six own scripts passed. Release 1.1 stays the signed-off release.
 | Ingress to egress register, no contention | at most 8 cycles | 5 cycles (6th cycle after transfer on `xrq_`) | bench latency checks |
 | Crossbar response to `ltx_` register, no contention | at most 8 cycles | 2 cycles (3rd cycle after transfer on `xrs_`) | bench latency checks |
 | Local response to `ltx_` register, no contention | at most 8 cycles | 6 cycles (7th cycle after transfer on `lrx_`) | bench latency checks |
-| Decisions per cycle with BIConflicts and responses out of order (bench `test=scatter`) | 0.35 | 0.403 | bench of run r12_func on accfb8e, and of signoff_13 on 8af4412 |
-| Write and read throughput in the same run | 6.0 and 15.0 GB/s | 7.3 and 18.8 GB/s | bench of run r12_func on accfb8e, and of signoff_13 on 8af4412 |
-| BIConflictAck after every earlier response, any crossbar order (bench `test=reorder`) | passes | passes | bench of run r12_func on accfb8e |
-| Bench runs on the RTL | all pass | 16 of 16 | sign-off bench, run signoff_10 |
-| Bench on the synthesized and the final netlist | all pass | 24 of 24 | sign-off gatesim, run signoff_10 |
-| RTL line and branch coverage (in CI) | 90% | 99.58% of lines, 99.57% of branches | sign-off coverage, run signoff_10 |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | sign-off mutants, run signoff_10 (`runs/mutants.rst`) |
-| Equivalence, RTL match, structure, size, crossings | pass | pass | sign-off, run signoff_10 |
-| Cells | the measured size, about 70,000 synthesized (ceiling 100,000) | 71,159 synthesized, 88,392 placed, 93,825 with taps | sign-off size and `scripts/check_floorplan.tcl`, run signoff_10 |
+| Decisions per cycle with BIConflicts and responses out of order (bench `test=scatter`) | 0.35 | 0.403 | sign-off bench, run signoff_14 |
+| Write and read throughput in the same run | 6.0 and 15.0 GB/s | 7.3 and 18.8 GB/s | sign-off bench, run signoff_14 |
+| BIConflictAck after every earlier response, any crossbar order (bench `test=reorder`) | passes | passes | sign-off bench, run signoff_14 |
+| Bench runs on the RTL | all pass | 16 of 16 | sign-off bench, run signoff_14 |
+| Bench on the synthesized and the final netlist | all pass | 24 of 24 | sign-off gatesim, run signoff_14 |
+| RTL line and branch coverage (in CI) | 90% | 99.59% of lines, 99.57% of branches | sign-off coverage, run signoff_14 |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | sign-off mutants, run signoff_14 (`runs/mutants.rst`) |
+| Equivalence, RTL match, structure, size, crossings | pass | pass | sign-off, run signoff_14 |
+| Cells | the measured size, about 70,000 synthesized (ceiling 100,000) | 71,182 synthesized, 89,298 placed, 94,731 with taps | sign-off size and `scripts/check_floorplan.tcl`, run signoff_14 |
 | SRAMs | 12 | 12 | floorplan |
 | Die area | at most 40,084 um2 | 40,083.7 um2 (315.198 x 127.170 um) | sign-off goals, run signoff_10 |
-| Utilization | 52% at RTL freeze | 50.0% final without fill | `scripts/check_floorplan.tcl`, run signoff_10 |
-| SLVT share | at most 35% | 6.6% of the final cells | `scripts/check_slvt`, run signoff_10 |
-| Scan chains | 32, lengths within 1%, hops at most 40 um | 32 chains of 524 or 525 flops, 3,184 lockup latches, longest hop 37.0 um, shift simulation passes | `scripts/check_chains` and `scripts/check_scan_shift`, run signoff_10 |
-| MBIST through the TAP on the final netlist | passes | passes, all 12 memories clean | `scripts/check_mbist_tap`, run signoff_10 |
-| Clock insertion at the registers | about 300 ps at SS | 345 ps at SS, 265 ps at TT, 222 ps at FF (mean) | sign-off clocks, run signoff_10 |
-| Port-register clock arrival | within 30 ps of the mean in the flow, 44.4 ps in sign-off | 25.8 ps at SS, 20.7 ps at TT, 18.6 ps at FF (29.5 ps at SS in capture), and 25.8 ps slow and 18.6 ps fast in the flow's report | sign-off clocks, run signoff_10 |
-| Clock slew | at most 60 ps at TT | 57.2 ps, no pin over | sign-off clocks, run signoff_10 |
-| Signal slew | at most 320 ps | no pin over, worst 259.1 ps at SS | sign-off electrical, run signoff_10 |
+| Utilization | 52% at RTL freeze | 50.3% final without fill | `scripts/check_floorplan.tcl`, run signoff_14 |
+| SLVT share | at most 35% | 6.9% of the final cells | `scripts/check_slvt`, run signoff_14 |
+| Scan chains | 32, lengths within 1%, hops at most 40 um | 32 chains of 521 or 522 flops, 3,364 lockup latches, longest hop 36.9 um, shift simulation passes | `scripts/check_chains` and `scripts/check_scan_shift`, run signoff_14 |
+| MBIST through the TAP on the final netlist | passes | passes, all 12 memories clean | `scripts/check_mbist_tap`, run signoff_14 |
+| Clock insertion at the registers | about 300 ps at SS | 347 ps at SS, 266 ps at TT, 221 ps at FF (mean) | sign-off clocks, run signoff_14 |
+| Port-register clock arrival | within 30 ps of the mean in the flow, 44.4 ps in sign-off | 25.6 ps at SS, 20.8 ps at TT, 20.4 ps at FF (29.6 ps at SS in capture), and 31.1 ps slow in the flow's report, over its 30 ps | sign-off clocks and the flow's views, run signoff_14 |
+| Clock slew | at most 60 ps at TT | 54.3 ps, no pin over | sign-off clocks, run signoff_14 |
+| Signal slew | at most 320 ps | no pin over, worst 271.6 ps at SS | sign-off electrical, run signoff_14 |
 | Protocol models | no error, each under 5 minutes | both pass, 40 s and 162 s | `doc/protocol_models.rst` |
 | Global routing | no overflow | none | `runs/cts.rst`, run route_23 |
 | Setup and hold after the clock tree, flow constraints, SS and FF | met | setup -36.6 ps, hold +5.9 ps, 5,192 hold buffers | `runs/cts.rst`, run cts_19 |
 | Setup and hold on the global-route estimate, flow constraints | met | setup +16.4 ps (-7.9 ps on the scaled estimate), hold +5.5 ps | `runs/cts.rst`, run route_23 |
 | Detailed routing | no marker | none after 8 passes, and none after 7 passes of the ECO's route | `runs/route.rst`, runs route_24 and eco_13 |
-| Setup with extracted parasitics, every mode | met | +21.7 ps at SS, +121.6 ps at TT, +171.2 ps at FF | `runs/signoff.rst`, `runs/signoff_paths.txt`, run signoff_10 |
-| Hold with extracted parasitics, every mode | met | +3.3 ps at FF the least, +9.0 ps at TT, +14.7 ps at SS | `runs/signoff.rst`, run signoff_10 |
-| Power at the workload (TT) | about 71 mW | 78.8 mW, 12.7 mW of it in the clock | sign-off power, run signoff_10 |
-| Static IR drop | at most 2.4% at the workload | 1.85% (12.9 mV) on the worse rail | sign-off ir, run signoff_10 |
-| DRC and LVS | clean | clean | sign-off, run signoff_10 |
-| Hand-off views, each read back | all | 16 views, all read back, in 327 s | `make handoff`, `runs/handoff.rst`, run signoff_10 |
-| Liberty models against the block, every port, SS and FF | none optimistic by more than 1 ps | pessimistic by 0.49 to 0.51 ps at all 10,166 figures of each corner | `make handoff`, `runs/handoff.rst`, run signoff_10 |
-| CI time | about 20 minutes | 16 min 11 s for 910529e, and 29 min 7 s for 8af4412 beside the ECO of run signoff_13, each in a fresh clone with an empty HOME on the same 15 cores as a release run | `.ci/run` |
+| Setup with extracted parasitics, every mode | met | +19.3 ps at SS, +136.7 ps at TT, +193.1 ps at FF | `runs/signoff.rst`, `runs/signoff_paths.txt`, run signoff_14 |
+| Hold with extracted parasitics, every mode | met | +5.8 ps at FF the least, +16.5 ps at TT, +26.0 ps at SS | `runs/signoff.rst`, run signoff_14 |
+| Power at the workload (TT) | about 71 mW | 78.6 mW, 12.4 mW of it in the clock | sign-off power, run signoff_14 |
+| Static IR drop | at most 2.4% at the workload | 1.94% (13.6 mV) on the worse rail | sign-off ir, run signoff_14 |
+| DRC and LVS | clean | clean | sign-off, run signoff_14 |
+| Hand-off views, each read back | all | 16 views, all read back | `make handoff`, run signoff_14 (327 s of steps in signoff_10, `runs/handoff.rst`) |
+| Liberty models against the block, every port, SS and FF | none optimistic by more than 1 ps | none optimistic by more than 1 ps at the 10,166 figures of each corner (run signoff_14), pessimistic by 0.49 to 0.51 ps (run signoff_10) | `make handoff`, `runs/handoff.rst` |
+| CI time | about 20 minutes | 16 min 11 s for 910529e, and 31 min 47 s for 3f02dbc beside the tree and global route of run signoff_14, each in a fresh clone with an empty HOME on the same 15 cores as a release run | `.ci/run` |
 
 The planned size is the measured one. The 12 SRAMs fix the tracker at 8 ways, and most of the cells
 are in the 512-bit data stages, the buffers, the decoders and the ownership table, which do not depend
@@ -79,7 +78,7 @@ run of `make signoff` that judged it.
 |---|---|---|---|---|
 | 1.0 | e38d674 | signoff_6, a clean checkout of f1565f0 | SIGNOFF OPEN | The first release of the full layout. Setup missed by 49.6 ps at SS on 14 endpoints, clock slew and port-register skew were over their limits, and 53 pins were over the slew limit. |
 | 1.1 | 910529e | signoff_10, a fresh clone with an empty build folder | SIGNOFF PASS | The ownership table judges the owner in each row and takes its host and write-back term from a C1 register. Each clock gate's cluster is split again after scan stitching by its estimated slew. The ECO keeps the route stage's guides for every net that its repairs leave unchanged, and reads its constraints after the extraction. The Liberty models are margined to the block's own timing, so that no model figure is optimistic. |
-| 1.2 | 8af4412 | signoff_13, a fresh clone with an empty build folder | SIGNOFF FAIL | The BIConflictAck fence drains the port, so the crossbar may return responses in any order. Clocks failed in capture at SS: 5 chain-head registers 51.8 ps early against 44.4 ps. Not signed off, and 1.1 stays the signed-off release. |
+| 1.2 | 3f02dbc | signoff_14, a fresh clone with an empty build folder | SIGNOFF PASS | The BIConflictAck fence drains the port, so the crossbar may return responses in any order. The tree stage balances the first register of each scan chain with the port registers. Commit 8af4412 (run signoff_13) had failed clocks in capture at SS on 5 chain heads, 51.8 ps early against 44.4 ps. |
 
 You build a release by checking out its commit in a fresh clone and running `make signoff` with an
 empty build folder.
@@ -120,21 +119,20 @@ OpenROAD-flow-scripts under `$FLOW_HOME`, and Debian's `rumur` for the protocol 
 
 ## Open items
 
-- Release 1.2 (commit 8af4412) is not signed off. Its release run, signoff_13 (`make signoff`
-  from a fresh clone with an empty build folder), ended SIGNOFF FAIL with 27 checks passed and clocks
-  failed: in capture at SS, 5 of 4,341 port registers sit over 44.4 ps from the mean, the worst
-  `bi_engine.outstanding_reg[156]` at 51.8 ps early. Capture times `scan_in`, so each chain's first
-  register is a port register there, and the tree stage does not balance chain heads. Setup meets by
-  12.4 ps at SS, hold by 5.8 ps at FF, and no pin exceeds a slew limit. `make handoff` did not run.
-  `signoff/pending` lists the miss with its cause. Release 1.1 (910529e) stays the signed-off
-  release. The runs of 1.2 (signoff_11 to signoff_13) are in `runs/signoff.rst`.
-- The vectorless power after the tree rose from 116.6 mW (signoff_11) to 123.0 mW (signoff_13) and
+- Sign-off counts 4,341 port registers in capture and the flow's trace finds 4,318, the south ports,
+  the chain heads and the scan-out latches. The other 23 were not identified, so the tree stage does
+  not balance them. They met in run signoff_14.
+- The flow's own port-skew report is at 31.1 ps at SS in func and capture, over its 30 ps target and
+  under sign-off's 44.4 ps (run signoff_14). At global route of that run the port budget counted
+  from a register 27 ps after the mean, and setup there read -8.8 ps before the ECO met it.
+- The vectorless power after the tree rose from 116.6 mW (signoff_11) to 123.0 mW (signoff_13 and signoff_14) and
   was not traced to a cause. Sign-off's power at the workload is 78.5 mW.
 - The response stage registers sit beside the `ltx_` pins, not beside the receive buffer as the
   specification, section Response path, intends (x = 35 um against 283 um in run signoff_11, and the
   same in signoff_10). The head select to `response_path.stage_data_reg[179]` was the worst setup path
-  at global route in signoff_11 (-44.7 ps). The placement of signoff_13 was not measured for it.
-- Hold at FF meets by 3.3 ps (run signoff_10), on port inputs such as `lrx_hdr[152]`. The port
+  at global route in signoff_11 (-44.7 ps). The placements of signoff_13 and signoff_14 were not measured for it.
+- Hold at FF meets by 5.8 ps (run signoff_14), and by 3.3 ps in run signoff_10 on port inputs such
+  as `lrx_hdr[152]`. The port
   budgets count from the register nearest the mean clock arrival, which the SDC picks when it is read.
   The ECO reads it after the extraction, but the tree and global-route stages read it before any wire
   estimate (`runs/route.rst`, section Constraints read after the extraction).
