@@ -15,8 +15,8 @@ lists what you must still allow for.
 
 Every figure in these notes names the run that produced it, and each run has its record in the
 project's run records. Many come from run signoff_10 of release 1.1 and were not measured again
-for release 1.2. Where run signoff_14 gave a figure, the notes name it. The ports, the pin order and the
-outline are frozen and will not change.
+for release 1.2. Where run signoff_14 gave a figure, the notes name it. The ports, the pin order
+and the outline are frozen and will not change.
 
 Instantiation
 -------------
@@ -588,8 +588,7 @@ in every mode and corner, so sign-off holds no open item for the block. These po
 you integrate it.
 
 * Hold at FF meets by only 5.8 ps (run signoff_14), and by 3.3 ps on port inputs such as
-  ``lrx_hdr[152]`` in run signoff_10. Drive the
-  inputs no earlier than the budgets of section Port budgets allow.
+  ``lrx_hdr[152]`` in run signoff_10. Drive the inputs no earlier than the budgets of section Port budgets allow.
 * Release 1.1's BIConflictAck fence counts responses and does not look at their tags, so with its
   views the crossbar must return this port's responses in request order (design review row T1).
   Release 1.2 removes that obligation and is signed off (run signoff_14).

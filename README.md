@@ -125,17 +125,17 @@ OpenROAD-flow-scripts under `$FLOW_HOME`, and Debian's `rumur` for the protocol 
 - The flow's own port-skew report is at 31.1 ps at SS in func and capture, over its 30 ps target and
   under sign-off's 44.4 ps (run signoff_14). At global route of that run the port budget counted
   from a register 27 ps after the mean, and setup there read -8.8 ps before the ECO met it.
-- The vectorless power after the tree rose from 116.6 mW (signoff_11) to 123.0 mW (signoff_13 and signoff_14) and
-  was not traced to a cause. Sign-off's power at the workload is 78.5 mW.
+- The vectorless power after the tree rose from 116.6 mW (signoff_11) to 123.0 mW (signoff_13 and
+  signoff_14) and was not traced to a cause. Sign-off's power at the workload is 78.6 mW (signoff_14).
 - The response stage registers sit beside the `ltx_` pins, not beside the receive buffer as the
   specification, section Response path, intends (x = 35 um against 283 um in run signoff_11, and the
   same in signoff_10). The head select to `response_path.stage_data_reg[179]` was the worst setup path
-  at global route in signoff_11 (-44.7 ps). The placements of signoff_13 and signoff_14 were not measured for it.
+  at global route in signoff_11 (-44.7 ps). The placements of signoff_13 and signoff_14 were not
+  measured for it.
 - Hold at FF meets by 5.8 ps (run signoff_14), and by 3.3 ps in run signoff_10 on port inputs such
-  as `lrx_hdr[152]`. The port
-  budgets count from the register nearest the mean clock arrival, which the SDC picks when it is read.
-  The ECO reads it after the extraction, but the tree and global-route stages read it before any wire
-  estimate (`runs/route.rst`, section Constraints read after the extraction).
+  as `lrx_hdr[152]`. The port budgets count from the register nearest the mean clock arrival, which
+  the SDC picks when it is read. The ECO reads it after the extraction, but the tree and global-route
+  stages read it before any wire estimate (`runs/route.rst`, section Constraints read after the extraction).
 - The tree stage adds about 5,200 hold buffers (run cts_19), against 354 in run cts_14 before the gate
   split. Port inputs whose registers sit late of the mean take chains of them (`runs/cts.rst`, section
   Hold buffers at the tree). How many of them lie on port paths was not counted.
