@@ -96,7 +96,22 @@ set eco_hold_margin 10
 # The ECO routes every signal net again in detail, with new guides for the changed nets only (guides) or for
 # every net (full). On one route, guides ended setup at +20.8 ps and full at +7.3 ps (runs eco_11 and eco_10).
 set eco_reroute guides
-set hold_buffer BUFx2_ASAP7_75t_L
+# Hold repair
+# Repair takes the buffer with the most delay for its area. Among the plain buffers that is a BUFx2, about 12
+# ps at FF, and a port input that needs 30 ps took five of them in release 1.2. The RVT delay cells give up
+# to 41 ps at FF (HB4xp67) for 1.4 times a BUFx2's area, so repair runs on them first. A second repair with
+# the plain buffers takes the endpoints whose setup cannot carry a delay cell.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+proc repair_hold {margin} {
+    global hold_cells dont_use_cells repair_max_utilization
+    set buffers [get_lib_cells -quiet */BUF*]
+    set_dont_use $buffers
+    unset_dont_use [get_lib_cells -quiet [lmap cell $hold_cells {string cat */ $cell}]]
+    repair_timing -hold -hold_margin $margin -max_utilization $repair_max_utilization
+    unset_dont_use $buffers
+    set_dont_use $dont_use_cells
+    repair_timing -hold -hold_margin $margin -max_utilization $repair_max_utilization
+}
 # Slew and load are repaired with a margin, since the routed wires come out longer than the estimate
 set slew_margin 20
 set cap_margin 10

@@ -342,7 +342,7 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns -max_passes $setup_passes \
     -max_iterations $setup_iterations -max_utilization $repair_max_utilization
 report_hold_classes
-repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
+repair_hold $hold_margin
 detailed_placement
 estimate_parasitics -placement
 
@@ -351,7 +351,7 @@ estimate_parasitics -placement
 balance_port_registers cts
 
 # Repair the hold that the delayed clocks cost, and legalize
-repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -91,7 +91,7 @@ if {$setup_before >= 0 && $hold_before >= 0 && ![dict size $slew_before]} {
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $setup_repair_tns -max_passes $setup_passes
 report_worst_slack -max
-repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $repair_max_utilization
+repair_hold $eco_hold_margin
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 # Buffer each routed net that repair left over the slew limit

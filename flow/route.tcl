@@ -105,7 +105,7 @@ if {$step eq "global"} {
     # Repair hold on the platform's values
     scale_signal_layer_capacitance 1.0
     estimate_parasitics -global_routing
-    repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
+    repair_hold $hold_margin
     detailed_placement
     check_placement -verbose
     set overflow [route_globally_incremental $congestion_report]

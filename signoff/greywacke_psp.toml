@@ -163,6 +163,11 @@ from = ["mbist.fail_reg", "mbist.first_fail_address_reg"]
 to = ["tap.dr_shift_reg"]
 reason = "the status register captures the fail mask and address only while the synchronized done bit is high, and they do not change until the next start"
 
+# Power at the full-rate write workload, 5% below release 1.2's 78.6 mW (run signoff_14)
+[[goal]]
+figure = "power_mw"
+max = 74.7
+
 [power]
 workload = "test=workload"
 
