@@ -500,6 +500,13 @@ Clocks and modes
 
 The two clocks are asynchronous. Timing uses 5% OCV derates on cells and nets and 10% on the SRAMs.
 
+Hold is repaired at both corners after the clock tree and at global routing with a 6 ps margin, and in
+the ECO with 10 ps. Most port inputs need a hold cell, because the two derates on the register clock
+insertion (221 ps at FF) take about 22 ps of the budget. Repair uses the RVT delay cells ``HB1xp67`` to
+``HB4xp67`` first. An ``HB4xp67`` gives about 41 ps at FF for 1.4 times the area of a ``BUFx2``, which
+gives 12 ps, so an input that took five buffers takes one delay cell. A second repair with the plain
+buffers takes any endpoint whose setup cannot carry a delay cell.
+
 =========== ============ =========== ============= =========== =============================================
 Mode        ``core_clk`` ``tck``     ``test_mode`` ``scan_en`` Timed
 =========== ============ =========== ============= =========== =============================================
