@@ -43,8 +43,9 @@ def output_of(inst):
 
 # Name the clock branch of a clock pin
 # The branch is the clock gate, the port or the other cell (such as the TAP clock mux) that drives the pin,
-# seen through the tree's buffers and inverters. The placed copies of one clock gate are leaves of one
-# branch and take the gate's name.
+# seen through the tree's buffers and inverters. Each copy of a clock gate is a branch of its own, since
+# the tree builder may hang two copies on leaves far apart (30 ps at FF in run signoff_14). The chain
+# definition names the gate, which is the branch without its copy number.
 def clock_branch(iterm):
     net = iterm.getNet()
     for _ in range(64):
@@ -58,7 +59,7 @@ def clock_branch(iterm):
         inst = source.getInst()
         master = inst.getMaster().getName()
         if master.startswith("ICG"):
-            return COPY_SUFFIX.sub("", inst.getName())
+            return inst.getName()
         if not REPEATER.match(master):
             return net.getName()
         inputs = [pin for pin in inst.getITerms() if pin.isInputSignal()]
@@ -117,6 +118,7 @@ def main():
 
     # Trace each chain from its port and compare it with the definition
     summary = []
+    copy_crossings = 0
     for chain in chains:
         index = chain["index"]
         port = find_port(block, f"scan_in[{index}]")
@@ -176,9 +178,11 @@ def main():
             if branch is None:
                 problems.append(f"chain {index}: {inst.getName()} has no clock source")
             listed_branch = listed_branches.get(normalize(inst.getName()))
-            if listed_branch is not None and normalize(listed_branch) != normalize(branch or ""):
+            if listed_branch is not None and normalize(listed_branch) != normalize(COPY_SUFFIX.sub("", branch or "")):
                 problems.append(f"chain {index}: {inst.getName()} is on {branch}, listed on {listed_branch}")
             if previous_flop is not None and branch != previous_flop[1]:
+                if not latches_since and COPY_SUFFIX.sub("", branch or "") == COPY_SUFFIX.sub("", previous_flop[1] or ""):
+                    copy_crossings += 1
                 if not latches_since:
                     problems.append(f"chain {index}: no lockup latch between {previous_flop[0].getName()} "
                                     f"({previous_flop[1]}) and {inst.getName()} ({branch})")
@@ -214,6 +218,8 @@ def main():
         if spread > MAX_SPREAD_PCT:
             problems.append(f"chain lengths differ by {spread:.2f}%")
 
+    print(f"check_chains: {copy_crossings} hops between copies of one clock gate without a lockup latch")
+
     # Check that every scan flop is on a chain
     on_chains = {element["name"] for chain in chains for element in chain["elements"]}
     loose = [inst.getName() for inst in block.getInsts()
@@ -235,6 +241,10 @@ def main():
 
     for problem in problems[:40]:
         print(f"check_chains: {problem}")
+    if len(problems) > 40:
+        print(f"check_chains: {len(problems) - 40} more, every problem is listed in the log")
+        for problem in problems:
+            print(f"problem: {problem}")
     if problems:
         print(f"check_chains: FAIL: {len(problems)} problems")
         sys.exit(1)

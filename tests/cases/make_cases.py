@@ -37,7 +37,8 @@ def header(case):
 
 # Build the scan case
 # Each chain runs east along its own band: port buffer, three flops 10 um apart, a scan-out lockup latch
-# and a port buffer. The middle and last flops of chain 0 sit on a clock gate, behind a lockup latch.
+# and a port buffer. The middle and last flops of chain 0 sit on a clock gate, behind a lockup latch. In
+# the copy case the last flop sits on a copy of that gate, with no lockup latch after the middle flop.
 def scan_case(case, vt):
     cells = []
     wires = []
@@ -50,6 +51,10 @@ def scan_case(case, vt):
     wires.append("low")
     cell("ICGx1", "gate_0", {"CLK": "core_clk", "ENA": "low", "SE": "scan_en", "GCLK": "gated_clk_0"}, 12.0, 2.16)
     wires.append("gated_clk_0")
+    if case == "chains_copy_crossing":
+        cell("ICGx1", "gate_0_copy_1", {"CLK": "core_clk", "ENA": "low", "SE": "scan_en", "GCLK": "gated_clk_1"},
+             22.0, 2.16)
+        wires.append("gated_clk_1")
 
     for chain in range(CHAIN_COUNT):
         y = 0.27 * (2 + 6 * chain)
@@ -61,7 +66,9 @@ def scan_case(case, vt):
         lockups = 0
         for position in range(flops):
             clock = "gated_clk_0" if chain == 0 and position > 0 else "core_clk"
-            branch = "gate_0" if clock == "gated_clk_0" else "core_clk"
+            if case == "chains_copy_crossing" and chain == 0 and position == 2:
+                clock = "gated_clk_1"
+            branch = "gate_0" if clock.startswith("gated_clk") else "core_clk"
             x = 5.0 + 10.0 * position
             if case == "chains_long_hop" and chain == 7 and position == flops - 1:
                 x += 35.0

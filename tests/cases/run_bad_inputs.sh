@@ -13,9 +13,9 @@ source tests/cases/run_case.sh
 # Make the small netlists, chain definitions and databases
 mkdir -p "$work"
 cases=(scan_small scan_broken_link reset_x_stuck slvt_heavy chains_unbalanced chains_long_hop chains_no_lockup
-       chains_east_port)
+       chains_east_port chains_copy_crossing)
 python3 tests/cases/make_cases.py "$work" "${cases[@]}" || exit 1
-for name in scan_small chains_unbalanced chains_long_hop chains_no_lockup chains_east_port; do
+for name in scan_small chains_unbalanced chains_long_hop chains_no_lockup chains_east_port chains_copy_crossing; do
     CASE_NETLIST=$work/$name.v CASE_PLACE=$work/$name.place.tsv CASE_DB=$work/$name.odb \
         openroad -exit -no_init tests/cases/build_case_db.tcl >"$work/$name.db.log" 2>&1 ||
         { echo "run_bad_inputs: database of $name not built, see $work/$name.db.log"; exit 1; }
@@ -63,6 +63,8 @@ run_case scan_shift_no_chains "missing chain definition" \
 run_case chains_unbalanced "chain lengths differ by 100.00%" scripts/check_chains "$work/chains_unbalanced.odb" "$work/chains_unbalanced.chains.csv"
 run_case chains_long_hop "hop of 45.0 um" scripts/check_chains "$work/chains_long_hop.odb" "$work/chains_long_hop.chains.csv"
 run_case chains_no_lockup "no lockup latch between chain0_flop0_reg" scripts/check_chains "$work/chains_no_lockup.odb" "$work/chains_no_lockup.chains.csv"
+run_case chains_copy_crossing "no lockup latch between chain0_flop1_reg (gate_0) and chain0_flop2_reg (gate_0_copy_1)" \
+    scripts/check_chains "$work/chains_copy_crossing.odb" "$work/chains_copy_crossing.chains.csv"
 run_case chains_east_port "scan_in[9] is not on the west edge" scripts/check_chains "$work/chains_east_port.odb" "$work/chains_east_port.chains.csv"
 run_case chains_definition_differs "the database differs from the definition" scripts/check_chains "$work/scan_small.odb" "$work/chains_unbalanced.chains.csv"
 run_case chains_missing_chain "expected chains 0 to 31" \
