@@ -30,8 +30,8 @@ proc is_repeater {master} {
 
 # Name the clock branch of a clock pin
 # The branch is the clock gate, the port or the clock mux that drives the pin, seen through any buffers.
-# The copies of one clock gate (flow/place_detail.tcl) are leaves of one branch, like the leaf buffers of
-# an ungated branch, so a copy is named by its gate.
+# The chains are ordered by gate, so a copy made at placement is named by its gate. The tree stage gives
+# each run of a chain on one gate a copy of its own (flow/clock_gates.tcl).
 proc clock_branch {iterm} {
     set net [$iterm getNet]
     while {1} {
@@ -50,6 +50,7 @@ proc clock_branch {iterm} {
         if {![is_repeater $master]} {
             if {[string match ICG* [$master getName]]} {
                 regsub {_copy_[0-9]+$} [$inst getName] {} gate
+                dict set ::gate_branches $gate 1
                 return $gate
             }
             return [[$driver getNet] getName]
@@ -114,8 +115,9 @@ if {$moved} {
 }
 
 set flop_table $build_dir/scan_flops.tsv
+set gate_branches {}
 set table [open $flop_table w]
-puts $table "name\tx\ty\tbranch\tfollower"
+puts $table "name\tx\ty\tbranch\tgated\tfollower"
 set synchronizers 0
 foreach flop [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $flops] {
     set box [$flop getBBox]
@@ -126,15 +128,21 @@ foreach flop [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
         set follower [[second_stage $flop] getName]
         incr synchronizers
     }
-    puts $table [format "%s\t%.3f\t%.3f\t%s\t%s" [$flop getName] $x $y [clock_branch [$flop findITerm CLK]] $follower]
+    set branch [clock_branch [$flop findITerm CLK]]
+    set gated [dict exists $gate_branches $branch]
+    puts $table [format "%s\t%.3f\t%.3f\t%s\t%d\t%s" [$flop getName] $x $y $branch $gated $follower]
 }
 close $table
 puts "scan: [llength $flops] scan flops, $synchronizers synchronizer first stages kept ahead of their second stage"
 
 # Order the chains
+# A run on one gate is cut by a lockup latch where it outgrows one copy of the gate. The cut leaves 2 ps of
+# the copy's slew budget for the legalization of the latches.
 set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+lassign $gate_fits - per_pin per_um slew_budget
 puts [exec $python scripts/write_chain_def $flop_table $chain_file --chains $chain_count \
-    --max-hop $scan_max_hop --target $scan_hop_target --penalties [join $scan_branch_penalties ,] 2>@1]
+    --max-hop $scan_max_hop --target $scan_hop_target --penalties [join $scan_branch_penalties ,] \
+    --gate-size $gate_cluster_size --gate-slew $per_pin,$per_um,[expr {$slew_budget - 2.0}] 2>@1]
 
 # Place a new cell near a point
 proc place_near {inst x y} {
