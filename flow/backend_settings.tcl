@@ -141,12 +141,13 @@ set gds_files [lmap tag $vt_tags {string cat $platform_dir/gds/asap7sc7p5t_28_${
 set layer_map $platform_dir/KLayout/asap7.lyt
 
 # Registers on the port paths
-# The south ports, the chain heads and the scan-out latches. Each is found from its port through buffers
-# and logic, to the first register on the way in or the last on the way out. The depth allows for the hold
-# buffers that repair puts on these paths. Capture mode times scan_in, so the first register of each chain
-# holds the port budget there, and in run signoff_13 the chains that begin on ungated registers came 51.8 ps
-# ahead of the mean at the slow corner.
-proc port_registers {{pattern {^(lrx_|ltx_|bis_|bir_|xrq_|xrs_|scan_in|scan_out)}}} {
+# The south ports, the chain heads, the scan-out latches and the TAP registers on tms, tdi, tdo and tdo_en.
+# Each is found from its port through buffers and logic, to the first register on the way in or the last on
+# the way out. The depth allows for the hold buffers that repair puts on these paths. Capture mode times
+# scan_in, so the first register of each chain holds the port budget there, and in run signoff_13 the chains
+# that begin on ungated registers came 51.8 ps ahead of the mean at the slow corner. Capture also times the
+# TAP pins on core_clk against the mean, so sign-off counts their 23 registers as port registers.
+proc port_registers {{pattern {^(lrx_|ltx_|bis_|bir_|xrq_|xrs_|scan_in|scan_out|tms$|tdi$|tdo)}}} {
     set block [ord::get_db_block]
     set found {}
     set seen {}
