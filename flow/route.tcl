@@ -127,6 +127,17 @@ if {$step eq "global"} {
     report_checks -path_delay min -group_path_count 5 -format end
     report_design_area
 
+    # Report the head select into the response stage
+    # The stage data registers sit beside the ltx_data registers, so this path carries the wire across the
+    # block in the cycle of the head select (specification, section Response path).
+    set head_pointers [get_cells response_path.g_lane*.lane_pointer_reg*]
+    set stage_registers [get_cells response_path.stage_data_reg*]
+    if {![llength $head_pointers] || ![llength $stage_registers]} {
+        error "route: no lane pointer or response stage register to report"
+    }
+    report_checks -path_delay max -from $head_pointers -to $stage_registers -group_path_count 5 -format end
+    report_checks -path_delay max -from $head_pointers -to $stage_registers -fields {cap slew}
+
     # Report setup on the scaled estimate
     scale_signal_layer_capacitance $route_cap_scale
     estimate_parasitics -global_routing
