@@ -176,12 +176,12 @@ word written in the same cycle, so no logic may use that read.
 Response path
 -------------
 
-Crossbar responses load a four-slot receive buffer straight from the ``xrs_`` pins. In each cycle
-the response path sends at most one response: the head of the buffer or the head of the local
-responses, in turn when both are ready, and only while it holds an ``ltx_`` credit. A send takes
-the credit and loads the response stage (valid bit, header and data), which sits beside the buffer.
-The ``ltx_`` registers sit at their pins and load from the stage in the next cycle. The stage never
-holds a response for longer than that cycle, so it has no stall and no credit of its own.
+Crossbar responses load a four-slot receive buffer straight from the ``xrs_`` pins. In each cycle the
+response path sends at most one response: the head of the buffer or the head of the local responses, in
+turn when both are ready, and only while it holds an ``ltx_`` credit. A send takes the credit and loads
+the response stage (valid bit, header and data). The ``ltx_`` registers sit at their pins and load from
+the stage in the next cycle. The stage never holds a response for longer than that cycle, so it has no
+stall and no credit of its own.
 
 The buffer head is read through 16 copies of the read pointer, one for each 32-bit lane of the
 data, and one more for the header. Every copy loads from the pointer's next value. The stage's data
@@ -195,12 +195,46 @@ the frozen outline, section The ECO that keeps the clock wires). It missed by 46
 ``response_path.read_pointer_reg[0]`` through five buffers to the 1,024 head-select muxes, and then
 across the block to ``ltx_data_reg[71]``, in one cycle. In run route_11 (Global routing after the
 clock tree, section Read-pointer copies with a scan-enable tree) the copies, placed with a buffer
-tree for ``scan_en``, took that group from -221.7 to -49.2 ps at global route. The stage keeps the
-select beside the buffer and gives the wire across the block a cycle of its own, and no layout run
-has timed it yet. The fabric-manager
+tree for ``scan_en``, took that group from -221.7 to -49.2 ps at global route. The stage takes the
+send logic and the zero choice out of the path to the ``ltx_`` registers. The fabric-manager
 holding register (``egress.fabric_data_reg`` in the netlist) also loads from the head select, but it
 sits with the buffer in the crossbar half and keeps its single cycle. In route_11 the copies removed
 every miss to it without a stage, against 3 endpoints at -175.3 ps in the clean run route_9.
+
+The header stage and the valid bit sit near the centre of the south edge, between the header slots of
+the buffer and the ``ltx_hdr`` registers. The 512 data stage registers sit beside their ``ltx_data``
+registers instead, so the wire across the block lies in the cycle of the head select, and the move to
+the ``ltx_data`` registers is a few um long. A data stage register has two nets that reach beyond its
+neighbours: its D from the head select, which ends at the buffer, and its output to its ``ltx_data``
+register, which the port net holds at its pin. Its clock and scan-enable nets are local. The placer's
+wire length is the same anywhere between the two ends, and timing-driven placement weights only the nets
+of the worst paths, which do not include the head select. The figures below are from run r12_rebuild, a
+rebuild of release 1.2 whose placement and global route equal those of the sign-off run signoff_14, at
+SS under the flow's constraints (ideal clocks at placement, the built tree at global route).
+
+=============================================  ======================  ======================
+Figure                                         Detail placement        Global route
+=============================================  ======================  ======================
+stage data registers, x (median)               58.3 um                 58.3 um
+``ltx_data`` registers, x (median)             54.5 um                 54.5 um
+lane pointers and buffer data, x (median)      259.6 and 259.8 um      259.6 and 259.8 um
+head select, worst slack                       +84.5 ps                +78.9 ps
+head select, wire from pointer to stage        218 um mean, 334 max    219 um mean, 340 max
+head select, buffers and inverters             3.4 mean, 6 max         3.5 mean, 6 max
+stage to ``ltx_data``, worst slack             +703.5 ps               +564.2 ps
+stage to ``ltx_data``, hold buffers            none yet                59
+``ltx_data`` register to pin, worst slack      +279.0 ps               +181.5 ps
+=============================================  ======================  ======================
+
+The worst head-select path at global route runs from ``response_path.g_lane[1].lane_pointer_reg[0]`` at
+x = 298.9 um to ``response_path.stage_data_reg[37]`` at x = 14.6 um, with 354 ps in four buffers across
+the block. A placement with each data stage register beside its bit of the buffer was tried on the same
+global placement (run trace_2). The buffers of the head-select wire were taken out, and the flow's
+detail placement stage then repaired and legalized the design. It gave the head select +274.6 ps and the
+move to ``ltx_data`` +409.8 ps at detail placement, with the design's worst slack unchanged at +0.1 ps,
+but slew repair put 1,193 more buffers (2.0% more cell area) on the 512 wires from the stage registers'
+outputs. The stage therefore stays where the placer puts it, and the head select is held to its slack at
+global route, which the route stage reports at every run.
 
 =========================================  ========================  =======================
 Path                                       Registers                 Cycles (limit 8)
