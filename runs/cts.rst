@@ -437,3 +437,96 @@ clock came 23.5 ps after that reference at FF. With 8 ps of uncertainty and 6.5 
 path from the pin must take about 38 ps, and its input buffer gives 15 ps. After repair the path runs
 through five hold buffers and meets hold at FF by 45.5 ps. Which corner set that many buffers, and how
 many of the 5,121 buffers lie on port paths, was not read.
+
+Release 1.2 rebuilt (runs r12_rebuild, trace_1 and trace_2)
+-----------------------------------------------------------
+
+Run r12_rebuild is a rebuild of commit 3f02dbc, release 1.2, in a fresh clone with an empty build folder
+on eight cores. Its placement, tree and global route repeat those of signoff_14 to the figure: 77,871
+placed cells, 5,019 and 88 hold buffers at the tree, 123.01 mW of vectorless power after the tree, and
+-8.8 ps of setup with 37.4 ps of port-register skew at global route. Two questions that signoff_14 left
+open were read on its databases, in sessions outside the flow. Run trace_1 rebuilt commit accfb8e, the
+sources of signoff_11, through the tree stage in a fresh clone on one core. Run trace_2 is the placement
+of the response stage that the specification, section Response path, describes.
+
+Port registers that the trace missed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's clocks check counts a register as a port register when it ends a path from a data input
+port, or starts a path to an output that has an output delay, in the mode at hand. It then holds every
+such register that the clock reaches through the tree to its bar around the mean. The flow's trace
+follows only the south ports, ``scan_in`` and ``scan_out``. A session on the scan-stitched database of
+r12_rebuild selected the registers as sign-off does, in ``capture`` at SS with the committed
+constraints, and found the 4,341 of signoff_14. The trace found 4,318 there, the count that the tree
+stage reports. Every register of the trace is in sign-off's set, and the 23 others are TAP registers:
+
+=========  =========================================================================  =============
+Port       Registers                                                                  Cells on path
+=========  =========================================================================  =============
+``tms``    ``tap.state_reg[0]`` to ``tap.state_reg[15]``                              2 to 4
+``tms``    ``tdo_en_reg`` and ``tdo_reg``, which also drive ``tdo_en`` and ``tdo``    5 and 7
+``tdi``    ``tap.dr_shift_reg[0]``, ``[12]``, ``[19]`` and ``[31]``,                  2 to 5
+           ``tap.ir_shift_reg[3]``
+=========  =========================================================================  =============
+
+In ``capture`` the test clock mux puts the TAP registers on ``core_clk``, and the constraints time
+``tms``, ``tdi``, ``tdo`` and ``tdo_en`` at half the core period from the mean arrival, so sign-off
+holds these registers to the port bar. The trace's pattern left those four pins out. None of the 23
+was missed for depth (seven cells at most against the limit of 24), a memory, a clock-gate enable, a
+mux, ``scan_en`` or the reset, and the last two are constant in ``capture``.
+
+Commit 8fdff76 adds the four pins to the trace. On the tree database of r12_rebuild the trace then
+finds 4,341 registers, the same set as sign-off's selection there. The tree stage was not run again with it, so its
+effect on the tree is not measured. On that tree the 23 TAP registers sit 13.6 to 19.0 ps after the
+mean at SS and 4.3 to 11.3 ps ahead of it at FF in ``capture``, inside the stage's 20 ps target and its
+13 ps at FF, so the balancing should leave them as they are.
+
+Vectorless power after the tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Between accfb8e (signoff_11) and 8af4412 (signoff_12 and signoff_13) the tree stage moves fewer clock
+gates up the tree and lifts the TAP clock mux further, and the ingress data register's gate takes
+``lrx_valid`` and either ready in place of the transfer decode. Neither adds cells to the tree, which
+held 87,115 cells against 87,380, so the rise was measured.
+Run trace_1 repeated signoff_11's tree to the figure (setup -45.1 ps, hold +5.9 ps, port registers
+32.6 and 33.6 ps, 116.59 mW). The table splits ``scripts/endpoint_slack.tcl``'s figure by class, from
+the same session settings (flow constraints, placement estimate, SS):
+
+=========================  =====================  =====================  ==========
+Class                      accfb8e (trace_1)      3f02dbc (r12_rebuild)  Change
+=========================  =====================  =====================  ==========
+SRAMs                      12, 49.21 mW           12, 51.51 mW           +2.30 mW
+logic and repair buffers   60,739, 32.35 mW       60,255, 34.59 mW       +2.24 mW
+registers                  16,694, 21.74 mW       16,694, 23.47 mW       +1.73 mW
+clock gates                1,297, 4.39 mW         1,257, 4.60 mW         +0.21 mW
+hold buffers               4,877, 0.56 mW         5,107, 0.70 mW         +0.13 mW
+lockup latches             3,283, 2.00 mW         3,364, 2.07 mW         +0.07 mW
+clock buffers              490, 6.34 mW           455, 6.07 mW           -0.27 mW
+total                      116.59 mW              123.01 mW              +6.42 mW
+total, ``scan_en`` still   66.91 mW               66.92 mW               +0.01 mW
+=========================  =====================  =====================  ==========
+
+The rise lies in the tracker SRAMs (+2.27 mW over the eight ways), the logic and the registers, while
+the clock tree fell. It comes from the estimate and not from the design. The flow's constraints leave
+``scan_en`` free, so OpenSTA gives it the default input activity with a duty of 0.5, and each scan
+flop's output then takes half its duty, and much of its toggle rate, from its predecessor on the chain.
+A register whose D is rarely high reads as high for a fifth to two fifths of the time. The chain order
+follows the placement, and the placement of 2f4c20a's synthesis (158 cells more) rewrote most of the
+chain table. With ``scan_en`` held still, the two trees give the same power. The ready registers show
+the effect:
+
+======================  =====================  ========  ========================  ===========
+Register                Tree                   D duty    Chain predecessor         Output duty
+======================  =====================  ========  ========================  ===========
+``lrx_ready_reg``       accfb8e (trace_1)      0.004     ``scan_lockup_18_56``     0.20
+``lrx_ready_reg``       3f02dbc (r12_rebuild)  0.007     ``lrx_wb_ready_reg``      0.39
+``lrx_wb_ready_reg``    accfb8e (trace_1)      0.014     ``scan_lockup_18_16``     0.26
+``lrx_wb_ready_reg``    3f02dbc (r12_rebuild)  0.014     ``ltx_hdr_reg[9]``        0.23
+======================  =====================  ========  ========================  ===========
+
+The ingress data gate's enable therefore reads a duty of 0.264 against 0.113, and the header gate's,
+still the transfer decode, 0.204 against 0.113. The RTL change itself accounts for 0.04 mW: with the
+data gate's enable given the header gate's activity, r12_rebuild's tree gives 122.97 mW. Sign-off's
+power at the workload, which takes the bench's activity with ``scan_en`` low, stayed at 78.5 mW in
+signoff_13 and 78.6 mW in signoff_14. The vectorless figure compares stages of one placement, but not
+placements, while ``scan_en`` keeps its default activity. Global-route power was not measured again.
