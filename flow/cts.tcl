@@ -206,6 +206,32 @@ foreach tree_net $tree_nets {
         }
         puts [format "cts: %s moved up %d levels, TAP registers %.1f ps from the mean before" \
             $pin_name [lindex $best 2] $offset]
+
+        # Check the level on the tree
+        # The choice above leaves out the load that the mux adds to the upper net. With the gates packed
+        # along chain runs, it took 6 levels and the TAP registers came about 100 ps after the mean at SS
+        # (run cts_41). While they stay later than the port target, the mux moves up another buffer, and a
+        # move that brings them no nearer is undone.
+        estimate_parasitics -placement
+        set late [expr {[pin_arrival $probe slow] - $mean}]
+        while {$late > $port_skew_target} {
+            set driver [net_driver_inst [$iterm getNet]]
+            if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} break
+            set here [$iterm getNet]
+            $iterm disconnect
+            $iterm connect [[$driver findITerm A] getNet]
+            estimate_parasitics -placement
+            set after [expr {[pin_arrival $probe slow] - $mean}]
+            if {abs($after) >= abs($late)} {
+                $iterm disconnect
+                $iterm connect $here
+                estimate_parasitics -placement
+                break
+            }
+            set late $after
+        }
+        puts [format "cts: %s leaves the TAP registers %.1f ps from the mean" $pin_name \
+            [expr {[pin_arrival $probe slow] - $mean}]]
     }
 }
 estimate_parasitics -placement
