@@ -438,8 +438,8 @@ path from the pin must take about 38 ps, and its input buffer gives 15 ps. After
 through five hold buffers and meets hold at FF by 45.5 ps. Which corner set that many buffers, and how
 many of the 5,121 buffers lie on port paths, was not read.
 
-Release 1.2 rebuilt (runs r12_rebuild, trace_1 and trace_2)
------------------------------------------------------------
+Release 1.2 rebuilt (runs r12_rebuild and trace_1 to trace_3)
+-------------------------------------------------------------
 
 Run r12_rebuild is a rebuild of commit 3f02dbc, release 1.2, in a fresh clone with an empty build folder
 on eight cores. Its placement, tree and global route repeat those of signoff_14 to the figure: 77,871
@@ -475,11 +475,14 @@ holds these registers to the port bar. The trace's pattern left those four pins 
 was missed for depth (seven cells at most against the limit of 24), a memory, a clock-gate enable, a
 mux, ``scan_en`` or the reset, and the last two are constant in ``capture``.
 
-Commit 8fdff76 adds the four pins to the trace. On the tree database of r12_rebuild the trace then
-finds 4,341 registers, the same set as sign-off's selection there. The tree stage was not run again with it, so its
-effect on the tree is not measured. On that tree the 23 TAP registers sit 13.6 to 19.0 ps after the
-mean at SS and 4.3 to 11.3 ps ahead of it at FF in ``capture``, inside the stage's 20 ps target and its
-13 ps at FF, so the balancing should leave them as they are.
+Commit 8fdff76 adds the four pins to the trace. On the tree database of r12_rebuild the trace then finds
+4,341 registers, the same set as sign-off's selection there, and on the final database with its
+extraction the selection and the trace again give the same 4,341. The tree stage was not run again with
+it, so its effect on the tree is not measured. On that tree the 23 TAP registers sit 13.6 to 19.0 ps
+after the mean at SS and 4.3 to 11.3 ps ahead of it at FF in ``capture``, inside the stage's 20 ps
+target and its 13 ps at FF, so the balancing should leave them as they are. Sign-off's own clocks check
+ran on the routed database of r12_rebuild (run trace_3, on one shared core) and was stopped after 58
+minutes, before it reached its port-register audit, so sign-off's count on this rebuild was not read.
 
 Vectorless power after the tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
