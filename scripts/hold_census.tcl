@@ -35,6 +35,12 @@ foreach inst [$block getInsts] {
         dict incr prefixes [regsub -all {[0-9]+} $name N]
     }
 }
+set cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    incr cells [expr {![$master isBlock] && ![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]}]
+}
+puts "hold_census: $stage: $cells standard cells without taps and fillers"
 foreach prefix [lsort [dict keys $prefixes]] {
     puts [format "hold_census: %s: %6d cells named %s" $stage [dict get $prefixes $prefix] $prefix]
 }
