@@ -208,10 +208,12 @@ def main():
                 ["Output changes", "Flops", "Share of flops %", "Clock-pin mW", "Mean clock activity %", "Ungated"], rows)
 
     # Reloading flops by unit and by clock gate
-    # The tree stage splits a gate into copies (gate_copy_N), which are counted with their gate here.
+    # The tree stage splits a gate into copies (gate_copy_N), which are counted with their gate here. A bank
+    # is a register's name without its indices.
     reloading = [entry for entry in running if entry[3] < RELOAD_SHARES[0] * entry[2] / 2]
     groupings = (("unit", lambda entry: unit_of(entry[0]), "Unit"),
-                 ("clock gate", lambda entry: re.sub(r"_copy_\d+$", "", entry[1]["branch"]), "Clock gate or root"))
+                 ("clock gate", lambda entry: re.sub(r"_copy_\d+$", "", entry[1]["branch"]), "Clock gate or root"),
+                 ("register bank", lambda entry: re.sub(r"\[\d+\]", "[]", entry[0]), "Register bank"))
     for label, key, column in groupings:
         totals = defaultdict(lambda: [0, 0, 0.0, 0.0, 0])
         for entry in flops:
