@@ -1,0 +1,259 @@
+Power and hold cells of release 1.2
+===================================
+
+Release 1.2 of ``greywacke_psp`` (commit 3f02dbc) was signed off in run ``signoff_14`` at 78.6 mW on
+the full-rate write workload at TT. Of that, 36 mW are the twelve SRAMs, which sign-off counts at the
+fixed figures under ``[power]`` in the limits, and 12.4 mW is sign-off's clock group. This record splits
+the rest by class and by unit, counts the hold cells that each back-end stage adds and what they sit in
+front of, and gives the register clock insertion at each corner. It is the base against which release
+1.3 is measured.
+
+The rebuild (run r12_rebuild)
+-----------------------------
+
+Run ``r12_rebuild`` rebuilt commit 3f02dbc in a fresh clone with an empty build folder, with the same
+commands as the flow of ``signoff_14`` (the ``place`` target and then ``make -f flow/backend.mk
+backend``), on eight cores. Up to the routed database its figures equal those of ``signoff_14`` to the
+last digit printed:
+
+=======================================  ==================  ==================
+Figure                                   signoff_14          r12_rebuild
+=======================================  ==================  ==================
+synthesized cells (flow's count)         71,194              71,194
+cells after the tree                     87,132              87,132
+setup and hold after the tree            -47.9 and +5.6 ps   -47.9 and +5.6 ps
+hold buffers at the tree                 5,019 and 88        5,019 and 88
+port registers after the tree, slow      19.6 ps (4,318)     19.6 ps (4,318)
+port registers after the tree, fast      14.1 ps             14.1 ps
+cells after global route                 87,878              87,878
+setup and hold at global route           -8.8 and +3.7 ps    -8.8 and +3.7 ps
+port registers at global route, slow     37.4 ps             37.4 ps
+setup on the scaled estimate             -45.6 ps            -45.6 ps
+ECO, setup and hold before repair        -21.9 and -10.3 ps  -21.9 and -10.3 ps
+=======================================  ==================  ==================
+
+The ECO and the final stages of ``r12_rebuild`` were still running when this record was written, so its
+final figures are not compared here.
+
+Power by class
+--------------
+
+Sign-off's power check writes the power of every instance (``power/instances.tsv``) and names the
+instances whose outputs carry a clock, its clock group. ``scripts/power_detail.tcl`` repeats sign-off's
+power session from the files that the check wrote, and it matches sign-off's figure for every register
+exactly. OpenSTA gives power by instance only, so the script then reads each register again with every
+pin but ``CLK`` held still at its duty. What is left is the internal power that the clock alone causes,
+the power that finer clock gating can save. ``scripts/power_split.py`` adds the classes up, and stops
+unless they give sign-off's total and clock figures.
+
+Run ``power_1`` is sign-off's power check (``--only power``) on the routed database of ``r12_rebuild``,
+``9_route.odb``, before the ECO. Sign-off gave 78.44 mW, 12.40 mW of it in the clock group, on 6,953 ns
+of the workload. Split by class:
+
+===============================  =======  =====  ========  =========  =======
+Class                            Power    Share  Internal  Switching  Leakage
+===============================  =======  =====  ========  =========  =======
+SRAMs, at the fixed figures      36.00    45.9%  0.00      0.00       0.00
+Clock buffers and clock gates    12.40    15.8%  5.08      7.31       0.01
+Register clock pins              12.26    15.6%  12.26     0.00       0.00
+Registers, data and outputs      5.50     7.0%   3.44      2.01       0.05
+Hold cells                       1.25     1.6%   0.70      0.55       0.00
+Other logic                      11.03    14.1%  3.05      7.86       0.11
+Total (mW)                       78.44    100%   24.53     17.73      0.17
+===============================  =======  =====  ========  =========  =======
+
+The clock costs 24.7 mW, half in the tree and its gates and half in the registers' clock pins, against
+5.5 mW for the registers' data and outputs and 11.0 mW for the rest of the logic. The hold cells cost
+1.25 mW on the routed database. Glitches are not counted, since the workload runs without cell delays.
+
+Power by unit
+-------------
+
+Synthesis names only the registers, clock gates and memories after their unit. Every other cell takes the
+unit of the nearest named cell that it feeds, found backward from their data pins, so a hold buffer counts
+with the register that it delays. Clock pins are not followed, so the tree's buffers form a row of their
+own. ``(top module)`` is the registers of the top level, such as the ``ltx_`` and ``bis_`` output
+registers, and ``(output ports)`` the cells that feed only output ports.
+
+On ``power_1``, in mW:
+
+================  =====  =====  ==========  ==========  =========  ====  =====
+Unit              Power  SRAMs  Tree and    Register    Registers  Hold  Other
+                                gates       clock pins                   logic
+================  =====  =====  ==========  ==========  =========  ====  =====
+snoop_tracker     25.52  24.00  0.66        0.78        0.00       0.00  0.08
+order_queue       13.30  12.00  0.04        0.23        0.20       0.05  0.78
+egress            5.24   0.00   0.78        0.93        0.72       0.02  2.79
+data_stage1       4.19   0.00   0.30        1.30        1.20       0.83  0.56
+(top module)      4.04   0.00   0.00        1.96        0.95       0.04  1.09
+data_stage2       3.99   0.00   0.33        0.66        0.89       0.02  2.08
+response_path     3.84   0.00   1.05        1.99        0.34       0.08  0.39
+data_stage3       2.63   0.00   0.30        0.64        0.53       0.04  1.12
+bi_engine         1.46   0.00   0.04        1.29        0.06       0.00  0.07
+address_decoder   1.19   0.00   0.17        0.53        0.11       0.01  0.37
+22 other units    4.27   0.00   1.19        1.92        0.50       0.16  0.51
+(clock tree)      7.55   0.00   7.55        0.00        0.00       0.00  0.00
+(output ports)    1.22   0.00   0.00        0.03        0.01       0.00  1.18
+================  =====  =====  ==========  ==========  =========  ====  =====
+
+A unit's clock gates count in its own row, and the tree's buffers in ``(clock tree)``.
+
+Hold cells by stage and class
+-----------------------------
+
+Every hold cell is a buffer that ``repair_timing -hold`` adds, named ``hold`` and a number, at the tree
+stage, at global route and in the ECO. The tree and global route repair hold with a 6 ps margin
+(``hold_margin``) and the ECO with 10 ps (``eco_hold_margin``), each at the slow and the fast corner in
+one session, with the flow's constraints, which leave ``scan_en`` free so that shift paths are repaired
+too. ``scripts/hold_census.tcl`` counts the hold cells of one stage, the names that are new against the
+stage before and any that are gone, and classes each from the netlist. A cell counts as a port input when
+an input port lies in its fan-in cone, by bus. It counts as scan when it reaches a ``SI`` pin, a lockup
+latch's ``D`` pin or a scan output, or comes from ``scan_in`` or ``scan_en``, and as a memory input when
+it reaches a macro pin. The rest reach a register from other registers, on the same clock-gate branch
+or from another one. On the tree database, 1,045 of the cells were also classed from the worst timed
+hold path through each, and both ways agreed on every one.
+
+The table gives the cells of the tree database and the new ones at each later stage. No stage removed a
+hold cell of the stage before.
+
+======================================  ========  ============  ========  ========
+Class                                   Tree      Global route  ECO       Final
+======================================  ========  ============  ========  ========
+Port inputs, ``lrx_data``               1,758     55            ECO_1     FIN_1
+Port inputs, ``lrx_hdr``                397       44            ECO_2     FIN_2
+Port inputs, ``xrs_data``               1,435     91            ECO_3     FIN_3
+Port inputs, ``xrs_hdr``                80        14            ECO_4     FIN_4
+Port inputs, TAP and reset              3         4             ECO_5     FIN_5
+Scan and lockup                         1,058     280           ECO_6     FIN_6
+Memory inputs                           198       84            ECO_7     FIN_7
+Registers across clock-gate branches    165       94            ECO_8     FIN_8
+Registers on one branch                 12        3             ECO_9     FIN_9
+Clock-gate enables                      1         0             ECO_10    FIN_10
+New at the stage                        5,107     669           ECO_T     FIN_T
+Hold cells in the database              5,107     5,776         ECO_C     FIN_C
+======================================  ========  ============  ========  ========
+
+At the tree, 3,673 of the 5,107 hold cells (72%) are on port inputs, 3,193 of them on the 1,024 bits of
+``lrx_data`` and ``xrs_data``, about three a bit. Scan and lockup paths take 1,058, and paths between
+registers on different clock-gate branches only 165. Global route adds 13% more, mostly on scan and
+lockup paths (280) and memory inputs (84).
+
+The port inputs take most of the hold cells because the hold check of a port input compares two clock
+arrivals derated in opposite directions over the whole insertion. The minimum input delay of 0 counts
+from the clock at a register near the mean, taken early, and the port register captures on its own clock,
+taken late. No common path is credited, since the launch is a port. On the routed database at FF, in
+``func`` (``SAMPLE=xrs_data[104]``)::
+
+    204.6 ^ response_path.g_buffer[3].held_data_reg[270]/CLK (SDFHx1_ASAP7_75t_L)
+      0.0   204.6 v input external delay
+     15.2   223.4 v hold23850/Y (BUFx2_ASAP7_75t_R)
+     13.2   236.6 v hold23822/Y (BUFx2_ASAP7_75t_R)
+     12.4   249.0 v hold23851/Y (BUFx2_ASAP7_75t_R)
+     14.6   263.6 v input21025/Y (BUFx4_ASAP7_75t_L)
+     16.0   279.6 v hold23823/Y (BUFx2_ASAP7_75t_R)
+            280.3   data arrival time
+    241.0 ^ response_path.g_buffer[1].held_data_reg[104]/CLK (SDFHx1_ASAP7_75t_L)
+      8.0   249.0   clock uncertainty
+      6.3   255.3   library hold time
+             25.0   slack (MET)
+
+Without derates the two clocks are 215.4 and 229.5 ps, 14.1 ps apart. The 5% derates add 22.3 ps to
+that, about a tenth of the insertion at FF. With the uncertainty and the hold time, the path from the pin
+must take 50.7 ps, and the pin and its input buffer give about 19 ps. Four hold buffers of 12 to 16 ps each
+make up the rest.
+
+Register clock insertion
+------------------------
+
+``scripts/clock_insertion.tcl`` times ``func`` at one corner a session, on a database and its extraction,
+and gives the spread of every ``core_clk`` register's clock arrival, midway between early and late as
+sign-off takes it (19,977 registers: 16,617 flops and 3,360 lockup latches).
+
+On the routed database of ``r12_rebuild`` with its extraction (``9_route.spef``), in ps, against the
+mean that sign-off's clocks check gave for ``signoff_14``:
+
+=======  ======  ======  ======  =========  ======  =======  ==========
+Corner   Mean    Min     Max     Deviation  1st     99th     signoff_14
+=======  ======  ======  ======  =========  ======  =======  ==========
+SS       347.2   288.3   389.2   16.6       303.2   378.8    347.3
+TT       265.5   220.1   301.6   13.1       232.6   292.7    265.6
+FF       221.2   183.5   253.2   11.0       194.8   245.1    221.4
+=======  ======  ======  ======  =========  ======  =======  ==========
+
+The lockup latches come about 15 ps after the flops at SS (mean 360.9 ps against 344.4 ps), since the
+scan-out latches hang at the far ends of long leaves.
+
+What the counts point to
+------------------------
+
+Outside the SRAMs' fixed 36 mW, the clock is the largest part: 24.7 mW of the 42.4 mW, against
+11.0 mW of other logic that mostly switches the wires of the 512-bit data stages (``egress`` and
+``data_stage1`` to ``data_stage3`` together 16.1 mW), which carry the written data in every cycle. The
+clock's share divides into the tree's buffers (7.55 mW), the clock gates (4.85 mW) and the registers'
+clock pins (12.26 mW). A lower insertion with fewer buffer levels cuts the first, and finer gating cuts
+the other two.
+
+The workload's activity shows where finer gating pays. Of the 16,694 flops, 14,590 see their clock run,
+and 6,933 of those (41.5% of all flops) change their output in fewer than 1% of their clocked cycles. They
+reload the value that they hold, and their clock pins draw 4.59 mW. Taken at 10% of the clocked cycles,
+the count is 10,714 flops and 6.79 mW.
+
+================================  ==========  =========  =======  ===========  ============
+Register bank                     Flops       Reloading  Ungated  Clock pins   Clock runs
+================================  ==========  =========  =======  ===========  ============
+``decision.way_entry_reg``        456         456        0        615 uW       94.7%
+``snoop_tracker.pointers_reg``    384         384        384      542 uW       100%
+``bi_engine.outstanding_reg``     256         256        256      361 uW       100%
+``bi_engine.pending_reg``         256         256        256      361 uW       100%
+``response_path.locals_reg``      176         176        176      249 uW       100%
+``bi_engine.count_reg``           112         112        112      158 uW       100%
+``slot_stage2.data_out_reg``      220         113        0        151 uW       94.7%
+``slot_stage3.data_out_reg``      220         109        0        145 uW       94.7%
+``address_decoder.request_...``   96          88         0        120 uW       94.5%
+``s1_slot_reg``                   174         71         0        94 uW        94.7%
+184 more banks                    5,451       4,798      905      1,637 uW     28.7%
+================================  ==========  =========  =======  ===========  ============
+
+Two groups stand out. The first is 2,143 flops on ungated branches of the tree, clocked in every cycle,
+whose clock pins draw 3.02 mW: the victim pointers of the 128 tracker sets, the ``pending``,
+``outstanding`` and ``count`` fields of the 16 back-invalidate entries and the eight local-response
+slots. Each is written under a condition of its own set, entry or slot, with no clock gate, and hardly
+ever changes in the write workload. The second is banks behind gates that the workload enables in 94.7%
+of cycles while their data repeats. The largest is the way entries that the tracker's compare stages
+register for the decision (``decision.way_entry_reg`` in the netlist, behind the eight
+``snoop_tracker.g_way[*].compare.gate`` gates), and the slot stages are next. A gate on a narrower
+condition would stop most of their edges. Clock gates on these two groups could save
+up to their 4.6 mW, and part of the leaf buffers that drive them.
+
+The hold cells are worth about 1.25 mW on the routed database. Port inputs set most of them, through the
+derates on the whole insertion. Each picosecond of insertion at FF costs about 0.1 ps of hold on every
+port bit, and one hold buffer gives 12 to 16 ps at FF, so a tree some 130 ps faster at FF would spare
+about one buffer on each of the 1,024 data bits. Scan and lockup paths come next, and register paths
+across clock-gate branches matter little.
+
+Running the scripts
+-------------------
+
+From the repository root, after ``signoff run signoff/greywacke_psp.toml --only power --out OUT`` and
+with ``build/greywacke_psp`` holding the stage databases::
+
+    env POWER_DIR=OUT/power OUT_DIR=build/power openroad -exit -no_init scripts/power_detail.tcl
+    python3 scripts/power_split.py OUT build/power
+    env DB=build/greywacke_psp/8_global_route.odb OUT=build/census/8_global_route.hold.tsv \
+        PREVIOUS=build/census/7_cts.hold.tsv openroad -exit -no_init scripts/hold_census.tcl
+    env CORNER=typical openroad -exit -no_init scripts/clock_insertion.tcl
+
+Each stops with an error on a missing input or a line that it cannot read. That was seen once for each:
+a missing power folder, a power table with a broken line, a missing database, a census of the stage
+before with a broken line and an unknown corner.
+
+What was not run
+----------------
+
+- Sign-off's power check on the final database of ``r12_rebuild``, which holds the ECO's hold and slew
+  buffers. The split above is of the routed database, 0.16 mW under the 78.6 mW of ``signoff_14``.
+- The hold census of the ECO and final databases.
+- The insertion on the final database. The ECO reroutes only signal nets and keeps every clock wire, so
+  the routed database's clocks are taken to stand for the final ones.
+- The rest of sign-off on ``r12_rebuild``, and the flow's final views.
+- Glitch power, which sign-off leaves out.
