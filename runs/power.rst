@@ -32,8 +32,17 @@ setup on the scaled estimate             -45.6 ps            -45.6 ps
 ECO, setup and hold before repair        -21.9 and -10.3 ps  -21.9 and -10.3 ps
 =======================================  ==================  ==================
 
-The ECO and the final stages of ``r12_rebuild`` were still running when this record was written, so its
-final figures are not compared here.
+From the ECO on, the flow's own figures of ``r12_rebuild`` equal those of ``signoff_14`` too:
+
+=======================================  ==================  ==================
+Figure                                   signoff_14          r12_rebuild
+=======================================  ==================  ==================
+ECO, setup and hold after repair         +19.3 and +5.8 ps   +19.3 and +5.8 ps
+placed cells (no taps or fillers)        89,298              89,298
+final ``func``, SS setup and hold        +19.3 and +26.0 ps  +19.3 and +26.0 ps
+final ``func``, FF hold                  +5.8 ps             +5.8 ps
+flow's port skew, SS, ``func``           31.1 ps             31.1 ps
+=======================================  ==================  ==================
 
 Power by class
 --------------
@@ -113,53 +122,56 @@ it reaches a macro pin. The rest reach a register from other registers, on the s
 or from another one. On the tree database, 1,045 of the cells were also classed from the worst timed
 hold path through each, and both ways agreed on every one.
 
-The table gives the cells of the tree database and the new ones at each later stage. No stage removed a
-hold cell of the stage before.
+The first three columns give the hold cells that each stage adds, and the last one every hold cell of the
+final database by class. No stage removed a hold cell of the stage before, and the final stage, which
+only fills, adds none.
 
-======================================  ========  ============  ========  ========
-Class                                   Tree      Global route  ECO       Final
-======================================  ========  ============  ========  ========
-Port inputs, ``lrx_data``               1,758     55            ECO_1     FIN_1
-Port inputs, ``lrx_hdr``                397       44            ECO_2     FIN_2
-Port inputs, ``xrs_data``               1,435     91            ECO_3     FIN_3
-Port inputs, ``xrs_hdr``                80        14            ECO_4     FIN_4
-Port inputs, TAP and reset              3         4             ECO_5     FIN_5
-Scan and lockup                         1,058     280           ECO_6     FIN_6
-Memory inputs                           198       84            ECO_7     FIN_7
-Registers across clock-gate branches    165       94            ECO_8     FIN_8
-Registers on one branch                 12        3             ECO_9     FIN_9
-Clock-gate enables                      1         0             ECO_10    FIN_10
-New at the stage                        5,107     669           ECO_T     FIN_T
-Hold cells in the database              5,107     5,776         ECO_C     FIN_C
-======================================  ========  ============  ========  ========
+======================================  ========  ============  ========  ==========
+Class                                   Tree      Global route  ECO       Final, all
+======================================  ========  ============  ========  ==========
+Port inputs, ``lrx_data``               1,758     55            167       1,980
+Port inputs, ``lrx_hdr``                397       44            30        471
+Port inputs, ``xrs_data``               1,435     91            90        1,616
+Port inputs, ``xrs_hdr``                80        14            20        114
+Port inputs, TAP and reset              3         4             0         7
+Scan and lockup                         1,058     280           762       2,100
+Memory inputs                           198       84            34        316
+Registers across clock-gate branches    165       94            244       503
+Registers on one branch                 12        3             9         24
+Clock-gate enables                      1         0             0         1
+New at the stage                        5,107     669           1,356     0
+Hold cells in the database              5,107     5,776         7,132     7,132
+======================================  ========  ============  ========  ==========
 
 At the tree, 3,673 of the 5,107 hold cells (72%) are on port inputs, 3,193 of them on the 1,024 bits of
 ``lrx_data`` and ``xrs_data``, about three a bit. Scan and lockup paths take 1,058, and paths between
-registers on different clock-gate branches only 165. Global route adds 13% more, mostly on scan and
-lockup paths (280) and memory inputs (84).
+registers on different clock-gate branches only 165. Global route adds 669, mostly on scan and lockup
+paths (280) and memory inputs (84). The ECO, with its 10 ps margin on extracted wires, adds 1,356, and
+here scan and lockup paths (762) and paths across clock-gate branches (244) lead. Over all stages, port inputs hold 4,188 of
+the 7,132 hold cells (59%) and scan and lockup paths 2,100 (29%).
 
 The port inputs take most of the hold cells because the hold check of a port input compares two clock
 arrivals derated in opposite directions over the whole insertion. The minimum input delay of 0 counts
 from the clock at a register near the mean, taken early, and the port register captures on its own clock,
-taken late. No common path is credited, since the launch is a port. On the routed database at FF, in
+taken late. No common path is credited, since the launch is a port. On the final database at FF, in
 ``func`` (``SAMPLE=xrs_data[104]``)::
 
-    204.6 ^ response_path.g_buffer[3].held_data_reg[270]/CLK (SDFHx1_ASAP7_75t_L)
-      0.0   204.6 v input external delay
-     15.2   223.4 v hold23850/Y (BUFx2_ASAP7_75t_R)
-     13.2   236.6 v hold23822/Y (BUFx2_ASAP7_75t_R)
-     12.4   249.0 v hold23851/Y (BUFx2_ASAP7_75t_R)
-     14.6   263.6 v input21025/Y (BUFx4_ASAP7_75t_L)
-     16.0   279.6 v hold23823/Y (BUFx2_ASAP7_75t_R)
-            280.3   data arrival time
-    241.0 ^ response_path.g_buffer[1].held_data_reg[104]/CLK (SDFHx1_ASAP7_75t_L)
-      8.0   249.0   clock uncertainty
-      6.3   255.3   library hold time
-             25.0   slack (MET)
+    205.0 ^ address_decoder.g_decoder[12].held_low_limit_reg[0]/CLK (SDFHx1_ASAP7_75t_L)
+      0.0   205.0 v input external delay
+     15.1   223.9 v hold23850/Y (BUFx2_ASAP7_75t_R)
+     13.1   237.1 v hold23822/Y (BUFx2_ASAP7_75t_R)
+     12.4   249.5 v hold23851/Y (BUFx2_ASAP7_75t_R)
+     14.6   264.1 v input21025/Y (BUFx4_ASAP7_75t_L)
+     16.1   280.2 v hold23823/Y (BUFx2_ASAP7_75t_R)
+            280.9   data arrival time
+    240.9 ^ response_path.g_buffer[1].held_data_reg[104]/CLK (SDFHx1_ASAP7_75t_L)
+      8.0   248.9   clock uncertainty
+      6.3   255.2   library hold time
+             25.8   slack (MET)
 
-Without derates the two clocks are 215.4 and 229.5 ps, 14.1 ps apart. The 5% derates add 22.3 ps to
+Without derates the two clocks are 215.8 and 229.4 ps, 13.6 ps apart. The 5% derates add 22.3 ps to
 that, about a tenth of the insertion at FF. With the uncertainty and the hold time, the path from the pin
-must take 50.7 ps, and the pin and its input buffer give about 19 ps. Four hold buffers of 12 to 16 ps each
+must take 50.2 ps, and the pin and its input buffer give about 19 ps. Four hold buffers of 12 to 16 ps each
 make up the rest.
 
 Register clock insertion
@@ -169,19 +181,19 @@ Register clock insertion
 and gives the spread of every ``core_clk`` register's clock arrival, midway between early and late as
 sign-off takes it (19,977 registers: 16,617 flops and 3,360 lockup latches).
 
-On the routed database of ``r12_rebuild`` with its extraction (``9_route.spef``), in ps, against the
-mean that sign-off's clocks check gave for ``signoff_14``:
+On the final database of ``r12_rebuild`` with its extraction (``final.spef``), in ps, against the mean
+that sign-off's clocks check gave for ``signoff_14``:
 
 =======  ======  ======  ======  =========  ======  =======  ==========
 Corner   Mean    Min     Max     Deviation  1st     99th     signoff_14
 =======  ======  ======  ======  =========  ======  =======  ==========
-SS       347.2   288.3   389.2   16.6       303.2   378.8    347.3
-TT       265.5   220.1   301.6   13.1       232.6   292.7    265.6
-FF       221.2   183.5   253.2   11.0       194.8   245.1    221.4
+SS       347.3   288.1   388.8   16.7       303.7   378.9    347.3
+TT       265.6   220.1   301.2   13.1       233.1   292.8    265.6
+FF       221.4   183.4   253.9   11.0       195.3   245.1    221.4
 =======  ======  ======  ======  =========  ======  =======  ==========
 
-The lockup latches come about 15 ps after the flops at SS (mean 360.9 ps against 344.4 ps), since the
-scan-out latches hang at the far ends of long leaves.
+The means equal sign-off's. The lockup latches come about 16 ps after the flops at SS (mean 360.9 ps
+against 344.6 ps).
 
 What the counts point to
 ------------------------
@@ -250,10 +262,10 @@ before with a broken line and an unknown corner.
 What was not run
 ----------------
 
-- Sign-off's power check on the final database of ``r12_rebuild``, which holds the ECO's hold and slew
-  buffers. The split above is of the routed database, 0.16 mW under the 78.6 mW of ``signoff_14``.
-- The hold census of the ECO and final databases.
-- The insertion on the final database. The ECO reroutes only signal nets and keeps every clock wire, so
-  the routed database's clocks are taken to stand for the final ones.
-- The rest of sign-off on ``r12_rebuild``, and the flow's final views.
+- Sign-off's power check on the final database. The split above is of the routed database, before the
+  ECO's 1,356 hold cells and its other repairs, 0.16 mW under the 78.6 mW of ``signoff_14``. Run
+  ``power_2``, the same check on the ECO's database (the final one without its fillers), was still
+  building the workload on the netlist when this record was written.
+- The rest of sign-off on ``r12_rebuild``. Its figures are compared above through the flow's own logs
+  and views.
 - Glitch power, which sign-off leaves out.
