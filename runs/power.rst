@@ -12,9 +12,10 @@ The rebuild (run r12_rebuild)
 -----------------------------
 
 Run ``r12_rebuild`` rebuilt commit 3f02dbc in a fresh clone with an empty build folder, with the same
-commands as the flow of ``signoff_14`` (the ``place`` target and then ``make -f flow/backend.mk
-backend``), on eight cores. Up to the routed database its figures equal those of ``signoff_14`` to the
-last digit printed:
+commands as the flow of ``signoff_14``, the front-end stages of the Makefile and then ``make -f
+flow/backend.mk backend``. It ran every stage on eight cores (``BACKEND_CPUS=0-7`` and
+``BACKEND_ROUTE_CPUS=0-7``), where ``signoff_14`` routed in detail on twelve, with the same thread counts.
+Up to the routed database its figures equal those of ``signoff_14`` to the last digit printed:
 
 =======================================  ==================  ==================
 Figure                                   signoff_14          r12_rebuild
@@ -147,8 +148,8 @@ At the tree, 3,673 of the 5,107 hold cells (72%) are on port inputs, 3,193 of th
 ``lrx_data`` and ``xrs_data``, about three a bit. Scan and lockup paths take 1,058, and paths between
 registers on different clock-gate branches only 165. Global route adds 669, mostly on scan and lockup
 paths (280) and memory inputs (84). The ECO, with its 10 ps margin on extracted wires, adds 1,356, and
-here scan and lockup paths (762) and paths across clock-gate branches (244) lead. Over all stages, port inputs hold 4,188 of
-the 7,132 hold cells (59%) and scan and lockup paths 2,100 (29%).
+here scan and lockup paths (762) and paths across clock-gate branches (244) lead. Over all stages, port
+inputs hold 4,188 of the 7,132 hold cells (59%) and scan and lockup paths 2,100 (29%).
 
 The port inputs take most of the hold cells because the hold check of a port input compares two clock
 arrivals derated in opposite directions over the whole insertion. The minimum input delay of 0 counts
@@ -198,10 +199,9 @@ against 344.6 ps).
 What the counts point to
 ------------------------
 
-Outside the SRAMs' fixed 36 mW, the clock is the largest part: 24.7 mW of the 42.4 mW, against
-11.0 mW of other logic that mostly switches the wires of the 512-bit data stages (``egress`` and
-``data_stage1`` to ``data_stage3`` together 16.1 mW), which carry the written data in every cycle. The
-clock's share divides into the tree's buffers (7.55 mW), the clock gates (4.85 mW) and the registers'
+Outside the SRAMs' fixed 36 mW, the clock is the largest part, 24.7 mW of the 42.4 mW. Other logic
+takes 11.0 mW, 7.9 mW of it switching, and 6.6 mW of it sits in the 512-bit data stages (``egress`` and
+``data_stage1`` to ``data_stage3``), which carry the written data in every cycle. The clock's share divides into the tree's buffers (7.55 mW), the clock gates (4.85 mW) and the registers'
 clock pins (12.26 mW). A lower insertion with fewer buffer levels cuts the first, and finer gating cuts
 the other two.
 
@@ -234,14 +234,15 @@ ever changes in the write workload. The second is banks behind gates that the wo
 of cycles while their data repeats. The largest is the way entries that the tracker's compare stages
 register for the decision (``decision.way_entry_reg`` in the netlist, behind the eight
 ``snoop_tracker.g_way[*].compare.gate`` gates), and the slot stages are next. A gate on a narrower
-condition would stop most of their edges. Clock gates on these two groups could save
-up to their 4.6 mW, and part of the leaf buffers that drive them.
+condition would stop most of their edges. Clock gates on these two groups could save up to their
+4.6 mW, and part of the leaf buffers that drive them.
 
 The hold cells are worth about 1.25 mW on the routed database. Port inputs set most of them, through the
 derates on the whole insertion. Each picosecond of insertion at FF costs about 0.1 ps of hold on every
-port bit, and one hold buffer gives 12 to 16 ps at FF, so a tree some 130 ps faster at FF would spare
-about one buffer on each of the 1,024 data bits. Scan and lockup paths come next, and register paths
-across clock-gate branches matter little.
+port bit, so the derates alone cost 22 ps, one and a half hold buffers of 12 to 16 ps on each of the
+1,024 data bits, and halving the insertion would spare about one buffer a bit. Scan and lockup paths
+come next with 2,100 cells, 762 of them from the ECO, and register paths across clock-gate branches
+third with 503.
 
 Running the scripts
 -------------------
