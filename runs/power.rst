@@ -56,25 +56,27 @@ pin but ``CLK`` held still at its duty. What is left is the internal power that 
 the power that finer clock gating can save. ``scripts/power_split.py`` adds the classes up, and stops
 unless they give sign-off's total and clock figures.
 
-Run ``power_1`` is sign-off's power check (``--only power``) on the routed database of ``r12_rebuild``,
-``9_route.odb``, before the ECO. Sign-off gave 78.44 mW, 12.40 mW of it in the clock group, on 6,953 ns
-of the workload. Split by class:
+Run ``power_1`` is sign-off's power check (``--only power``) on the routed database of ``r12_rebuild``
+before the ECO, and gave 78.44 mW. Run ``power_2`` is the same check on the ECO's database, which is the
+final one without its fillers, and gave 78.59 mW with 12.41 mW in the clock group on 6,953 ns of the
+workload, the 78.6 and 12.4 mW of ``signoff_14``. Split by class, on ``power_2``:
 
 ===============================  =======  =====  ========  =========  =======
 Class                            Power    Share  Internal  Switching  Leakage
 ===============================  =======  =====  ========  =========  =======
-SRAMs, at the fixed figures      36.00    45.9%  0.00      0.00       0.00
-Clock buffers and clock gates    12.40    15.8%  5.08      7.31       0.01
+SRAMs, at the fixed figures      36.00    45.8%  0.00      0.00       0.00
+Clock buffers and clock gates    12.41    15.8%  5.08      7.32       0.01
 Register clock pins              12.26    15.6%  12.26     0.00       0.00
-Registers, data and outputs      5.50     7.0%   3.44      2.01       0.05
-Hold cells                       1.25     1.6%   0.70      0.55       0.00
-Other logic                      11.03    14.1%  3.05      7.86       0.11
-Total (mW)                       78.44    100%   24.53     17.73      0.17
+Registers, data and outputs      5.47     7.0%   3.44      1.98       0.05
+Hold cells                       1.45     1.8%   0.83      0.62       0.00
+Other logic                      11.01    14.0%  3.06      7.84       0.12
+Total (mW)                       78.59    100%   24.66     17.75      0.18
 ===============================  =======  =====  ========  =========  =======
 
 The clock costs 24.7 mW, half in the tree and its gates and half in the registers' clock pins, against
-5.5 mW for the registers' data and outputs and 11.0 mW for the rest of the logic. The hold cells cost
-1.25 mW on the routed database. Glitches are not counted, since the workload runs without cell delays.
+5.5 mW for the registers' data and outputs and 11.0 mW for the rest of the logic. The 7,132 hold cells
+cost 1.45 mW, and the ECO's 1,356 of them about 0.20 mW of that (1.25 mW in ``power_1``). Glitches are not
+counted, since the workload runs without cell delays.
 
 Power by unit
 -------------
@@ -85,23 +87,23 @@ with the register that it delays. Clock pins are not followed, so the tree's buf
 own. ``(top module)`` is the registers of the top level, such as the ``ltx_`` and ``bis_`` output
 registers, and ``(output ports)`` the cells that feed only output ports.
 
-On ``power_1``, in mW:
+On ``power_2``, in mW:
 
 ================  =====  =====  ==========  ==========  =========  ====  =====
 Unit              Power  SRAMs  Tree and    Register    Registers  Hold  Other
                                 gates       clock pins                   logic
 ================  =====  =====  ==========  ==========  =========  ====  =====
 snoop_tracker     25.52  24.00  0.66        0.78        0.00       0.00  0.08
-order_queue       13.30  12.00  0.04        0.23        0.20       0.05  0.78
-egress            5.24   0.00   0.78        0.93        0.72       0.02  2.79
-data_stage1       4.19   0.00   0.30        1.30        1.20       0.83  0.56
-(top module)      4.04   0.00   0.00        1.96        0.95       0.04  1.09
-data_stage2       3.99   0.00   0.33        0.66        0.89       0.02  2.08
-response_path     3.84   0.00   1.05        1.99        0.34       0.08  0.39
-data_stage3       2.63   0.00   0.30        0.64        0.53       0.04  1.12
+order_queue       13.30  12.00  0.04        0.23        0.20       0.06  0.78
+egress            5.23   0.00   0.78        0.93        0.71       0.03  2.78
+data_stage1       4.29   0.00   0.30        1.30        1.19       0.94  0.56
+(top module)      4.08   0.00   0.00        1.96        0.95       0.08  1.10
+data_stage2       3.98   0.00   0.33        0.66        0.89       0.04  2.07
+response_path     3.85   0.00   1.05        1.99        0.34       0.09  0.39
+data_stage3       2.63   0.00   0.30        0.64        0.53       0.04  1.11
 bi_engine         1.46   0.00   0.04        1.29        0.06       0.00  0.07
 address_decoder   1.19   0.00   0.17        0.53        0.11       0.01  0.37
-22 other units    4.27   0.00   1.19        1.92        0.50       0.16  0.51
+22 other units    4.29   0.00   1.19        1.92        0.49       0.17  0.51
 (clock tree)      7.55   0.00   7.55        0.00        0.00       0.00  0.00
 (output ports)    1.22   0.00   0.00        0.03        0.01       0.00  1.18
 ================  =====  =====  ==========  ==========  =========  ====  =====
@@ -200,12 +202,12 @@ What the counts point to
 ------------------------
 
 Outside the SRAMs' fixed 36 mW, the clock is the largest part, 24.7 mW of the 42.4 mW. Other logic
-takes 11.0 mW, 7.9 mW of it switching, and 6.6 mW of it sits in the 512-bit data stages (``egress`` and
-``data_stage1`` to ``data_stage3``), which carry the written data in every cycle. The clock's share divides into the tree's buffers (7.55 mW), the clock gates (4.85 mW) and the registers'
+takes 11.0 mW, 7.8 mW of it switching, and 6.5 mW of it sits in the 512-bit data stages (``egress`` and
+``data_stage1`` to ``data_stage3``), which carry the written data in every cycle. The clock's share divides into the tree's buffers (7.55 mW), the clock gates (4.86 mW) and the registers'
 clock pins (12.26 mW). A lower insertion with fewer buffer levels cuts the first, and finer gating cuts
 the other two.
 
-The workload's activity shows where finer gating pays. Of the 16,694 flops, 14,590 see their clock run,
+The workload's activity, the same in both runs, shows where finer gating pays. Of the 16,694 flops, 14,590 see their clock run,
 and 6,933 of those (41.5% of all flops) change their output in fewer than 1% of their clocked cycles. They
 reload the value that they hold, and their clock pins draw 4.59 mW. Taken at 10% of the clocked cycles,
 the count is 10,714 flops and 6.79 mW.
@@ -237,7 +239,7 @@ register for the decision (``decision.way_entry_reg`` in the netlist, behind the
 condition would stop most of their edges. Clock gates on these two groups could save up to their
 4.6 mW, and part of the leaf buffers that drive them.
 
-The hold cells are worth about 1.25 mW on the routed database. Port inputs set most of them, through the
+The hold cells are worth 1.45 mW. Port inputs set most of them, through the
 derates on the whole insertion. Each picosecond of insertion at FF costs about 0.1 ps of hold on every
 port bit, so the derates alone cost 22 ps, one and a half hold buffers of 12 to 16 ps on each of the
 1,024 data bits, and halving the insertion would spare about one buffer a bit. Scan and lockup paths
@@ -263,10 +265,8 @@ before with a broken line and an unknown corner.
 What was not run
 ----------------
 
-- Sign-off's power check on the final database. The split above is of the routed database, before the
-  ECO's 1,356 hold cells and its other repairs, 0.16 mW under the 78.6 mW of ``signoff_14``. Run
-  ``power_2``, the same check on the ECO's database (the final one without its fillers), was still
-  building the workload on the netlist when this record was written.
+- Sign-off's power check on ``final.odb`` itself. ``power_2`` read ``10_eco.odb``, which the finish
+  stage only fills, and ``power_1`` the routed database.
 - The rest of sign-off on ``r12_rebuild``. Its figures are compared above through the flow's own logs
   and views.
 - Glitch power, which sign-off leaves out.
