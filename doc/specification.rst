@@ -692,8 +692,8 @@ Shift scan-out                   latch opens at 4 ns, required at 10 - 5 - 0.025
                                  so about 0.9 ns for the clock, the latch and the pin path
 Static IR drop                   3% at 1.25 times the workload power is 2.4% at the workload,
                                  1.2% from bumps to M7 and 1.2% from M7 to the rails
-Power                            about 71 mW: 35 mW logic, 36 mW SRAMs (8 x 3 + 2 x 2 + 2 x 4)
-                                 over 0.026 mm2, about 2.7 W/mm2
+Power                            at most 74.7 mW at the workload, 36 mW of it SRAMs (8 x 3 + 2 x 2
+                                 + 2 x 4), over 0.040 mm2, about 1.9 W/mm2 (see Power estimate)
 SLVT share                       at most 35% of cells
 MBIST                            10 operations x 128 words = 1,280 cycles, about 1,300 with the
                                  pipeline, of 20,000
@@ -702,6 +702,31 @@ MBIST                            10 operations x 128 words = 1,280 cycles, about
 The other cells are about 25,000 of logic, 4,000 hold buffers on SRAM inputs, 3,000 for shift hold,
 2,500 port buffers, 1,300 MBIST input muxes and 1,000 in the clock tree, clock gates and lockup
 latches. The estimate leaves out the tap cells, which the measured utilization includes.
+
+Power estimate
+~~~~~~~~~~~~~~
+
+The first estimate of 71 mW (35 mW without the SRAMs) was made for about 50,000 cells. The block has
+about 89,000 placed cells and 13,700 um2 of cells. At that size release 1.2 drew 78.6 mW at the
+workload (run power_2 on its ECO database, ``runs/power.rst``). The table restates the estimate class by
+class for the measured size with the changes of release 1.3.
+
+=============================  ===============  ===============  =========================================
+Class                          1.2 measured     1.3 estimate     Basis
+=============================  ===============  ===============  =========================================
+SRAMs                          36.00 mW         36.00 mW         fixed figures of the limits
+Clock buffers and gates        12.41 mW         12.5 mW          about 40 more gates on reloading banks
+Register clock pins            12.26 mW         10.3 mW          the gated banks' share of 3.02 mW
+Registers, data and outputs    5.47 mW          5.5 mW           unchanged
+Hold cells                     1.45 mW          0.7 mW           about half the cells, on delay cells
+Other logic                    11.01 mW         11.0 mW          unchanged
+Total                          78.59 mW         about 76 mW
+=============================  ===============  ===============  =========================================
+
+The classes support no bound below 5% under release 1.2, so the goal stays at 74.7 mW. Reaching it needs
+about 1.3 mW more than these changes give, from the tree's buffers and gates or from more of the 4.59 mW
+that reloading registers draw in their clock pins.
+
 
 The south edge carries 2,514 bus pins and the three status and ready outputs (``lrx_wb_ready``,
 ``ltx_up``, ``xrq_up``). Each layer holds a pin every 0.192 um and the two layers alternate, so a
