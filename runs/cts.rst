@@ -533,3 +533,73 @@ data gate's enable given the header gate's activity, r12_rebuild's tree gives 12
 power at the workload, which takes the bench's activity with ``scan_en`` low, stayed at 78.5 mW in
 signoff_13 and 78.6 mW in signoff_14. The vectorless figure compares stages of one placement, but not
 placements, while ``scan_en`` keeps its default activity. Global-route power was not measured again.
+
+Release 1.3, hold repair on delay cells (runs cts_40 to cts_43)
+---------------------------------------------------------------
+
+Release 1.2's tree took 5,107 hold buffers and its global route 669 more, each a ``BUFx2``, because
+repair takes the buffer with the most delay for its area and the kit's delay cells were barred with the
+other weak cells. A port input that needs about 50 ps at FF then takes four or five buffers of 12 to
+16 ps (``runs/power.rst``, section Hold cells by stage and class). The RVT delay cells give much more
+delay for their area, read from the kit's FF tables with a 1 fF load and a 20 ps input edge:
+
+===============  ==========  ======  ======
+Cell             Area (um2)  FF      SS
+===============  ==========  ======  ======
+``BUFx2`` (RVT)  0.073       11.8    22.9
+``HB1xp67``      0.058       12.7    26.0
+``HB2xp67``      0.073       21.2    43.2
+``HB3xp67``      0.087       30.6    62.0
+``HB4xp67``      0.102       40.8    84.6
+===============  ==========  ======  ======
+
+The figures are rise delays in ps. Hold repair at the tree, at global route and in the ECO now runs on
+``HB1xp67`` to ``HB4xp67`` (RVT) with every buffer barred, and then once more on the plain buffers for
+any endpoint whose setup cannot carry a delay cell (``repair_hold`` in ``flow/backend_settings.tcl``).
+Repair picks ``HB4xp67`` almost everywhere.
+
+Run cts_40 built the tree with that change on the scan-stitched database of r12_rebuild, and run
+route_40 routed it globally. Runs cts_42 and route_42 added the chains packed along clock-gate copies
+(``runs/scan_stitch.rst``) and the TAP registers in the port-register trace, on the same placement.
+Hold cells are counted on each database as the cells named ``hold`` and a number.
+
+=========================================  ===================  ===================  ===================
+Figure                                     r12_rebuild (1.2)    cts_40, route_40     cts_42, route_42
+=========================================  ===================  ===================  ===================
+hold cells after the tree                  5,107                2,305                1,715
+cells after the tree                       87,132               84,330               not read
+cell area after the tree                   19,509 um2           19,372 um2           19,412 um2
+setup and hold after the tree              -47.9 and +5.6 ps    -47.9 and +5.6 ps    -63.3 and +6.0 ps
+port registers after the tree, SS and FF   19.6 and 14.1 ps     19.6 and 14.1 ps     38.3 and 15.7 ps
+power after the tree (vectorless)          123.01 mW            122.72 mW            not read
+hold cells after global route              5,776                2,670                2,446
+setup and hold at global route             -8.8 and +3.7 ps     +15.4 and +6.0 ps    +19.4 and -0.8 ps
+port registers at global route, SS and FF  37.4 and 17.9 ps     37.8 and 25.5 ps     66.7 and 19.2 ps
+cell area at global route                  19,566 um2           19,416 um2           19,461 um2
+=========================================  ===================  ===================  ===================
+
+The port-register figures of cts_42 and route_42 count the 23 TAP registers (4,341 registers), the
+others do not (4,318). Route_42 left one hold endpoint at -0.8 ps after legalization
+(``address_decoder.g_decoder[2].held_reg[48]``), which the ECO's 10 ps margin covers. The vectorless
+power barely moves, since OpenSTA's default activity gives the hold cells little toggling. On the
+workload the hold cells of release 1.2 drew 1.25 mW (``runs/power.rst``, run power_1).
+
+The TAP clock mux
+~~~~~~~~~~~~~~~~~
+
+In route_42 the latest port registers are the TAP registers, 66.7 ps after the mean at SS
+(``tap.tms_history_reg[0]`` and the TAP state register). With the gates packed along chain runs the
+tree stage moved the TAP clock mux up 6 levels, onto the output of the root buffer, where release 1.2
+took 7, onto the clock port's net. The stage's own timing put the TAP registers 20.8 ps ahead of the
+mean right after that choice, 38 ps after it at the end of the stage and 66.7 ps after it at global
+route. The memory gates that later join the upper nets and the legalization of the tree account for
+that drift. The stage now checks the level on its own timing and moves the mux up while that brings
+the TAP registers nearer a lead of 80 ps on the mean (``tap_mux_lead``), about the drift measured.
+TAP_RESULT
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+Detailed routing, the ECO and sign-off were not run on these flows. A detailed route of route_40 on
+three cores was stopped in its first optimization pass to free the cores. The workload power of the
+new flow is therefore not measured, and the hold cells of the ECO are not counted.

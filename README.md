@@ -22,6 +22,12 @@ Release 1.1 (910529e, run signoff_10) stays buildable from its commit.
 The figures below are those of run signoff_14 where a row names it. Rows that name signoff_10 were
 not measured again for release 1.2 and are release 1.1's.
 
+Release 1.3, which cuts the block's power at the workload and its hold cells, is in progress and is not
+signed off. Its flow changes were judged at the tree and at global route only (`runs/cts.rst`, section
+Release 1.3, hold repair on delay cells), and its RTL clock gates in the function checks. No release run
+of it was made, so no figure in the table below is of release 1.3. What release 1.2 draws, class by
+class and unit by unit, is in `runs/power.rst`.
+
 ## Targets and results
 
 | Target | Bar | Measured | Run |
@@ -54,11 +60,12 @@ not measured again for release 1.2 and are release 1.1's.
 | Protocol models | no error, each under 5 minutes | both pass, 40 s and 162 s | `doc/protocol_models.rst` |
 | Global routing | no overflow | none | `runs/cts.rst`, run route_23 |
 | Setup and hold after the clock tree, flow constraints, SS and FF | met | setup -36.6 ps, hold +5.9 ps, 5,192 hold buffers | `runs/cts.rst`, run cts_19 |
+| Hold cells, tree plus global route plus ECO | at most half of release 1.2's 7,132 | 1.2: 5,107 + 669 + 1,356. The 1.3 flow: 1,715 + 731 through global route, ECO not run | `runs/power.rst` (r12_rebuild), `runs/cts.rst` (runs cts_42, route_42) |
 | Setup and hold on the global-route estimate, flow constraints | met | setup +16.4 ps (-7.9 ps on the scaled estimate), hold +5.5 ps | `runs/cts.rst`, run route_23 |
 | Detailed routing | no marker | none after 8 passes, and none after 7 passes of the ECO's route | `runs/route.rst`, runs route_24 and eco_13 |
 | Setup with extracted parasitics, every mode | met | +19.3 ps at SS, +136.7 ps at TT, +193.1 ps at FF | `runs/signoff.rst`, `runs/signoff_paths.txt`, run signoff_14 |
 | Hold with extracted parasitics, every mode | met | +5.8 ps at FF the least, +16.5 ps at TT, +26.0 ps at SS | `runs/signoff.rst`, run signoff_14 |
-| Power at the workload (TT) | about 71 mW | 78.6 mW, 12.4 mW of it in the clock | sign-off power, run signoff_14 |
+| Power at the workload (TT) | at most 74.7 mW | 78.6 mW, 12.4 mW of it in the clock (release 1.2) | sign-off power, run signoff_14, split in `runs/power.rst` |
 | Static IR drop | at most 2.4% at the workload | 1.94% (13.6 mV) on the worse rail | sign-off ir, run signoff_14 |
 | DRC and LVS | clean | clean | sign-off, run signoff_14 |
 | Hand-off views, each read back | all | 16 views, all read back | `make handoff`, run signoff_14 (327 s of steps in signoff_10, `runs/handoff.rst`) |
@@ -119,26 +126,26 @@ OpenROAD-flow-scripts under `$FLOW_HOME`, and Debian's `rumur` for the protocol 
 
 ## Open items
 
-- Sign-off counts 4,341 port registers in capture and the flow's trace finds 4,318, the south ports,
-  the chain heads and the scan-out latches. The other 23 were not identified, so the tree stage does
-  not balance them. They met in run signoff_14.
+- Release 1.3 is not signed off, and its flow ran to global route only. Its power at the workload is
+  not measured. The specification's estimate for the measured size is about 76 mW against the goal of
+  74.7 mW (specification, section Power estimate), and `signoff/pending` lists the goal.
+- With the chains packed along clock-gate copies, the tree stage put the TAP clock mux one level lower
+  than release 1.2 did, and the 23 TAP registers came 66.7 ps after the mean at SS at global route (run
+  route_42), against the flow's 30 ps and sign-off's 44.4 ps. The stage's check of the level (run
+  cts_43) left it there. Sign-off's clocks check was not run on this flow.
+- At the tree the packed chains cost setup: -63.3 ps against -47.9 ps (runs cts_42 and r12_rebuild).
+  Global route met setup at +19.4 ps.
 - The flow's own port-skew report is at 31.1 ps at SS in func and capture, over its 30 ps target and
-  under sign-off's 44.4 ps (run signoff_14). At global route of that run the port budget counted
-  from a register 27 ps after the mean, and setup there read -8.8 ps before the ECO met it.
-- The vectorless power after the tree rose from 116.6 mW (signoff_11) to 123.0 mW (signoff_13 and
-  signoff_14) and was not traced to a cause. Sign-off's power at the workload is 78.6 mW (signoff_14).
-- The response stage registers sit beside the `ltx_` pins, not beside the receive buffer as the
-  specification, section Response path, intends (x = 35 um against 283 um in run signoff_11, and the
-  same in signoff_10). The head select to `response_path.stage_data_reg[179]` was the worst setup path
-  at global route in signoff_11 (-44.7 ps). The placements of signoff_13 and signoff_14 were not
-  measured for it.
+  under sign-off's 44.4 ps (run signoff_14).
 - Hold at FF meets by 5.8 ps (run signoff_14), and by 3.3 ps in run signoff_10 on port inputs such
   as `lrx_hdr[152]`. The port budgets count from the register nearest the mean clock arrival, which
   the SDC picks when it is read. The ECO reads it after the extraction, but the tree and global-route
   stages read it before any wire estimate (`runs/route.rst`, section Constraints read after the extraction).
-- The tree stage adds about 5,200 hold buffers (run cts_19), against 354 in run cts_14 before the gate
-  split. Port inputs whose registers sit late of the mean take chains of them (`runs/cts.rst`, section
-  Hold buffers at the tree). How many of them lie on port paths was not counted.
+- Vectorless power compares stages of one placement only: the flow's constraints leave `scan_en` free,
+  so each scan flop takes half its activity from its chain predecessor (`runs/cts.rst`, section Release
+  1.2 rebuilt).
+- The integration notes and `runs/handoff.rst` still give release 1.1's figures (run signoff_10) in
+  their detailed sections. They are rewritten with the release run of 1.3.
 - The ECO routes all 89,097 signal nets again in detail, on the route stage's guides, for 909 changed
   nets, in about 28 minutes (run eco_13).
 - The Liberty models match the block within 0.51 ps, pessimistic, only at the conditions of their
