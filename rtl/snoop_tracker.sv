@@ -41,6 +41,9 @@ module snoop_tracker
     output logic [WAYS*7-1:0]          mbist_fail_address
 );
 
+    localparam int GROUP_SETS = 8;
+    localparam int GROUP_SHIFT = $clog2(GROUP_SETS);
+
     logic [POINTER_BITS-1:0] pointers [SETS];
     logic                    older_write;
     logic [6:0]              older_set;
@@ -115,13 +118,33 @@ module snoop_tracker
     end
 
     // Keep the round-robin victim pointer of each set, cleared with the tracker
-    for (genvar set = 0; set < SETS; set++) begin : g_pointer
-        always_ff @(posedge clk) begin
-            if (clear && clear_set == 7'(set)) begin
-                pointers[set] <= '0;
-            end else if (pointer_write && write_set == 7'(set)) begin
-                pointers[set] <= pointer_value;
+    // A gate serves a group of sets and opens only for a clear or a pointer write into that group.
+    for (genvar group = 0; group < SETS / GROUP_SETS; group++) begin : g_pointer_group
+        logic group_change;
+        logic group_clk;
+
+        assign group_change = (clear & ((clear_set >> GROUP_SHIFT) == 7'(group)))
+                            | (pointer_write & ((write_set >> GROUP_SHIFT) == 7'(group)));
+
+        clock_gate gate (
+            .clk       (clk),
+            .enable    (group_change),
+            .scan_en   (scan_en),
+            .gated_clk (group_clk)
+        );
+
+        for (genvar set = group * GROUP_SETS; set < (group + 1) * GROUP_SETS; set++) begin : g_pointer
+            logic [POINTER_BITS-1:0] held_pointer;
+
+            always_ff @(posedge group_clk) begin
+                if (clear && clear_set == 7'(set)) begin
+                    held_pointer <= '0;
+                end else if (pointer_write && write_set == 7'(set)) begin
+                    held_pointer <= pointer_value;
+                end
             end
+
+            assign pointers[set] = held_pointer;
         end
     end
 
