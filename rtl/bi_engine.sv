@@ -113,13 +113,22 @@ module bi_engine
         logic        allocated;
         logic        line_clk;
         logic [45:0] held_line;
-        logic answered;
-        logic sent;
+        logic        answered;
+        logic        sent;
+        logic        tied;
+        logic        released;
+        logic        progress_change;
+        logic        progress_clk;
+        logic [15:0] held_pending;
+        logic [15:0] held_outstanding;
+        logic [6:0]  held_count;
 
         assign allocated = allocate & (allocate_index == 4'(entry));
         assign allocating[entry] = allocated;
         assign answered = response_valid & (response_entry == 4'(entry));
         assign sent = pick & (pick_index == 4'(entry));
+        assign tied = tie & (tie_entry == 4'(entry));
+        assign released = release_entry & (release_index == 4'(entry));
         assign entry_complete[entry] = entry_live[entry] & (outstanding[entry] == 16'd0);
 
         // Keep an entry whose tie has been decided but not yet counted
@@ -143,29 +152,9 @@ module bi_engine
         always_ff @(posedge clk) begin
             if (reset) begin
                 entry_live[entry] <= 1'b0;
-                pending[entry] <= 16'd0;
-                outstanding[entry] <= 16'd0;
-                count[entry] <= 7'd0;
                 entry_tracked[entry] <= 1'b0;
             end else begin
                 entry_live[entry] <= live_next[entry];
-                if (allocated) begin
-                    pending[entry] <= allocate_holders;
-                    outstanding[entry] <= allocate_holders;
-                    count[entry] <= 7'd0;
-                end else begin
-                    if (sent) begin
-                        pending[entry] <= pending[entry] & ~pick_host;
-                    end
-                    if (answered) begin
-                        outstanding[entry] <= outstanding[entry] & ~(16'd1 << response_host);
-                    end
-                    if (tie && tie_entry == 4'(entry)) begin
-                        count[entry] <= count[entry] + 7'd1;
-                    end else if (release_entry && release_index == 4'(entry)) begin
-                        count[entry] <= count[entry] - 7'd1;
-                    end
-                end
 
                 // Follow the way that holds the entry's line
                 if (allocated) begin
@@ -178,6 +167,44 @@ module bi_engine
                 end
             end
         end
+
+        // Clock the holder masks and the tie count only when one of them can change
+        assign progress_change = reset | allocated | sent | answered | tied | released;
+
+        clock_gate progress_gate (
+            .clk       (clk),
+            .enable    (progress_change),
+            .scan_en   (scan_en),
+            .gated_clk (progress_clk)
+        );
+
+        always_ff @(posedge progress_clk) begin
+            if (reset) begin
+                held_pending <= 16'd0;
+                held_outstanding <= 16'd0;
+                held_count <= 7'd0;
+            end else if (allocated) begin
+                held_pending <= allocate_holders;
+                held_outstanding <= allocate_holders;
+                held_count <= 7'd0;
+            end else begin
+                if (sent) begin
+                    held_pending <= pending[entry] & ~pick_host;
+                end
+                if (answered) begin
+                    held_outstanding <= outstanding[entry] & ~(16'd1 << response_host);
+                end
+                if (tie && tie_entry == 4'(entry)) begin
+                    held_count <= count[entry] + 7'd1;
+                end else if (release_entry && release_index == 4'(entry)) begin
+                    held_count <= count[entry] - 7'd1;
+                end
+            end
+        end
+
+        assign pending[entry] = held_pending;
+        assign outstanding[entry] = held_outstanding;
+        assign count[entry] = held_count;
 
         always_ff @(posedge clk) begin
             if (track_set && track_index == 4'(entry)) begin
