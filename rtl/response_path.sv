@@ -237,11 +237,24 @@ module response_path
     assign local_new.tag = issue_slot.request.tag;
 
     for (genvar slot = 0; slot < LOCAL_SLOTS; slot++) begin : g_local
-        always_ff @(posedge clk) begin
-            if (local_push && local_write == 3'(slot)) begin
-                locals[slot] <= local_new;
-            end
+        logic   slot_push;
+        logic   slot_clk;
+        local_t held_local;
+
+        assign slot_push = local_push & (local_write == 3'(slot));
+
+        clock_gate gate (
+            .clk       (clk),
+            .enable    (slot_push),
+            .scan_en   (scan_en),
+            .gated_clk (slot_clk)
+        );
+
+        always_ff @(posedge slot_clk) begin
+            held_local <= local_new;
         end
+
+        assign locals[slot] = held_local;
     end
 
     // Keep the head of the local responses and its readiness in registers, so the ltx_ choice starts from flops
