@@ -313,3 +313,76 @@ release 1.1 without running anything.
 
 The models are the message model and the pipeline model of the specification, section Protocol
 models.
+
+Release 1.3, power recovery
+---------------------------
+
+Release 1.2 draws 78.6 mW at TT in the bench's workload (run signoff_14), against about 71 mW
+planned. Rows W1 to W4 come from run power_1, sign-off's power check on the routed database of run
+r12_rebuild, a rebuild of release 1.2, with the activity of the bench run ``test=workload``. It counted, for each register bank, the flops
+whose clock runs while their output stays put and the internal power of their clock pins. Every
+power figure in the rows is power_1's. A gate draws about as much clock power as one or two flops,
+so each saving below is estimated as the bank's clock-pin power less its new gates at two flops
+each (1.4 uW a flop in power_1), and counts nothing for the leaf buffers that the gates replace.
+Run synth_g1 is ``make synth`` of the gated RTL, and run gating_fn is sign-off's lock, design,
+bench, coverage and mutants checks on it. Equivalence, gate simulation and the power itself need a
+layout and are left to the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - W1
+     - medium
+     - The 384 flops of the victim pointers (``snoop_tracker.pointers_reg``) sit on an ungated branch
+       and are clocked in every cycle, and none of them changes in over 99% of those cycles, since
+       only an eviction or the tracker clear writes a pointer. Their clock pins draw 542 uW in
+       power_1.
+     - One gate for each group of eight sets, 16 in all, opens on a clear or a pointer write into the
+       group, and the per-set write conditions stay inside. Expected saving about 0.5 mW (estimate).
+     - Bench runs ``test=reset``, which checks the victim order of the interface before and after a
+       core reset and its tracker clear, ``test=models`` with its victim chains and ``test=conflict``
+       with its evictions, and the bench, coverage and mutants of run gating_fn. Power in the
+       release run.
+   * - W2
+     - medium
+     - The holder mask, outstanding mask and tie count of the 16 back-invalidate entries
+       (``bi_engine.pending_reg``, ``outstanding_reg`` and ``count_reg``, 624 flops) are clocked in
+       every cycle on an ungated branch and hardly ever change in the write workload. Their clock
+       pins draw 880 uW in power_1 (361, 361 and 158 uW).
+     - One gate for each entry drives all three. It opens on a core reset, an allocation of the
+       entry, a BISnp picked for it, a BIRsp for it, or a tie or release that names it, which is
+       exactly the union of the conditions under which the three registers are written. Expected
+       saving about 0.8 mW (estimate).
+     - Bench runs ``test=conflict`` and ``test=scatter``, which snoop many holders and tie requests
+       to live entries, ``test=reset`` with its core resets in mid-traffic, and the bench, coverage
+       and mutants of run gating_fn. Power in the release run.
+   * - W3
+     - low
+     - The eight local response slots (``response_path.locals_reg``, 176 flops) are clocked in every
+       cycle and written only by a push, which a write workload seldom makes. Their clock pins draw
+       249 uW in power_1.
+     - One gate for each slot opens only in the cycle of a push into it, and the slot loads without
+       a mux. Expected saving about 0.2 mW (estimate).
+     - Bench runs ``test=reorder`` and ``test=scatter``, with poisoned requests and BIConflicts that
+       fill the local responses, and the bench, coverage and mutants of run gating_fn.
+   * - W4
+     - low
+     - The way entries that the tag compares register for the decision
+       (``decision.way_entry_reg``, 456 flops) are clocked by the compare gates in 94.7% of cycles
+       while their data repeats. Their clock pins draw 615 uW in power_1.
+     - None. Every looked-up slot may use any way's entry in C3 (hit, victim, free way or walk scan),
+       and which one is known only from the compare of that same cycle. The one narrower exact
+       condition, a word that differs from the one held, comes from the SRAM read in C2 on the
+       block's tag compare path, too late for a gate enable that must arrive about 100 ps ahead of
+       the registers.
+     - None needed.
+
+The three fixes add 40 gates (421 in run synth_g1, against 381 in release 1.2) and together are
+expected to save about 1.5 mW, which leaves the workload near 77 mW. They do not by themselves reach
+the release's 74.7 mW.

@@ -214,6 +214,10 @@ ingress register to ``ltx_`` register      C0 to C3, local head      6
 
 The Greywacke-PSP interface, section Latency, gives the same paths as cycles from the transfer.
 
+Local responses wait in eight slots of 22 bits (read flag, conflict flag, host and tag), written in
+C4 in push order. Each slot has a clock gate that opens only in the cycle of a push into that slot,
+so a slot is clocked once for each response that it holds.
+
 The stage adds one cycle to the ``ltx_`` credit loop. A credit taken in cycle t is on ``ltx_`` in
 cycle t + 2, comes back on ``ltx_credit`` d cycles later and can be used in cycle t + 3 + d, so the
 loop is 3 + d cycles. A link layer that registers its return, as the testbench's does, has d = 1
@@ -291,6 +295,10 @@ writes the way after the victim back to the pointer in C4. The request one stage
 value from the registered decision, and the one behind it by set compare at its lookup, so every
 decision sees the pointer left by the one before it. Only an eviction writes a pointer.
 
+The pointers are clock gated in 16 groups of eight sets. A group's gate opens only in a cycle in
+which the tracker clear or the pointer write of C4 addresses one of its sets, so a pointer is clocked
+only when it can change. A MemWr never evicts, so a write workload leaves the pointers unclocked.
+
 Entries and retirement
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -307,6 +315,20 @@ in the cycle a new request matches it: the request holds the entry, so the entry
 for another line while the request waits. A tie decided in C3 is counted in C4, and the entry is
 held in that cycle as well. A retired entry is offered for allocation from the second cycle after it
 retires.
+
+Each entry's line address, masks and count sit behind clock gates of their own, and each gate opens
+only in the cycles in which its registers can change:
+
+====================================  ===============================================================
+Registers of one entry                Gate opens on
+====================================  ===============================================================
+line address (46 bits)                allocation of the entry
+holder mask, outstanding mask and     core reset, allocation of the entry, a BISnp picked for the
+count (16, 16 and 7 bits)             entry, a BIRsp for the entry, a tie or a release that names
+                                      the entry
+====================================  ===============================================================
+
+The live and tracked bits and the tracked way stay on the ungated clock.
 
 Queue, release and replay
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -548,6 +570,10 @@ into the TCK domain, and at every scan-out. The scan-out latch opens when the sh
 the shift clock is high for 4 ns of its 10 ns. No chain ends on a TAP register, so each scan-out
 latch takes its bit from the ``core_clk`` domain. Every register bank with an enable is clock gated by a
 ``clock_gate`` wrapper (``ICGx1``) whose SE pin is ``scan_en``.
+
+Synthesis gives 421 gates (run synth_g1), 40 more than release 1.2, for the victim pointer groups,
+the back-invalidate entries and the local response slots. Each new branch adds lockup latches where
+a chain enters or leaves it, so the latch count is known only after the scan stitch.
 
 MBIST and TAP
 ~~~~~~~~~~~~~
