@@ -385,4 +385,15 @@ layout and are left to the release run.
 
 The three fixes add 40 gates (421 in run synth_g1, against 381 in release 1.2) and together are
 expected to save about 1.5 mW, which leaves the workload near 77 mW. They do not by themselves reach
-the release's 74.7 mW.
+the release's 74.7 mW. The gated banks take the names of their generate blocks in the netlist
+(``snoop_tracker.g_pointer_group[*].g_pointer[*].held_pointer_reg``,
+``bi_engine.g_entry[*].held_pending_reg``, ``held_outstanding_reg`` and ``held_count_reg``, and
+``response_path.g_local[*].held_local_reg``), so a later power count must be read against these.
+
+Run gating_fn passed. The bench passed 16 of 16 with the figures of release 1.2 (1.000 decisions a
+cycle and 72 GB/s in ``test=workload``, 0.403 in ``test=scatter``), coverage reached 99.58% of lines
+and 99.57% of branches, and the mutants caught 29 of 30 and 18 of 20 in control logic. Two survivors
+are the clock-gate and first-failing-address mutations of release 1.2. The third, number 108 of the
+draw, resets the tie count of entry 14 to one instead of zero. No output can show it, because the
+entry is not live after a reset and its allocation loads the count with zero, but its proof did not
+finish in the check's time, so it counts as a survivor.
