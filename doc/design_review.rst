@@ -325,8 +325,7 @@ power figure in the rows is power_1's. A gate draws about as much clock power as
 so each saving below is estimated as the bank's clock-pin power less its new gates at two flops
 each (1.4 uW a flop in power_1), and counts nothing for the leaf buffers that the gates replace.
 Run synth_g1 is ``make synth`` of the gated RTL, and run gating_fn is sign-off's lock, design,
-bench, coverage and mutants checks on it. Equivalence, gate simulation and the power itself need a
-layout and are left to the release run.
+bench, coverage and mutants checks on it.
 
 .. list-table::
    :header-rows: 1
@@ -397,3 +396,8 @@ are the clock-gate and first-failing-address mutations of release 1.2. The third
 draw, resets the tie count of entry 14 to one instead of zero. No output can show it, because the
 entry is not live after a reset and its allocation loads the count with zero, but its proof did not
 finish in the check's time, so it counts as a survivor.
+
+Run gating_gates, sign-off's size and gate simulation checks on the netlist of run synth_g1, counted
+70,895 cells and passed all twelve bench runs on that netlist from three random starts and from all
+ones. The gate simulation of the final netlist, equivalence, timing and power wait for the release
+run's layout.
