@@ -319,9 +319,9 @@ Release 1.3, power recovery
 
 Release 1.2 draws 78.6 mW at TT in the bench's workload (run signoff_14), against about 71 mW
 planned. Rows W1 to W4 come from run power_1, sign-off's power check on the routed database of run
-r12_rebuild, a rebuild of release 1.2, with the activity of the bench run ``test=workload``. It counted, for each register bank, the flops
-whose clock runs while their output stays put and the internal power of their clock pins. Every
-power figure in the rows is power_1's. A gate draws about as much clock power as one or two flops,
+r12_rebuild, a rebuild of release 1.2, with the activity of the bench run ``test=workload``. It
+counted, for each register bank, the flops whose clock runs while their output stays put and the
+internal power of their clock pins. Every power figure in the rows is power_1's. A gate draws about as much clock power as one or two flops,
 so each saving below is estimated as the bank's clock-pin power less its new gates at two flops
 each (1.4 uW a flop in power_1), and counts nothing for the leaf buffers that the gates replace.
 Run synth_g1 is ``make synth`` of the gated RTL, and run gating_fn is sign-off's lock, design,
