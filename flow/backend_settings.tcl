@@ -73,6 +73,8 @@ set memory_clock_pins {clk rclk wclk}
 set memory_clock_buffer BUFx12f_ASAP7_75t_L
 set port_skew_limit 30.0
 set port_skew_target 20.0
+# Lead of the TAP registers on the mean at SS when the tree stage sets the TAP clock mux, in ps
+set tap_mux_lead 90.0
 # A BUFx4 drove its registers with up to 120 ps of slew at the slow corner on routed wires (run signoff_3)
 set port_skew_buffer BUFx8_ASAP7_75t_L
 set latch_clock_buffer BUFx8_ASAP7_75t_L

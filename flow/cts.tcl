@@ -208,13 +208,15 @@ foreach tree_net $tree_nets {
             $pin_name [lindex $best 2] $offset]
 
         # Check the level on the tree
-        # The choice above leaves out the load that the mux adds to the upper net. With the gates packed
-        # along chain runs, it took 6 levels and the TAP registers came about 100 ps after the mean at SS
-        # (run cts_41). While they stay later than the port target, the mux moves up another buffer, and a
-        # move that brings them no nearer is undone.
+        # The choice above leaves out the load that the mux adds to the upper net, and the TAP registers
+        # drift later after it as the memory gates join the upper nets and the tree is legalized. In run
+        # cts_42 they sat 20.8 ps ahead of the mean at SS after the choice, 38 ps after it at the end of the
+        # stage and 66.7 ps after it at global route (run route_42), a drift of about 87 ps. The mux moves up,
+        # one buffer at a time, while that brings the TAP registers nearer a lead of tap_mux_lead on the mean.
+        # On that placement it stays at 6 levels (run cts_43), and the TAP registers stay late.
         estimate_parasitics -placement
         set late [expr {[pin_arrival $probe slow] - $mean}]
-        while {$late > $port_skew_target} {
+        while {$late > -$tap_mux_lead} {
             set driver [net_driver_inst [$iterm getNet]]
             if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} break
             set here [$iterm getNet]
@@ -222,7 +224,7 @@ foreach tree_net $tree_nets {
             $iterm connect [[$driver findITerm A] getNet]
             estimate_parasitics -placement
             set after [expr {[pin_arrival $probe slow] - $mean}]
-            if {abs($after) >= abs($late)} {
+            if {abs($after + $tap_mux_lead) >= abs($late + $tap_mux_lead)} {
                 $iterm disconnect
                 $iterm connect $here
                 estimate_parasitics -placement
