@@ -401,3 +401,82 @@ Run gating_gates, sign-off's size and gate simulation checks on the netlist of r
 70,895 cells and passed all twelve bench runs on that netlist from three random starts and from all
 ones. The gate simulation of the final netlist, equivalence, timing and power wait for the release
 run's layout.
+
+The plan of the release was reviewed before the work by a reviewer who had the requirements, the plan
+and the records of release 1.2. Rows V1 to V5 are that review's findings, and rows W5 and W6 are flow
+changes made for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - V1
+     - high
+     - Clocking the input port registers early to remove their hold cells. ``xrs_data[104]`` is 23.5 ps
+       short at FF, 22 ps of it the derates on the 221 ps insertion. Covering that by the clock alone
+       needs about 43 ps at SS, and sign-off's 44.4 ps leaves about 19 ps beyond 1.2's spread.
+       Registers whose gate enables come from pins (``lrx_hdr[0]``, ``lrx_hdr[3]``) have no setup to
+       spare.
+     - Not adopted in this release. The hold cells are cut by delay cells instead (W5).
+     - Sign-off clocks and slack in every mode in the release run.
+   * - V2
+     - high
+     - Capture times ``scan_in``, so the chain heads are input port registers in that mode. Release
+       1.2's worst head was already 29.6 ps early at SS, so an early offset over 14.8 ps repeats the
+       clocks failure of run signoff_13.
+     - Chain heads and scan-out latches stay at the mean. No port register is clocked early.
+     - Sign-off clocks in ``capture`` at SS in the release run.
+   * - V3
+     - high
+     - The 71 mW of the plan was estimated for 50,000 cells. It would need the logic and clock cut by
+       18%, for example a clock of 4.8 mW against 12.4 mW.
+     - The goal is 74.7 mW, 5% below release 1.2, judged by sign-off's goal on ``power_mw``. The
+       specification restates its estimate by class for the measured size (section Power estimate),
+       and the classes support no lower figure.
+     - Sign-off power goal. ``runs/power.rst``.
+   * - V4
+     - high
+     - Halving the hold cells at each stage clashes with keeping +5 ps at FF: global route to
+       extraction loses 11 to 19 ps, and the ECO's reroute lost 8.1 ps. The worst final hold of
+       release 1.2 is a scan hop across two copies of ``response_path.data_gate``, 30 ps apart, with
+       no lockup latch.
+     - Hold cells are counted over the tree, global route and ECO against release 1.2's 7,132 counted
+       the same way, and the stage margins stay at 6, 6 and 10 ps. Chains no longer cross between
+       gate copies without a lockup latch (W6).
+     - Hold-cell counts in ``runs/power.rst`` and ``runs/cts.rst``. ``scripts/check_chains`` with the
+       bad input ``chains_copy_crossing``, and on release 1.2's final database, which it fails.
+   * - V5
+     - medium
+     - A list of open items beside the testbench's own would stop sign-off with two lists. The SRAM
+       models reach the testbench's fault package through the generate names ``g_way``, ``g_header``
+       and ``g_data``.
+     - ``tb/`` stays as it is, and open items go in ``signoff/pending`` only. The RTL keeps those
+       generate names.
+     - Sign-off lock in CI.
+   * - W5
+     - medium
+     - Hold repair took a ``BUFx2`` (about 12 ps at FF) for every step, so a port input that needed
+       about 50 ps at FF took four or five. Release 1.2 carried 7,132 hold cells, 59% on port inputs,
+       drawing 1.45 mW at the workload (run power_2).
+     - Hold repair runs on the RVT delay cells ``HB1xp67`` to ``HB4xp67`` first (``HB4xp67`` gives
+       about 41 ps at FF for 1.4 times a ``BUFx2``'s area), then on the plain buffers for endpoints
+       whose setup cannot carry a delay cell. Margins unchanged.
+     - Runs cts_40 and route_40: 2,305 and 2,670 hold cells against 5,107 and 5,776 on the same
+       placement, with setup and hold at the tree unchanged. Sign-off hold in every mode in the
+       release run.
+   * - W6
+     - high
+     - A chain passes between copies of one clock gate without a lockup latch. Release 1.2's tree has
+       3,242 such hops, and its worst hold in every mode is one of them.
+     - The tree stage packs each gate's registers and latches along chain runs into copies within
+       the slew budget, and the stitch cuts a run that outgrows one copy with a lockup latch. The
+       chain check counts each copy as a branch of its own.
+     - ``scripts/check_chains`` and ``runs/scan_stitch.rst`` (runs cts_36 and cts_37). At the tree
+       the packing cost setup (-63.3 ps against -47.9 ps in run cts_42) and moved the TAP clock mux
+       one level lower, and the TAP registers came 66.7 ps late at global route (run route_42). Both
+       are open.

@@ -741,8 +741,8 @@ class for the measured size with the changes of release 1.3.
 Class                          1.2 measured     1.3 estimate     Basis
 =============================  ===============  ===============  =========================================
 SRAMs                          36.00 mW         36.00 mW         fixed figures of the limits
-Clock buffers and gates        12.41 mW         12.5 mW          about 40 more gates on reloading banks
-Register clock pins            12.26 mW         10.3 mW          the gated banks' share of 3.02 mW
+Clock buffers and gates        12.41 mW         12.5 mW          40 more gates on reloading banks
+Register clock pins            12.26 mW         10.6 mW          less the gated banks' 1.67 mW
 Registers, data and outputs    5.47 mW          5.5 mW           unchanged
 Hold cells                     1.45 mW          0.7 mW           about half the cells, on delay cells
 Other logic                    11.01 mW         11.0 mW          unchanged
@@ -750,7 +750,7 @@ Total                          78.59 mW         about 76 mW
 =============================  ===============  ===============  =========================================
 
 The classes support no bound below 5% under release 1.2, so the goal stays at 74.7 mW. Reaching it needs
-about 1.3 mW more than these changes give, from the tree's buffers and gates or from more of the 4.59 mW
+about 1.6 mW more than these changes give, from the tree's buffers and gates or from more of the 4.59 mW
 that reloading registers draw in their clock pins.
 
 

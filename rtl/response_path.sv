@@ -348,9 +348,9 @@ module response_path
     assign last_local_next = !reset & (send ? send_local : last_local);
 
     // Load the response stage at the end of the send cycle
-    // The stage stays beside the receive buffer, so the head select and the zero choice end there, and
-    // the wire across the block to the ltx_ registers gets the next cycle to itself. The credit is
-    // taken as the stage loads, and the stage never holds a response for more than one cycle.
+    // The head select and the zero choice end at the stage, so the wire across the block gets a cycle
+    // of its own on one side of it. The credit is taken as the stage loads, and the stage never holds a
+    // response for more than one cycle.
     always_ff @(posedge clk) begin
         if (reset) begin
             stage_valid <= 1'b0;
