@@ -348,9 +348,9 @@ module response_path
     assign last_local_next = !reset & (send ? send_local : last_local);
 
     // Load the response stage at the end of the send cycle
-    // The head select and the zero choice end at the stage, so the wire across the block gets a cycle
-    // of its own on one side of it. The credit is taken as the stage loads, and the stage never holds a
-    // response for more than one cycle.
+    // The placer puts the stage beside the ltx_ registers, so the head select and the zero choice carry
+    // the wire across the block in the send cycle. The credit is taken as the stage loads, and the stage
+    // never holds a response for more than one cycle.
     always_ff @(posedge clk) begin
         if (reset) begin
             stage_valid <= 1'b0;
