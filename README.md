@@ -151,6 +151,9 @@ OpenROAD-flow-scripts under `$FLOW_HOME`, and Debian's `rumur` for the protocol 
 - The Liberty models match the block within 0.51 ps, pessimistic, only at the conditions of their
   comparison: ideal input edges, the port loads of the constraints and the 5% derate. Their setup and
   hold checks have no input-slew index (`doc/integration.rst`, section Liberty models).
+- On the RTL of release 1.3 a third mutant survives, number 108 of the draw, which resets one
+  back-invalidate entry's tie count to 1 (run gating_fn, `runs/mutants.rst`). No port shows it by a
+  reading of the RTL, and no tool proved that.
 - Two mutants survive (12 and 95 of sign-off's draw, the same mutations as 13 and 96 of earlier
   draws). Both are equivalent at the ports by a reading of the RTL that no tool has proved
   (`runs/mutants.rst`).
