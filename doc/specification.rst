@@ -612,6 +612,11 @@ the shift clock is high for 4 ns of its 10 ns. No chain ends on a TAP register, 
 latch takes its bit from the ``core_clk`` domain. Every register bank with an enable is clock gated by a
 ``clock_gate`` wrapper (``ICGx1``) whose SE pin is ``scan_en``.
 
+The flow copies a gate for each local cluster of its registers, and each copy is a clock-gate branch of
+its own, since the tree hangs copies on leaves that can lie far apart. The tree stage packs a gate's
+registers into its copies along the chains, so that a chain runs through one copy and leaves it only at
+a lockup latch.
+
 Synthesis gives 421 gates (run synth_g1), 40 more than release 1.2, for the victim pointer groups,
 the back-invalidate entries and the local response slots. Each new branch adds lockup latches where
 a chain enters or leaves it, so the latch count is known only after the scan stitch.
