@@ -213,7 +213,8 @@ foreach tree_net $tree_nets {
         # cts_42 they sat 20.8 ps ahead of the mean at SS after the choice, 38 ps after it at the end of the
         # stage and 66.7 ps after it at global route (run route_42), a drift of about 87 ps. The mux moves up,
         # one buffer at a time, while that brings the TAP registers nearer a lead of tap_mux_lead on the mean.
-        # On that placement it stays at 6 levels (run cts_43), and the TAP registers stay late.
+        # On that placement it stayed at 6 levels (runs cts_42 and cts_43), and why the move to the clock
+        # port's net was not taken was not read.
         estimate_parasitics -placement
         set late [expr {[pin_arrival $probe slow] - $mean}]
         while {$late > -$tap_mux_lead} {
