@@ -595,7 +595,12 @@ mean right after that choice, 38 ps after it at the end of the stage and 66.7 ps
 route. The memory gates that later join the upper nets and the legalization of the tree account for
 that drift. The stage now checks the level on its own timing and moves the mux up while that brings
 the TAP registers nearer a lead of 80 ps on the mean (``tap_mux_lead``), about the drift measured.
-TAP_RESULT
+Run cts_43 built the tree with that check three times, with leads of 60, 80 and 90 ps, the first two
+stopped after the choice. Each time the mux stayed at 6 levels and the TAP registers at 20.8 ps ahead of the mean after the
+choice, so the move onto the clock port's net was either not taken or undone, and which was not read.
+Up to the stage's last report cts_43 gave cts_42's figures to the digit. It then stopped with a Tcl
+error at the trunk rule, because a comment of ``flow/cts.tcl`` was edited while the stage was reading the
+script, and its database was not written. The TAP registers' lateness stays open.
 
 What was not run
 ~~~~~~~~~~~~~~~~
