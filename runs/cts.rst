@@ -608,3 +608,35 @@ What was not run
 Detailed routing, the ECO and sign-off were not run on these flows. A detailed route of route_40 on
 three cores was stopped in its first optimization pass to free the cores. The workload power of the
 new flow is therefore not measured, and the hold cells of the ECO are not counted.
+
+Release 1.3 candidate on its own placement (run cts_44)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run cts_44 built the whole candidate from its RTL in a fresh clone with an empty build folder: the
+gated victim pointers, back-invalidate entries and local response slots (``doc/design_review.rst``,
+rows W1 to W3), the chains packed along gate copies, the TAP registers in the trace, the TAP mux check
+and the delay-cell hold repair, on eight cores. Its commit differs from the release branch's head
+only in comments and records. Synthesis gave 70,907 cells and the stitch 32 chains of 521 or 522 flops
+with 3,534 lockup latches, 274 of them cutting runs on one gate. On this placement the TAP mux check
+did move the mux: the stage took it up 3 levels and the check left the TAP registers 81.0 ps ahead of
+the mean, which the port balancing then takes back.
+
+=========================================  ===================  ===================
+Figure, after the tree                     r12_rebuild (1.2)    cts_44
+=========================================  ===================  ===================
+hold cells                                 5,107                1,788
+cell area                                  19,509 um2           19,314 um2
+clock gates                                1,257                1,292
+setup and hold                             -47.9 and +5.6 ps    -49.0 and +3.5 ps
+mean register clock, SS                    352.0 ps             341.3 ps
+port registers from the mean, SS and FF    19.6 and 14.1 ps     34.9 and 33.5 ps
+=========================================  ===================  ===================
+
+The port registers of cts_44 count the TAP registers (4,344), release 1.2's do not (4,318). After the
+port balancing its last hold repair left +3.5 ps, under the 6 ps margin. Run route_44 routed cts_44 globally with no overflow. Hold cells rose to 2,785 (1.2: 5,776), hold
+ended at +2.6 ps and the port registers at 31.5 ps at SS and 31.4 ps at FF from the mean. Setup ended
+at -51.35 ps on three endpoints (TNS -88 ps), all on the head select into the response stage, from
+``response_path.g_lane[3].lane_pointer_reg[1]`` to ``response_path.stage_data_reg[126]``, and at
+-153.8 ps on the scaled estimate (1.2: -8.8 and -45.6 ps). That is the wire across the block that the
+specification, section Response path, describes, and on this placement it misses. Detailed routing,
+the ECO and sign-off were not run on the candidate.

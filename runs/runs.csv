@@ -97,3 +97,5 @@ route_40,global_route,cts_40 routed globally,,,,15.4,0.0,6.0,none,,19416,cts.rst
 cts_42,cts,cts_40's flow with the packed chains and the TAP registers as port registers,,,,-63.3,,6.0,,,19412,cts.rst
 route_42,global_route,cts_42 routed globally,,,,19.4,0.0,-0.8,none,,19461,cts.rst
 cts_43,cts,cts_42 repeated with the TAP mux checked against a lead on the mean (stopped at the trunk rule),,,,-63.3,,6.0,,,19412,cts.rst
+cts_44,cts,the release 1.3 candidate from its RTL in a fresh clone (gated banks and packed chains and TAP check and delay-cell hold repair),70907,,,-49.0,-724.3,3.5,,,19314,cts.rst
+route_44,global_route,cts_44 routed globally,,,,-51.4,-88.0,2.6,none,,19420,cts.rst

@@ -60,7 +60,7 @@ class and unit by unit, is in `runs/power.rst`.
 | Protocol models | no error, each under 5 minutes | both pass, 40 s and 162 s | `doc/protocol_models.rst` |
 | Global routing | no overflow | none | `runs/cts.rst`, run route_23 |
 | Setup and hold after the clock tree, flow constraints, SS and FF | met | setup -36.6 ps, hold +5.9 ps, 5,192 hold buffers | `runs/cts.rst`, run cts_19 |
-| Hold cells, tree plus global route plus ECO | at most half of release 1.2's 7,132 | 1.2: 5,107 + 669 + 1,356. The 1.3 flow: 1,715 + 731 through global route, ECO not run | `runs/power.rst` (r12_rebuild), `runs/cts.rst` (runs cts_42, route_42) |
+| Hold cells, tree plus global route plus ECO | at most half of release 1.2's 7,132 | 1.2: 5,107 + 669 + 1,356. The 1.3 flow on 1.2's placement: 1,715 + 731 through global route (runs cts_42, route_42). The 1.3 candidate: 1,788 at the tree and 2,785 after global route (runs cts_44, route_44). ECO not run | `runs/power.rst` (r12_rebuild), `runs/cts.rst` |
 | Setup and hold on the global-route estimate, flow constraints | met | setup +16.4 ps (-7.9 ps on the scaled estimate), hold +5.5 ps | `runs/cts.rst`, run route_23 |
 | Detailed routing | no marker | none after 8 passes, and none after 7 passes of the ECO's route | `runs/route.rst`, runs route_24 and eco_13 |
 | Setup with extracted parasitics, every mode | met | +19.3 ps at SS, +136.7 ps at TT, +193.1 ps at FF | `runs/signoff.rst`, `runs/signoff_paths.txt`, run signoff_14 |
@@ -134,7 +134,9 @@ OpenROAD-flow-scripts under `$FLOW_HOME`, and Debian's `rumur` for the protocol 
   route_42), against the flow's 30 ps and sign-off's 44.4 ps. The stage's check of the level (run
   cts_43) left it there. Sign-off's clocks check was not run on this flow.
 - At the tree the packed chains cost setup: -63.3 ps against -47.9 ps (runs cts_42 and r12_rebuild).
-  Global route met setup at +19.4 ps.
+  Global route met setup at +19.4 ps there. On the candidate's own placement (run route_44) global route
+  ended at -51.35 ps on three head-select paths into the response stage (-153.8 ps on the scaled
+  estimate), against -8.8 ps for release 1.2. The ECO was not run on it.
 - The flow's own port-skew report is at 31.1 ps at SS in func and capture, over its 30 ps target and
   under sign-off's 44.4 ps (run signoff_14).
 - Hold at FF meets by 5.8 ps (run signoff_14), and by 3.3 ps in run signoff_10 on port inputs such
