@@ -70,7 +70,7 @@ class and unit by unit, is in `runs/power.rst`.
 | DRC and LVS | clean | clean | sign-off, run signoff_14 |
 | Hand-off views, each read back | all | 16 views, all read back | `make handoff`, run signoff_14 (327 s of steps in signoff_10, `runs/handoff.rst`) |
 | Liberty models against the block, every port, SS and FF | none optimistic by more than 1 ps | none optimistic by more than 1 ps at the 10,166 figures of each corner (run signoff_14), pessimistic by 0.49 to 0.51 ps (run signoff_10) | `make handoff`, `runs/handoff.rst` |
-| CI time | about 20 minutes | 16 min 11 s for 910529e, and 31 min 47 s for 3f02dbc beside the tree and global route of run signoff_14, each in a fresh clone with an empty HOME on the same 15 cores as a release run | `.ci/run` |
+| CI time | about 20 minutes | 16 min 11 s for 910529e, and 31 min 47 s for 3f02dbc beside the tree and global route of run signoff_14, each in a fresh clone with an empty HOME on the same 15 cores as a release run, and 38 min 57 s for 1bb5449 (release 1.3 work) on 7 cores beside a flow run | `.ci/run` |
 
 The planned size is the measured one. The 12 SRAMs fix the tracker at 8 ways, and most of the cells
 are in the 512-bit data stages, the buffers, the decoders and the ownership table, which do not depend
