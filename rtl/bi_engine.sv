@@ -133,7 +133,7 @@ module bi_engine
 
         // Keep an entry whose tie has been decided but not yet counted
         assign retire[entry] = entry_complete[entry] & (count[entry] == 7'd0) & !hold_compare[entry] & !hold_decision[entry]
-                             & !(tie & (tie_entry == 4'(entry)));
+                             & !tied;
         assign live_next[entry] = allocated | (entry_live[entry] & !retire[entry]);
 
         clock_gate gate (
@@ -194,9 +194,9 @@ module bi_engine
                 if (answered) begin
                     held_outstanding <= outstanding[entry] & ~(16'd1 << response_host);
                 end
-                if (tie && tie_entry == 4'(entry)) begin
+                if (tied) begin
                     held_count <= count[entry] + 7'd1;
-                end else if (release_entry && release_index == 4'(entry)) begin
+                end else if (released) begin
                     held_count <= count[entry] - 7'd1;
                 end
             end
