@@ -4,14 +4,13 @@
 # A group is split in halves across the longer side of its box until each part holds at most size pins and,
 # where a command fits is given, that command accepts its pin count and its width plus height in um.
 proc split_groups {points size {fits ""}} {
+    if {[group_fits $points $size $fits]} {
+        return [list $points]
+    }
     set xs [lmap point $points {lindex $point 1}]
     set ys [lmap point $points {lindex $point 2}]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {[llength $points] <= $size && ($fits eq "" || [llength $points] < 2 || [{*}$fits [llength $points] \
-            [expr {($width + $height) / double([[ord::get_db_block] getDbUnitsPerMicron])}]])} {
-        return [list $points]
-    }
     set axis [expr {$width >= $height ? 1 : 2}]
     set sorted [lsort -integer -index $axis $points]
     set half [expr {[llength $sorted] / 2}]
