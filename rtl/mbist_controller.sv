@@ -75,9 +75,9 @@ module mbist_controller (
         queues_idle_reg <= queues_idle;
     end
 
-    // Take a start only once the TAP has been in Test-Logic-Reset since the core reset began
+    // Take a start only once the TAP has been in Test-Logic-Reset since the core reset ended
     // The TAP has no reset pin, and on its way out of a power-up state it can load a start bit that
-    // Test-Logic-Reset clears a few tck cycles later. A TAP reset during the core reset counts.
+    // Test-Logic-Reset clears a few tck cycles later. A TAP still in Test-Logic-Reset at the release counts.
     always_ff @(posedge clk) begin
         if (tap_reset) begin
             armed <= 1'b1;

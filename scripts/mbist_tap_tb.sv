@@ -148,9 +148,8 @@ module mbist_tap_tb;
     string       failed;
 
     initial begin
-        // Reset the TAP inside the core reset
-        $display("mbist_tap: core reset and TAP reset, scan_en and test_mode low");
-        tap.reset();
+        // Release the core reset
+        $display("mbist_tap: core reset, scan_en and test_mode low");
         repeat (RESET_CYCLES) @(negedge core_clk);
         core_rst_n = 1'b1;
         $display("mbist_tap: core_rst_n released at core cycle %0d", core_cycle);
@@ -165,6 +164,10 @@ module mbist_tap_tb;
             @(negedge core_clk);
         end
         $display("mbist_tap: ports up at core cycle %0d", core_cycle);
+
+        // Reset the TAP, which arms the MBIST start after the core reset
+        tap.reset();
+        $display("mbist_tap: TAP reset at core cycle %0d", core_cycle);
 
         // Read IDCODE to prove the TAP path
         tap.read_idcode(idcode);
