@@ -148,8 +148,10 @@ module mbist_tap_tb;
     string       failed;
 
     initial begin
-        // Release the core reset
-        $display("mbist_tap: core reset, scan_en and test_mode low");
+        // Reset the TAP inside the core reset
+        // This clears the TAP's unknown power-up state in four-state simulation before the core leaves reset.
+        $display("mbist_tap: core reset and TAP reset, scan_en and test_mode low");
+        tap.reset();
         repeat (RESET_CYCLES) @(negedge core_clk);
         core_rst_n = 1'b1;
         $display("mbist_tap: core_rst_n released at core cycle %0d", core_cycle);
@@ -165,7 +167,7 @@ module mbist_tap_tb;
         end
         $display("mbist_tap: ports up at core cycle %0d", core_cycle);
 
-        // Reset the TAP, which arms the MBIST start after the core reset
+        // Reset the TAP again, which arms the MBIST start after the core reset
         tap.reset();
         $display("mbist_tap: TAP reset at core cycle %0d", core_cycle);
 
