@@ -9,9 +9,9 @@ with hold also timed at FF.
 These notes describe release 1.2, whose BIConflictAck fence lets the crossbar return responses in
 any order. Run signoff_14 ran ``make signoff`` in a fresh clone of commit 3f02dbc with an empty build
 folder, followed by ``make handoff``, and ended SIGNOFF PASS. Its views are the ones handed off. Setup
-and hold meet in every mode and corner (setup +19.3 ps at SS, hold +5.8 ps at FF), and so do the
-clock slew, the skew at the port registers and the slew at every pin. Section Open items at the end
-lists what you must still allow for.
+and hold meet in every mode and corner (setup +19.3 ps at SS, hold +5.8 ps at FF, estimates since
+the SRAM views are typical only), and so do the clock slew, the skew at the port registers and the
+slew at every pin. Section Open items at the end lists what you must still allow for.
 
 Every figure in these notes names the run that produced it, and each run has its record in the
 project's run records. Many come from run signoff_10 of release 1.1 and were not measured again
@@ -150,7 +150,7 @@ that large.
      - 5 ns
      - not applicable
    * - ``core_rst_n``
-     - none, synchronized
+     - none, synchronized in ``func`` and ``mbist``, held high in ``capture``
      - 5 ns, bypasses its synchronizer
      - not applicable
 
@@ -241,11 +241,21 @@ obligation stands for them.
 
 Fabric manager:
 
-* Keep one packet outstanding per port. Send the next only after the acknowledgement of the last
-  has arrived. A packet sent earlier is discarded and never acknowledged.
+* Keep one packet outstanding per port. Send the next only after you have received the
+  acknowledgement of the last. Packets leave the port's receive buffer in arrival order, behind the
+  responses ahead of them, so a packet waits while those responses wait for ``ltx_`` credits. A
+  packet sent early is judged when it leaves the buffer. It is discarded (its credit is returned, it
+  changes nothing and it is not acknowledged) if the previous acknowledgement has not yet left C4,
+  and executed otherwise.
+* Before a decoder write moves, shrinks or invalidates a window in which a host may hold lines,
+  reassign each granule of the window with an ownership write, so that the walk snoops those lines.
+  A decoder write snoops nothing.
 * After ``xrq_up`` rises, program every decoder and owner again, since a core reset clears them, and
   resend any packet that was outstanding when ``xrq_up`` fell.
-* Expect an ownership change to take as long as the old owner takes to answer its snoops.
+* Expect an ownership write to a granule with an owner to walk all 128 tracker sets. Measured on the
+  RTL, the walk took 529 cycles with an empty tracker and about 4 cycles more for each valid way
+  (4,625 with all 1,024 ways valid). The old owner's snoop answers and any unrelated back-invalidate
+  entries live at the walk's end come on top.
 
 Host:
 
@@ -257,17 +267,21 @@ The host's tags need not be unique among its outstanding requests.
 BIConflictAck fence
 -------------------
 
-A BIConflictAck leaves only when no crossbar request of the port is outstanding, so every request
-issued before the BIConflict reached C4 has had its response sent on ``ltx_``, whatever order the
-crossbar returned them in (Greywacke-PSP specification, section BIConflictAck fence). While an
-acknowledgement waits, the block holds ``lrx_ready`` and ``lrx_wb_ready`` low and issues no new
-crossbar request. ``bir_ready``, ``xrs_`` and ``ltx_`` keep running, so the host can answer snoops
-and the responses drain. A core reset drops a waiting acknowledgement with everything else in flight.
+A BIConflictAck leaves once every crossbar request that the port issued before the BIConflict
+reached C4 has had its response sent on ``ltx_``, whatever order the crossbar returned them in
+(Greywacke-PSP specification, section BIConflictAck fence). A request that followed the BIConflict
+through C4 in the cycle of the last such response can still be outstanding then. From the sixth
+cycle after the BIConflict transfers until the cycle before its acknowledgement leaves, the block
+holds ``lrx_ready`` and ``lrx_wb_ready`` low and issues no new crossbar request. ``bir_ready``,
+``xrs_`` and ``ltx_`` keep running, so the host can answer snoops and the responses drain. A core
+reset drops a waiting acknowledgement with everything else in flight.
 
 ==============================================  ==================================================
 What you see                                    When
 ==============================================  ==================================================
-BIConflictAck at the local-response latency     no crossbar request outstanding at the BIConflict
+BIConflictAck at the local-response latency,    no crossbar request outstanding at the BIConflict
+both readies low for one cycle (the sixth
+after the BIConflict transfers)
 ``lrx_ready`` low for one round trip            requests outstanding: until the slowest of them is
                                                 answered, plus about 5 cycles
 ``lrx_ready`` low until responses come back     1,000 crossbar requests outstanding
@@ -339,7 +353,7 @@ Mode        ``core_clk`` ``tck``     ``test_mode`` ``scan_en`` Use
 
 Hold ``test_mode`` and ``scan_en`` low in function. With ``test_mode`` high, a test clock mux puts
 the TAP registers on ``core_clk``, so every flip-flop shifts from one pin, and the core reset follows
-``core_rst_n`` directly, so the tester controls it in capture.
+``core_rst_n`` without its synchronizer, so the tester drives it like a scan input in shift.
 
 Shift and capture
 ~~~~~~~~~~~~~~~~~
@@ -350,9 +364,11 @@ scan-out passes a lockup latch that opens when the shift clock falls, and with t
 about 80 ps (design review row R9). Raise ``scan_en`` for the whole load and unload, and strobe
 ``scan_out`` only in shift.
 
-For at-speed capture, lower ``scan_en`` with ``test_mode`` still high and give the launch and capture
-pulses at 888.8 ps. ``tck`` is not used, since the TAP registers take ``core_clk``. Capture is timed
-with the functional constraints, and in run signoff_10 it met setup by 21.7 ps at SS.
+For at-speed capture, lower ``scan_en`` with ``test_mode`` still high and give the launch and
+capture pulses at 888.8 ps. Hold ``core_rst_n`` high from the last shift cycle through launch and
+capture, and change it only in shift. The capture constraints hold it high, so its paths are timed
+in shift only. ``tck`` is not used, since the TAP registers take ``core_clk``. Capture is timed with
+the functional constraints, and in run signoff_10 it met setup by 21.7 ps at SS.
 
 In run signoff_10 shift met setup with 816.7 ps to spare at SS and met hold at every corner, by 3.3 ps
 at FF (sign-off's timing with extracted parasitics).

@@ -291,7 +291,11 @@ is poisoned as well. BIConflict is exempt from the ownership check, because it c
 the old owner of a leaving granule must still be able to complete the walk's snoops.
 
 Since a granule has one owner, no line is held by two hosts outside a reassignment, and a decision
-never has to invalidate another host's copy to serve a request.
+never has to invalidate another host's copy to serve a request. This holds as long as the fabric
+manager reassigns each granule of a window with an ownership write before a decoder write moves,
+shrinks or invalidates the window (Greywacke-PSP interface, section Fabric-manager packets). A
+decoder write snoops nothing, so one that moves a window can put a line that its old owner holds into
+another host's granule, and the old owner's write-backs of such lines are poisoned.
 
 Decision
 ~~~~~~~~
@@ -387,8 +391,9 @@ snoop that the host answers with BIRspI.
 The data SRAMs are single port, so a cycle writes one queue entry or reads one. Only the slot in C3
 touches them: a request that may be queued writes the tail, and a drain or replay slot reads the
 head, so a write and a read never meet. Drains and replays use empty ingress slots that the queue
-asks for. One head slot is in flight at a time, so the queue drains about one entry every five
-cycles, and a replay is retried only after an entry retires or the head changes.
+asks for. One head slot is in flight at a time, and a replay is retried only after an entry retires
+or the head changes. Measured on the RTL, the queue drains one entry every 6.0 cycles with ``lrx_``
+idle, and one every 6.2 to 6.5 cycles while the link layer presents requests.
 
 Admission
 ~~~~~~~~~
@@ -404,9 +409,12 @@ BIConflictAck fence
 ~~~~~~~~~~~~~~~~~~~
 
 The fence drains the port instead of tracking requests. The response path counts the crossbar
-requests issued in C4 and the crossbar responses sent on ``ltx_``, and a BIConflictAck may leave only
-in a cycle in which both counts are equal, that is, with no crossbar request outstanding. While a
-BIConflictAck waits in the local responses, the fence hold is on: ``lrx_ready`` and
+requests issued in C4 and the crossbar responses sent on ``ltx_``. A BIConflictAck is made ready by
+a register that is set in a cycle in which the responses sent, that cycle's included, equal the
+requests issued before that cycle, and it can leave from the next cycle. It therefore leaves once
+every crossbar request issued before the BIConflict reached C4 has been answered, and a request that
+followed it through C4 in the cycle of the last such response can still be outstanding when it
+leaves. While a BIConflictAck waits in the local responses, the fence hold is on: ``lrx_ready`` and
 ``lrx_wb_ready`` are low and the queue head enters no slot, so after the requests already in C0 to
 C3 have passed C4, no crossbar request is issued until the acknowledgement has left. Every request
 issued before the BIConflict reached C4 is then answered before the count can come level, whatever
@@ -416,13 +424,16 @@ The hold also rises while 1,000 crossbar requests are outstanding, so that the 1
 wrap past each other. The requests in C0 to C4 when it rises add at most 6, and the crossbar's
 responses bring the count down.
 
-A BIConflict with nothing outstanding is answered at once, at the latency of any local response. A
-BIConflict that finds requests outstanding closes the port until the last of them is answered, so its
-cost is one round trip of the slowest outstanding request, plus the 5 cycles from C0 to C4. A second
-BIConflict in C0 to C3 while the first waits joins the same drain, and the local responses hold at
-most 8. Fabric-manager packets and poisoned requests are not crossbar requests and do not count.
-Neither does the fabric-manager acknowledgement on ``xrq_``, which has no response. The reassignment
-walk and fabric-manager packets keep their slots while the hold is on, as long as the local responses
+Both readies are low from the sixth cycle after a BIConflict transfers until the cycle before its
+BIConflictAck is on ``ltx_``. A BIConflict with nothing outstanding is answered at the latency of
+any local response, and the window is then one cycle, so every BIConflict costs at least one cycle
+of ``lrx_`` (a BIConflict and 12 MemWr behind it at full rate take 14 cycles). A BIConflict that
+finds requests outstanding closes the port until the last of them is answered, so its cost is one
+round trip of the slowest outstanding request, plus the 5 cycles from C0 to C4. A second BIConflict
+in C0 to C3 while the first waits joins the same drain, and the local responses hold at most 8.
+Fabric-manager packets and poisoned requests are not crossbar requests and do not count. Neither
+does the fabric-manager acknowledgement on ``xrq_``, which has no response. The reassignment walk
+and fabric-manager packets keep their slots while the hold is on, as long as the local responses
 have room for the slots in flight, the same condition as at any other time.
 
 The count of sent responses counts only a response that finds a request outstanding. The crossbar
@@ -464,8 +475,15 @@ The random workload run with BIConflicts (``test=scatter``) sets the bar for the
 gives each of the 16 devices a base latency from 24 to 204 cycles, in steps of 12, and adds up to half
 of the base again at random to each response, so the slowest response takes about 306 cycles and
 responses leave out of order throughout. The host sends one BIConflict in about 180 requests, most of
-them spurious, as a stress. A BIConflict then costs at most about 306 + 8 cycles, so the port makes at
-least about 180 / (180 + 314) = 0.36 request decisions a cycle. The bars are:
+them spurious, as a stress. It takes up each BISnp when it arrives. If it has a MemRd or MemWrPtl to
+the line in flight, it first sends BIConflict and waits for the BIConflictAck, and if it has a MemWr
+to the line in flight, it waits for that write's Cmp. If it holds the line modified, it then writes
+the line back with a MemWr through the same slow crossbar and waits for the Cmp, so the snoop of
+every modified line holds its entry for at least a device round trip. The BIRsp follows in the cycle
+after the last response that the host waited for, or after the BISnp, with no delay of its own.
+
+With these latencies a BIConflict costs at most about 306 + 8 cycles, so the port makes at least
+about 180 / (180 + 314) = 0.36 request decisions a cycle. The bars are:
 
 ==========================================  =========  =============================================
 Figure of ``test=scatter``, over its        Bar        Reason
@@ -485,23 +503,26 @@ The full-rate runs without BIConflicts keep their bars of one decision a cycle a
 Reassignment
 ~~~~~~~~~~~~
 
-The response path takes a fabric-manager packet off ``xrs_`` into a holding register and frees its
-buffer slot. While a packet is held or in progress, a new one is discarded. The packet enters the
-pipeline as its own slot in an empty ingress slot. A decoder write changes the decoder as the slot
-passes C1 and increments the decoder's write counter. The packet is acknowledged on ``xrq_`` as it
-leaves C4.
+Packets leave the receive buffer in arrival order, behind the responses ahead of them. The response
+path takes a fabric-manager packet off the head of the buffer into a holding register and frees its
+slot. A packet that reaches the head while another is held or in progress, that is, before the
+previous acknowledgement has left C4, is discarded. The packet enters the pipeline as its own slot in
+an empty ingress slot. A decoder write changes the decoder as the slot passes C1 and increments the
+decoder's write counter. The packet is acknowledged on ``xrq_`` as it leaves C4.
 
 An ownership write to a granule with an owner marks it leaving as the slot passes C2. The walk then
 reads all 128 sets in empty ingress slots, one scan slot a set, through the same forwarding path as
 requests. For each way whose line lies in the granule and has a holder, a further slot decodes the
 line, allocates an entry with the presence as holders and invalidates the way. At a line that still
 has a live entry the walk waits until that entry retires and then walks the way, because a request
-tied to the entry may have installed the line again for a holder that the entry does not snoop. The walk waits for a free entry when none is
-free. A full tracker takes about 5,700 cycles plus the snoop answers (an estimate from the RTL's slot
-counts). When the walk is done and every entry that was live at its end has retired, the new owner is
-written, the leaving bit is cleared and the acknowledgement, which echoes the packet's 512-bit data,
-is sent. Entries keep no granule, so this also waits for unrelated entries that were live then. An ownership write to a granule without an owner writes the new owner
-as the slot passes C2 and is acknowledged as it leaves C4.
+tied to the entry may have installed the line again for a holder that the entry does not snoop. The
+walk waits for a free entry when none is free. Measured on the RTL, a walk took 529 cycles with an
+empty tracker and about 4 cycles more for each valid way (4,625 with all 1,024 ways valid), and the
+snoop answers come on top. When the walk is done and every entry that was live at its end has
+retired, the new owner is written, the leaving bit is cleared and the acknowledgement, which echoes
+the packet's 512-bit data, is sent. Entries keep no granule, so this also waits for unrelated entries
+that were live then. An ownership write to a granule without an owner writes the new owner as the
+slot passes C2 and is acknowledged as it leaves C4.
 
 The two ordering points (decoders at C1, owners at C2) mean that every request ahead of the packet
 sees the old state and every request behind it sees the new state. Queued requests are caught by the
@@ -585,7 +606,8 @@ Resets
 ``core_rst_n`` is asynchronous at the pin and passes ``reset_sync``, two flops with no reset of
 their own. Every control flip-flop of the core (valid bits, pointers, counters, state) has a
 synchronous reset from its output. Data registers have none, since a valid bit qualifies them. In
-``test_mode`` the reset follows the pin directly, so the tester controls it in capture.
+``test_mode`` the reset follows the pin directly, so that the tester drives it like a scan input in
+shift. The capture constraints hold ``core_rst_n`` high, and its paths are timed in shift only.
 
 After a core reset the tracker clears all 128 sets, one a cycle with every way written together,
 and only then do the ready outputs and the port status outputs rise. The same clear follows every

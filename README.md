@@ -14,10 +14,11 @@ run through an IEEE 1149.1 TAP.
 Release 1.2 of the block is signed off at this level. Run signoff_14 ran
 `make signoff SIGNOFF_ARGS=--record` and then `make handoff` in a fresh clone of commit 3f02dbc
 with an empty build folder, and ended in SIGNOFF PASS (`runs/signoff.rst`). Setup meets by 19.3 ps at
-SS and hold by 5.8 ps at FF, clock slew and port-register skew meet in every mode, no pin exceeds the
-slew limit, and the project's own scripts pass. Release 1.2 adds the BIConflictAck fence of the
-specification, section BIConflictAck fence, so the crossbar may return responses in any order.
-Release 1.1 (910529e, run signoff_10) stays buildable from its commit.
+SS and hold by 5.8 ps at FF (estimates, since the SRAM views are typical only), clock slew and
+port-register skew meet in every mode, no pin exceeds the slew limit, and the project's own scripts
+pass. Release 1.2 adds the BIConflictAck fence of the specification, section BIConflictAck fence, so
+the crossbar may return responses in any order. Release 1.1 (910529e, run signoff_10) stays buildable
+from its commit.
 
 The figures below are those of run signoff_14 where a row names it. Rows that name signoff_10 were
 not measured again for release 1.2 and are release 1.1's.
@@ -59,18 +60,21 @@ class and unit by unit, is in `runs/power.rst`.
 | Signal slew | at most 320 ps | no pin over, worst 271.6 ps at SS | sign-off electrical, run signoff_14 |
 | Protocol models | no error, each under 5 minutes | both pass, 40 s and 162 s | `doc/protocol_models.rst` |
 | Global routing | no overflow | none | `runs/cts.rst`, run route_23 |
-| Setup and hold after the clock tree, flow constraints, SS and FF | met | setup -36.6 ps, hold +5.9 ps, 5,192 hold buffers | `runs/cts.rst`, run cts_19 |
+| Setup and hold after the clock tree, flow constraints, SS and FF | met | estimate: setup -36.6 ps, hold +5.9 ps, 5,192 hold buffers | `runs/cts.rst`, run cts_19 |
 | Hold cells, tree plus global route plus ECO | at most half of release 1.2's 7,132 | 1.2: 5,107 + 669 + 1,356. The 1.3 flow on 1.2's placement: 1,715 + 731 through global route (runs cts_42, route_42). The 1.3 candidate: 1,788 at the tree and 2,785 after global route (runs cts_44, route_44). ECO not run | `runs/power.rst` (r12_rebuild), `runs/cts.rst` |
-| Setup and hold on the global-route estimate, flow constraints | met | setup +16.4 ps (-7.9 ps on the scaled estimate), hold +5.5 ps | `runs/cts.rst`, run route_23 |
+| Setup and hold on the global-route estimate, flow constraints | met | estimate: setup +16.4 ps (-7.9 ps on the scaled estimate), hold +5.5 ps | `runs/cts.rst`, run route_23 |
 | Detailed routing | no marker | none after 8 passes, and none after 7 passes of the ECO's route | `runs/route.rst`, runs route_24 and eco_13 |
-| Setup with extracted parasitics, every mode | met | +19.3 ps at SS, +136.7 ps at TT, +193.1 ps at FF | `runs/signoff.rst`, `runs/signoff_paths.txt`, run signoff_14 |
-| Hold with extracted parasitics, every mode | met | +5.8 ps at FF the least, +16.5 ps at TT, +26.0 ps at SS | `runs/signoff.rst`, run signoff_14 |
-| Power at the workload (TT) | at most 74.7 mW | 78.6 mW, 12.4 mW of it in the clock (release 1.2) | sign-off power, run signoff_14, split in `runs/power.rst` |
-| Static IR drop | at most 2.4% at the workload | 1.94% (13.6 mV) on the worse rail | sign-off ir, run signoff_14 |
+| Setup with extracted parasitics, every mode | met | estimate: +19.3 ps at SS, +136.7 ps at TT, +193.1 ps at FF | `runs/signoff.rst`, `runs/signoff_paths.txt`, run signoff_14 |
+| Hold with extracted parasitics, every mode | met | estimate: +5.8 ps at FF the least, +16.5 ps at TT, +26.0 ps at SS | `runs/signoff.rst`, run signoff_14 |
+| Power at the workload (TT) | at most 74.7 mW | estimate: 78.6 mW, 12.4 mW of it in the clock (release 1.2) | sign-off power, run signoff_14, split in `runs/power.rst` |
+| Static IR drop | at most 2.4% at the workload | estimate: 1.94% (13.6 mV) on the worse rail | sign-off ir, run signoff_14 |
 | DRC and LVS | clean | clean | sign-off, run signoff_14 |
 | Hand-off views, each read back | all | 16 views, all read back | `make handoff`, run signoff_14 (327 s of steps in signoff_10, `runs/handoff.rst`) |
 | Liberty models against the block, every port, SS and FF | none optimistic by more than 1 ps | none optimistic by more than 1 ps at the 10,166 figures of each corner (run signoff_14), pessimistic by 0.49 to 0.51 ps (run signoff_10) | `make handoff`, `runs/handoff.rst` |
 | CI time | about 20 minutes | 16 min 11 s for 910529e, and 31 min 47 s for 3f02dbc beside the tree and global route of run signoff_14, each in a fresh clone with an empty HOME on the same 15 cores as a release run, and 38 min 57 s for 1bb5449 (release 1.3 work) on 7 cores beside a flow run | `.ci/run` |
+
+Rows marked estimate rest on the SRAM macros' timing and power views, which are typical only
+(specification, section Memories).
 
 The planned size is the measured one. The 12 SRAMs fix the tracker at 8 ways, and most of the cells
 are in the 512-bit data stages, the buffers, the decoders and the ownership table, which do not depend
