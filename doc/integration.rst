@@ -105,9 +105,11 @@ decoders, the ownership table and the tracker. The ports rise again 128 to 132 c
 ``core_rst_n`` is sampled high, and the first request is accepted in that cycle. The Greywacke-PSP
 interface, section Resets, gives what each reset does to every register and port.
 
-The TAP has no TRST. Hold ``tms`` high for at least five ``tck`` cycles after power-up before you use
-the TAP. Until then the TAP state is unknown, but the core never starts MBIST from it, because a run
-needs a rising edge of the start bit after the core reset, and that needs a running ``tck``.
+The TAP has no TRST, and its state is unknown until you hold ``tms`` high for at least five ``tck``
+cycles. After a core reset the core takes an MBIST start only once the TAP has been in
+Test-Logic-Reset since the core reset began, and a TAP reset during the core reset counts. A TAP
+state left from power-up therefore never starts MBIST or clears the tracker. For MBIST, apply the
+core reset, then the TAP reset at any time after the core reset began, and then load MBIST_CTRL.
 
 Port budgets
 ------------
@@ -426,24 +428,27 @@ and 11.
 To run MBIST:
 
 #. Make sure that the host holds no line from this port.
-#. Reset the TAP with five ``tck`` cycles with ``tms`` high, unless you have done so since power-up.
+#. Reset the TAP with five ``tck`` cycles with ``tms`` high, at any time after the last core reset
+   began, unless you have done so since then. The core takes no start before that.
 #. Load MBIST_CTRL (4'h8) with the select mask and the start bit set, for example 13'h1FFF for all
    twelve memories. The run starts on the rising edge of the start bit.
-#. The block lowers ``lrx_ready`` at once and finishes the requests and back-invalidates that it
-   holds, with ``lrx_wb_ready`` and ``bir_ready`` keeping their conditions. Then it runs March C- on
-   the selected memories in parallel at core speed and clears the tracker.
+#. The block lowers ``lrx_ready`` a few ``core_clk`` cycles after the ``tck`` edge that leaves
+   Update-DR (Greywacke-PSP interface, section MBIST) and finishes the requests and back-invalidates
+   that it holds, with ``lrx_wb_ready`` and ``bir_ready`` keeping their conditions. Then it runs
+   March C- on the selected memories in parallel at core speed and clears the tracker.
 #. Load MBIST_STATUS (4'h9) and shift it until done (bit 0) reads 1. Read the fail mask and the first
-   failing address in the same shift. They are valid only while done is 1.
+   failing address in the same shift. They are valid only while done is 1. A core reset clears done
+   but keeps them until the next start.
 #. The port accepts requests again once the tracker clear has ended. Load MBIST_CTRL with the start
    bit clear, so that the next run can start on a new rising edge. After done, this has no effect
    on the result.
 
 Lowering the start bit or resetting the TAP before done aborts the run, and the tracker is cleared
-whenever the run had begun. A core reset stops a run, which does not restart until the start bit
-falls and rises again. In run signoff_10 all twelve memories ran clean through the TAP on the final
-netlist (``scripts/check_mbist_tap``), and sign-off's bench on the RTL counted 1,435 core cycles from
-the start to the end of the tracker clear, against the limit of 20,000. The Greywacke-PSP interface,
-sections TAP and MBIST, gives the abort rules in full.
+whenever the run had begun. A core reset stops a run, which does not restart until the TAP has been
+reset again and the start bit rises again. In run signoff_10 all twelve memories ran clean through
+the TAP on the final netlist (``scripts/check_mbist_tap``), and sign-off's bench on the RTL counted
+1,435 core cycles from the start to the end of the tracker clear, against the limit of 20,000. The
+Greywacke-PSP interface, sections TAP and MBIST, gives the abort rules in full.
 
 Hand-off views
 --------------

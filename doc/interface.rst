@@ -96,11 +96,18 @@ after its write-back or BIConflict has been answered.
 Both ready signals are registered and never depend on ``lrx_valid`` in the same cycle.
 ``lrx_wb_ready`` is high in every cycle in which ``lrx_ready`` is high. Their conditions are:
 
-* ``lrx_ready`` is high when, for every request in the pipeline plus one more, the block holds a
-  crossbar credit, a queue slot, a local response slot and, for a partial write, one of its 8
-  byte-mask slots.
-* ``lrx_wb_ready`` is high when, for every request in the pipeline plus one more, the block holds a
-  crossbar credit and a local response slot.
+* ``lrx_wb_ready`` is high when the block holds a crossbar credit for every slot in stages C0 to C4
+  and a local response slot for every slot in C0 to C3, each with the current transfer and one more
+  (specification, section Admission, gives how each is counted).
+* ``lrx_ready`` is high when the ``lrx_wb_ready`` condition holds, when the block holds a queue slot
+  for every request in C0 to C3, the current transfer and one more (C0 counted by its valid bit, the
+  current transfer by the registered ``lrx_ready``), so that 64 requests can wait in the queue, and
+  when it holds one of its 8 byte-mask slots for every partial write in C0 to C2, the current
+  transfer and one more. A MemWrPtl keeps its byte-mask slot while it waits in the queue, so at most
+  8 partial writes can wait, and ``lrx_ready`` stays low while 7 or 8 of them wait. This misses the
+  specification's target of a queue that holds 64 requests behind pending invalidates. Eight partial
+  writes back to back fill the byte-mask slots, and when one request in three is a MemWrPtl,
+  ``lrx_ready`` stays low with 20 requests waiting.
 * Both are low during a core reset and the tracker clear after it, during an MBIST run and the
   tracker clear after it, and for single cycles that the block keeps free for its own work (queue
   drain, replay of a waiting request, a fabric-manager packet and the reassignment walk).
@@ -421,8 +428,10 @@ The block decides each request three cycles after its ingress register, in arriv
 
 Waiting requests leave the queue in arrival order. A request leaving the queue is checked again and
 is poisoned (answered locally and sent nowhere) when its host no longer owns the granule, the
-granule is leaving, or its decoder has been written since the request was decoded. The
-specification, section Ordering rules, gives the full decision rules.
+granule is leaving, or its decoder has been written since the request was decoded, however many
+times. A waiting request keeps its decoder, so every replay and every release uses the decoder that
+the request was first decoded with. The specification, section Ordering rules, gives the full
+decision rules.
 
 Fabric-manager packets
 ----------------------
@@ -523,15 +532,17 @@ Bit     Macro
 10, 11  queue data low, high (64 x 256)
 ======= ==========================================================================
 
-A run starts on a rising edge of the start bit, seen in ``core_clk`` after a two-stage
-synchronizer. The block also keeps the start bit's previous value, which is loaded during a core
-reset, so a start bit that is already high when a core reset ends starts nothing. The select mask is
-taken at the start edge. ``lrx_ready`` is low from the fourth rising edge of ``core_clk`` after the
-``tck`` edge that loads the start bit, or from the fifth when the synchronizer's first stage misses
-the new value at the first edge. That is more than 3 and at most 5 ``core_clk`` cycles after the
-``tck`` edge, for any ``tck`` period.
+A run starts on a rising edge of the start bit, seen in ``core_clk`` after a two-stage synchronizer,
+once the TAP has been in Test-Logic-Reset since the last core reset began (section TAP reset). The
+block also keeps the start bit's previous value, which is loaded during a core reset, so a start bit
+that is already high when a core reset ends starts nothing. The select mask is taken at the start
+edge. ``lrx_ready`` is low from the fourth rising edge of ``core_clk`` after the ``tck`` edge that
+loads the start bit, or from the fifth when the synchronizer's first stage misses the new value at
+the first edge. That is more than 3 and at most 5 ``core_clk`` cycles after the ``tck`` edge, for
+any ``tck`` period.
 
-#. ``lrx_ready`` falls as given above, and MBIST_STATUS done is cleared.
+#. ``lrx_ready`` falls as given above, and done, the fail mask and the first failing address are
+   cleared.
 #. The block finishes what it holds. ``lrx_wb_ready`` and ``bir_ready`` keep their conditions so
    that write-backs, BIConflicts and BIRsps can still complete the pending back-invalidates.
 #. When the queue, the back-invalidate entries, the pipeline and any fabric-manager packet are all
@@ -543,10 +554,12 @@ the new value at the first edge. That is more than 3 and at most 5 ``core_clk`` 
 
 Done is set when the run completes. The fail mask has a bit set for every macro that failed, and the
 first failing address is the word address of the first failure seen in the run (of the
-lowest-numbered macro if several failed in that cycle). Both are valid only while done is 1. A
-run of all twelve macros took 1,308 ``core_clk`` cycles from the start edge to the end of the run
-in the MBIST unit bench (``tests/unit/run_mbist.sh``), against the limit of 20,000. Crossbar responses still flow to ``ltx_`` during a run, ``ltx_up`` and ``xrq_up`` stay high,
-and a fabric-manager packet that arrives is held until the clear ends.
+lowest-numbered macro if several failed in that cycle). Both are valid only while done is 1. A core
+reset clears done and leaves the fail mask and the first failing address as they are until the next
+start. A run of all twelve macros took 1,308 ``core_clk`` cycles from the start edge to the end of
+the run in the MBIST unit bench (``tests/unit/run_mbist.sh``), against the limit of 20,000. Crossbar
+responses still flow to ``ltx_`` during a run, ``ltx_up`` and ``xrq_up`` stay high, and a
+fabric-manager packet that arrives is held until the clear ends.
 
 A fall of the synchronized start bit aborts MBIST:
 
@@ -619,8 +632,11 @@ the first rising edge that samples it high.
      - discarded, not acknowledged
      - none outstanding
    * - MBIST status
-     - done, fail mask and first failing address cleared
-     - 0
+     - done cleared, fail mask and first failing address kept
+     - done 0, the fail mask and first failing address unchanged until the next start
+   * - MBIST start
+     - not taken
+     - taken once the TAP has been in Test-Logic-Reset since the core reset began
    * - MBIST run
      - stopped
      - not restarted
@@ -638,11 +654,14 @@ TAP reset
 ~~~~~~~~~
 
 The TAP is reset by five rising edges of ``tck`` with ``tms`` high (Test-Logic-Reset). There is no
-TRST pin, so you must apply it once before you use the TAP. Until then the TAP state and the MBIST
-start bit are unknown. The core still never starts MBIST from that state, because a run needs a
-rising edge of the start bit after the core reset (section MBIST), and that needs a running
-``tck``. The port therefore comes up with ``tck`` held low. A four-state simulation shows the unknown
-TAP state as unknown ready outputs, so there you apply the TAP reset within the first core reset.
+TRST pin, so you must apply it before you use the TAP. Until then the TAP state and the MBIST start
+bit are unknown. The TAP holds Test-Logic-Reset in a flop of its own, which is synchronized into
+``core_clk``. After a core reset the core takes an MBIST start only once the TAP has been in
+Test-Logic-Reset since the core reset began, and a TAP reset during the core reset counts. A TAP
+state left from power-up therefore never starts MBIST or clears the tracker. To run MBIST you apply
+a core reset, then a TAP reset at any time after the core reset began, and then load MBIST_CTRL. In
+a four-state simulation the TAP state is unknown until the TAP reset, so there you apply it within
+the first core reset.
 
 ========================== =======================================================
 Register or port           After TAP reset
@@ -741,7 +760,8 @@ The table gives the outcome wherever two events can meet on one address or resou
      - Dropped.
    * - Decoder write against traffic to its window
      - Requests before the packet use the old decoder. Later requests use the new one. Requests that
-       were decoded with the old decoder and are still queued are poisoned when they leave.
+       were decoded with the old decoder and are still queued, decided or undecided, are poisoned
+       when they leave, whatever the number of writes.
    * - Ownership write against traffic to its granule
      - Requests before the packet use the old owner. From the packet on, only MemWr and
        BIConflict from the old owner are accepted until the new owner is written. Queued requests to the granule are
@@ -754,12 +774,13 @@ The table gives the outcome wherever two events can meet on one address or resou
        the first request after the clear is accepted in the first cycle ``lrx_ready`` is high and
        is poisoned until the decoders and owners are written again.
    * - TAP reset in mid-traffic
-     - Traffic is not affected. A running MBIST is aborted.
+     - Traffic is not affected. A running MBIST is aborted. From the TAP reset until the next core
+       reset, the block takes an MBIST start (section TAP reset).
    * - MBIST start with traffic in flight
-     - New requests stop at the start edge. Queued requests and pending back-invalidates complete,
-       then the run begins.
+     - New requests stop when ``lrx_ready`` falls (section MBIST). Queued requests and pending
+       back-invalidates complete, then the run begins.
    * - MBIST abort
      - See section MBIST. After a run or an abort during the run, the tracker is empty.
    * - Core reset during MBIST
-     - The run stops and is not restarted although the start bit is still high. Set the start bit
-       low and high again to start a new run.
+     - The run stops and is not restarted although the start bit is still high. To start a new run,
+       reset the TAP and load MBIST_CTRL with the start bit set again (section TAP reset).

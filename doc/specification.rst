@@ -380,12 +380,26 @@ must then wait on an entry it becomes decided and stays at the head. If it is st
 stays at the head and is replayed again later. If it can go on, it leaves for the crossbar.
 
 A request leaving the queue passes through the pipeline once more, as a drain slot, and is checked
-again on the way. C1 compares its decoder's write count with the value it stored, and C2 reads the
-ownership table through the same single port as new requests. It is poisoned when its host no longer
-owns the granule, the granule is leaving, or its decoder has been written since the request was
-decoded. Each decoder has a 4-bit write counter, and the queue entry keeps the decoder number, the
-counter value read in C1 and the granule. A queued MemRd keeps its byte mask in its unused data
-word. The tracker update of a request poisoned at release stays in place. It can only cause a
+again on the way. The queue entry keeps the number of the decoder that the request was first decoded
+with and that decoder's write count as read in C1. Every head slot, a replay included, takes that
+decoder in C1 in place of the range compares, and the granule is formed again from its fields. C2
+reads the ownership table through the same single port as new requests. The request is poisoned when
+its host no longer owns the granule, the granule is leaving, or its decoder has been written since
+the request was decoded, however many times. Two records of a write catch it:
+
+* Each decoder has a 4-bit write counter. A count that differs from the stored one catches a request
+  that was in C2 to C4 when its decoder was written.
+* Each decoder marks, at its write, the queue position that the tail reaches in that cycle. A queued
+  request ahead of the mark reads as stale until the head passes the mark. This catches every
+  request that was already queued at the write, where the count alone would miss a multiple of 16
+  writes. Queue positions count to 128, so a mark stays distinct across a full queue.
+
+A queued MemRd keeps its byte mask in its unused data word, and a queued MemWrPtl keeps its mask in
+the 8-entry mask store, taking a slot when it is queued and freeing it when it leaves. At most 8
+partial writes can therefore wait in the 64-request queue. This misses the target of a queue that
+holds 64 requests behind pending invalidates. Eight partial writes back to back fill the store, and
+when one request in three is a MemWrPtl, ``lrx_ready`` stays low with 20 requests waiting (section
+Admission). The tracker update of a request poisoned at release stays in place. It can only cause a
 snoop that the host answers with BIRspI.
 
 The data SRAMs are single port, so a cycle writes one queue entry or reads one. Only the slot in C3
@@ -398,12 +412,29 @@ idle, and one every 6.2 to 6.5 cycles while the link layer presents requests.
 Admission
 ~~~~~~~~~
 
-``lrx_ready`` requires, for every request in C0 to C4 plus one: an ``xrq_`` credit, a queue slot, a
-local response slot and a byte-mask slot. The mask slot counts only the partial writes in flight,
-plus one for the next request. ``lrx_wb_ready`` requires only an ``xrq_`` credit and a local
-response slot for every request in flight plus one. Neither waits for a free entry, so a write-back
-or BIConflict can always enter while a snoop is pending. Both are low while the fence hold is on
-(section BIConflictAck fence), which ends without any action of the host.
+The readies are registered, and the transfer of the current cycle is known from the pins too late
+to count, so each condition reserves for it and for one more. ``lrx_wb_ready`` requires an ``xrq_``
+credit for each of these:
+
+* the request or inserted slot in C0, counted by its valid bit,
+* every slot in C1 to C4,
+* the current transfer or insert, counted by the credit and local-slot check registered in the cycle
+  before, and
+* one more.
+
+It also requires a local response slot for each of the same except C4. ``lrx_ready`` requires all of
+that, and besides:
+
+* a queue slot for the request in C0 (by its valid bit), for every slot in C1 to C3, for the current
+  transfer (by the registered ``lrx_ready``) and for one more, so 64 requests can wait in the queue.
+* one of the 8 byte-mask slots for every partial write in C0 to C2, for the current transfer and for
+  one more. A MemWrPtl holds its slot while it waits in the queue, so ``lrx_ready`` stays low while
+  7 or 8 partial writes wait, and the queue falls short of 64 requests when partial writes wait
+  (section Queue, release and replay).
+
+Neither waits for a free entry, so a write-back or BIConflict can always enter while a snoop is
+pending. Both are low while the fence hold is on (section BIConflictAck fence), which ends without
+any action of the host.
 
 BIConflictAck fence
 ~~~~~~~~~~~~~~~~~~~
@@ -508,7 +539,8 @@ path takes a fabric-manager packet off the head of the buffer into a holding reg
 slot. A packet that reaches the head while another is held or in progress, that is, before the
 previous acknowledgement has left C4, is discarded. The packet enters the pipeline as its own slot in
 an empty ingress slot. A decoder write changes the decoder as the slot passes C1 and increments the
-decoder's write counter. The packet is acknowledged on ``xrq_`` as it leaves C4.
+decoder's write counter and sets its queue mark (section Queue, release and replay). The packet is
+acknowledged on ``xrq_`` as it leaves C4.
 
 An ownership write to a granule with an owner marks it leaving as the slot passes C2. The walk then
 reads all 128 sets in empty ingress slots, one scan slot a set, through the same forwarding path as
@@ -544,12 +576,13 @@ queue entry side by side, and the two data macros hold 512 bits. The kit has no 
 64x256, so the queue data is single port. Whole words are always written, so the write-mask pins
 are tied high. All signal pins sit on the left edge of each macro on M4.
 
-The kit has no usable simulation model for these macros, so the project has a model of each from
-its LEF pins and Liberty timing. The SRAM timing views are typical only, so SRAM timing is derated
-by 10% and every figure that rests on them is an estimate. The kit views also carry a placeholder
-clock-pin energy of 1.345 pJ an edge. Power and IR drop are therefore read with run-time copies of
-the views without internal power, made by a committed script, so each macro counts exactly its
-stated power.
+The kit has no usable simulation model for these macros, so the project has a model of each from its
+LEF pins and Liberty timing. The SRAM timing views are typical only, so SRAM timing is derated by
+10% and every figure that rests on them is an estimate. The derate covers the macros' delays and
+their setup and hold checks (``set_timing_derate -cell_check 1.10``, given early and late, since
+OpenSTA takes the early factor for hold). The kit views also carry a placeholder clock-pin energy of
+1.345 pJ an edge. Power and IR drop are therefore read with run-time copies of the views without
+internal power, made by a committed script, so each macro counts exactly its stated power.
 
 Each macro sits behind a wrapper that holds the functional and MBIST input mux, one clock gate in
 front of its clock pins, and its own MBIST compare with a registered copy of the controller's
@@ -596,9 +629,16 @@ Mode        ``core_clk`` ``tck``     ``test_mode`` ``scan_en`` Timed
 In ``shift`` and ``capture`` the test clock mux feeds ``core_clk`` to the TAP registers, so every
 flip-flop shifts from one pin. In ``mbist`` the MBIST select register is set by case analysis.
 
-Only two signals cross between the clocks: the MBIST start bit into ``core_clk`` and the done bit
-into ``tck``, each through a ``sync_2ff``. The select mask, the fail mask and the first failing
-address are held stable while the other side reads them, so they cross without a synchronizer.
+Three signals cross between the clocks, each through a ``sync_2ff``: the MBIST start bit and the
+TAP's Test-Logic-Reset flag into ``core_clk``, and the done bit into ``tck``. The TAP holds
+Test-Logic-Reset in a flop of its own (``in_reset``), and after a core reset the MBIST controller
+takes a start only once that flag has been seen since the core reset began. A TAP reset during the
+core reset counts, and a TAP state left from power-up never starts MBIST or clears the tracker. The
+test sequence is therefore a core reset, then a TAP reset (five ``tck`` cycles with ``tms`` high) at
+any time after the core reset began, and then the load of MBIST_CTRL. The select mask, the fail mask
+and the first failing address are held stable while the other side reads them, so they cross without
+a synchronizer. The fail mask and the address change only at a start, and a core reset leaves them
+as they are.
 
 Resets
 ------
@@ -609,12 +649,13 @@ synchronous reset from its output. Data registers have none, since a valid bit q
 ``test_mode`` the reset follows the pin directly, so that the tester drives it like a scan input in
 shift. The capture constraints hold ``core_rst_n`` high, and its paths are timed in shift only.
 
-After a core reset the tracker clears all 128 sets, one a cycle with every way written together,
-and only then do the ready outputs and the port status outputs rise. The same clear follows every
-MBIST run. The TAP has no TRST and is reset by five ``tck`` cycles with ``tms`` high. A core reset
-leaves the TAP alone, and a TAP reset leaves traffic alone but clears MBIST_CTRL, which aborts a
-running MBIST. What each reset does to every register and port, and when the first request is
-accepted, is given in the Greywacke-PSP interface, section Resets.
+After a core reset the tracker clears all 128 sets, one a cycle with every way written together, and
+only then do the ready outputs and the port status outputs rise. The same clear follows every MBIST
+run. The TAP has no TRST and is reset by five ``tck`` cycles with ``tms`` high. A core reset leaves
+the TAP alone, and a TAP reset leaves traffic alone but clears MBIST_CTRL, which aborts a running
+MBIST. From a TAP reset until the next core reset the core takes an MBIST start. What each reset
+does to every register and port, and when the first request is accepted, is given in the
+Greywacke-PSP interface, section Resets.
 
 Test
 ----

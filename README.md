@@ -36,6 +36,7 @@ class and unit by unit, is in `runs/power.rst`.
 | Decisions per cycle (bench `test=workload`) | 1.0 | 1.000 | sign-off bench, run signoff_10 |
 | Write throughput (bench `test=workload`) | 72 GB/s | 72.0 GB/s | sign-off bench, run signoff_10 |
 | Read throughput over 2,048 lines (bench `test=read`) | 72 GB/s | 72.0 GB/s | sign-off bench, run signoff_10 |
+| Requests waiting in the queue behind pending invalidates | 64 | missed: 8 partial writes back to back, 20 waiting requests when one in three is a MemWrPtl | the admission rule of the RTL (specification, section Admission), no bench run |
 | Ingress to egress register, no contention | at most 8 cycles | 5 cycles (6th cycle after transfer on `xrq_`) | bench latency checks |
 | Crossbar response to `ltx_` register, no contention | at most 8 cycles | 2 cycles (3rd cycle after transfer on `xrs_`) | bench latency checks |
 | Local response to `ltx_` register, no contention | at most 8 cycles | 6 cycles (7th cycle after transfer on `lrx_`) | bench latency checks |
@@ -130,6 +131,11 @@ OpenROAD-flow-scripts under `$FLOW_HOME`, and Debian's `rumur` for the protocol 
 
 ## Open items
 
+- The queue misses the specification's target of 64 requests behind pending invalidates when partial
+  writes wait. A waiting MemWrPtl holds one of 8 byte-mask slots, and `lrx_ready` is low while 7 or
+  8 of them are held. Eight MemWrPtl back to back fill the store, and with one request in three a
+  MemWrPtl `lrx_ready` stays low with 20 requests waiting. MemWr and BIConflict still pass under
+  `lrx_wb_ready` (specification, section Admission).
 - Release 1.3 is not signed off, and its flow ran to global route only. Its power at the workload is
   not measured. The specification's estimate for the measured size is about 76 mW against the goal of
   74.7 mW (specification, section Power estimate), and `signoff/pending` lists the goal.
