@@ -107,9 +107,10 @@ interface, section Resets, gives what each reset does to every register and port
 
 The TAP has no TRST, and its state is unknown until you hold ``tms`` high for at least five ``tck``
 cycles. After a core reset the core takes an MBIST start only once the TAP has been in
-Test-Logic-Reset since the core reset began, and a TAP reset during the core reset counts. A TAP
-state left from power-up therefore never starts MBIST or clears the tracker. For MBIST, apply the
-core reset, then the TAP reset at any time after the core reset began, and then load MBIST_CTRL.
+Test-Logic-Reset since the core reset ended. A TAP still in Test-Logic-Reset when the core reset
+ends counts, and a TAP reset that ends earlier does not. A TAP state left from power-up therefore
+never starts MBIST or clears the tracker. For MBIST, apply the core reset, then the TAP reset, and
+then load MBIST_CTRL.
 
 Port budgets
 ------------

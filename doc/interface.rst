@@ -533,7 +533,7 @@ Bit     Macro
 ======= ==========================================================================
 
 A run starts on a rising edge of the start bit, seen in ``core_clk`` after a two-stage synchronizer,
-once the TAP has been in Test-Logic-Reset since the last core reset began (section TAP reset). The
+once the TAP has been in Test-Logic-Reset since the last core reset ended (section TAP reset). The
 block also keeps the start bit's previous value, which is loaded during a core reset, so a start bit
 that is already high when a core reset ends starts nothing. The select mask is taken at the start
 edge. ``lrx_ready`` is low from the fourth rising edge of ``core_clk`` after the ``tck`` edge that
@@ -636,7 +636,7 @@ the first rising edge that samples it high.
      - done 0, the fail mask and first failing address unchanged until the next start
    * - MBIST start
      - not taken
-     - taken once the TAP has been in Test-Logic-Reset since the core reset began
+     - taken once the TAP has been in Test-Logic-Reset since the core reset ended
    * - MBIST run
      - stopped
      - not restarted
@@ -657,11 +657,12 @@ The TAP is reset by five rising edges of ``tck`` with ``tms`` high (Test-Logic-R
 TRST pin, so you must apply it before you use the TAP. Until then the TAP state and the MBIST start
 bit are unknown. The TAP holds Test-Logic-Reset in a flop of its own, which is synchronized into
 ``core_clk``. After a core reset the core takes an MBIST start only once the TAP has been in
-Test-Logic-Reset since the core reset began, and a TAP reset during the core reset counts. A TAP
-state left from power-up therefore never starts MBIST or clears the tracker. To run MBIST you apply
-a core reset, then a TAP reset at any time after the core reset began, and then load MBIST_CTRL. In
-a four-state simulation the TAP state is unknown until the TAP reset, so there you apply it within
-the first core reset.
+Test-Logic-Reset since the core reset ended. A TAP still in Test-Logic-Reset when the core reset
+ends counts, and a TAP reset that ends earlier does not. A TAP state left from power-up therefore
+never starts MBIST or clears the tracker. To run MBIST you apply a core reset, then a TAP reset,
+and then load MBIST_CTRL. In a four-state simulation the TAP state is unknown until the TAP reset,
+and the MBIST controller's state follows it, so there you also apply a TAP reset within the first
+core reset.
 
 ========================== =======================================================
 Register or port           After TAP reset

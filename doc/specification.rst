@@ -632,10 +632,10 @@ flip-flop shifts from one pin. In ``mbist`` the MBIST select register is set by 
 Three signals cross between the clocks, each through a ``sync_2ff``: the MBIST start bit and the
 TAP's Test-Logic-Reset flag into ``core_clk``, and the done bit into ``tck``. The TAP holds
 Test-Logic-Reset in a flop of its own (``in_reset``), and after a core reset the MBIST controller
-takes a start only once that flag has been seen since the core reset began. A TAP reset during the
-core reset counts, and a TAP state left from power-up never starts MBIST or clears the tracker. The
-test sequence is therefore a core reset, then a TAP reset (five ``tck`` cycles with ``tms`` high) at
-any time after the core reset began, and then the load of MBIST_CTRL. The select mask, the fail mask
+takes a start only once that flag has been seen since the core reset ended. The flag still set at
+the release counts, and a TAP state left from power-up never starts MBIST or clears the tracker. The
+test sequence is therefore a core reset, then a TAP reset (five ``tck`` cycles with ``tms`` high),
+and then the load of MBIST_CTRL. The select mask, the fail mask
 and the first failing address are held stable while the other side reads them, so they cross without
 a synchronizer. The fail mask and the address change only at a start, and a core reset leaves them
 as they are.
