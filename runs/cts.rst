@@ -640,3 +640,33 @@ at -51.35 ps on three endpoints (TNS -88 ps), all on the head select into the re
 -153.8 ps on the scaled estimate (1.2: -8.8 and -45.6 ps). That is the wire across the block that the
 specification, section Response path, describes, and on this placement it misses. Detailed routing,
 the ECO and sign-off were not run on the candidate.
+
+Power work with the repairs of release 1.2 (runs cts_45 and route_45)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run cts_45 built commit f744a43, the power work with the RTL mends of release 1.2.1, from its RTL in a
+fresh clone with an empty build folder on eight threads. Synthesis gave 70,972 cells and the stitch 32
+chains with 3,868 lockup latches. The TAP mux check took the mux up 6 levels and left the TAP
+registers 35.1 ps ahead of the mean.
+
+=========================================  ===================  ===================
+Figure, after the tree                     cts_44               cts_45
+=========================================  ===================  ===================
+hold buffers of the two repairs            1,788 cells          1,541 and 52
+setup and hold                             -49.0 and +3.5 ps    -125.0 and +5.2 ps
+port registers from the mean, SS and FF    34.9 and 33.5 ps     49.6 and 33.4 ps
+=========================================  ===================  ===================
+
+The worst setup paths run from the link pins to the enables of the copies of the ingress and egress
+window gates, ``ingress.window_stage.gate.gate_copy_4/ENA`` at -125.0 ps. The port balancing moved no
+late port register. A session on the tree database, at SS on the placement estimate, put the latest
+port registers on the new gated banks, ``snoop_tracker.g_pointer_group[0].g_pointer[4].held_pointer_reg[2]``
+and ``bi_engine.g_entry[0].held_count_reg[0]`` among them, next to the scan-out latches of chains 27
+to 31. These registers are port registers because chains begin or end on them.
+
+Run route_45 routed cts_45 globally with no overflow. Setup read -68.05 ps (-130.5 ps on the worst
+endpoint of the repair's own estimate) and the repair took it to -48.57 ps with TNS -322.9 ps, worst on
+``egress.window_stage.gate.gate_copy_5/ENA``. The run was stopped during its hold repair, which had
+found 1,117 endpoints, to free the cores for the release run of 1.2.1. Its port-register skew at
+global route was not reported. The port-register skew of 49.6 ps after the tree is over sign-off's
+44.4 ps, so the power work needs the gated banks balanced as port registers before a release run.

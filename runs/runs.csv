@@ -99,3 +99,5 @@ route_42,global_route,cts_42 routed globally,,,,19.4,0.0,-0.8,none,,19461,cts.rs
 cts_43,cts,cts_42 repeated with the TAP mux checked against a lead on the mean (stopped at the trunk rule),,,,-63.3,,6.0,,,19412,cts.rst
 cts_44,cts,the release 1.3 candidate from its RTL in a fresh clone (gated banks and packed chains and TAP check and delay-cell hold repair),70907,,,-49.0,-724.3,3.5,,,19314,cts.rst
 route_44,global_route,cts_44 routed globally,,,,-51.4,-88.0,2.6,none,,19420,cts.rst
+cts_45,cts,f744a43: the power work with the RTL mends of release 1.2.1 in a fresh clone,70972,84544,,-125.0,-2216.1,5.2,,,19484,cts.rst
+route_45,global_route,cts_45 routed globally (stopped in its hold repair),,,,-48.6,-322.9,,none,,,cts.rst
