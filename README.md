@@ -20,6 +20,22 @@ pass. Release 1.2 adds the BIConflictAck fence of the specification, section BIC
 the crossbar may return responses in any order. Release 1.1 (910529e, run signoff_10) stays buildable
 from its commit.
 
+Release 1.2.1 is release 1.2 with five repairs in its RTL and constraints, on its own line of history
+(commits 5801848 to the head of that line, whose README names the release commit). Its flow and scripts
+are release 1.2's. The repairs are also on this line, where they sit with the release 1.3 work:
+
+- The release check marks the queue position at each decoder write, so a queued request is poisoned
+  after any number of writes to its decoder, and every head slot, a replay too, is checked against its
+  stored decoder (specification, section Queue, release and replay).
+- Admission lets 64 requests wait in the queue, at most 8 of them partial writes (specification,
+  section Admission).
+- After a core reset the core takes an MBIST start only once the TAP has been in Test-Logic-Reset
+  since the core reset ended, so a TAP state left from power-up never starts MBIST.
+- A core reset keeps the MBIST fail mask and first failing address until the next start.
+- The setup and hold checks of the SRAMs take the 10% derate as well as their delays.
+
+RELEASE_121_STATUS
+
 The figures below are those of run signoff_14 where a row names it. Rows that name signoff_10 were
 not measured again for release 1.2 and are release 1.1's.
 
