@@ -44,6 +44,11 @@ set memories [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64 */fakeram7
 set_timing_derate -early -cell_delay 0.90 $memories
 set_timing_derate -late -cell_delay 1.10 $memories
 
+# Widen the memories' setup and hold checks by 10% as well
+# OpenSTA derates checks only with -cell_check, and takes the early factor for hold, so both factors are 1.10.
+set_timing_derate -early -cell_check 1.10 $memories
+set_timing_derate -late -cell_check 1.10 $memories
+
 # Test mode
 # Hold test_mode low in the functional modes, where tck clocks the TAP registers through the test clock mux.
 if {$mode in {func mbist}} {

@@ -14,6 +14,8 @@ module address_decoder
     input  logic                 use_stored,
     input  logic [3:0]           stored_index,
     input  logic [3:0]           stored_count,
+    input  logic [6:0]           queue_head,
+    input  logic [6:0]           queue_tail_next,
     input  logic                 fabric_slot,
     output decode_t              decode,
     output granule_sum_t [3:0]   granule_copies,
@@ -36,6 +38,7 @@ module address_decoder
     logic [14:0]         low_limit [DECODERS];
     logic [23:0]         device_bias [DECODERS];
     logic [3:0]          count [DECODERS];
+    logic [DECODERS-1:0] rewritten;
 
     logic [23:0]         shifted_base;
     logic [12:0]         granule_low;
@@ -128,6 +131,27 @@ module address_decoder
             held_device_bias <= write_device_bias;
         end
 
+        // Mark the queue positions taken before the write
+        // The count alone misses a multiple of 16 writes, so every request that was queued ahead of the
+        // write stays stale until the head passes the mark, however many writes follow.
+        logic        mark_valid;
+        logic [6:0]  mark_position;
+        logic        mark_reached;
+
+        assign mark_reached = mark_position == queue_head;
+
+        always_ff @(posedge clk) begin
+            if (reset) begin
+                mark_valid <= 1'b0;
+            end else if (written) begin
+                mark_valid <= 1'b1;
+                mark_position <= queue_tail_next;
+            end else if (mark_reached) begin
+                mark_valid <= 1'b0;
+            end
+        end
+
+        assign rewritten[index] = mark_valid & !mark_reached;
         assign valid[index] = held_valid;
         assign count[index] = held_count;
         assign base[index] = held.base;
@@ -145,7 +169,7 @@ module address_decoder
     // keeps only the hit, the granule and the one-hot decoder select, and C2 reads the other fields.
     assign windows[0] = request_windows;
     assign windows[1] = inserted_windows;
-    assign stored_hit = valid[stored_index] & (count[stored_index] == stored_count);
+    assign stored_hit = valid[stored_index] & (count[stored_index] == stored_count) & !rewritten[stored_index];
 
     for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
         granule_sum_t        granule_of [DECODERS];

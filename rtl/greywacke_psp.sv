@@ -72,6 +72,8 @@ module greywacke_psp
     logic                      start_tck;
     logic [11:0]               select_tck;
     logic                      start_core;
+    logic                      tap_reset_tck;
+    logic                      tap_reset_core;
     logic                      hold_ingress;
     logic                      run_done_pulse;
     logic                      mbist_done;
@@ -206,6 +208,8 @@ module greywacke_psp
     slot_t                     head_slot;
     logic                      undecided_waiting;
     logic [5:0]                queue_tail;
+    logic [6:0]                queue_head_position;
+    logic [6:0]                queue_tail_next;
     logic [6:0]                queue_count;
     logic [2:0]                mask_free;
     logic [3:0]                mask_count;
@@ -276,6 +280,7 @@ module greywacke_psp
         .tdi                      (tdi),
         .tdo                      (tdo),
         .tdo_en                   (tdo_en),
+        .in_reset                 (tap_reset_tck),
         .mbist_start              (start_tck),
         .mbist_select             (select_tck),
         .mbist_done_sync          (mbist_done),
@@ -291,10 +296,18 @@ module greywacke_psp
         .data_out (start_core)
     );
 
+    sync_2ff tap_reset_sync (
+        .clk      (core_clk),
+        .reset    (1'b0),
+        .data_in  (tap_reset_tck),
+        .data_out (tap_reset_core)
+    );
+
     mbist_controller mbist (
         .clk                (core_clk),
         .reset              (core_reset),
         .start_level        (start_core),
+        .tap_reset          (tap_reset_core),
         .select             (select_tck),
         .queues_idle        (core_idle),
         .hold_ingress       (hold_ingress),
@@ -345,6 +358,7 @@ module greywacke_psp
         .open_any         (open_any & !fence_hold),
         .open_write_back  (open_write_back & !fence_hold),
         .bubble           (bubble),
+        .inserted_valid   (inserted_valid),
         .stage1_valid     (s1_valid),
         .stage2_valid     (s2_valid),
         .stage3_valid     (stage3_valid),
@@ -384,9 +398,11 @@ module greywacke_psp
         .inserted        (inserted_valid),
         .request_windows  (r0_windows),
         .inserted_windows (inserted_windows),
-        .use_stored      ((inserted_slot.kind == SLOT_HEAD) & inserted_slot.decided),
+        .use_stored      (inserted_slot.kind == SLOT_HEAD),
         .stored_index    (inserted_slot.decoder_index),
         .stored_count    (inserted_slot.decoder_count),
+        .queue_head      (queue_head_position),
+        .queue_tail_next (queue_tail_next),
         .fabric_slot     (inserted_slot.kind == SLOT_FABRIC),
         .decode          (s1_decode),
         .granule_copies  (s1_granule),
@@ -670,6 +686,8 @@ module greywacke_psp
         .head_grant          (head_grant),
         .undecided_waiting   (undecided_waiting),
         .tail                (queue_tail),
+        .head_position       (queue_head_position),
+        .tail_next           (queue_tail_next),
         .count               (queue_count),
         .mask_free           (mask_free),
         .mask_count          (mask_count),

@@ -16,6 +16,7 @@ module ingress
     input  logic           open_any,
     input  logic           open_write_back,
     input  logic           bubble,
+    input  logic           inserted_valid,
     input  logic           stage1_valid,
     input  logic           stage2_valid,
     input  logic           stage3_valid,
@@ -38,6 +39,7 @@ module ingress
     request_t     presented;
     logic         transfer;
     logic         write_back;
+    logic [3:0]   queue_need;
     logic [3:0]   pending;
     logic [3:0]   credit_need;
     logic [3:0]   mask_need;
@@ -90,17 +92,21 @@ module ingress
         .data_out (r0_data)
     );
 
-    // Reserve for C0 and the slot entering C1, both counted full, plus the next transfer.
-    // A slot inserted in a cycle without a transfer takes the place of that transfer and uses its reservation.
+    // Reserve for every slot in C0 to C3, the current transfer and the next one
+    // The current transfer is bounded by the registered readies and the current insert by room, since the
+    // transfer itself comes from the pins too late. Only requests take a queue slot, so the queue counts
+    // C0 alone where the others count the inserted slot as well.
     assign r0_partial = r0_valid & (r0_request.opcode == OP_MEM_WR_PTL);
-    assign pending = 4'd3 + 4'(stage1_valid) + 4'(stage2_valid) + 4'(stage3_valid);
+    assign queue_need = 4'd1 + 4'(lrx_ready) + 4'(r0_valid) + 4'(stage1_valid) + 4'(stage2_valid) + 4'(stage3_valid);
+    assign pending = 4'd1 + 4'(room) + 4'(r0_valid | inserted_valid) + 4'(stage1_valid) + 4'(stage2_valid)
+                   + 4'(stage3_valid);
     assign credit_need = pending + 4'(stage4_valid);
     assign mask_need = 4'd2 + 4'(r0_partial) + 4'(stage1_partial) + 4'(stage2_partial);
 
     assign room_write_back = (crossbar_credits >= 5'(credit_need))
                            & ((4'(LOCAL_SLOTS) - local_count) >= pending);
     assign room_any = room_write_back
-                    & ((7'(QUEUE_DEPTH) - queue_count) >= 7'(pending))
+                    & ((7'(QUEUE_DEPTH) - queue_count) >= 7'(queue_need))
                     & ((4'(MASK_SLOTS) - mask_count) >= mask_need);
 
     // Register both readies

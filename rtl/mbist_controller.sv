@@ -5,6 +5,7 @@ module mbist_controller (
     input  logic        reset,
 
     input  logic        start_level,
+    input  logic        tap_reset,
     input  logic [11:0] select,
     input  logic        queues_idle,
     output logic        hold_ingress,
@@ -41,6 +42,7 @@ module mbist_controller (
     localparam logic [3:0] FLUSH_END = 4'd11;
 
     state_t      state;
+    logic        armed;
     logic        start_previous;
     logic        start_edge;
     logic        abort;
@@ -73,7 +75,18 @@ module mbist_controller (
         queues_idle_reg <= queues_idle;
     end
 
-    assign start_edge = (state == IDLE) & start_level & !start_previous;
+    // Take a start only once the TAP has been in Test-Logic-Reset since the core reset ended
+    // The TAP has no reset pin, and on its way out of a power-up state it can load a start bit that
+    // Test-Logic-Reset clears a few tck cycles later. A TAP still in Test-Logic-Reset at the release counts.
+    always_ff @(posedge clk) begin
+        if (tap_reset) begin
+            armed <= 1'b1;
+        end else if (reset) begin
+            armed <= 1'b0;
+        end
+    end
+
+    assign start_edge = (state == IDLE) & armed & start_level & !start_previous;
     assign abort = (state != IDLE) & !start_level;
     assign run_begin = (state == WAIT) & start_level & queues_idle_reg & (wait_count == IDLE_CYCLES);
     assign finish = (state == FLUSH) & (wait_count == FLUSH_END);
@@ -240,9 +253,19 @@ module mbist_controller (
         end
     end
 
+    // Keep the fail mask and address through a core reset
+    // The TAP may still see done for two tck cycles after a reset clears it, so the values it captures must
+    // not change until the next start.
     always_ff @(posedge clk) begin
         if (reset || start_edge) begin
             done <= 1'b0;
+        end else if (finish) begin
+            done <= !aborted & !abort;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (start_edge) begin
             fail <= 12'd0;
             first_fail_address <= 7'd0;
         end else begin
@@ -250,7 +273,6 @@ module mbist_controller (
                 first_fail_address <= selected_address;
             end
             if (finish) begin
-                done <= !aborted & !abort;
                 fail <= macro_fail_reg;
             end
         end

@@ -34,6 +34,8 @@ module order_queue
 
     output logic          undecided_waiting,
     output logic [5:0]    tail,
+    output logic [6:0]    head_position,
+    output logic [6:0]    tail_next,
     output logic [6:0]    count,
     output logic [2:0]    mask_free,
     output logic [3:0]    mask_count,
@@ -51,6 +53,7 @@ module order_queue
 );
 
     logic [5:0]            head;
+    logic [6:0]            tail_position;
     logic [6:0]            undecided;
     logic [6:0]            stored;
     logic                  read_pending;
@@ -89,19 +92,18 @@ module order_queue
     assign request_read = decide_slot.request.opcode == OP_MEM_RD;
     assign request_partial = decide_slot.request.opcode == OP_MEM_WR_PTL;
 
+    // Positions count to 128, so a position stays distinct across a full queue
     always_ff @(posedge clk) begin
         if (reset) begin
-            head <= 6'd0;
-            tail <= 6'd0;
+            head_position <= 7'd0;
+            tail_position <= 7'd0;
             count <= 7'd0;
             undecided <= 7'd0;
             stored <= 7'd0;
         end else begin
-            if (enqueue) begin
-                tail <= tail + 6'd1;
-            end
+            tail_position <= tail_next;
             if (head_leave) begin
-                head <= head + 6'd1;
+                head_position <= head_position + 7'd1;
             end
             count <= count + 7'(enqueue) - 7'(head_leave);
             undecided <= undecided + 7'(enqueue_undecided) - 7'(head_settled);
@@ -109,6 +111,9 @@ module order_queue
         end
     end
 
+    assign tail_next = tail_position + 7'(enqueue);
+    assign head = head_position[5:0];
+    assign tail = tail_position[5:0];
     assign head_settled = head_decide | (head_leave & head_was_undecided);
     assign undecided_waiting = undecided != 7'd0;
     assign empty = count == 7'd0;

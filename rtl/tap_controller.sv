@@ -7,6 +7,7 @@ module tap_controller (
     output logic        tdo,
     output logic        tdo_en,
 
+    output logic        in_reset,
     output logic        mbist_start,
     output logic [11:0] mbist_select,
     input  logic        mbist_done_sync,
@@ -57,7 +58,7 @@ module tap_controller (
 
     // Follow TMS through the state diagram
     always_comb begin
-        case (state)
+        case (in_reset ? TEST_LOGIC_RESET : state)
             TEST_LOGIC_RESET: state_next = tms ? TEST_LOGIC_RESET : RUN_TEST_IDLE;
             RUN_TEST_IDLE:    state_next = tms ? SELECT_DR_SCAN : RUN_TEST_IDLE;
             SELECT_DR_SCAN:   state_next = tms ? SELECT_IR_SCAN : CAPTURE_DR;
@@ -86,11 +87,15 @@ module tap_controller (
     // The controller has no reset pin. Five TCK cycles with TMS high force Test-Logic-Reset
     // from the TMS history alone, so an unknown power-up state also clears in four-state
     // simulation, where the next-state logic keeps X.
+    // Test-Logic-Reset is held in a flop of its own, which overrides the state code. The core takes it
+    // as proof that the TAP has left its power-up state, so it must never be set outside that state.
     always_ff @(posedge tck) begin
         if (tms && (&tms_history)) begin
             state <= TEST_LOGIC_RESET;
+            in_reset <= 1'b1;
         end else begin
             state <= state_next;
+            in_reset <= state_next == TEST_LOGIC_RESET;
         end
     end
 
@@ -106,7 +111,7 @@ module tap_controller (
 
     always_ff @(posedge tck) begin
         ir_shift <= ir_next;
-        if (state == TEST_LOGIC_RESET) begin
+        if (in_reset) begin
             instruction <= IDCODE;
         end else if (state == UPDATE_IR) begin
             instruction <= ir_shift;
@@ -167,7 +172,7 @@ module tap_controller (
 
     // Update the MBIST control register
     always_ff @(posedge tck) begin
-        if (state == TEST_LOGIC_RESET) begin
+        if (in_reset) begin
             control <= 13'd0;
         end else if (state == UPDATE_DR && select_control) begin
             control <= dr_shift[12:0];

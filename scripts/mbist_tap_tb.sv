@@ -149,6 +149,7 @@ module mbist_tap_tb;
 
     initial begin
         // Reset the TAP inside the core reset
+        // This clears the TAP's unknown power-up state in four-state simulation before the core leaves reset.
         $display("mbist_tap: core reset and TAP reset, scan_en and test_mode low");
         tap.reset();
         repeat (RESET_CYCLES) @(negedge core_clk);
@@ -165,6 +166,10 @@ module mbist_tap_tb;
             @(negedge core_clk);
         end
         $display("mbist_tap: ports up at core cycle %0d", core_cycle);
+
+        // Reset the TAP again, which arms the MBIST start after the core reset
+        tap.reset();
+        $display("mbist_tap: TAP reset at core cycle %0d", core_cycle);
 
         // Read IDCODE to prove the TAP path
         tap.read_idcode(idcode);

@@ -154,6 +154,12 @@ reason = "the memory select is loaded only on the rising edge of the synchronize
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["tap.in_reset_reg"]
+to = ["tap_reset_sync.stage1_reg"]
+reason = "the TAP's Test-Logic-Reset flag is a level synchronized into core_clk, where it arms the MBIST start after a core reset"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["mbist.done_reg"]
 reason = "the MBIST done level is synchronized into tck for the status register"
 
@@ -161,7 +167,7 @@ reason = "the MBIST done level is synchronized into tck for the status register"
 scheme = "qualified"
 from = ["mbist.fail_reg", "mbist.first_fail_address_reg"]
 to = ["tap.dr_shift_reg"]
-reason = "the status register captures the fail mask and address only while the synchronized done bit is high, and they do not change until the next start"
+reason = "the status register captures the fail mask and address only while the synchronized done bit is high. They change only at a start, which the TAP loads at least seven tck cycles before it can next capture the status, and a core reset leaves them as they are"
 
 [power]
 workload = "test=workload"
