@@ -335,9 +335,9 @@ module response_path
     assign last_local_next = !reset & (send ? send_local : last_local);
 
     // Load the response stage at the end of the send cycle
-    // The stage stays beside the receive buffer, so the head select and the zero choice end there, and
-    // the wire across the block to the ltx_ registers gets the next cycle to itself. The credit is
-    // taken as the stage loads, and the stage never holds a response for more than one cycle.
+    // The placer puts the stage beside the ltx_ registers, so the head select and the zero choice carry
+    // the wire across the block in the send cycle. The credit is taken as the stage loads, and the stage
+    // never holds a response for more than one cycle.
     always_ff @(posedge clk) begin
         if (reset) begin
             stage_valid <= 1'b0;
