@@ -55,7 +55,7 @@ release 1.1 without running anything.
    * - R7
      - high
      - A fabric-manager write lands in C3 after requests in C1 and C2 have read the old decoders and owner. Those requests, and queued ones, leave for the old device or owner.
-     - The packet takes its own slot in the pipeline and writes decoders at C1 and owners at C2. Queued requests carry the decoder number, its write count and the granule, and are checked again on release.
+     - The packet takes its own slot in the pipeline and writes decoders at C1 and owners at C2. Queued requests carry the decoder number and its write count, and each decoder marks the queue position at its write. Every queued request, a replay too, is checked again on release against both.
      - Bench run ``test=reassign``: reassignment and decoder rewrite with requests in every stage and in the queue.
    * - R8
      - high

@@ -6,20 +6,31 @@ once for each host, with its south edge against the host's link layer and, acros
 crossbar. It is delivered as one hard macro in ASAP7 for 1.125 GHz at the SS corner (0.63 V, 100 C),
 with hold also timed at FF.
 
-These notes describe release 1.2, whose BIConflictAck fence lets the crossbar return responses in
-any order. Release 1.2 is not signed off: its release run, signoff_13 of commit 8af4412, ended
-SIGNOFF FAIL on one clock item, 5 chain-head registers 51.8 ps from the mean in ``capture`` at SS
-against 44.4 ps, and ``make handoff`` did not run for it. Release 1.1 is the signed-off release, and
-its views are the ones handed off. Run signoff_10 ran ``make signoff`` in a
-fresh clone of commit 910529e with an empty build folder, followed by ``make handoff``, and
-ended SIGNOFF PASS. Setup and hold meet in every mode and corner, and so do the clock slew, the skew
-at the port registers and the slew at every pin. Section Open items at the end lists what you must
-still allow for.
+These notes describe release 1.2.1. It is release 1.2, whose BIConflictAck fence lets the crossbar
+return responses in any order, with five mends:
 
-Every figure in these notes names the run that produced it, and each run has its record in the
-project's run records. Most come from run signoff_10, whose views are the ones handed off. A figure
-that the records give only for an earlier run names that run. The ports, the pin order and the
-outline are frozen and will not change.
+* The release check also marks the queue position at each decoder write, so a queued request is
+  poisoned after any number of writes to its decoder.
+* Admission lets 64 requests wait in the queue, at most 8 of them partial writes.
+* After a core reset the core takes an MBIST start only once the TAP has been in Test-Logic-Reset
+  since the core reset ended.
+* A core reset keeps the MBIST fail mask and first failing address.
+* The setup and hold checks of the SRAMs take the 10% derate.
+
+The release run of 1.2.1 (``make signoff SIGNOFF_ARGS=--record`` and ``make handoff``) is in progress
+and not yet recorded, so no view of release 1.2.1 has been handed off and no figure in these notes is
+of it.
+
+Release 1.2 is the last signed-off release, and its views lack these mends. Run signoff_14 ran
+``make signoff`` in a fresh clone of commit 3f02dbc with an empty build folder, followed by
+``make handoff``, and ended SIGNOFF PASS. Its views are the last handed off. Setup and hold met in
+every mode and corner (setup +19.3 ps at SS, hold +5.8 ps at FF, estimates since the SRAM views are
+typical only), and so did the clock slew, the skew at the port registers and the slew at every pin.
+Section Open items at the end lists what you must still allow for.
+
+Every figure in these notes names the run that produced it. Many come from run signoff_10 of release
+1.1 and were not measured again for release 1.2. Where run signoff_14 of release 1.2 gave a figure,
+the notes name it. The ports, the pin order and the outline are frozen and will not change.
 
 Instantiation
 -------------
@@ -108,9 +119,12 @@ decoders, the ownership table and the tracker. The ports rise again 128 to 132 c
 ``core_rst_n`` is sampled high, and the first request is accepted in that cycle. The Greywacke-PSP
 interface, section Resets, gives what each reset does to every register and port.
 
-The TAP has no TRST. Hold ``tms`` high for at least five ``tck`` cycles after power-up before you use
-the TAP. Until then the TAP state is unknown, but the core never starts MBIST from it, because a run
-needs a rising edge of the start bit after the core reset, and that needs a running ``tck``.
+The TAP has no TRST, and its state is unknown until you hold ``tms`` high for at least five ``tck``
+cycles. After a core reset the core takes an MBIST start only once the TAP has been in
+Test-Logic-Reset since the core reset ended. A TAP still in Test-Logic-Reset when the core reset
+ends counts, and a TAP reset that ends earlier does not. A TAP state left from power-up therefore
+never starts MBIST or clears the tracker. For MBIST, apply the core reset, then the TAP reset, and
+then load MBIST_CTRL.
 
 Port budgets
 ------------
@@ -153,7 +167,7 @@ that large.
      - 5 ns
      - not applicable
    * - ``core_rst_n``
-     - none, synchronized
+     - none, synchronized in ``func`` and ``mbist``, held high in ``capture``
      - 5 ns, bypasses its synchronizer
      - not applicable
 
@@ -239,16 +253,26 @@ Crossbar:
   and route it to the fabric manager with its tag.
 
 Release 1.1 also asks you to return the responses in request order, and release 1.2 drops that
-obligation (section BIConflictAck fence). Release 1.1's views are the signed-off ones, so if you
-integrate them, the order obligation still stands (section Open items).
+obligation (section BIConflictAck fence). If you still integrate release 1.1's views, the order
+obligation stands for them.
 
 Fabric manager:
 
-* Keep one packet outstanding per port. Send the next only after the acknowledgement of the last
-  has arrived. A packet sent earlier is discarded and never acknowledged.
+* Keep one packet outstanding per port. Send the next only after you have received the
+  acknowledgement of the last. Packets leave the port's receive buffer in arrival order, behind the
+  responses ahead of them, so a packet waits while those responses wait for ``ltx_`` credits. A
+  packet sent early is judged when it leaves the buffer. It is discarded (its credit is returned, it
+  changes nothing and it is not acknowledged) if the previous acknowledgement has not yet left C4,
+  and executed otherwise.
+* Before a decoder write moves, shrinks or invalidates a window in which a host may hold lines,
+  reassign each granule of the window with an ownership write, so that the walk snoops those lines.
+  A decoder write snoops nothing.
 * After ``xrq_up`` rises, program every decoder and owner again, since a core reset clears them, and
   resend any packet that was outstanding when ``xrq_up`` fell.
-* Expect an ownership change to take as long as the old owner takes to answer its snoops.
+* Expect an ownership write to a granule with an owner to walk all 128 tracker sets. Measured on the
+  RTL, the walk took 529 cycles with an empty tracker and about 4 cycles more for each valid way
+  (4,625 with all 1,024 ways valid). The old owner's snoop answers and any unrelated back-invalidate
+  entries live at the walk's end come on top.
 
 Host:
 
@@ -260,17 +284,21 @@ The host's tags need not be unique among its outstanding requests.
 BIConflictAck fence
 -------------------
 
-A BIConflictAck leaves only when no crossbar request of the port is outstanding, so every request
-issued before the BIConflict reached C4 has had its response sent on ``ltx_``, whatever order the
-crossbar returned them in (Greywacke-PSP specification, section BIConflictAck fence). While an
-acknowledgement waits, the block holds ``lrx_ready`` and ``lrx_wb_ready`` low and issues no new
-crossbar request. ``bir_ready``, ``xrs_`` and ``ltx_`` keep running, so the host can answer snoops
-and the responses drain. A core reset drops a waiting acknowledgement with everything else in flight.
+A BIConflictAck leaves once every crossbar request that the port issued before the BIConflict
+reached C4 has had its response sent on ``ltx_``, whatever order the crossbar returned them in
+(Greywacke-PSP specification, section BIConflictAck fence). A request that followed the BIConflict
+through C4 in the cycle of the last such response can still be outstanding then. From the sixth
+cycle after the BIConflict transfers until the cycle before its acknowledgement leaves, the block
+holds ``lrx_ready`` and ``lrx_wb_ready`` low and issues no new crossbar request. ``bir_ready``,
+``xrs_`` and ``ltx_`` keep running, so the host can answer snoops and the responses drain. A core
+reset drops a waiting acknowledgement with everything else in flight.
 
 ==============================================  ==================================================
 What you see                                    When
 ==============================================  ==================================================
-BIConflictAck at the local-response latency     no crossbar request outstanding at the BIConflict
+BIConflictAck at the local-response latency,    no crossbar request outstanding at the BIConflict
+both readies low for one cycle (the sixth
+after the BIConflict transfers)
 ``lrx_ready`` low for one round trip            requests outstanding: until the slowest of them is
                                                 answered, plus about 5 cycles
 ``lrx_ready`` low until responses come back     1,000 crossbar requests outstanding
@@ -280,7 +308,7 @@ The hold costs throughput only when the host sends BIConflict. In the bench run 
 the crossbar answers from 16 devices with latencies from 24 to about 306 cycles, out of order, and
 the host sends one BIConflict in about 180 requests. There the port made 0.403 request decisions a
 cycle, 18.8 GB/s of reads and 7.3 GB/s of writes, with 44 BIConflicts and 6,755 responses out of
-order (runs signoff_12 and signoff_13). Without BIConflicts the port keeps one decision a cycle and
+order (runs signoff_12 to signoff_14). Without BIConflicts the port keeps one decision a cycle and
 72 GB/s each way.
 
 Power and the bump array
@@ -342,7 +370,7 @@ Mode        ``core_clk`` ``tck``     ``test_mode`` ``scan_en`` Use
 
 Hold ``test_mode`` and ``scan_en`` low in function. With ``test_mode`` high, a test clock mux puts
 the TAP registers on ``core_clk``, so every flip-flop shifts from one pin, and the core reset follows
-``core_rst_n`` directly, so the tester controls it in capture.
+``core_rst_n`` without its synchronizer, so the tester drives it like a scan input in shift.
 
 Shift and capture
 ~~~~~~~~~~~~~~~~~
@@ -353,9 +381,11 @@ scan-out passes a lockup latch that opens when the shift clock falls, and with t
 about 80 ps (design review row R9). Raise ``scan_en`` for the whole load and unload, and strobe
 ``scan_out`` only in shift.
 
-For at-speed capture, lower ``scan_en`` with ``test_mode`` still high and give the launch and capture
-pulses at 888.8 ps. ``tck`` is not used, since the TAP registers take ``core_clk``. Capture is timed
-with the functional constraints, and in run signoff_10 it met setup by 21.7 ps at SS.
+For at-speed capture, lower ``scan_en`` with ``test_mode`` still high and give the launch and
+capture pulses at 888.8 ps. Hold ``core_rst_n`` high from the last shift cycle through launch and
+capture, and change it only in shift. The capture constraints hold it high, so its paths are timed
+in shift only. ``tck`` is not used, since the TAP registers take ``core_clk``. Capture is timed with
+the functional constraints, and in run signoff_10 it met setup by 21.7 ps at SS.
 
 In run signoff_10 shift met setup with 816.7 ps to spare at SS and met hold at every corner, by 3.3 ps
 at FF (sign-off's timing with extracted parasitics).
@@ -413,24 +443,27 @@ and 11.
 To run MBIST:
 
 #. Make sure that the host holds no line from this port.
-#. Reset the TAP with five ``tck`` cycles with ``tms`` high, unless you have done so since power-up.
+#. Reset the TAP with five ``tck`` cycles with ``tms`` high, at any time after the last core reset
+   began, unless you have done so since then. The core takes no start before that.
 #. Load MBIST_CTRL (4'h8) with the select mask and the start bit set, for example 13'h1FFF for all
    twelve memories. The run starts on the rising edge of the start bit.
-#. The block lowers ``lrx_ready`` at once and finishes the requests and back-invalidates that it
-   holds, with ``lrx_wb_ready`` and ``bir_ready`` keeping their conditions. Then it runs March C- on
-   the selected memories in parallel at core speed and clears the tracker.
+#. The block lowers ``lrx_ready`` a few ``core_clk`` cycles after the ``tck`` edge that leaves
+   Update-DR (Greywacke-PSP interface, section MBIST) and finishes the requests and back-invalidates
+   that it holds, with ``lrx_wb_ready`` and ``bir_ready`` keeping their conditions. Then it runs
+   March C- on the selected memories in parallel at core speed and clears the tracker.
 #. Load MBIST_STATUS (4'h9) and shift it until done (bit 0) reads 1. Read the fail mask and the first
-   failing address in the same shift. They are valid only while done is 1.
+   failing address in the same shift. They are valid only while done is 1. A core reset clears done
+   but keeps them until the next start.
 #. The port accepts requests again once the tracker clear has ended. Load MBIST_CTRL with the start
    bit clear, so that the next run can start on a new rising edge. After done, this has no effect
    on the result.
 
 Lowering the start bit or resetting the TAP before done aborts the run, and the tracker is cleared
-whenever the run had begun. A core reset stops a run, which does not restart until the start bit
-falls and rises again. In run signoff_10 all twelve memories ran clean through the TAP on the final
-netlist (``scripts/check_mbist_tap``), and sign-off's bench on the RTL counted 1,435 core cycles from
-the start to the end of the tracker clear, against the limit of 20,000. The Greywacke-PSP interface,
-sections TAP and MBIST, gives the abort rules in full.
+whenever the run had begun. A core reset stops a run, which does not restart until the TAP has been
+reset again and the start bit rises again. In run signoff_10 all twelve memories ran clean through
+the TAP on the final netlist (``scripts/check_mbist_tap``), and sign-off's bench on the RTL counted
+1,435 core cycles from the start to the end of the tracker clear, against the limit of 20,000. The
+Greywacke-PSP interface, sections TAP and MBIST, gives the abort rules in full.
 
 Hand-off views
 --------------
@@ -586,12 +619,14 @@ and the block has no path from them either. Time scan with the netlist and the `
 Open items
 ----------
 
-Run signoff_10 (commit 910529e) met setup, hold, clock slew, port-register skew and signal slew
-in every mode and corner, so sign-off holds no open item for the block. These points still affect how
-you integrate it.
+Release 1.2.1 has no release run on record yet, so its timing, power and views are not yet
+measured. Run signoff_14 (release 1.2, commit 3f02dbc) met setup, hold, clock slew, port-register
+skew and signal slew in every mode and corner, so sign-off held no open item for release 1.2. These
+points still affect how you integrate the block.
 
-* Hold at FF meets by only 3.3 ps on port inputs such as ``lrx_hdr[152]`` (run signoff_10). Drive the
-  inputs no earlier than the budgets of section Port budgets allow.
+* Hold at FF met by only 5.8 ps in release 1.2 (run signoff_14), and by 3.3 ps on port inputs such as
+  ``lrx_hdr[152]`` in run signoff_10. Drive the inputs no earlier than the budgets of section Port
+  budgets allow.
 * Release 1.1's BIConflictAck fence counts responses and does not look at their tags, so with its
   views the crossbar must return this port's responses in request order (design review row T1).
-  Release 1.2 removes that obligation, but it is not signed off (run signoff_13).
+  Releases 1.2 and 1.2.1 remove that obligation, and release 1.2 is signed off (run signoff_14).

@@ -96,22 +96,32 @@ after its write-back or BIConflict has been answered.
 Both ready signals are registered and never depend on ``lrx_valid`` in the same cycle.
 ``lrx_wb_ready`` is high in every cycle in which ``lrx_ready`` is high. Their conditions are:
 
-* ``lrx_ready`` is high when, for every request in the pipeline plus one more, the block holds a
-  crossbar credit, a queue slot, a local response slot and, for a partial write, a byte-mask slot.
-* ``lrx_wb_ready`` is high when, for every request in the pipeline plus one more, the block holds a
-  crossbar credit and a local response slot.
+* ``lrx_wb_ready`` is high when the block holds a crossbar credit for every slot in stages C0 to C4
+  and a local response slot for every slot in C0 to C3, each with the current transfer and one more
+  (specification, section Admission, gives how each is counted).
+* ``lrx_ready`` is high when the ``lrx_wb_ready`` condition holds, when the block holds a queue slot
+  for every request in C0 to C3, the current transfer and one more (C0 counted by its valid bit, the
+  current transfer by the registered ``lrx_ready``), so that 64 requests can wait in the queue, and
+  when it holds one of its 8 byte-mask slots for every partial write in C0 to C2, the current
+  transfer and one more. A MemWrPtl keeps its byte-mask slot while it waits in the queue, so at most
+  8 partial writes can wait, and ``lrx_ready`` stays low while 7 or 8 of them wait. This misses the
+  specification's target of a queue that holds 64 requests behind pending invalidates. Eight partial
+  writes back to back fill the byte-mask slots, and when one request in three is a MemWrPtl,
+  ``lrx_ready`` stays low with 20 requests waiting.
 * Both are low during a core reset and the tracker clear after it, during an MBIST run and the
   tracker clear after it, and for single cycles that the block keeps free for its own work (queue
   drain, replay of a waiting request, a fabric-manager packet and the reassignment walk).
-* Both are low while a BIConflictAck waits for the crossbar requests outstanding ahead of it, and
-  while 1,000 crossbar requests are outstanding (section Requests to a line with a live entry). They
-  rise again without any action of the host.
+* Both are low from the sixth cycle after a BIConflict transfers until the cycle before its
+  BIConflictAck is on ``ltx_``, and while 1,000 crossbar requests are outstanding (section Requests
+  to a line with a live entry). They rise again without any action of the host. With nothing
+  outstanding the BIConflict window is one cycle, so every BIConflict costs at least that cycle. A
+  BIConflict and 12 MemWr behind it at full rate take 14 cycles on ``lrx_``.
 * Between an MBIST start and the start of the run, ``lrx_ready`` is low and ``lrx_wb_ready``
   keeps its own condition (section MBIST).
 
 Neither signal waits for a free back-invalidate entry. With crossbar and link credits returned at
-full rate, nothing queued and no fabric-manager packet in progress, ``lrx_ready`` is high in every
-cycle, so the block takes one request a cycle.
+full rate, nothing queued, no BIConflict and no fabric-manager packet in progress, ``lrx_ready`` is
+high in every cycle, so the block takes one request a cycle.
 
 Back-invalidate response link ``bir_``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -323,8 +333,13 @@ BIConflict is the exception to all three: it is never poisoned (section Local re
 the old owner of a leaving granule must be able to answer the walk's snoops.
 
 Because each granule has one owner, no line is held by two hosts except while its granule is being
-reassigned. A granule is leaving from the moment an ownership write reaches it until the new owner
-is written (section Fabric-manager packets).
+reassigned. This holds as long as the fabric manager reassigns a window's granules before a decoder
+write changes the window (section Fabric-manager packets), because a decoder write snoops nothing.
+If a decoder write moves line L from a granule of host 1 to one of host 2 while host 1 holds L, a read
+of L by host 2 with meta A sets the presence to {2}, and host 1's copy is never snooped. A decoder
+write that moves or invalidates a window also leaves the old owner with lines whose write-backs are
+poisoned. A granule is leaving from the moment an ownership write reaches it until the new owner is
+written (section Fabric-manager packets).
 
 Snoop tracking
 --------------
@@ -382,8 +397,10 @@ holder, in any order, with its own index as the BI tag. A BIRsp completes the ho
 host ID in the entry named by its BI tag. A BIRsp that matches no live entry, or a holder that is not
 outstanding, is accepted and dropped.
 
-An entry completes when every holder has answered. It is freed when it is complete and no queued
-request is waiting on it. A freed index can be allocated again from the second cycle after it retires.
+An entry completes when every holder has answered. A MemRd or MemWrPtl that transfers in the cycle
+of the BIRsp that answers the entry's last holder, or later, does not wait on that entry, and one
+that transfers earlier does. The entry is freed when it is complete and no queued request is waiting
+on it. A freed index can be allocated again from the second cycle after it retires.
 
 Requests to a line with a live entry
 ------------------------------------
@@ -394,9 +411,11 @@ The block decides each request three cycles after its ingress register, in arriv
   crossbar request that had left for the crossbar, straight from the issue stage (C4) or from the
   queue, before the BIConflict reached C4, in whatever order the crossbar returns them. Requests
   still waiting in the queue at that point are not included. While the BIConflictAck waits, the block
-  issues no new crossbar request and takes no request on ``lrx_``, and it sends the acknowledgement
-  once no crossbar request is outstanding. A BIConflict that finds nothing outstanding is answered at
-  the latency of any local response.
+  issues no new crossbar request and takes no request on ``lrx_``. It sends the acknowledgement once
+  every crossbar request issued before the BIConflict reached C4 has been answered. A request that
+  followed the BIConflict through C4 in the cycle of the last such response can still be outstanding
+  when the acknowledgement leaves. A BIConflict that finds nothing outstanding is answered at the
+  latency of any local response.
 * MemWr never waits. It goes to the crossbar at once, even when its line has a live entry, and its
   tracker update is applied at decision time.
 * A MemRd or MemWrPtl whose line has a live entry takes its tracker update at decision time and
@@ -409,8 +428,10 @@ The block decides each request three cycles after its ingress register, in arriv
 
 Waiting requests leave the queue in arrival order. A request leaving the queue is checked again and
 is poisoned (answered locally and sent nowhere) when its host no longer owns the granule, the
-granule is leaving, or its decoder has been written since the request was decoded. The
-specification, section Ordering rules, gives the full decision rules.
+granule is leaving, or its decoder has been written since the request was decoded, however many
+times. A waiting request keeps its decoder, so every replay and every release uses the decoder that
+the request was first decoded with. The specification, section Ordering rules, gives the full
+decision rules.
 
 Fabric-manager packets
 ----------------------
@@ -441,10 +462,16 @@ Bits 3:2, 103:97 and 511:117 are ignored. Each packet is answered with one ackno
 bit zero, and the packet's ``xrs_data`` on ``xrq_data``. The acknowledgement uses an ``xrq_`` credit
 and receives no response.
 
-Only one packet may be outstanding, from its arrival on ``xrs_`` until its acknowledgement leaves on
-``xrq_``. The fabric manager must send the next packet only after that. A packet that arrives while
-another is outstanding is discarded: its credit is returned, and it changes nothing and is not
-acknowledged.
+The fabric manager must send the next packet only after it has received the acknowledgement of the
+last. Packets leave the receive buffer in arrival order, behind the responses ahead of them, so a
+packet waits while those responses wait for ``ltx_`` credits. The block judges a packet when it
+leaves the buffer. A packet sent early is discarded (its credit is returned, it changes nothing and
+it is not acknowledged) if the previous acknowledgement has not yet left C4, and is executed
+otherwise.
+
+Before a decoder write moves, shrinks or invalidates a window in which a host may hold lines, the
+fabric manager must reassign each granule of the window with an ownership write, so that the walk
+snoops those lines. A decoder write snoops nothing (section Ownership).
 
 A packet takes effect in the request stream at one point, as if it were a request between two
 requests. Requests that transferred before that point see the old decoders and owners, and requests
@@ -458,12 +485,12 @@ after it see the new ones.
   granule leaving. The block then walks all 128 tracker sets, and for every tracked line of that
   granule it invalidates the tracker entry and allocates a back-invalidate entry that snoops the
   holders. When the walk is done and every entry for that granule has been freed, the new owner is
-  written, the leaving bit is cleared and the packet is acknowledged. This takes as long as the
-  holders take to answer.
+  written, the leaving bit is cleared and the packet is acknowledged. The time is that of the walk
+  plus the holders' answers (specification, section Reassignment).
 * A packet of kind 2 or 3 is acknowledged and changes nothing.
 
 The walk decodes each tracked line with the decoders as they are when it reads the set. While a
-packet is in progress no other packet can arrive, so the decoders do not change during a walk.
+packet is in progress no other packet is executed, so the decoders do not change during a walk.
 
 TAP
 ---
@@ -481,8 +508,9 @@ BYPASS          4'hF   1       read          captures 0
 =============== ====== ======= ============= ============================================================
 
 The IDCODE fields are version 4'h1, part number 16'hC050, manufacturer 11'h051 and bit 0 set.
-MBIST_CTRL captures its current contents in Capture-DR and is loaded in Update-DR. MBIST_STATUS
-captures the core's MBIST status, and the shifted value is discarded.
+MBIST_CTRL captures its current contents in Capture-DR and is loaded at the rising edge of ``tck``
+that leaves Update-DR. MBIST_STATUS captures the core's MBIST status, and the shifted value is
+discarded.
 
 ``tdo`` leaves a rising-edge register. It shows the same bit sequence as an IEEE 1149.1 TDO, with
 each bit appearing at the rising edge of ``tck`` half a cycle earlier than the standard allows, so
@@ -495,20 +523,26 @@ MBIST
 
 The select mask and the fail mask use one bit per macro:
 
-======= ===================================
+======= ==========================================================================
 Bit     Macro
-======= ===================================
-0 to 7  tracker ways 0 to 7 (128 x 64)
+======= ==========================================================================
+0 to 7  tracker ways 0 to 7 (128 x 64), and ways 8 and 9 under bit 7 in a build with
+        more than 8 ways
 8, 9    queue header low, high (64 x 64)
 10, 11  queue data low, high (64 x 256)
-======= ===================================
+======= ==========================================================================
 
-A run starts on a rising edge of the start bit, seen in ``core_clk`` after a two-stage
-synchronizer. The block also keeps the start bit's previous value, which is loaded during a core
-reset, so a start bit that is already high when a core reset ends starts nothing. The select mask is
-taken at the start edge.
+A run starts on a rising edge of the start bit, seen in ``core_clk`` after a two-stage synchronizer,
+once the TAP has been in Test-Logic-Reset since the last core reset ended (section TAP reset). The
+block also keeps the start bit's previous value, which is loaded during a core reset, so a start bit
+that is already high when a core reset ends starts nothing. The select mask is taken at the start
+edge. ``lrx_ready`` is low from the fourth rising edge of ``core_clk`` after the ``tck`` edge that
+loads the start bit, or from the fifth when the synchronizer's first stage misses the new value at
+the first edge. That is more than 3 and at most 5 ``core_clk`` cycles after the ``tck`` edge, for
+any ``tck`` period.
 
-#. From the start edge ``lrx_ready`` is low, and MBIST_STATUS done is cleared.
+#. ``lrx_ready`` falls as given above, and done, the fail mask and the first failing address are
+   cleared.
 #. The block finishes what it holds. ``lrx_wb_ready`` and ``bir_ready`` keep their conditions so
    that write-backs, BIConflicts and BIRsps can still complete the pending back-invalidates.
 #. When the queue, the back-invalidate entries, the pipeline and any fabric-manager packet are all
@@ -520,10 +554,12 @@ taken at the start edge.
 
 Done is set when the run completes. The fail mask has a bit set for every macro that failed, and the
 first failing address is the word address of the first failure seen in the run (of the
-lowest-numbered macro if several failed in that cycle). Both are valid only while done is 1. A
-run of all twelve macros took 1,308 ``core_clk`` cycles from the start edge to the end of the run
-in the MBIST unit bench (``tests/unit/run_mbist.sh``), against the limit of 20,000. Crossbar responses still flow to ``ltx_`` during a run, ``ltx_up`` and ``xrq_up`` stay high,
-and a fabric-manager packet that arrives is held until the clear ends.
+lowest-numbered macro if several failed in that cycle). Both are valid only while done is 1. A core
+reset clears done and leaves the fail mask and the first failing address as they are until the next
+start. A run of all twelve macros took 1,308 ``core_clk`` cycles from the start edge to the end of
+the run in the MBIST unit bench (``tests/unit/run_mbist.sh``), against the limit of 20,000. Crossbar
+responses still flow to ``ltx_`` during a run, ``ltx_up`` and ``xrq_up`` stay high, and a
+fabric-manager packet that arrives is held until the clear ends.
 
 A fall of the synchronized start bit aborts MBIST:
 
@@ -551,6 +587,10 @@ writes all 128 sets with zeros, one set a cycle. Then ``lrx_ready``, ``lrx_wb_re
 ``ltx_up`` and ``xrq_up`` rise in the same cycle, at least 128 and at most 132 cycles after the first
 rising edge at which ``core_rst_n`` is sampled high. The first request is accepted in the first
 cycle in which ``lrx_ready`` is high, and a request already presented then transfers in that cycle.
+
+In ``test_mode`` the reset bypasses the synchronizer. It acts at the first rising edge that samples
+``core_rst_n`` low, and these five outputs rise two cycles earlier than in function, 127 cycles after
+the first rising edge that samples it high.
 
 .. list-table::
    :header-rows: 1
@@ -592,8 +632,11 @@ cycle in which ``lrx_ready`` is high, and a request already presented then trans
      - discarded, not acknowledged
      - none outstanding
    * - MBIST status
-     - done, fail mask and first failing address cleared
-     - 0
+     - done cleared, fail mask and first failing address kept
+     - done 0, the fail mask and first failing address unchanged until the next start
+   * - MBIST start
+     - not taken
+     - taken once the TAP has been in Test-Logic-Reset since the core reset ended
    * - MBIST run
      - stopped
      - not restarted
@@ -611,11 +654,15 @@ TAP reset
 ~~~~~~~~~
 
 The TAP is reset by five rising edges of ``tck`` with ``tms`` high (Test-Logic-Reset). There is no
-TRST pin, so you must apply it once before you use the TAP. Until then the TAP state and the MBIST
-start bit are unknown. The core still never starts MBIST from that state, because a run needs a
-rising edge of the start bit after the core reset (section MBIST), and that needs a running
-``tck``. The port therefore comes up with ``tck`` held low. A four-state simulation shows the unknown
-TAP state as unknown ready outputs, so there you apply the TAP reset within the first core reset.
+TRST pin, so you must apply it before you use the TAP. Until then the TAP state and the MBIST start
+bit are unknown. The TAP holds Test-Logic-Reset in a flop of its own, which is synchronized into
+``core_clk``. After a core reset the core takes an MBIST start only once the TAP has been in
+Test-Logic-Reset since the core reset ended. A TAP still in Test-Logic-Reset when the core reset
+ends counts, and a TAP reset that ends earlier does not. A TAP state left from power-up therefore
+never starts MBIST or clears the tracker. To run MBIST you apply a core reset, then a TAP reset,
+and then load MBIST_CTRL. In a four-state simulation the TAP state is unknown until the TAP reset,
+and the MBIST controller's state follows it, so there you also apply a TAP reset within the first
+core reset.
 
 ========================== =======================================================
 Register or port           After TAP reset
@@ -701,9 +748,11 @@ The table gives the outcome wherever two events can meet on one address or resou
      - The BISnp may reach the host before its response. The host answers with BIConflict, whose
        BIConflictAck follows the responses to every crossbar request issued before it.
    * - BIConflict while crossbar requests are outstanding, answered out of order
-     - ``lrx_ready`` and ``lrx_wb_ready`` fall and the queue issues nothing until every outstanding
-       request has its response on ``ltx_``. Then the BIConflictAck leaves and both readies return.
-       Responses, BISnps and BIRsps carry on meanwhile.
+     - ``lrx_ready`` and ``lrx_wb_ready`` are low from the sixth cycle after the BIConflict transfers,
+       and the queue issues nothing, until every crossbar request issued before the BIConflict reached
+       C4 has its response on ``ltx_``. Then the BIConflictAck leaves and both readies return. A
+       request that followed the BIConflict through C4 in the cycle of the last such response can
+       still be outstanding then. Responses, BISnps and BIRsps carry on meanwhile.
    * - Write-back (MemWr) or BIConflict crossing a BISnp to its line
      - Both are accepted under ``lrx_wb_ready`` even while ``lrx_ready`` is low, except while a
        BIConflictAck waits. The MemWr goes to the crossbar and is completed with Cmp, and the entry
@@ -712,24 +761,27 @@ The table gives the outcome wherever two events can meet on one address or resou
      - Dropped.
    * - Decoder write against traffic to its window
      - Requests before the packet use the old decoder. Later requests use the new one. Requests that
-       were decoded with the old decoder and are still queued are poisoned when they leave.
+       were decoded with the old decoder and are still queued, decided or undecided, are poisoned
+       when they leave, whatever the number of writes.
    * - Ownership write against traffic to its granule
      - Requests before the packet use the old owner. From the packet on, only MemWr and
        BIConflict from the old owner are accepted until the new owner is written. Queued requests to the granule are
        poisoned when they leave. Lines held by the old owner are snooped by the walk.
    * - Second fabric-manager packet while one is outstanding
-     - Discarded without acknowledgement.
+     - Judged as it leaves the receive buffer. It is discarded without acknowledgement if the previous
+       acknowledgement has not yet left C4, and executed otherwise.
    * - Core reset in mid-traffic
      - Everything in flight or queued is lost, with no response. ``ltx_up`` and ``xrq_up`` fall, and
        the first request after the clear is accepted in the first cycle ``lrx_ready`` is high and
        is poisoned until the decoders and owners are written again.
    * - TAP reset in mid-traffic
-     - Traffic is not affected. A running MBIST is aborted.
+     - Traffic is not affected. A running MBIST is aborted. From the TAP reset until the next core
+       reset, the block takes an MBIST start (section TAP reset).
    * - MBIST start with traffic in flight
-     - New requests stop at the start edge. Queued requests and pending back-invalidates complete,
-       then the run begins.
+     - New requests stop when ``lrx_ready`` falls (section MBIST). Queued requests and pending
+       back-invalidates complete, then the run begins.
    * - MBIST abort
      - See section MBIST. After a run or an abort during the run, the tracker is empty.
    * - Core reset during MBIST
-     - The run stops and is not restarted although the start bit is still high. Set the start bit
-       low and high again to start a new run.
+     - The run stops and is not restarted although the start bit is still high. To start a new run,
+       reset the TAP and load MBIST_CTRL with the start bit set again (section TAP reset).

@@ -176,12 +176,12 @@ word written in the same cycle, so no logic may use that read.
 Response path
 -------------
 
-Crossbar responses load a four-slot receive buffer straight from the ``xrs_`` pins. In each cycle
-the response path sends at most one response: the head of the buffer or the head of the local
-responses, in turn when both are ready, and only while it holds an ``ltx_`` credit. A send takes
-the credit and loads the response stage (valid bit, header and data), which sits beside the buffer.
-The ``ltx_`` registers sit at their pins and load from the stage in the next cycle. The stage never
-holds a response for longer than that cycle, so it has no stall and no credit of its own.
+Crossbar responses load a four-slot receive buffer straight from the ``xrs_`` pins. In each cycle the
+response path sends at most one response: the head of the buffer or the head of the local responses, in
+turn when both are ready, and only while it holds an ``ltx_`` credit. A send takes the credit and loads
+the response stage (valid bit, header and data). The ``ltx_`` registers sit at their pins and load from
+the stage in the next cycle. The stage never holds a response for longer than that cycle, so it has no
+stall and no credit of its own.
 
 The buffer head is read through 16 copies of the read pointer, one for each 32-bit lane of the
 data, and one more for the header. Every copy loads from the pointer's next value. The stage's data
@@ -195,12 +195,46 @@ the frozen outline, section The ECO that keeps the clock wires). It missed by 46
 ``response_path.read_pointer_reg[0]`` through five buffers to the 1,024 head-select muxes, and then
 across the block to ``ltx_data_reg[71]``, in one cycle. In run route_11 (Global routing after the
 clock tree, section Read-pointer copies with a scan-enable tree) the copies, placed with a buffer
-tree for ``scan_en``, took that group from -221.7 to -49.2 ps at global route. The stage keeps the
-select beside the buffer and gives the wire across the block a cycle of its own, and no layout run
-has timed it yet. The fabric-manager
+tree for ``scan_en``, took that group from -221.7 to -49.2 ps at global route. The stage takes the
+send logic and the zero choice out of the path to the ``ltx_`` registers. The fabric-manager
 holding register (``egress.fabric_data_reg`` in the netlist) also loads from the head select, but it
 sits with the buffer in the crossbar half and keeps its single cycle. In route_11 the copies removed
 every miss to it without a stage, against 3 endpoints at -175.3 ps in the clean run route_9.
+
+In release 1.2's placement the header stage and the valid bit sit near the centre of the south edge,
+between the header slots of the buffer and the ``ltx_hdr`` registers. The 512 data stage registers sit
+beside their ``ltx_data`` registers instead, so the wire across the block lies in the cycle of the head
+select, and the move to the ``ltx_data`` registers is a few um long. A data stage register has two nets
+that reach beyond its neighbours: its D from the head select, which ends at the buffer, and its output
+to its ``ltx_data`` register, which the port net holds at its pin. Its clock and scan-enable nets are
+local. The placer's wire length is the same anywhere between the two ends, and timing-driven placement
+weights only the nets of the worst paths, which do not include the head select. The figures below are
+from run r12_rebuild, a rebuild of release 1.2 whose placement and global route equal those of the
+sign-off run signoff_14, at SS under the flow's constraints (ideal clocks at placement, the built tree
+at global route).
+
+=============================================  ======================  ======================
+Figure                                         Detail placement        Global route
+=============================================  ======================  ======================
+stage data registers, x (median)               58.3 um                 58.3 um
+``ltx_data`` registers, x (median)             54.5 um                 54.5 um
+lane pointers and buffer data, x (median)      259.6 and 259.8 um      259.6 and 259.8 um
+head select, worst slack                       +84.5 ps                +78.9 ps
+head select, wire from pointer to stage        218 um mean, 334 max    219 um mean, 340 max
+head select, buffers and inverters             3.4 mean, 6 max         3.5 mean, 6 max
+stage to ``ltx_data``, worst slack             +703.5 ps               +564.2 ps
+stage to ``ltx_data``, hold buffers            none yet                59
+``ltx_data`` register to pin, worst slack      +279.0 ps               +181.5 ps
+=============================================  ======================  ======================
+
+The worst head-select path at global route runs from ``response_path.g_lane[1].lane_pointer_reg[0]`` at
+x = 298.9 um to ``response_path.stage_data_reg[37]`` at x = 14.6 um, with 354 ps in four buffers across
+the block. A placement with each data stage register beside its bit of the buffer was tried on the same
+global placement (run trace_2). The buffers of the head-select wire were taken out, and the flow's
+detail placement stage then repaired and legalized the design. It gave the head select +274.6 ps and the
+move to ``ltx_data`` +409.8 ps at detail placement, with the design's worst slack unchanged at +0.1 ps,
+but slew repair put 1,193 more buffers (2.0% more cell area) on the 512 wires from the stage registers'
+outputs. The stage therefore stays where the placer puts it.
 
 =========================================  ========================  =======================
 Path                                       Registers                 Cycles (limit 8)
@@ -213,6 +247,9 @@ ingress register to ``ltx_`` register      C0 to C3, local head      6
 =========================================  ========================  =======================
 
 The Greywacke-PSP interface, section Latency, gives the same paths as cycles from the transfer.
+
+Local responses wait in eight slots of 22 bits (read flag, conflict flag, host and tag), written in
+C4 in push order.
 
 The stage adds one cycle to the ``ltx_`` credit loop. A credit taken in cycle t is on ``ltx_`` in
 cycle t + 2, comes back on ``ltx_credit`` d cycles later and can be used in cycle t + 3 + d, so the
@@ -253,7 +290,11 @@ is poisoned as well. BIConflict is exempt from the ownership check, because it c
 the old owner of a leaving granule must still be able to complete the walk's snoops.
 
 Since a granule has one owner, no line is held by two hosts outside a reassignment, and a decision
-never has to invalidate another host's copy to serve a request.
+never has to invalidate another host's copy to serve a request. This holds as long as the fabric
+manager reassigns each granule of a window with an ownership write before a decoder write moves,
+shrinks or invalidates the window (Greywacke-PSP interface, section Fabric-manager packets). A
+decoder write snoops nothing, so one that moves a window can put a line that its old owner holds into
+another host's granule, and the old owner's write-backs of such lines are poisoned.
 
 Decision
 ~~~~~~~~
@@ -308,6 +349,10 @@ for another line while the request waits. A tie decided in C3 is counted in C4, 
 held in that cycle as well. A retired entry is offered for allocation from the second cycle after it
 retires.
 
+Each entry's line address (46 bits) sits behind a clock gate of its own, which opens only when the
+entry is allocated. The holder mask, the outstanding mask, the count, the live and tracked bits and
+the tracked way are on the ungated clock.
+
 Queue, release and replay
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -320,37 +365,72 @@ must then wait on an entry it becomes decided and stays at the head. If it is st
 stays at the head and is replayed again later. If it can go on, it leaves for the crossbar.
 
 A request leaving the queue passes through the pipeline once more, as a drain slot, and is checked
-again on the way. C1 compares its decoder's write count with the value it stored, and C2 reads the
-ownership table through the same single port as new requests. It is poisoned when its host no longer
-owns the granule, the granule is leaving, or its decoder has been written since the request was
-decoded. Each decoder has a 4-bit write counter, and the queue entry keeps the decoder number, the
-counter value read in C1 and the granule. A queued MemRd keeps its byte mask in its unused data
-word. The tracker update of a request poisoned at release stays in place. It can only cause a
+again on the way. The queue entry keeps the number of the decoder that the request was first decoded
+with and that decoder's write count as read in C1. Every head slot, a replay included, takes that
+decoder in C1 in place of the range compares, and the granule is formed again from its fields. C2
+reads the ownership table through the same single port as new requests. The request is poisoned when
+its host no longer owns the granule, the granule is leaving, or its decoder has been written since
+the request was decoded, however many times. Two records of a write catch it:
+
+* Each decoder has a 4-bit write counter. A count that differs from the stored one catches a request
+  that was in C2 to C4 when its decoder was written.
+* Each decoder marks, at its write, the queue position that the tail reaches in that cycle. A queued
+  request ahead of the mark reads as stale until the head passes the mark. This catches every
+  request that was already queued at the write, where the count alone would miss a multiple of 16
+  writes. Queue positions count to 128, so a mark stays distinct across a full queue.
+
+A queued MemRd keeps its byte mask in its unused data word, and a queued MemWrPtl keeps its mask in
+the 8-entry mask store, taking a slot when it is queued and freeing it when it leaves. At most 8
+partial writes can therefore wait in the 64-request queue. This misses the target of a queue that
+holds 64 requests behind pending invalidates. Eight partial writes back to back fill the store, and
+when one request in three is a MemWrPtl, ``lrx_ready`` stays low with 20 requests waiting (section
+Admission). The tracker update of a request poisoned at release stays in place. It can only cause a
 snoop that the host answers with BIRspI.
 
 The data SRAMs are single port, so a cycle writes one queue entry or reads one. Only the slot in C3
 touches them: a request that may be queued writes the tail, and a drain or replay slot reads the
 head, so a write and a read never meet. Drains and replays use empty ingress slots that the queue
-asks for. One head slot is in flight at a time, so the queue drains about one entry every five
-cycles, and a replay is retried only after an entry retires or the head changes.
+asks for. One head slot is in flight at a time, and a replay is retried only after an entry retires
+or the head changes. Measured on the RTL, the queue drains one entry every 6.0 cycles with ``lrx_``
+idle, and one every 6.2 to 6.5 cycles while the link layer presents requests.
 
 Admission
 ~~~~~~~~~
 
-``lrx_ready`` requires, for every request in C0 to C4 plus one: an ``xrq_`` credit, a queue slot, a
-local response slot and a byte-mask slot. The mask slot counts only the partial writes in flight,
-plus one for the next request. ``lrx_wb_ready`` requires only an ``xrq_`` credit and a local
-response slot for every request in flight plus one. Neither waits for a free entry, so a write-back
-or BIConflict can always enter while a snoop is pending. Both are low while the fence hold is on
-(section BIConflictAck fence), which ends without any action of the host.
+The readies are registered, and the transfer of the current cycle is known from the pins too late
+to count, so each condition reserves for it and for one more. ``lrx_wb_ready`` requires an ``xrq_``
+credit for each of these:
+
+* the request or inserted slot in C0, counted by its valid bit,
+* every slot in C1 to C4,
+* the current transfer or insert, counted by the credit and local-slot check registered in the cycle
+  before, and
+* one more.
+
+It also requires a local response slot for each of the same except C4. ``lrx_ready`` requires all of
+that, and besides:
+
+* a queue slot for the request in C0 (by its valid bit), for every slot in C1 to C3, for the current
+  transfer (by the registered ``lrx_ready``) and for one more, so 64 requests can wait in the queue.
+* one of the 8 byte-mask slots for every partial write in C0 to C2, for the current transfer and for
+  one more. A MemWrPtl holds its slot while it waits in the queue, so ``lrx_ready`` stays low while
+  7 or 8 partial writes wait, and the queue falls short of 64 requests when partial writes wait
+  (section Queue, release and replay).
+
+Neither waits for a free entry, so a write-back or BIConflict can always enter while a snoop is
+pending. Both are low while the fence hold is on (section BIConflictAck fence), which ends without
+any action of the host.
 
 BIConflictAck fence
 ~~~~~~~~~~~~~~~~~~~
 
 The fence drains the port instead of tracking requests. The response path counts the crossbar
-requests issued in C4 and the crossbar responses sent on ``ltx_``, and a BIConflictAck may leave only
-in a cycle in which both counts are equal, that is, with no crossbar request outstanding. While a
-BIConflictAck waits in the local responses, the fence hold is on: ``lrx_ready`` and
+requests issued in C4 and the crossbar responses sent on ``ltx_``. A BIConflictAck is made ready by
+a register that is set in a cycle in which the responses sent, that cycle's included, equal the
+requests issued before that cycle, and it can leave from the next cycle. It therefore leaves once
+every crossbar request issued before the BIConflict reached C4 has been answered, and a request that
+followed it through C4 in the cycle of the last such response can still be outstanding when it
+leaves. While a BIConflictAck waits in the local responses, the fence hold is on: ``lrx_ready`` and
 ``lrx_wb_ready`` are low and the queue head enters no slot, so after the requests already in C0 to
 C3 have passed C4, no crossbar request is issued until the acknowledgement has left. Every request
 issued before the BIConflict reached C4 is then answered before the count can come level, whatever
@@ -360,13 +440,16 @@ The hold also rises while 1,000 crossbar requests are outstanding, so that the 1
 wrap past each other. The requests in C0 to C4 when it rises add at most 6, and the crossbar's
 responses bring the count down.
 
-A BIConflict with nothing outstanding is answered at once, at the latency of any local response. A
-BIConflict that finds requests outstanding closes the port until the last of them is answered, so its
-cost is one round trip of the slowest outstanding request, plus the 5 cycles from C0 to C4. A second
-BIConflict in C0 to C3 while the first waits joins the same drain, and the local responses hold at
-most 8. Fabric-manager packets and poisoned requests are not crossbar requests and do not count.
-Neither does the fabric-manager acknowledgement on ``xrq_``, which has no response. The reassignment
-walk and fabric-manager packets keep their slots while the hold is on, as long as the local responses
+Both readies are low from the sixth cycle after a BIConflict transfers until the cycle before its
+BIConflictAck is on ``ltx_``. A BIConflict with nothing outstanding is answered at the latency of
+any local response, and the window is then one cycle, so every BIConflict costs at least one cycle
+of ``lrx_`` (a BIConflict and 12 MemWr behind it at full rate take 14 cycles). A BIConflict that
+finds requests outstanding closes the port until the last of them is answered, so its cost is one
+round trip of the slowest outstanding request, plus the 5 cycles from C0 to C4. A second BIConflict
+in C0 to C3 while the first waits joins the same drain, and the local responses hold at most 8.
+Fabric-manager packets and poisoned requests are not crossbar requests and do not count. Neither
+does the fabric-manager acknowledgement on ``xrq_``, which has no response. The reassignment walk
+and fabric-manager packets keep their slots while the hold is on, as long as the local responses
 have room for the slots in flight, the same condition as at any other time.
 
 The count of sent responses counts only a response that finds a request outstanding. The crossbar
@@ -408,8 +491,15 @@ The random workload run with BIConflicts (``test=scatter``) sets the bar for the
 gives each of the 16 devices a base latency from 24 to 204 cycles, in steps of 12, and adds up to half
 of the base again at random to each response, so the slowest response takes about 306 cycles and
 responses leave out of order throughout. The host sends one BIConflict in about 180 requests, most of
-them spurious, as a stress. A BIConflict then costs at most about 306 + 8 cycles, so the port makes at
-least about 180 / (180 + 314) = 0.36 request decisions a cycle. The bars are:
+them spurious, as a stress. It takes up each BISnp when it arrives. If it has a MemRd or MemWrPtl to
+the line in flight, it first sends BIConflict and waits for the BIConflictAck, and if it has a MemWr
+to the line in flight, it waits for that write's Cmp. If it holds the line modified, it then writes
+the line back with a MemWr through the same slow crossbar and waits for the Cmp, so the snoop of
+every modified line holds its entry for at least a device round trip. The BIRsp follows in the cycle
+after the last response that the host waited for, or after the BISnp, with no delay of its own.
+
+With these latencies a BIConflict costs at most about 306 + 8 cycles, so the port makes at least
+about 180 / (180 + 314) = 0.36 request decisions a cycle. The bars are:
 
 ==========================================  =========  =============================================
 Figure of ``test=scatter``, over its        Bar        Reason
@@ -429,23 +519,27 @@ The full-rate runs without BIConflicts keep their bars of one decision a cycle a
 Reassignment
 ~~~~~~~~~~~~
 
-The response path takes a fabric-manager packet off ``xrs_`` into a holding register and frees its
-buffer slot. While a packet is held or in progress, a new one is discarded. The packet enters the
-pipeline as its own slot in an empty ingress slot. A decoder write changes the decoder as the slot
-passes C1 and increments the decoder's write counter. The packet is acknowledged on ``xrq_`` as it
-leaves C4.
+Packets leave the receive buffer in arrival order, behind the responses ahead of them. The response
+path takes a fabric-manager packet off the head of the buffer into a holding register and frees its
+slot. A packet that reaches the head while another is held or in progress, that is, before the
+previous acknowledgement has left C4, is discarded. The packet enters the pipeline as its own slot in
+an empty ingress slot. A decoder write changes the decoder as the slot passes C1 and increments the
+decoder's write counter and sets its queue mark (section Queue, release and replay). The packet is
+acknowledged on ``xrq_`` as it leaves C4.
 
 An ownership write to a granule with an owner marks it leaving as the slot passes C2. The walk then
 reads all 128 sets in empty ingress slots, one scan slot a set, through the same forwarding path as
 requests. For each way whose line lies in the granule and has a holder, a further slot decodes the
 line, allocates an entry with the presence as holders and invalidates the way. At a line that still
 has a live entry the walk waits until that entry retires and then walks the way, because a request
-tied to the entry may have installed the line again for a holder that the entry does not snoop. The walk waits for a free entry when none is
-free. A full tracker takes about 5,700 cycles plus the snoop answers (an estimate from the RTL's slot
-counts). When the walk is done and every entry that was live at its end has retired, the new owner is
-written, the leaving bit is cleared and the acknowledgement, which echoes the packet's 512-bit data,
-is sent. Entries keep no granule, so this also waits for unrelated entries that were live then. An ownership write to a granule without an owner writes the new owner
-as the slot passes C2 and is acknowledged as it leaves C4.
+tied to the entry may have installed the line again for a holder that the entry does not snoop. The
+walk waits for a free entry when none is free. Measured on the RTL, a walk took 529 cycles with an
+empty tracker and about 4 cycles more for each valid way (4,625 with all 1,024 ways valid), and the
+snoop answers come on top. When the walk is done and every entry that was live at its end has
+retired, the new owner is written, the leaving bit is cleared and the acknowledgement, which echoes
+the packet's 512-bit data, is sent. Entries keep no granule, so this also waits for unrelated entries
+that were live then. An ownership write to a granule without an owner writes the new owner as the
+slot passes C2 and is acknowledged as it leaves C4.
 
 The two ordering points (decoders at C1, owners at C2) mean that every request ahead of the packet
 sees the old state and every request behind it sees the new state. Queued requests are caught by the
@@ -467,12 +561,13 @@ queue entry side by side, and the two data macros hold 512 bits. The kit has no 
 64x256, so the queue data is single port. Whole words are always written, so the write-mask pins
 are tied high. All signal pins sit on the left edge of each macro on M4.
 
-The kit has no usable simulation model for these macros, so the project has a model of each from
-its LEF pins and Liberty timing. The SRAM timing views are typical only, so SRAM timing is derated
-by 10% and every figure that rests on them is an estimate. The kit views also carry a placeholder
-clock-pin energy of 1.345 pJ an edge. Power and IR drop are therefore read with run-time copies of
-the views without internal power, made by a committed script, so each macro counts exactly its
-stated power.
+The kit has no usable simulation model for these macros, so the project has a model of each from its
+LEF pins and Liberty timing. The SRAM timing views are typical only, so SRAM timing is derated by
+10% and every figure that rests on them is an estimate. The derate covers the macros' delays and
+their setup and hold checks (``set_timing_derate -cell_check 1.10``, given early and late, since
+OpenSTA takes the early factor for hold). The kit views also carry a placeholder clock-pin energy of
+1.345 pJ an edge. Power and IR drop are therefore read with run-time copies of the views without
+internal power, made by a committed script, so each macro counts exactly its stated power.
 
 Each macro sits behind a wrapper that holds the functional and MBIST input mux, one clock gate in
 front of its clock pins, and its own MBIST compare with a registered copy of the controller's
@@ -500,6 +595,9 @@ Clocks and modes
 
 The two clocks are asynchronous. Timing uses 5% OCV derates on cells and nets and 10% on the SRAMs.
 
+Hold is repaired at both corners after the clock tree and at global routing with a 6 ps margin, and in
+the ECO with 10 ps.
+
 =========== ============ =========== ============= =========== =============================================
 Mode        ``core_clk`` ``tck``     ``test_mode`` ``scan_en`` Timed
 =========== ============ =========== ============= =========== =============================================
@@ -512,9 +610,16 @@ Mode        ``core_clk`` ``tck``     ``test_mode`` ``scan_en`` Timed
 In ``shift`` and ``capture`` the test clock mux feeds ``core_clk`` to the TAP registers, so every
 flip-flop shifts from one pin. In ``mbist`` the MBIST select register is set by case analysis.
 
-Only two signals cross between the clocks: the MBIST start bit into ``core_clk`` and the done bit
-into ``tck``, each through a ``sync_2ff``. The select mask, the fail mask and the first failing
-address are held stable while the other side reads them, so they cross without a synchronizer.
+Three signals cross between the clocks, each through a ``sync_2ff``: the MBIST start bit and the
+TAP's Test-Logic-Reset flag into ``core_clk``, and the done bit into ``tck``. The TAP holds
+Test-Logic-Reset in a flop of its own (``in_reset``), and after a core reset the MBIST controller
+takes a start only once that flag has been seen since the core reset ended. The flag still set at
+the release counts, and a TAP state left from power-up never starts MBIST or clears the tracker. The
+test sequence is therefore a core reset, then a TAP reset (five ``tck`` cycles with ``tms`` high),
+and then the load of MBIST_CTRL. The select mask, the fail mask
+and the first failing address are held stable while the other side reads them, so they cross without
+a synchronizer. The fail mask and the address change only at a start, and a core reset leaves them
+as they are.
 
 Resets
 ------
@@ -522,14 +627,16 @@ Resets
 ``core_rst_n`` is asynchronous at the pin and passes ``reset_sync``, two flops with no reset of
 their own. Every control flip-flop of the core (valid bits, pointers, counters, state) has a
 synchronous reset from its output. Data registers have none, since a valid bit qualifies them. In
-``test_mode`` the reset follows the pin directly, so the tester controls it in capture.
+``test_mode`` the reset follows the pin directly, so that the tester drives it like a scan input in
+shift. The capture constraints hold ``core_rst_n`` high, and its paths are timed in shift only.
 
-After a core reset the tracker clears all 128 sets, one a cycle with every way written together,
-and only then do the ready outputs and the port status outputs rise. The same clear follows every
-MBIST run. The TAP has no TRST and is reset by five ``tck`` cycles with ``tms`` high. A core reset
-leaves the TAP alone, and a TAP reset leaves traffic alone but clears MBIST_CTRL, which aborts a
-running MBIST. What each reset does to every register and port, and when the first request is
-accepted, is given in the Greywacke-PSP interface, section Resets.
+After a core reset the tracker clears all 128 sets, one a cycle with every way written together, and
+only then do the ready outputs and the port status outputs rise. The same clear follows every MBIST
+run. The TAP has no TRST and is reset by five ``tck`` cycles with ``tms`` high. A core reset leaves
+the TAP alone, and a TAP reset leaves traffic alone but clears MBIST_CTRL, which aborts a running
+MBIST. From a TAP reset until the next core reset the core takes an MBIST start. What each reset
+does to every register and port, and when the first request is accepted, is given in the
+Greywacke-PSP interface, section Resets.
 
 Test
 ----
@@ -546,8 +653,10 @@ one band of the die and returns.
 A ``DLLx1`` lockup latch is placed wherever a chain passes from one clock-gate branch to another or
 into the TCK domain, and at every scan-out. The scan-out latch opens when the shift clock falls, so
 the shift clock is high for 4 ns of its 10 ns. No chain ends on a TAP register, so each scan-out
-latch takes its bit from the ``core_clk`` domain. Every register bank with an enable is clock gated by a
-``clock_gate`` wrapper (``ICGx1``) whose SE pin is ``scan_en``.
+latch takes its bit from the ``core_clk`` domain. Register banks with an enable are clock gated by a
+``clock_gate`` wrapper (``ICGx1``) whose SE pin is ``scan_en``. Some load through a mux on the ungated
+clock instead, among them the victim pointers, the holder masks, outstanding masks and counts of the
+back-invalidate entries, and the local response slots.
 
 MBIST and TAP
 ~~~~~~~~~~~~~
@@ -651,8 +760,9 @@ Shift scan-out                   latch opens at 4 ns, required at 10 - 5 - 0.025
                                  so about 0.9 ns for the clock, the latch and the pin path
 Static IR drop                   3% at 1.25 times the workload power is 2.4% at the workload,
                                  1.2% from bumps to M7 and 1.2% from M7 to the rails
-Power                            about 71 mW: 35 mW logic, 36 mW SRAMs (8 x 3 + 2 x 2 + 2 x 4)
-                                 over 0.026 mm2, about 2.7 W/mm2
+Power                            78.6 mW at the workload, release 1.2's figure (run signoff_14, an
+                                 estimate, since the SRAM views are typical only), 36 mW of it SRAMs
+                                 (8 x 3 + 2 x 2 + 2 x 4), over 0.040 mm2, about 2.0 W/mm2
 SLVT share                       at most 35% of cells
 MBIST                            10 operations x 128 words = 1,280 cycles, about 1,300 with the
                                  pipeline, of 20,000

@@ -11,60 +11,81 @@ run through an IEEE 1149.1 TAP.
 
 <img src="runs/route_layout.png" width="600" alt="Routed greywacke_psp of run signoff_10, signal wires on M2 to M7 by layer, SRAM row along the north edge">
 
-Release 1.1 of the block is signed off at this level. Run signoff_10 ran
-`make signoff SIGNOFF_ARGS=--record` and then `make handoff` in a fresh clone of commit 910529e
-with an empty build folder, and ended in SIGNOFF PASS (`runs/signoff.rst`). Setup meets by 21.7 ps at
-SS and hold by 3.3 ps at FF, clock slew and port-register skew meet, no pin exceeds the slew limit, and
-the project's own scripts pass. The figures below are those of run signoff_10 unless a row names
-another run.
+Release 1.2.1 is the design on this branch. It is release 1.2 with five mends in the RTL and the
+constraints, and its flow and scripts are release 1.2's:
 
-Release 1.2 (the drain fence of the specification, section BIConflictAck fence) is not signed off.
-Its release run, signoff_13 of commit 8af4412, ended SIGNOFF FAIL on one clock item: in capture at
-SS, 5 of 4,341 port registers sit up to 51.8 ps from the mean against 44.4 ps. Every other check and
-the six own scripts passed. Release 1.1 stays the signed-off release.
+- The release check also marks the queue position at each decoder write, so a queued request is
+  poisoned after any number of writes to its decoder, and every head slot, a replay too, is checked
+  against its stored decoder (specification, section Queue, release and replay).
+- Admission lets 64 requests wait in the queue, at most 8 of them partial writes (specification,
+  section Admission).
+- After a core reset the core takes an MBIST start only once the TAP has been in Test-Logic-Reset
+  since the core reset ended, so a TAP state left from power-up never starts MBIST.
+- A core reset keeps the MBIST fail mask and first failing address until the next start.
+- The setup and hold checks of the SRAMs take the 10% derate as well as their delays.
+
+You build release 1.2.1 with `make signoff SIGNOFF_ARGS=--record` and then `make handoff` in a fresh
+clone with an empty build folder. That release run is in progress and not yet recorded, so release
+1.2.1 is not yet signed off, and the table below gives each figure that the run will measure as not
+yet measured.
+
+Release 1.2 (commit 3f02dbc) is the last signed-off release. Run signoff_14 ran the same two commands
+in a fresh clone of 3f02dbc with an empty build folder and ended in SIGNOFF PASS. Setup met by 19.3 ps
+at SS and hold by 5.8 ps at FF (estimates, since the SRAM views are typical only), clock slew and
+port-register skew met in every mode, no pin exceeded the slew limit, and the project's own scripts
+passed. Release 1.2 added the BIConflictAck fence of the specification, section BIConflictAck fence,
+so the crossbar may return responses in any order. Release 1.1 (910529e, run signoff_10) stays
+buildable from its commit.
+
+The column of earlier releases names the release and run of each figure. The figures of run
+signoff_10 were not measured again for release 1.2.
 
 ## Targets and results
 
-| Target | Bar | Measured | Run |
-|---|---|---|---|
-| Decisions per cycle (bench `test=workload`) | 1.0 | 1.000 | sign-off bench, run signoff_10 |
-| Write throughput (bench `test=workload`) | 72 GB/s | 72.0 GB/s | sign-off bench, run signoff_10 |
-| Read throughput over 2,048 lines (bench `test=read`) | 72 GB/s | 72.0 GB/s | sign-off bench, run signoff_10 |
-| Ingress to egress register, no contention | at most 8 cycles | 5 cycles (6th cycle after transfer on `xrq_`) | bench latency checks |
-| Crossbar response to `ltx_` register, no contention | at most 8 cycles | 2 cycles (3rd cycle after transfer on `xrs_`) | bench latency checks |
-| Local response to `ltx_` register, no contention | at most 8 cycles | 6 cycles (7th cycle after transfer on `lrx_`) | bench latency checks |
-| Decisions per cycle with BIConflicts and responses out of order (bench `test=scatter`) | 0.35 | 0.403 | bench of run r12_func on accfb8e, and of signoff_13 on 8af4412 |
-| Write and read throughput in the same run | 6.0 and 15.0 GB/s | 7.3 and 18.8 GB/s | bench of run r12_func on accfb8e, and of signoff_13 on 8af4412 |
-| BIConflictAck after every earlier response, any crossbar order (bench `test=reorder`) | passes | passes | bench of run r12_func on accfb8e |
-| Bench runs on the RTL | all pass | 16 of 16 | sign-off bench, run signoff_10 |
-| Bench on the synthesized and the final netlist | all pass | 24 of 24 | sign-off gatesim, run signoff_10 |
-| RTL line and branch coverage (in CI) | 90% | 99.58% of lines, 99.57% of branches | sign-off coverage, run signoff_10 |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | sign-off mutants, run signoff_10 (`runs/mutants.rst`) |
-| Equivalence, RTL match, structure, size, crossings | pass | pass | sign-off, run signoff_10 |
-| Cells | the measured size, about 70,000 synthesized (ceiling 100,000) | 71,159 synthesized, 88,392 placed, 93,825 with taps | sign-off size and `scripts/check_floorplan.tcl`, run signoff_10 |
-| SRAMs | 12 | 12 | floorplan |
-| Die area | at most 40,084 um2 | 40,083.7 um2 (315.198 x 127.170 um) | sign-off goals, run signoff_10 |
-| Utilization | 52% at RTL freeze | 50.0% final without fill | `scripts/check_floorplan.tcl`, run signoff_10 |
-| SLVT share | at most 35% | 6.6% of the final cells | `scripts/check_slvt`, run signoff_10 |
-| Scan chains | 32, lengths within 1%, hops at most 40 um | 32 chains of 524 or 525 flops, 3,184 lockup latches, longest hop 37.0 um, shift simulation passes | `scripts/check_chains` and `scripts/check_scan_shift`, run signoff_10 |
-| MBIST through the TAP on the final netlist | passes | passes, all 12 memories clean | `scripts/check_mbist_tap`, run signoff_10 |
-| Clock insertion at the registers | about 300 ps at SS | 345 ps at SS, 265 ps at TT, 222 ps at FF (mean) | sign-off clocks, run signoff_10 |
-| Port-register clock arrival | within 30 ps of the mean in the flow, 44.4 ps in sign-off | 25.8 ps at SS, 20.7 ps at TT, 18.6 ps at FF (29.5 ps at SS in capture), and 25.8 ps slow and 18.6 ps fast in the flow's report | sign-off clocks, run signoff_10 |
-| Clock slew | at most 60 ps at TT | 57.2 ps, no pin over | sign-off clocks, run signoff_10 |
-| Signal slew | at most 320 ps | no pin over, worst 259.1 ps at SS | sign-off electrical, run signoff_10 |
-| Protocol models | no error, each under 5 minutes | both pass, 40 s and 162 s | `doc/protocol_models.rst` |
-| Global routing | no overflow | none | `runs/cts.rst`, run route_23 |
-| Setup and hold after the clock tree, flow constraints, SS and FF | met | setup -36.6 ps, hold +5.9 ps, 5,192 hold buffers | `runs/cts.rst`, run cts_19 |
-| Setup and hold on the global-route estimate, flow constraints | met | setup +16.4 ps (-7.9 ps on the scaled estimate), hold +5.5 ps | `runs/cts.rst`, run route_23 |
-| Detailed routing | no marker | none after 8 passes, and none after 7 passes of the ECO's route | `runs/route.rst`, runs route_24 and eco_13 |
-| Setup with extracted parasitics, every mode | met | +21.7 ps at SS, +121.6 ps at TT, +171.2 ps at FF | `runs/signoff.rst`, `runs/signoff_paths.txt`, run signoff_10 |
-| Hold with extracted parasitics, every mode | met | +3.3 ps at FF the least, +9.0 ps at TT, +14.7 ps at SS | `runs/signoff.rst`, run signoff_10 |
-| Power at the workload (TT) | about 71 mW | 78.8 mW, 12.7 mW of it in the clock | sign-off power, run signoff_10 |
-| Static IR drop | at most 2.4% at the workload | 1.85% (12.9 mV) on the worse rail | sign-off ir, run signoff_10 |
-| DRC and LVS | clean | clean | sign-off, run signoff_10 |
-| Hand-off views, each read back | all | 16 views, all read back, in 327 s | `make handoff`, `runs/handoff.rst`, run signoff_10 |
-| Liberty models against the block, every port, SS and FF | none optimistic by more than 1 ps | pessimistic by 0.49 to 0.51 ps at all 10,166 figures of each corner | `make handoff`, `runs/handoff.rst`, run signoff_10 |
-| CI time | about 20 minutes | 16 min 11 s for 910529e, and 29 min 7 s for 8af4412 beside the ECO of run signoff_13, each in a fresh clone with an empty HOME on the same 15 cores as a release run | `.ci/run` |
+| Target | Bar | Release 1.2.1 | Earlier release | Check |
+|---|---|---|---|---|
+| Decisions per cycle (bench `test=workload`) | 1.0 | not yet measured | 1.000, release 1.1 (run signoff_10) | sign-off bench |
+| Write throughput (bench `test=workload`) | 72 GB/s | not yet measured | 72.0 GB/s, release 1.1 (run signoff_10) | sign-off bench |
+| Read throughput over 2,048 lines (bench `test=read`) | 72 GB/s | not yet measured | 72.0 GB/s, release 1.1 (run signoff_10) | sign-off bench |
+| Requests waiting in the queue behind pending invalidates | 64 | missed: 8 partial writes back to back, 20 waiting requests when one in three is a MemWrPtl | | the admission rule of the RTL (specification, section Admission), no bench run |
+| Ingress to egress register, no contention | at most 8 cycles | not yet measured | 5 cycles (6th cycle after transfer on `xrq_`) | bench latency checks |
+| Crossbar response to `ltx_` register, no contention | at most 8 cycles | not yet measured | 2 cycles (3rd cycle after transfer on `xrs_`) | bench latency checks |
+| Local response to `ltx_` register, no contention | at most 8 cycles | not yet measured | 6 cycles (7th cycle after transfer on `lrx_`) | bench latency checks |
+| Decisions per cycle with BIConflicts and responses out of order (bench `test=scatter`) | 0.35 | not yet measured | 0.403, release 1.2 (run signoff_14) | sign-off bench |
+| Write and read throughput in the same run | 6.0 and 15.0 GB/s | not yet measured | 7.3 and 18.8 GB/s, release 1.2 (run signoff_14) | sign-off bench |
+| BIConflictAck after every earlier response, any crossbar order (bench `test=reorder`) | passes | not yet measured | passes, release 1.2 (run signoff_14) | sign-off bench |
+| Bench runs on the RTL | all pass | not yet measured | 16 of 16, release 1.2 (run signoff_14) | sign-off bench |
+| Bench on the synthesized and the final netlist | all pass | not yet measured | 24 of 24, release 1.2 (run signoff_14) | sign-off gatesim |
+| RTL line and branch coverage (in CI) | 90% | not yet measured | 99.59% of lines, 99.57% of branches, release 1.2 (run signoff_14) | sign-off coverage |
+| Mutants caught | 26 of 30, 14 of 20 control | not yet measured | 29 of 30, 19 of 20, release 1.2 (run signoff_14) | sign-off mutants |
+| Equivalence, RTL match, structure, size, crossings | pass | not yet measured | pass, release 1.2 (run signoff_14) | sign-off |
+| Cells | the measured size, about 70,000 synthesized (ceiling 100,000) | not yet measured | 71,182 synthesized, 89,298 placed, 94,731 with taps, release 1.2 (run signoff_14) | sign-off size and `scripts/check_floorplan.tcl` |
+| SRAMs | 12 | 12 | 12 | floorplan |
+| Die area | at most 40,084 um2 | not yet measured | 40,083.7 um2 (315.198 x 127.170 um), release 1.1 (run signoff_10) | sign-off goals |
+| Utilization | 52% at RTL freeze | not yet measured | 50.3% final without fill, release 1.2 (run signoff_14) | `scripts/check_floorplan.tcl` |
+| SLVT share | at most 35% | not yet measured | 6.9% of the final cells, release 1.2 (run signoff_14) | `scripts/check_slvt` |
+| Scan chains | 32, lengths within 1%, hops at most 40 um | not yet measured | 32 chains of 521 or 522 flops, 3,364 lockup latches, longest hop 36.9 um, shift simulation passes, release 1.2 (run signoff_14) | `scripts/check_chains` and `scripts/check_scan_shift` |
+| MBIST through the TAP on the final netlist | passes | not yet measured | passes, all 12 memories clean, release 1.2 (run signoff_14) | `scripts/check_mbist_tap` |
+| Clock insertion at the registers | about 300 ps at SS | not yet measured | 347 ps at SS, 266 ps at TT, 221 ps at FF (mean), release 1.2 (run signoff_14) | sign-off clocks |
+| Port-register clock arrival | within 30 ps of the mean in the flow, 44.4 ps in sign-off | not yet measured | 25.6 ps at SS, 20.8 ps at TT, 20.4 ps at FF (29.6 ps at SS in capture), and 31.1 ps slow in the flow's report, over its 30 ps, release 1.2 (run signoff_14) | sign-off clocks and the flow's views |
+| Clock slew | at most 60 ps at TT | not yet measured | 54.3 ps, no pin over, release 1.2 (run signoff_14) | sign-off clocks |
+| Signal slew | at most 320 ps | not yet measured | no pin over, worst 271.6 ps at SS, release 1.2 (run signoff_14) | sign-off electrical |
+| Protocol models | no error, each under 5 minutes | not run again, the models are release 1.2's | both pass, 40 s and 162 s | `doc/protocol_models.rst` |
+| Global routing | no overflow | not yet measured | none (run route_23) | `runs/cts.rst` |
+| Setup and hold after the clock tree, flow constraints, SS and FF | met | not yet measured | estimate: setup -36.6 ps, hold +5.9 ps, 5,192 hold buffers (run cts_19) | `runs/cts.rst` |
+| Setup and hold on the global-route estimate, flow constraints | met | not yet measured | estimate: setup +16.4 ps (-7.9 ps on the scaled estimate), hold +5.5 ps (run route_23) | `runs/cts.rst` |
+| Detailed routing | no marker | not yet measured | none after 8 passes, and none after 7 passes of the ECO's route (runs route_24 and eco_13) | `runs/route.rst` |
+| Setup with extracted parasitics, every mode | met | not yet measured | estimate: +19.3 ps at SS, +136.7 ps at TT, +193.1 ps at FF, release 1.2 (run signoff_14) | sign-off slack |
+| Hold with extracted parasitics, every mode | met | not yet measured | estimate: +5.8 ps at FF the least, +16.5 ps at TT, +26.0 ps at SS, release 1.2 (run signoff_14) | sign-off slack |
+| Power at the workload (TT) | no goal | not yet measured | estimate: 78.6 mW, 12.4 mW of it in the clock, release 1.2 (run signoff_14) | sign-off power |
+| Static IR drop | at most 2.4% at the workload | not yet measured | estimate: 1.94% (13.6 mV) on the worse rail, release 1.2 (run signoff_14) | sign-off ir |
+| DRC and LVS | clean | not yet measured | clean, release 1.2 (run signoff_14) | sign-off |
+| Hand-off views, each read back | all | not yet measured | 16 views, all read back, release 1.2 (run signoff_14) | `make handoff` (327 s of steps in signoff_10, `runs/handoff.rst`) |
+| Liberty models against the block, every port, SS and FF | none optimistic by more than 1 ps | not yet measured | none optimistic by more than 1 ps at the 10,166 figures of each corner, release 1.2 (run signoff_14), and pessimistic by 0.49 to 0.51 ps, release 1.1 (run signoff_10) | `make handoff`, `runs/handoff.rst` |
+| CI time | about 20 minutes | not yet measured | 16 min 11 s for 910529e (release 1.1), and 31 min 47 s for 3f02dbc (release 1.2) beside the tree and global route of run signoff_14, each in a fresh clone with an empty HOME on the same 15 cores as a release run | `.ci/run` |
+
+Rows marked estimate rest on the SRAM macros' timing and power views, which are typical only
+(specification, section Memories).
 
 The planned size is the measured one. The 12 SRAMs fix the tracker at 8 ways, and most of the cells
 are in the 512-bit data stages, the buffers, the decoders and the ownership table, which do not depend
@@ -79,7 +100,8 @@ run of `make signoff` that judged it.
 |---|---|---|---|---|
 | 1.0 | e38d674 | signoff_6, a clean checkout of f1565f0 | SIGNOFF OPEN | The first release of the full layout. Setup missed by 49.6 ps at SS on 14 endpoints, clock slew and port-register skew were over their limits, and 53 pins were over the slew limit. |
 | 1.1 | 910529e | signoff_10, a fresh clone with an empty build folder | SIGNOFF PASS | The ownership table judges the owner in each row and takes its host and write-back term from a C1 register. Each clock gate's cluster is split again after scan stitching by its estimated slew. The ECO keeps the route stage's guides for every net that its repairs leave unchanged, and reads its constraints after the extraction. The Liberty models are margined to the block's own timing, so that no model figure is optimistic. |
-| 1.2 | 8af4412 | signoff_13, a fresh clone with an empty build folder | SIGNOFF FAIL | The BIConflictAck fence drains the port, so the crossbar may return responses in any order. Clocks failed in capture at SS: 5 chain-head registers 51.8 ps early against 44.4 ps. Not signed off, and 1.1 stays the signed-off release. |
+| 1.2 | 3f02dbc | signoff_14, a fresh clone with an empty build folder | SIGNOFF PASS | The BIConflictAck fence drains the port, so the crossbar may return responses in any order. The tree stage balances the first register of each scan chain with the port registers. Commit 8af4412 (run signoff_13) had failed clocks in capture at SS on 5 chain heads, 51.8 ps early against 44.4 ps. |
+| 1.2.1 | this branch, `r121` | in progress, not yet recorded | not yet measured | Release 1.2 with the mends listed above: the queue mark in the release check, admission that lets 64 requests wait, the MBIST start armed by a Test-Logic-Reset after the core reset, the MBIST fail mask kept through a core reset, and the derate on the SRAM checks. |
 
 You build a release by checking out its commit in a fresh clone and running `make signoff` with an
 empty build folder.
@@ -120,39 +142,41 @@ OpenROAD-flow-scripts under `$FLOW_HOME`, and Debian's `rumur` for the protocol 
 
 ## Open items
 
-- Release 1.2 (commit 8af4412) is not signed off. Its release run, signoff_13 (`make signoff`
-  from a fresh clone with an empty build folder), ended SIGNOFF FAIL with 27 checks passed and clocks
-  failed: in capture at SS, 5 of 4,341 port registers sit over 44.4 ps from the mean, the worst
-  `bi_engine.outstanding_reg[156]` at 51.8 ps early. Capture times `scan_in`, so each chain's first
-  register is a port register there, and the tree stage does not balance chain heads. Setup meets by
-  12.4 ps at SS, hold by 5.8 ps at FF, and no pin exceeds a slew limit. `make handoff` did not run.
-  `signoff/pending` lists the miss with its cause. Release 1.1 (910529e) stays the signed-off
-  release. The runs of 1.2 (signoff_11 to signoff_13) are in `runs/signoff.rst`.
-- The vectorless power after the tree rose from 116.6 mW (signoff_11) to 123.0 mW (signoff_13) and
-  was not traced to a cause. Sign-off's power at the workload is 78.5 mW.
-- The response stage registers sit beside the `ltx_` pins, not beside the receive buffer as the
-  specification, section Response path, intends (x = 35 um against 283 um in run signoff_11, and the
-  same in signoff_10). The head select to `response_path.stage_data_reg[179]` was the worst setup path
-  at global route in signoff_11 (-44.7 ps). The placement of signoff_13 was not measured for it.
-- Hold at FF meets by 3.3 ps (run signoff_10), on port inputs such as `lrx_hdr[152]`. The port
-  budgets count from the register nearest the mean clock arrival, which the SDC picks when it is read.
-  The ECO reads it after the extraction, but the tree and global-route stages read it before any wire
-  estimate (`runs/route.rst`, section Constraints read after the extraction).
-- The tree stage adds about 5,200 hold buffers (run cts_19), against 354 in run cts_14 before the gate
-  split. Port inputs whose registers sit late of the mean take chains of them (`runs/cts.rst`, section
-  Hold buffers at the tree). How many of them lie on port paths was not counted.
+- The queue misses the specification's target of 64 requests behind pending invalidates when partial
+  writes wait. A waiting MemWrPtl holds one of 8 byte-mask slots, and `lrx_ready` is low while 7 or
+  8 of them are held. Eight MemWrPtl back to back fill the store, and with one request in three a
+  MemWrPtl `lrx_ready` stays low with 20 requests waiting. MemWr and BIConflict still pass under
+  `lrx_wb_ready` (specification, section Admission).
+- Release 1.2.1 is not signed off. Its release run is in progress and not yet recorded.
+- The run records in `runs/` end at release 1.2's run signoff_13. The records of run signoff_14 and of
+  the later runs on release 1.2 (r12_rebuild, a rebuild whose stages equal signoff_14's, and trace_1
+  and trace_2 on it) are not on this branch, although this README and the specification give their
+  figures.
+- The flow's own port-skew report was at 31.1 ps at SS in func and capture in release 1.2, over its
+  30 ps target and under sign-off's 44.4 ps (run signoff_14).
+- Hold at FF met by 5.8 ps in release 1.2 (run signoff_14), and by 3.3 ps in run signoff_10 on port
+  inputs such as `lrx_hdr[152]`. The port budgets count from the register nearest the mean clock
+  arrival, which the SDC picks when it is read. The ECO reads it after the extraction, but the tree and
+  global-route stages read it before any wire estimate (`runs/route.rst`, section Constraints read
+  after the extraction).
+- Release 1.2's flow, which release 1.2.1 keeps, inserted 7,132 hold cells: 5,107 after the tree, 669
+  at global route and 1,356 in the ECO, 4,188 of them (59%) on port inputs (run r12_rebuild).
+- Vectorless power compares stages of one placement only. The flow's constraints leave `scan_en` free,
+  so each scan flop takes half its activity from its chain predecessor (runs r12_rebuild and trace_1).
+- The integration notes and `runs/handoff.rst` still give release 1.1's figures (run signoff_10) in
+  their detailed sections.
 - The ECO routes all 89,097 signal nets again in detail, on the route stage's guides, for 909 changed
   nets, in about 28 minutes (run eco_13).
 - The Liberty models match the block within 0.51 ps, pessimistic, only at the conditions of their
   comparison: ideal input edges, the port loads of the constraints and the 5% derate. Their setup and
   hold checks have no input-slew index (`doc/integration.rst`, section Liberty models).
-- Two mutants survive (12 and 95 of sign-off's draw, the same mutations as 13 and 96 of earlier
-  draws). Both are equivalent at the ports by a reading of the RTL that no tool has proved
-  (`runs/mutants.rst`).
+- In release 1.2 two mutants survived (12 and 95 of the draw of run signoff_14, the same mutations as
+  13 and 96 of earlier draws, `runs/mutants.rst`). Both are equivalent at the ports by a reading of the
+  RTL that no tool has proved.
 - The BIConflictAck fence drains the port: a BIConflict that finds crossbar requests outstanding
   closes `lrx_` for about the slowest outstanding round trip. With one BIConflict in about 180 requests
-  and device latencies up to about 306 cycles the port makes 0.403 decisions a cycle (bench
-  `test=scatter`). The message model shows that the old count fails under reordering, but it cannot show
+  and device latencies up to about 306 cycles the port made 0.403 decisions a cycle in release 1.2
+  (bench `test=scatter`, run signoff_14). The message model shows that the old count fails under reordering, but it cannot show
   that the hold is needed for progress, which rests on the specification's argument and the bench
   (`doc/protocol_models.rst`).
 - The bench's drain checks (hold, release within 24 cycles, readies back within 3 cycles) use margins
