@@ -437,3 +437,206 @@ clock came 23.5 ps after that reference at FF. With 8 ps of uncertainty and 6.5 
 path from the pin must take about 38 ps, and its input buffer gives 15 ps. After repair the path runs
 through five hold buffers and meets hold at FF by 45.5 ps. Which corner set that many buffers, and how
 many of the 5,121 buffers lie on port paths, was not read.
+
+Release 1.2 rebuilt (runs r12_rebuild and trace_1 to trace_3)
+-------------------------------------------------------------
+
+Run r12_rebuild is a rebuild of commit 3f02dbc, release 1.2, in a fresh clone with an empty build folder
+on eight cores. Its placement, tree and global route repeat those of signoff_14 to the figure: 77,871
+placed cells, 5,019 and 88 hold buffers at the tree, 123.01 mW of vectorless power after the tree, and
+-8.8 ps of setup with 37.4 ps of port-register skew at global route. Two questions that signoff_14 left
+open were read on its databases, in sessions outside the flow. Run trace_1 rebuilt commit accfb8e, the
+sources of signoff_11, through the tree stage in a fresh clone on one core. Run trace_2 is the placement
+of the response stage that the specification, section Response path, describes.
+
+Port registers that the trace missed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's clocks check counts a register as a port register when it ends a path from a data input
+port, or starts a path to an output that has an output delay, in the mode at hand. It then holds every
+such register that the clock reaches through the tree to its bar around the mean. The flow's trace
+follows only the south ports, ``scan_in`` and ``scan_out``. A session on the scan-stitched database of
+r12_rebuild selected the registers as sign-off does, in ``capture`` at SS with the committed
+constraints, and found the 4,341 of signoff_14. The trace found 4,318 there, the count that the tree
+stage reports. Every register of the trace is in sign-off's set, and the 23 others are TAP registers:
+
+=========  =========================================================================  =============
+Port       Registers                                                                  Cells on path
+=========  =========================================================================  =============
+``tms``    ``tap.state_reg[0]`` to ``tap.state_reg[15]``                              2 to 4
+``tms``    ``tdo_en_reg`` and ``tdo_reg``, which also drive ``tdo_en`` and ``tdo``    5 and 7
+``tdi``    ``tap.dr_shift_reg[0]``, ``[12]``, ``[19]`` and ``[31]``,                  2 to 5
+           ``tap.ir_shift_reg[3]``
+=========  =========================================================================  =============
+
+In ``capture`` the test clock mux puts the TAP registers on ``core_clk``, and the constraints time
+``tms``, ``tdi``, ``tdo`` and ``tdo_en`` at half the core period from the mean arrival, so sign-off
+holds these registers to the port bar. The trace's pattern left those four pins out. None of the 23
+was missed for depth (seven cells at most against the limit of 24), a memory, a clock-gate enable, a
+mux, ``scan_en`` or the reset, and the last two are constant in ``capture``.
+
+Commit 8fdff76 adds the four pins to the trace. On the tree database of r12_rebuild the trace then finds
+4,341 registers, the same set as sign-off's selection there, and on the final database with its
+extraction the selection and the trace again give the same 4,341. The tree stage was not run again with
+it, so its effect on the tree is not measured. On that tree the 23 TAP registers sit 13.6 to 19.0 ps
+after the mean at SS and 4.3 to 11.3 ps ahead of it at FF in ``capture``, inside the stage's 20 ps
+target and its 13 ps at FF, so the balancing should leave them as they are. Sign-off's own clocks check
+ran on the routed database of r12_rebuild (run trace_3, on one shared core) and was stopped after 58
+minutes, before it reached its port-register audit, so sign-off's count on this rebuild was not read.
+
+Vectorless power after the tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Between accfb8e (signoff_11) and 8af4412 (signoff_12 and signoff_13) the tree stage moves fewer clock
+gates up the tree and lifts the TAP clock mux further, and the ingress data register's gate takes
+``lrx_valid`` and either ready in place of the transfer decode. Neither adds cells to the tree, which
+held 87,115 cells against 87,380, so the rise was measured.
+Run trace_1 repeated signoff_11's tree to the figure (setup -45.1 ps, hold +5.9 ps, port registers
+32.6 and 33.6 ps, 116.59 mW). The table splits ``scripts/endpoint_slack.tcl``'s figure by class, from
+the same session settings (flow constraints, placement estimate, SS):
+
+=========================  =====================  =====================  ==========
+Class                      accfb8e (trace_1)      3f02dbc (r12_rebuild)  Change
+=========================  =====================  =====================  ==========
+SRAMs                      12, 49.21 mW           12, 51.51 mW           +2.30 mW
+logic and repair buffers   60,739, 32.35 mW       60,255, 34.59 mW       +2.24 mW
+registers                  16,694, 21.74 mW       16,694, 23.47 mW       +1.73 mW
+clock gates                1,297, 4.39 mW         1,257, 4.60 mW         +0.21 mW
+hold buffers               4,877, 0.56 mW         5,107, 0.70 mW         +0.13 mW
+lockup latches             3,283, 2.00 mW         3,364, 2.07 mW         +0.07 mW
+clock buffers              490, 6.34 mW           455, 6.07 mW           -0.27 mW
+total                      116.59 mW              123.01 mW              +6.42 mW
+total, ``scan_en`` still   66.91 mW               66.92 mW               +0.01 mW
+=========================  =====================  =====================  ==========
+
+The rise lies in the tracker SRAMs (+2.27 mW over the eight ways), the logic and the registers, while
+the clock tree fell. It comes from the estimate and not from the design. The flow's constraints leave
+``scan_en`` free, so OpenSTA gives it the default input activity with a duty of 0.5, and each scan
+flop's output then takes half its duty, and much of its toggle rate, from its predecessor on the chain.
+A register whose D is rarely high reads as high for a fifth to two fifths of the time. The chain order
+follows the placement, and the placement of 2f4c20a's synthesis (158 cells more) rewrote most of the
+chain table. With ``scan_en`` held still, the two trees give the same power. The ready registers show
+the effect:
+
+======================  =====================  ========  ========================  ===========
+Register                Tree                   D duty    Chain predecessor         Output duty
+======================  =====================  ========  ========================  ===========
+``lrx_ready_reg``       accfb8e (trace_1)      0.004     ``scan_lockup_18_56``     0.20
+``lrx_ready_reg``       3f02dbc (r12_rebuild)  0.007     ``lrx_wb_ready_reg``      0.39
+``lrx_wb_ready_reg``    accfb8e (trace_1)      0.014     ``scan_lockup_18_16``     0.26
+``lrx_wb_ready_reg``    3f02dbc (r12_rebuild)  0.014     ``ltx_hdr_reg[9]``        0.23
+======================  =====================  ========  ========================  ===========
+
+The ingress data gate's enable therefore reads a duty of 0.264 against 0.113, and the header gate's,
+still the transfer decode, 0.204 against 0.113. The RTL change itself accounts for 0.04 mW: with the
+data gate's enable given the header gate's activity, r12_rebuild's tree gives 122.97 mW. Sign-off's
+power at the workload, which takes the bench's activity with ``scan_en`` low, stayed at 78.5 mW in
+signoff_13 and 78.6 mW in signoff_14. The vectorless figure compares stages of one placement, but not
+placements, while ``scan_en`` keeps its default activity. Global-route power was not measured again.
+
+Release 1.3, hold repair on delay cells (runs cts_40 to cts_43)
+---------------------------------------------------------------
+
+Release 1.2's tree took 5,107 hold buffers and its global route 669 more, each a ``BUFx2``, because
+repair takes the buffer with the most delay for its area and the kit's delay cells were barred with the
+other weak cells. A port input that needs about 50 ps at FF then takes four or five buffers of 12 to
+16 ps (``runs/power.rst``, section Hold cells by stage and class). The RVT delay cells give much more
+delay for their area, read from the kit's FF tables with a 1 fF load and a 20 ps input edge:
+
+===============  ==========  ======  ======
+Cell             Area (um2)  FF      SS
+===============  ==========  ======  ======
+``BUFx2`` (RVT)  0.073       11.8    22.9
+``HB1xp67``      0.058       12.7    26.0
+``HB2xp67``      0.073       21.2    43.2
+``HB3xp67``      0.087       30.6    62.0
+``HB4xp67``      0.102       40.8    84.6
+===============  ==========  ======  ======
+
+The figures are rise delays in ps. Hold repair at the tree, at global route and in the ECO now runs on
+``HB1xp67`` to ``HB4xp67`` (RVT) with every buffer barred, and then once more on the plain buffers for
+any endpoint whose setup cannot carry a delay cell (``repair_hold`` in ``flow/backend_settings.tcl``).
+Repair picks ``HB4xp67`` almost everywhere.
+
+Run cts_40 built the tree with that change on the scan-stitched database of r12_rebuild, and run
+route_40 routed it globally. Runs cts_42 and route_42 added the chains packed along clock-gate copies
+(``runs/scan_stitch.rst``) and the TAP registers in the port-register trace, on the same placement.
+Hold cells are counted on each database as the cells named ``hold`` and a number.
+
+=========================================  ===================  ===================  ===================
+Figure                                     r12_rebuild (1.2)    cts_40, route_40     cts_42, route_42
+=========================================  ===================  ===================  ===================
+hold cells after the tree                  5,107                2,305                1,715
+cells after the tree                       87,132               84,330               not read
+cell area after the tree                   19,509 um2           19,372 um2           19,412 um2
+setup and hold after the tree              -47.9 and +5.6 ps    -47.9 and +5.6 ps    -63.3 and +6.0 ps
+port registers after the tree, SS and FF   19.6 and 14.1 ps     19.6 and 14.1 ps     38.3 and 15.7 ps
+power after the tree (vectorless)          123.01 mW            122.72 mW            not read
+hold cells after global route              5,776                2,670                2,446
+setup and hold at global route             -8.8 and +3.7 ps     +15.4 and +6.0 ps    +19.4 and -0.8 ps
+port registers at global route, SS and FF  37.4 and 17.9 ps     37.8 and 25.5 ps     66.7 and 19.2 ps
+cell area at global route                  19,566 um2           19,416 um2           19,461 um2
+=========================================  ===================  ===================  ===================
+
+The port-register figures of cts_42 and route_42 count the 23 TAP registers (4,341 registers), the
+others do not (4,318). Route_42 left one hold endpoint at -0.8 ps after legalization
+(``address_decoder.g_decoder[2].held_reg[48]``), which the ECO's 10 ps margin covers. The vectorless
+power barely moves, since OpenSTA's default activity gives the hold cells little toggling. On the
+workload the hold cells of release 1.2 drew 1.25 mW (``runs/power.rst``, run power_1).
+
+The TAP clock mux
+~~~~~~~~~~~~~~~~~
+
+In route_42 the latest port registers are the TAP registers, 66.7 ps after the mean at SS
+(``tap.tms_history_reg[0]`` and the TAP state register). With the gates packed along chain runs the
+tree stage moved the TAP clock mux up 6 levels, onto the output of the root buffer, where release 1.2
+took 7, onto the clock port's net. The stage's own timing put the TAP registers 20.8 ps ahead of the
+mean right after that choice, 38 ps after it at the end of the stage and 66.7 ps after it at global
+route. The memory gates that later join the upper nets and the legalization of the tree account for
+that drift. The stage now checks the level on its own timing and moves the mux up while that brings
+the TAP registers nearer a lead of 80 ps on the mean (``tap_mux_lead``), about the drift measured.
+Run cts_43 built the tree with that check three times, with leads of 60, 80 and 90 ps, the first two
+stopped after the choice. Each time the mux stayed at 6 levels and the TAP registers at 20.8 ps ahead of the mean after the
+choice, so the move onto the clock port's net was either not taken or undone, and which was not read.
+Up to the stage's last report cts_43 gave cts_42's figures to the digit. It then stopped with a Tcl
+error at the trunk rule, because a comment of ``flow/cts.tcl`` was edited while the stage was reading the
+script, and its database was not written. The TAP registers' lateness stays open.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+Detailed routing, the ECO and sign-off were not run on these flows. A detailed route of route_40 on
+three cores was stopped in its first optimization pass to free the cores. The workload power of the
+new flow is therefore not measured, and the hold cells of the ECO are not counted.
+
+Release 1.3 candidate on its own placement (run cts_44)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run cts_44 built the whole candidate from its RTL in a fresh clone with an empty build folder: the
+gated victim pointers, back-invalidate entries and local response slots (``doc/design_review.rst``,
+rows W1 to W3), the chains packed along gate copies, the TAP registers in the trace, the TAP mux check
+and the delay-cell hold repair, on eight cores. Its commit differs from the release branch's head
+only in comments and records. Synthesis gave 70,907 cells and the stitch 32 chains of 521 or 522 flops
+with 3,534 lockup latches, 274 of them cutting runs on one gate. On this placement the TAP mux check
+did move the mux: the stage took it up 3 levels and the check left the TAP registers 81.0 ps ahead of
+the mean, which the port balancing then takes back.
+
+=========================================  ===================  ===================
+Figure, after the tree                     r12_rebuild (1.2)    cts_44
+=========================================  ===================  ===================
+hold cells                                 5,107                1,788
+cell area                                  19,509 um2           19,314 um2
+clock gates                                1,257                1,292
+setup and hold                             -47.9 and +5.6 ps    -49.0 and +3.5 ps
+mean register clock, SS                    352.0 ps             341.3 ps
+port registers from the mean, SS and FF    19.6 and 14.1 ps     34.9 and 33.5 ps
+=========================================  ===================  ===================
+
+The port registers of cts_44 count the TAP registers (4,344), release 1.2's do not (4,318). After the
+port balancing its last hold repair left +3.5 ps, under the 6 ps margin. Run route_44 routed cts_44 globally with no overflow. Hold cells rose to 2,785 (1.2: 5,776), hold
+ended at +2.6 ps and the port registers at 31.5 ps at SS and 31.4 ps at FF from the mean. Setup ended
+at -51.35 ps on three endpoints (TNS -88 ps), all on the head select into the response stage, from
+``response_path.g_lane[3].lane_pointer_reg[1]`` to ``response_path.stage_data_reg[126]``, and at
+-153.8 ps on the scaled estimate (1.2: -8.8 and -45.6 ps). That is the wire across the block that the
+specification, section Response path, describes, and on this placement it misses. Detailed routing,
+the ECO and sign-off were not run on the candidate.

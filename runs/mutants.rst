@@ -261,3 +261,15 @@ count of sent responses and is caught by ``test=reset``: the counts no longer co
 stays on, and the run's progress check fails with 525 requests queued at the host. The bench now has the runs ``test=reorder`` and ``test=scatter``, and the cases of
 ``test=evict`` and ``test=mixed`` run inside ``test=conflict`` and ``test=models``, so the runs named
 for earlier draws above are those of their time.
+
+Gated back-invalidate entries (release 1.3, run gating_fn)
+----------------------------------------------------------
+
+``signoff run --only lock,design,bench,coverage,mutants`` on the RTL with the gated victim pointers,
+back-invalidate entries and local response slots (run ``gating_fn``, eight cores) passed with 29 of 30
+and 18 of 20. Two survivors are the clock-gate and first-failing-address mutations of the earlier
+draws. The third, number 108 of this draw, makes the core reset load 1 instead of 0 into the tie
+count of back-invalidate entry 14 (``rtl/bi_engine.sv``, the reset branch of the entry's gated
+registers). No port shows it by a reading of the RTL: the entry is not live after a reset, and its
+allocation loads the count with 0 before anything reads it. The check's equivalence proof did not end
+in its time, so the mutant counts as a survivor. The testbench is locked, so no test was added for it.

@@ -87,3 +87,15 @@ signoff_10,signoff,place_18 to eco_13 repeated and filled (make signoff from a c
 signoff_11,signoff,make signoff from a clean checkout of accfb8e for release 1.2 with SIGNOFF FAIL (slack, clocks and electrical),71036,,,-3.3,-8.8,-2.1,,,,signoff.rst
 signoff_12,signoff,make signoff from a clean checkout of 2f4c20a for release 1.2 with SIGNOFF FAIL (crossings; the other checks were not read),71182,,,12.4,0.0,5.8,,,13670,signoff.rst
 signoff_13,signoff,make signoff from a clean checkout of 8af4412 for release 1.2 with SIGNOFF FAIL (clocks: port registers in capture),71182,89112,50.2,12.6,0.0,5.8,none,0 router markers,13670,signoff.rst
+signoff_14,signoff,make signoff and make handoff from a clean checkout of 3f02dbc for release 1.2 with SIGNOFF PASS,71182,89298,50.3,19.3,0.0,5.8,none,0 router markers,13684,signoff.rst
+r12_rebuild,signoff,make place and the back-end of 3f02dbc rebuilt in a fresh clone with an empty build folder (no sign-off),71182,89298,50.3,19.3,0.0,5.8,none,0 router markers,13684,power.rst
+power_2,power,sign-off's power check on the ECO database of r12_rebuild (78.59 mW),,,,,,,,,,power.rst
+cts_36,cts,r12_rebuild's placement with the chains packed along clock-gate copies,,,,-62.3,-2590.0,5.3,,,,scan_stitch.rst
+cts_37,cts,cts_36 with the TAP clock mux held at r12_rebuild's level (outside the flow),,,,-63.2,-1310.0,5.7,,,,scan_stitch.rst
+cts_40,cts,r12_rebuild's scan-stitched database with hold repair on delay cells,,84330,,-47.9,-1192.5,5.6,,,19372,cts.rst
+route_40,global_route,cts_40 routed globally,,,,15.4,0.0,6.0,none,,19416,cts.rst
+cts_42,cts,cts_40's flow with the packed chains and the TAP registers as port registers,,,,-63.3,,6.0,,,19412,cts.rst
+route_42,global_route,cts_42 routed globally,,,,19.4,0.0,-0.8,none,,19461,cts.rst
+cts_43,cts,cts_42 repeated with the TAP mux checked against a lead on the mean (stopped at the trunk rule),,,,-63.3,,6.0,,,19412,cts.rst
+cts_44,cts,the release 1.3 candidate from its RTL in a fresh clone (gated banks and packed chains and TAP check and delay-cell hold repair),70907,,,-49.0,-724.3,3.5,,,19314,cts.rst
+route_44,global_route,cts_44 routed globally,,,,-51.4,-88.0,2.6,none,,19420,cts.rst

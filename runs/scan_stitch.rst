@@ -67,3 +67,102 @@ Open points
   centre line), which was not tried.
 - Hops are measured between cell centres.
 - No shift simulation has been run on the stitched netlist yet.
+
+Chains across clock gate copies (runs cts_36 to cts_38)
+-------------------------------------------------------
+
+Every clock gate is copied for each local cluster of its registers, once at detailed placement (at most
+20 registers a copy) and again at the tree stage with the lockup latches (within the ``ICGx5`` slew
+budget). The chain order and the chain check named a copy by its gate, so a chain could pass from one copy
+to another without a lockup latch. The tree builder hangs copies on leaves that can be far apart in the
+tree. The worst hold of release 1.2 in every mode (+5.8 ps at FF, run signoff_14) was such a hop:
+``ltx_data_reg[475]`` is clocked through ``response_path.data_gate.gate_copy_30`` below ``clkbuf_1_0_0``
+and ``ltx_data_reg[483]`` through ``gate_copy_29`` below ``clkbuf_1_1_0``, 30 ps later.
+
+The hops were counted on the rebuild of release 1.2 (commit 3f02dbc, run r12), whose stitch wrote the
+committed chain definition of that release again. A hop is counted where two neighbouring flops of a chain
+take their clocks from different copies of one gate with no lockup latch between them. Hold buffers are the
+instances named ``hold*`` on the scan net between the two flops.
+
+====================================================  ==================  ==================  ==================
+Database of run r12                                   Stitched            Tree                Final
+====================================================  ==================  ==================  ==================
+Hops between copies without a lockup latch            3,051               3,242               3,242
+Copies made at placement / at the tree stage          3,051 / 0           3,051 / 191         3,051 / 191
+Lockup latches on another copy than their flop        0                   159                 159
+Such hops with hold buffers (buffers)                 none                672 (835)           1,318 (1,715)
+Hold buffers on all scan hops / in the design         none                1,058 / 5,107       2,100 / 7,132
+====================================================  ==================  ==================  ==================
+
+The chain check now takes each copy as a branch of its own and compares the copy's gate with the chain
+definition. On the final database of run r12, with release 1.2's chain definition, it fails as it should.
+The 3,401 problems are the 3,242 hops and the 159 latches::
+
+    check_chains: 16694 flops, lengths 521 to 522 (0.19%, limit 1.0%), 3364 lockups, longest hop 36.9 um (limit 40.0)
+    check_chains: 3242 hops between copies of one clock gate without a lockup latch
+    check_chains: chain 0: no lockup latch between data_stage1.data_in_reg\[48\] (ingress.data_stage.gate.gate) and data_stage1.data_in_reg\[80\] (ingress.data_stage.gate.gate_copy_4)
+    check_chains: 3361 more, every problem is listed in the log
+    check_chains: FAIL: 3401 problems
+    problem: chain 1: no lockup latch between ltx_data_reg\[475\] (response_path.data_gate.gate_copy_30) and ltx_data_reg\[483\] (response_path.data_gate.gate_copy_29)
+
+A lockup latch at every such hop would have added 3,242 latches on r12's tree, and an order that treats
+the placement's copies as branches needs 6,632 latches on r12's placement against 3,364. The copies of one
+gate are alike, so the registers can be shared out among them along the chains instead. The tree stage
+(``clone_clock_gates`` in ``flow/clock_gates.tcl``) now takes the registers and latches of a gate and of
+all its copies together and packs them into clusters within the slew budget. A run of one chain on one gate,
+with the lockup latch at its end, always stays in one cluster. The stitch cuts a run that would outgrow one
+copy by a lockup latch on the same gate (``cut_runs`` in ``scripts/write_chain_def``), with 2 ps of the
+budget left for the legalization of the latches. A chain then passes from one copy to another only
+through a lockup latch, which the tree stage keeps on the copy of the flop ahead of it.
+
+Halving the clusters, as the placement does, cuts across the long boxes of the runs and needed 1,540 gates
+on the stitched database of run cts_36. Taking the largest cluster that fits from one end of the runs,
+sorted along x, y or a diagonal, and then merging clusters whose union fits needs 1,258, one more than r12.
+The placement's copies are unchanged, and ``clone_clock_gates`` gives the same clusters as before on the
+globally placed database of r12.
+
+Run cts_36 stitched r12's detailed placement with this flow and built the tree
+(``make -f flow/backend.mk scan_stitch cts``). The tree stage then moved the TAP clock mux up six levels, where r12
+took seven, and the TAP registers came about 70 ps after the mean. The stage estimates the mux's arrival
+without the load that the mux adds to the net it joins, and here the estimate put the mux on the output of
+``clkbuf_0_core_clk`` instead of its input. Run cts_37 repeated cts_36 with the mux held at r12's level, as an experiment outside the
+flow. Both are against r12's tree stage below. The setup and hold figures are the stage's own report after
+its repairs, with flow constraints at both corners.
+
+===============================================  ==================  ==================  ==================
+Tree stage                                       r12                 cts_36              cts_37
+===============================================  ==================  ==================  ==================
+Hops between copies without a lockup latch       3,242               0                   0
+Lockup latches on another copy than their flop   159                 0                   0
+Lockup latches                                   3,364               3,627               3,627
+Clock gates (copies)                             1,257 (876)         1,258 (877)         1,258 (877)
+Hold buffers                                     5,107               5,336               4,411
+Hold buffers on scan hops                        1,058               246                 196
+Scan-in hold misses before repair                358, -53.1 ps       58, -129.9 ps       45, -64.5 ps
+Setup WNS and TNS                                -47.9 ps, -1.16 ns  -62.3 ps, -2.59 ns  -63.2 ps, -1.31 ns
+Hold WNS                                         +5.6 ps             +5.3 ps             +5.7 ps
+Port registers from the mean, SS and FF          19.6 and 14.1 ps    72.1 and 43.5 ps    23.2 and 15.5 ps
+TAP mux moved up                                 7 levels            6 levels            7 levels
+===============================================  ==================  ==================  ==================
+
+The port skew lines of cts_37 and r12::
+
+    port skew: slow: 4318 port registers, arrival 337.0 to 379.1 ps, mean 356.0 ps, all registers 356.6 ps, worst 23.2 ps
+    port skew: fast: 4318 port registers, arrival 211.6 to 238.8 ps, mean 223.2 ps, all registers 224.7 ps, worst 15.5 ps
+    port skew: slow: 4318 port registers, arrival 332.3 to 370.9 ps, mean 351.4 ps, all registers 352.0 ps, worst 19.6 ps
+    port skew: fast: 4318 port registers, arrival 208.8 to 234.6 ps, mean 220.5 ps, all registers 221.8 ps, worst 14.1 ps
+
+The 263 extra latches are the runs that outgrow one copy. In exchange the tree stage needs 696 fewer hold
+buffers when the TAP mux sits where r12 put it, and the scan hops keep 196 of them. The worst setup moves
+from -47.9 to -63.2 ps on the same endpoints, the tracker's read addresses
+(``snoop_tracker.g_way[1].ram.macro/raddr_in[1]``), which depend on the memory clocks and not on the chains.
+``check_chains`` passes on the tree databases of cts_36 and cts_37 with the regenerated chain definition,
+and ``scripts/check_scan_shift`` passes on a netlist written from cts_37's tree database.
+
+A trial of every level on the tree before its repairs, with the mux connected and the parasitics estimated
+each time, chose eight levels and ended at 36.9 ps at SS (run cts_38), so the choice needs more than the
+arrival before the repairs.
+
+Not run: global route, detailed route, ECO and sign-off on this flow, and power. The TAP mux level of
+cts_36 is a fault of the tree stage's estimate that this change exposed on r12's placement, and it must be
+fixed there before the flow gives cts_37's figures on its own.
