@@ -148,10 +148,6 @@ OpenROAD-flow-scripts under `$FLOW_HOME`, and Debian's `rumur` for the protocol 
   MemWrPtl `lrx_ready` stays low with 20 requests waiting. MemWr and BIConflict still pass under
   `lrx_wb_ready` (specification, section Admission).
 - Release 1.2.1 is not signed off. Its release run is in progress and not yet recorded.
-- The run records in `runs/` end at release 1.2's run signoff_13. The records of run signoff_14 and of
-  the later runs on release 1.2 (r12_rebuild, a rebuild whose stages equal signoff_14's, and trace_1
-  and trace_2 on it) are not on this branch, although this README and the specification give their
-  figures.
 - The flow's own port-skew report was at 31.1 ps at SS in func and capture in release 1.2, over its
   30 ps target and under sign-off's 44.4 ps (run signoff_14).
 - Hold at FF met by 5.8 ps in release 1.2 (run signoff_14), and by 3.3 ps in run signoff_10 on port
