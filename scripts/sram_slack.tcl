@@ -52,7 +52,7 @@ proc worst {label args} {
     }
     set path [lindex $paths 0]
     puts [format "sram_slack: %s %s %.1f ps, from %s to %s" $::corner $label \
-        [expr {[get_property $path slack] * 1e12}] \
+        [expr {[$path slack] * 1e12}] \
         [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
 puts "sram_slack: $count memories, [llength $inputs] input and [llength $outputs] output pins"
