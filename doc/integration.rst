@@ -17,9 +17,10 @@ return responses in any order, with five mends:
 * A core reset keeps the MBIST fail mask and first failing address.
 * The setup and hold checks of the SRAMs take the 10% derate.
 
-The release run of 1.2.1 (``make signoff SIGNOFF_ARGS=--record`` and ``make handoff``) is in progress
-and not yet recorded, so no view of release 1.2.1 has been handed off and no figure in these notes is
-of it.
+Run signoff_15 built release 1.2.1 in a fresh clone with an empty build folder and wrote its 16
+hand-off views with ``make handoff``, each read back. In its final views setup meets by 13.9 ps at SS
+and hold by 5.6 ps at FF (estimates, since the SRAM views are typical only). When these notes were written the sign-off command had not ended its routing and clock checks, so release 1.2.1 is not signed off. The other
+figures in these notes are of the runs that they name.
 
 Release 1.2 is the last signed-off release, and its views lack these mends. Run signoff_14 ran
 ``make signoff`` in a fresh clone of commit 3f02dbc with an empty build folder, followed by
@@ -619,8 +620,7 @@ and the block has no path from them either. Time scan with the netlist and the `
 Open items
 ----------
 
-Release 1.2.1 has no release run on record yet, so its timing, power and views are not yet
-measured. Run signoff_14 (release 1.2, commit 3f02dbc) met setup, hold, clock slew, port-register
+The release run of 1.2.1 is signoff_15, given at the start of these notes. Run signoff_14 (release 1.2, commit 3f02dbc) met setup, hold, clock slew, port-register
 skew and signal slew in every mode and corner, so sign-off held no open item for release 1.2. These
 points still affect how you integrate the block.
 

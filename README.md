@@ -9,7 +9,7 @@ request and 64 bytes each way per cycle. The block is one flat level, `greywacke
 1.125 GHz (888.8 ps) at the slow corner (SS, 0.63 V, 100 C), with 12 SRAM macros, full scan, and MBIST
 run through an IEEE 1149.1 TAP.
 
-<img src="runs/route_layout.png" width="600" alt="Routed greywacke_psp of run signoff_10, signal wires on M2 to M7 by layer, SRAM row along the north edge">
+<img src="runs/route_layout.png" width="600" alt="Routed greywacke_psp of run signoff_15, signal wires on M2 to M7 by layer, SRAM row along the north edge">
 
 Release 1.2.1 is the design on this branch. It is release 1.2 with five mends in the RTL and the
 constraints, and its flow and scripts are release 1.2's:
@@ -25,9 +25,11 @@ constraints, and its flow and scripts are release 1.2's:
 - The setup and hold checks of the SRAMs take the 10% derate as well as their delays.
 
 You build release 1.2.1 with `make signoff SIGNOFF_ARGS=--record` and then `make handoff` in a fresh
-clone with an empty build folder. That release run is in progress and not yet recorded, so release
-1.2.1 is not yet signed off, and the table below gives each figure that the run will measure as not
-yet measured.
+clone with an empty build folder. Its release run, signoff_15, built the flow in a fresh clone of
+e5998f9 with an empty build folder (`make place` and the back end), then ran the sign-off command and
+the six own scripts of `make signoff` by hand at commit 00ff17f on that build, and `make handoff`
+(`runs/signoff.rst`, section Release 1.2.1, repairs of release 1.2). The own scripts and the hand-off
+pass. When this README was written the sign-off command had passed 22 of its checks, with 3 having nothing to judge (antenna, frozen and rebuilt), and its routing, clocks, SDC, constraint, exception, levels, goals, faults and record checks had not ended, so release 1.2.1 is not signed off.
 
 Release 1.2 (commit 3f02dbc) is the last signed-off release. Run signoff_14 ran the same two commands
 in a fresh clone of 3f02dbc with an empty build folder and ended in SIGNOFF PASS. Setup met by 19.3 ps
@@ -44,45 +46,45 @@ signoff_10 were not measured again for release 1.2.
 
 | Target | Bar | Release 1.2.1 | Earlier release | Check |
 |---|---|---|---|---|
-| Decisions per cycle (bench `test=workload`) | 1.0 | not yet measured | 1.000, release 1.1 (run signoff_10) | sign-off bench |
-| Write throughput (bench `test=workload`) | 72 GB/s | not yet measured | 72.0 GB/s, release 1.1 (run signoff_10) | sign-off bench |
-| Read throughput over 2,048 lines (bench `test=read`) | 72 GB/s | not yet measured | 72.0 GB/s, release 1.1 (run signoff_10) | sign-off bench |
+| Decisions per cycle (bench `test=workload`) | 1.0 | 1.000 (run signoff_15) | 1.000, release 1.1 (run signoff_10) | sign-off bench |
+| Write throughput (bench `test=workload`) | 72 GB/s | 72.0 GB/s (run signoff_15) | 72.0 GB/s, release 1.1 (run signoff_10) | sign-off bench |
+| Read throughput over 2,048 lines (bench `test=read`) | 72 GB/s | 72.0 GB/s (run signoff_15) | 72.0 GB/s, release 1.1 (run signoff_10) | sign-off bench |
 | Requests waiting in the queue behind pending invalidates | 64 | missed: 8 partial writes back to back, 20 waiting requests when one in three is a MemWrPtl | | the admission rule of the RTL (specification, section Admission), no bench run |
-| Ingress to egress register, no contention | at most 8 cycles | not yet measured | 5 cycles (6th cycle after transfer on `xrq_`) | bench latency checks |
-| Crossbar response to `ltx_` register, no contention | at most 8 cycles | not yet measured | 2 cycles (3rd cycle after transfer on `xrs_`) | bench latency checks |
-| Local response to `ltx_` register, no contention | at most 8 cycles | not yet measured | 6 cycles (7th cycle after transfer on `lrx_`) | bench latency checks |
-| Decisions per cycle with BIConflicts and responses out of order (bench `test=scatter`) | 0.35 | not yet measured | 0.403, release 1.2 (run signoff_14) | sign-off bench |
-| Write and read throughput in the same run | 6.0 and 15.0 GB/s | not yet measured | 7.3 and 18.8 GB/s, release 1.2 (run signoff_14) | sign-off bench |
-| BIConflictAck after every earlier response, any crossbar order (bench `test=reorder`) | passes | not yet measured | passes, release 1.2 (run signoff_14) | sign-off bench |
-| Bench runs on the RTL | all pass | not yet measured | 16 of 16, release 1.2 (run signoff_14) | sign-off bench |
-| Bench on the synthesized and the final netlist | all pass | not yet measured | 24 of 24, release 1.2 (run signoff_14) | sign-off gatesim |
-| RTL line and branch coverage (in CI) | 90% | not yet measured | 99.59% of lines, 99.57% of branches, release 1.2 (run signoff_14) | sign-off coverage |
-| Mutants caught | 26 of 30, 14 of 20 control | not yet measured | 29 of 30, 19 of 20, release 1.2 (run signoff_14) | sign-off mutants |
-| Equivalence, RTL match, structure, size, crossings | pass | not yet measured | pass, release 1.2 (run signoff_14) | sign-off |
-| Cells | the measured size, about 70,000 synthesized (ceiling 100,000) | not yet measured | 71,182 synthesized, 89,298 placed, 94,731 with taps, release 1.2 (run signoff_14) | sign-off size and `scripts/check_floorplan.tcl` |
+| Ingress to egress register, no contention | at most 8 cycles | bench latency checks pass (run fn_r121) | 5 cycles (6th cycle after transfer on `xrq_`) | bench latency checks |
+| Crossbar response to `ltx_` register, no contention | at most 8 cycles | bench latency checks pass (run fn_r121) | 2 cycles (3rd cycle after transfer on `xrs_`) | bench latency checks |
+| Local response to `ltx_` register, no contention | at most 8 cycles | bench latency checks pass (run fn_r121) | 6 cycles (7th cycle after transfer on `lrx_`) | bench latency checks |
+| Decisions per cycle with BIConflicts and responses out of order (bench `test=scatter`) | 0.35 | 0.403 (run signoff_15) | 0.403, release 1.2 (run signoff_14) | sign-off bench |
+| Write and read throughput in the same run | 6.0 and 15.0 GB/s | 7.3 and 18.8 GB/s (run signoff_15) | 7.3 and 18.8 GB/s, release 1.2 (run signoff_14) | sign-off bench |
+| BIConflictAck after every earlier response, any crossbar order (bench `test=reorder`) | passes | passes (run signoff_15) | passes, release 1.2 (run signoff_14) | sign-off bench |
+| Bench runs on the RTL | all pass | 16 of 16 (run signoff_15) | 16 of 16, release 1.2 (run signoff_14) | sign-off bench |
+| Bench on the synthesized and the final netlist | all pass | 24 of 24 (run signoff_15) | 24 of 24, release 1.2 (run signoff_14) | sign-off gatesim |
+| RTL line and branch coverage (in CI) | 90% | 99.59% of lines, 99.58% of branches (run fn_r121) | 99.59% of lines, 99.57% of branches, release 1.2 (run signoff_14) | sign-off coverage |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 (run fn_r121) | 29 of 30, 19 of 20, release 1.2 (run signoff_14) | sign-off mutants |
+| Equivalence, RTL match, structure, size, crossings | pass | pass, 14 crossings (run signoff_15) | pass, release 1.2 (run signoff_14) | sign-off |
+| Cells | the measured size, about 70,000 synthesized (ceiling 100,000) | 71,544 synthesized, 95,980 with taps (run signoff_15) | 71,182 synthesized, 89,298 placed, 94,731 with taps, release 1.2 (run signoff_14) | sign-off size and `scripts/check_floorplan.tcl` |
 | SRAMs | 12 | 12 | 12 | floorplan |
-| Die area | at most 40,084 um2 | not yet measured | 40,083.7 um2 (315.198 x 127.170 um), release 1.1 (run signoff_10) | sign-off goals |
-| Utilization | 52% at RTL freeze | not yet measured | 50.3% final without fill, release 1.2 (run signoff_14) | `scripts/check_floorplan.tcl` |
-| SLVT share | at most 35% | not yet measured | 6.9% of the final cells, release 1.2 (run signoff_14) | `scripts/check_slvt` |
-| Scan chains | 32, lengths within 1%, hops at most 40 um | not yet measured | 32 chains of 521 or 522 flops, 3,364 lockup latches, longest hop 36.9 um, shift simulation passes, release 1.2 (run signoff_14) | `scripts/check_chains` and `scripts/check_scan_shift` |
-| MBIST through the TAP on the final netlist | passes | not yet measured | passes, all 12 memories clean, release 1.2 (run signoff_14) | `scripts/check_mbist_tap` |
-| Clock insertion at the registers | about 300 ps at SS | not yet measured | 347 ps at SS, 266 ps at TT, 221 ps at FF (mean), release 1.2 (run signoff_14) | sign-off clocks |
-| Port-register clock arrival | within 30 ps of the mean in the flow, 44.4 ps in sign-off | not yet measured | 25.6 ps at SS, 20.8 ps at TT, 20.4 ps at FF (29.6 ps at SS in capture), and 31.1 ps slow in the flow's report, over its 30 ps, release 1.2 (run signoff_14) | sign-off clocks and the flow's views |
-| Clock slew | at most 60 ps at TT | not yet measured | 54.3 ps, no pin over, release 1.2 (run signoff_14) | sign-off clocks |
-| Signal slew | at most 320 ps | not yet measured | no pin over, worst 271.6 ps at SS, release 1.2 (run signoff_14) | sign-off electrical |
+| Die area | at most 40,084 um2 | 40,083.7 um2, the floorplan of release 1.1 (run signoff_15) | 40,083.7 um2 (315.198 x 127.170 um), release 1.1 (run signoff_10) | sign-off goals |
+| Utilization | 52% at RTL freeze | 50.4% final (run signoff_15) | 50.3% final without fill, release 1.2 (run signoff_14) | `scripts/check_floorplan.tcl` |
+| SLVT share | at most 35% | 6.8% of the final cells (run signoff_15) | 6.9% of the final cells, release 1.2 (run signoff_14) | `scripts/check_slvt` |
+| Scan chains | 32, lengths within 1%, hops at most 40 um | 32 chains of 525 or 526 flops, 3,083 lockup latches, longest hop 36.9 um, shift simulation passes (run signoff_15) | 32 chains of 521 or 522 flops, 3,364 lockup latches, longest hop 36.9 um, shift simulation passes, release 1.2 (run signoff_14) | `scripts/check_chains` and `scripts/check_scan_shift` |
+| MBIST through the TAP on the final netlist | passes | passes, all 12 memories clean (run signoff_15) | passes, all 12 memories clean, release 1.2 (run signoff_14) | `scripts/check_mbist_tap` |
+| Clock insertion at the registers | about 300 ps at SS | 306 ps at SS, 199 ps at FF (mean, flow's final views, run signoff_15) | 347 ps at SS, 266 ps at TT, 221 ps at FF (mean), release 1.2 (run signoff_14) | sign-off clocks |
+| Port-register clock arrival | within 30 ps of the mean in the flow, 44.4 ps in sign-off | sign-off's clocks check had not ended. The flow's final report reads 46.3 ps at SS in func and 46.2 ps in capture, 35.6 ps at FF (run signoff_15) | 25.6 ps at SS, 20.8 ps at TT, 20.4 ps at FF (29.6 ps at SS in capture), and 31.1 ps slow in the flow's report, over its 30 ps, release 1.2 (run signoff_14) | sign-off clocks and the flow's views |
+| Clock slew | at most 60 ps at TT | sign-off's clocks check had not ended (run signoff_15) | 54.3 ps, no pin over, release 1.2 (run signoff_14) | sign-off clocks |
+| Signal slew | at most 320 ps | no pin over (sign-off electrical, run signoff_15) | no pin over, worst 271.6 ps at SS, release 1.2 (run signoff_14) | sign-off electrical |
 | Protocol models | no error, each under 5 minutes | not run again, the models are release 1.2's | both pass, 40 s and 162 s | `doc/protocol_models.rst` |
-| Global routing | no overflow | not yet measured | none (run route_23) | `runs/cts.rst` |
-| Setup and hold after the clock tree, flow constraints, SS and FF | met | not yet measured | estimate: setup -36.6 ps, hold +5.9 ps, 5,192 hold buffers (run cts_19) | `runs/cts.rst` |
-| Setup and hold on the global-route estimate, flow constraints | met | not yet measured | estimate: setup +16.4 ps (-7.9 ps on the scaled estimate), hold +5.5 ps (run route_23) | `runs/cts.rst` |
-| Detailed routing | no marker | not yet measured | none after 8 passes, and none after 7 passes of the ECO's route (runs route_24 and eco_13) | `runs/route.rst` |
-| Setup with extracted parasitics, every mode | met | not yet measured | estimate: +19.3 ps at SS, +136.7 ps at TT, +193.1 ps at FF, release 1.2 (run signoff_14) | sign-off slack |
-| Hold with extracted parasitics, every mode | met | not yet measured | estimate: +5.8 ps at FF the least, +16.5 ps at TT, +26.0 ps at SS, release 1.2 (run signoff_14) | sign-off slack |
-| Power at the workload (TT) | no goal | not yet measured | estimate: 78.6 mW, 12.4 mW of it in the clock, release 1.2 (run signoff_14) | sign-off power |
-| Static IR drop | at most 2.4% at the workload | not yet measured | estimate: 1.94% (13.6 mV) on the worse rail, release 1.2 (run signoff_14) | sign-off ir |
-| DRC and LVS | clean | not yet measured | clean, release 1.2 (run signoff_14) | sign-off |
-| Hand-off views, each read back | all | not yet measured | 16 views, all read back, release 1.2 (run signoff_14) | `make handoff` (327 s of steps in signoff_10, `runs/handoff.rst`) |
-| Liberty models against the block, every port, SS and FF | none optimistic by more than 1 ps | not yet measured | none optimistic by more than 1 ps at the 10,166 figures of each corner, release 1.2 (run signoff_14), and pessimistic by 0.49 to 0.51 ps, release 1.1 (run signoff_10) | `make handoff`, `runs/handoff.rst` |
-| CI time | about 20 minutes | not yet measured | 16 min 11 s for 910529e (release 1.1), and 31 min 47 s for 3f02dbc (release 1.2) beside the tree and global route of run signoff_14, each in a fresh clone with an empty HOME on the same 15 cores as a release run | `.ci/run` |
+| Global routing | no overflow | none (run signoff_15) | none (run route_23) | `runs/cts.rst` |
+| Setup and hold after the clock tree, flow constraints, SS and FF | met | estimate: setup -38.6 ps, hold +6.0 ps, 5,309 and 65 hold buffers (run signoff_15) | estimate: setup -36.6 ps, hold +5.9 ps, 5,192 hold buffers (run cts_19) | `runs/cts.rst` |
+| Setup and hold on the global-route estimate, flow constraints | met | estimate: setup +16.0 ps (-9.6 ps on the scaled estimate), hold +4.2 ps, 1,395 more hold buffers (run signoff_15) | estimate: setup +16.4 ps (-7.9 ps on the scaled estimate), hold +5.5 ps (run route_23) | `runs/cts.rst` |
+| Detailed routing | no marker | none after 5 passes, and none after 5 passes of the ECO's route (run signoff_15) | none after 8 passes, and none after 7 passes of the ECO's route (runs route_24 and eco_13) | `runs/route.rst` |
+| Setup with extracted parasitics, every mode | met | estimate: met, +13.9 ps at SS and +191.7 ps at FF in the flow's final views (run signoff_15) | estimate: +19.3 ps at SS, +136.7 ps at TT, +193.1 ps at FF, release 1.2 (run signoff_14) | sign-off slack |
+| Hold with extracted parasitics, every mode | met | estimate: met, +5.6 ps at FF and +22.0 ps at SS in the flow's final views (run signoff_15) | estimate: +5.8 ps at FF the least, +16.5 ps at TT, +26.0 ps at SS, release 1.2 (run signoff_14) | sign-off slack |
+| Power at the workload (TT) | no goal | estimate: measured by sign-off power, which passed (run signoff_15) | estimate: 78.6 mW, 12.4 mW of it in the clock, release 1.2 (run signoff_14) | sign-off power |
+| Static IR drop | at most 2.4% at the workload | estimate: passes (run signoff_15) | estimate: 1.94% (13.6 mV) on the worse rail, release 1.2 (run signoff_14) | sign-off ir |
+| DRC and LVS | clean | clean (run signoff_15) | clean, release 1.2 (run signoff_14) | sign-off |
+| Hand-off views, each read back | all | 16 views, all read back (run signoff_15) | 16 views, all read back, release 1.2 (run signoff_14) | `make handoff` (327 s of steps in signoff_10, `runs/handoff.rst`) |
+| Liberty models against the block, every port, SS and FF | none optimistic by more than 1 ps | none optimistic by more than 1 ps at the 10,166 figures of each corner (run signoff_15) | none optimistic by more than 1 ps at the 10,166 figures of each corner, release 1.2 (run signoff_14), and pessimistic by 0.49 to 0.51 ps, release 1.1 (run signoff_10) | `make handoff`, `runs/handoff.rst` |
+| CI time | about 20 minutes | not run on the release line | 16 min 11 s for 910529e (release 1.1), and 31 min 47 s for 3f02dbc (release 1.2) beside the tree and global route of run signoff_14, each in a fresh clone with an empty HOME on the same 15 cores as a release run | `.ci/run` |
 
 Rows marked estimate rest on the SRAM macros' timing and power views, which are typical only
 (specification, section Memories).
@@ -101,7 +103,7 @@ run of `make signoff` that judged it.
 | 1.0 | e38d674 | signoff_6, a clean checkout of f1565f0 | SIGNOFF OPEN | The first release of the full layout. Setup missed by 49.6 ps at SS on 14 endpoints, clock slew and port-register skew were over their limits, and 53 pins were over the slew limit. |
 | 1.1 | 910529e | signoff_10, a fresh clone with an empty build folder | SIGNOFF PASS | The ownership table judges the owner in each row and takes its host and write-back term from a C1 register. Each clock gate's cluster is split again after scan stitching by its estimated slew. The ECO keeps the route stage's guides for every net that its repairs leave unchanged, and reads its constraints after the extraction. The Liberty models are margined to the block's own timing, so that no model figure is optimistic. |
 | 1.2 | 3f02dbc | signoff_14, a fresh clone with an empty build folder | SIGNOFF PASS | The BIConflictAck fence drains the port, so the crossbar may return responses in any order. The tree stage balances the first register of each scan chain with the port registers. Commit 8af4412 (run signoff_13) had failed clocks in capture at SS on 5 chain heads, 51.8 ps early against 44.4 ps. |
-| 1.2.1 | this branch, `r121` | in progress, not yet recorded | not yet measured | Release 1.2 with the mends listed above: the queue mark in the release check, admission that lets 64 requests wait, the MBIST start armed by a Test-Logic-Reset after the core reset, the MBIST fail mask kept through a core reset, and the derate on the SRAM checks. |
+| 1.2.1 | b033c57 and its records | signoff_15, a fresh clone with an empty build folder for the flow | no verdict: the run had not ended its routing and clocks checks when the work landed | Release 1.2 with the mends listed above: the queue mark in the release check, admission that lets 64 requests wait, the MBIST start armed by a Test-Logic-Reset after the core reset, the MBIST fail mask kept through a core reset, and the derate on the SRAM checks. |
 
 You build a release by checking out its commit in a fresh clone and running `make signoff` with an
 empty build folder.
@@ -147,7 +149,14 @@ OpenROAD-flow-scripts under `$FLOW_HOME`, and Debian's `rumur` for the protocol 
   8 of them are held. Eight MemWrPtl back to back fill the store, and with one request in three a
   MemWrPtl `lrx_ready` stays low with 20 requests waiting. MemWr and BIConflict still pass under
   `lrx_wb_ready` (specification, section Admission).
-- Release 1.2.1 is not signed off. Its release run is in progress and not yet recorded.
+- Release 1.2.1 is not signed off. Run signoff_15 passed 22 checks, the own scripts and the hand-off,
+  but its routing, clocks and project checks had not ended when the work landed. The routing check had
+  found markers in one strip on its first pass and was checking it again. The flow's port-register
+  report reads 46.3 ps at SS, over its 30 ps target and close to sign-off's 44.4 ps, on the header slots
+  of the crossbar response buffer. Run `make signoff SIGNOFF_ARGS=--record` again from this line.
+- The stricter chain rule of the release 1.3 work, which counts each copy of a clock gate as its own
+  branch, is not part of release 1.2.1. Run on its final database it finds 3,458 hops between copies of
+  one gate without a lockup latch (run signoff_15). Sign-off times those hops in `shift`.
 - The flow's own port-skew report was at 31.1 ps at SS in func and capture in release 1.2, over its
   30 ps target and under sign-off's 44.4 ps (run signoff_14).
 - Hold at FF met by 5.8 ps in release 1.2 (run signoff_14), and by 3.3 ps in run signoff_10 on port
