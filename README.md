@@ -9,7 +9,7 @@ request and 64 bytes each way per cycle. The block is one flat level, `greywacke
 1.125 GHz (888.8 ps) at the slow corner (SS, 0.63 V, 100 C), with 12 SRAM macros, full scan, and MBIST
 run through an IEEE 1149.1 TAP.
 
-<img src="runs/route_layout.png" width="600" alt="Routed greywacke_psp of run signoff_14, signal wires on M2 to M7 by layer, SRAM row along the north edge">
+<img src="runs/route_layout.png" width="600" alt="Routed greywacke_psp of run signoff_15 (release 1.2.1), signal wires on M2 to M7 by layer, SRAM row along the north edge">
 
 Release 1.2 of the block is signed off at this level. Run signoff_14 ran
 `make signoff SIGNOFF_ARGS=--record` and then `make handoff` in a fresh clone of commit 3f02dbc
