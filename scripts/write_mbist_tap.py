@@ -48,7 +48,7 @@ def read_tap(text):
     tap["ir_length"] = width_of(find(r"logic (\[\d+:\d+\])\s+instruction;", text, "instruction register").group(1))
     tap["ir_capture"] = verilog_number(find(r"state == CAPTURE_IR\) begin\s+ir_next = ([^;]+);", text,
                                             "instruction capture").group(1))
-    tap["reset_instruction"] = find(r"if \((?:state == TEST_LOGIC_RESET|in_reset)\) begin\s+instruction <= (\w+);", text,
+    tap["reset_instruction"] = find(r"if \(in_reset\) begin\s+instruction <= (\w+);", text,
                                     "reset instruction").group(1)
     tap["idcode"] = verilog_number(find(r"IDCODE_VALUE = ([^;]+);", text, "IDCODE value").group(1))
     history = width_of(find(r"logic (\[\d+:\d+\])\s+tms_history;", text, "TMS history").group(1))
@@ -247,7 +247,7 @@ def main():
         "Run sequence (TCK 20 ns, core_clk 888.8 ps, TAP in Run-Test/Idle between steps)",
         "",
         "  step                                          TCK cycles   core cycles  TDI value            expected TDO",
-        f"  1 TAP reset after core reset, to Run-Test/Idle {tap['reset_cycles'] + 1:>10}   {'':>11}  {'':<20} low",
+        f"  1 TAP reset after core reset, to Run-Test/Idle{tap['reset_cycles'] + 1:>10}   {'':>11}  {'':<20} low",
         f"  2 read IDCODE (32-bit scan)                   {tck_scan(32):>10}   {'':>11}  {'0':<20} "
         f"32'h{tap['idcode']:08X}",
         f"  3 select MBIST_CTRL (4-bit scan)              {tck_scan(tap['ir_length'], True):>10}   {'':>11}  "
