@@ -34,7 +34,9 @@ cts_inputs := $(BACKEND_BUILD)/6_scan_stitch.odb flow/cts.tcl flow/clock_gates.t
 global_route_inputs := $(BACKEND_BUILD)/7_cts.odb flow/route.tcl $(BACKEND_COMMON)
 detail_route_inputs := $(BACKEND_BUILD)/8_global_route.odb flow/route.tcl $(BACKEND_COMMON)
 eco_inputs := $(BACKEND_BUILD)/9_route.odb $(BACKEND_BUILD)/9_route.spef flow/eco.tcl $(BACKEND_COMMON)
-finish_inputs := $(BACKEND_BUILD)/10_eco.odb flow/finish.tcl flow/routed_layers.tcl $(BACKEND_COMMON)
+clock_eco_inputs := $(BACKEND_BUILD)/10_eco.odb $(BACKEND_BUILD)/10_eco.spef flow/clock_eco.tcl $(BACKEND_COMMON)
+hold_eco_inputs := $(BACKEND_BUILD)/11_clock_eco.odb $(BACKEND_BUILD)/11_clock_eco.spef flow/hold_eco.tcl $(BACKEND_COMMON)
+finish_inputs := $(BACKEND_BUILD)/12_hold_eco.odb flow/finish.tcl flow/routed_layers.tcl $(BACKEND_COMMON)
 gds_inputs := $(BACKEND_BUILD)/final.def flow/gds.py
 views_inputs := $(BACKEND_BUILD)/final.odb $(BACKEND_BUILD)/final.spef flow/views.tcl $(BACKEND_COMMON)
 
@@ -50,7 +52,9 @@ $(BACKEND_STAMPS)/cts.sum: $(BACKEND_BUILD)/6_scan_stitch.odb
 $(BACKEND_STAMPS)/global_route.sum: $(BACKEND_BUILD)/7_cts.odb
 $(BACKEND_STAMPS)/detail_route.sum: $(BACKEND_BUILD)/8_global_route.odb
 $(BACKEND_STAMPS)/eco.sum: $(BACKEND_BUILD)/9_route.odb
-$(BACKEND_STAMPS)/finish.sum: $(BACKEND_BUILD)/10_eco.odb
+$(BACKEND_STAMPS)/clock_eco.sum: $(BACKEND_BUILD)/10_eco.odb
+$(BACKEND_STAMPS)/hold_eco.sum: $(BACKEND_BUILD)/11_clock_eco.odb
+$(BACKEND_STAMPS)/finish.sum: $(BACKEND_BUILD)/12_hold_eco.odb
 $(BACKEND_STAMPS)/gds.sum: $(BACKEND_BUILD)/final.def
 $(BACKEND_STAMPS)/views.sum: $(BACKEND_BUILD)/final.odb
 
@@ -69,6 +73,12 @@ $(BACKEND_BUILD)/9_route.odb $(BACKEND_BUILD)/9_route.spef &: $(BACKEND_STAMPS)/
 
 $(BACKEND_BUILD)/10_eco.odb: $(BACKEND_STAMPS)/eco.sum
 	$(call backend_run,eco,flow/eco.tcl)
+
+$(BACKEND_BUILD)/11_clock_eco.odb $(BACKEND_BUILD)/11_clock_eco.spef &: $(BACKEND_STAMPS)/clock_eco.sum
+	$(call backend_run,clock_eco,flow/clock_eco.tcl,,$(BACKEND_ROUTE_CPUS))
+
+$(BACKEND_BUILD)/12_hold_eco.odb $(BACKEND_BUILD)/12_hold_eco.spef &: $(BACKEND_STAMPS)/hold_eco.sum
+	$(call backend_run,hold_eco,flow/hold_eco.tcl,,$(BACKEND_ROUTE_CPUS))
 
 $(BACKEND_BUILD)/final.odb $(BACKEND_BUILD)/final.def $(BACKEND_BUILD)/final.v $(BACKEND_BUILD)/final.spef &: $(BACKEND_STAMPS)/finish.sum
 	$(call backend_run,finish,flow/finish.tcl)
@@ -104,7 +114,7 @@ $(BACKEND_BUILD)/reports/cts/timing_%.rpt: $(BACKEND_STAMPS)/cts_reports.sum
 	$(call backend_run,cts_timing_$*,flow/views.tcl,VIEW_STAGE=cts VIEW_STEP=timing MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)))
 
 # Targets
-.PHONY: scan_stitch cts cts_reports global_route route eco finish gds views backend backend-force
+.PHONY: scan_stitch cts cts_reports global_route route eco clock_eco hold_eco finish gds views backend backend-force
 scan_stitch: $(BACKEND_BUILD)/6_scan_stitch.odb
 cts: $(BACKEND_BUILD)/7_cts.odb
 cts_reports: $(backend_cts_reports)
@@ -112,6 +122,8 @@ cts_reports: $(backend_cts_reports)
 global_route: $(BACKEND_BUILD)/8_global_route.odb
 route: $(BACKEND_BUILD)/9_route.odb
 eco: $(BACKEND_BUILD)/10_eco.odb
+clock_eco: $(BACKEND_BUILD)/11_clock_eco.odb
+hold_eco: $(BACKEND_BUILD)/12_hold_eco.odb
 finish: $(BACKEND_BUILD)/final.odb
 gds: $(BACKEND_BUILD)/final.gds
 views: $(backend_timing_reports) $(backend_models)

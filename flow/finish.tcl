@@ -3,7 +3,7 @@
 source flow/settings.tcl
 source flow/backend_settings.tcl
 set_thread_count $thread_count
-read_db $build_dir/10_eco.odb
+read_db $build_dir/12_hold_eco.odb
 set block [ord::get_db_block]
 
 # Fill every row
@@ -22,9 +22,9 @@ foreach inst [$block getInsts] {
 if {[check_antennas]} {
     error "finish: antenna violations"
 }
-# Count the markers of the last detailed route, the ECO's where there is one
+# Count the markers of the last detailed route, an ECO's where there is one
 set markers 0
-foreach report {route_drc.rpt eco_drc.rpt} {
+foreach report {route_drc.rpt eco_drc.rpt clock_eco_drc.rpt hold_eco_drc.rpt} {
     if {![file exists $build_dir/$report]} continue
     set source [open $build_dir/$report]
     set markers [regexp -all -line {^\s*violation type} [read $source]]
