@@ -596,7 +596,9 @@ Clocks and modes
 The two clocks are asynchronous. Timing uses 5% OCV derates on cells and nets and 10% on the SRAMs.
 
 Hold is repaired at both corners after the clock tree and at global routing with a 6 ps margin, and in
-the ECO with 10 ps.
+the ECO with 10 ps. After the ECO, a port register that the routed tree clocks more than 30 ps after
+the mean of all registers at SS takes its clock, or its clock gate's, one buffer higher. A hold repair
+with a 5 ps margin then follows, and each of these two ECOs routes only the nets that it changed.
 
 =========== ============ =========== ============= =========== =============================================
 Mode        ``core_clk`` ``tck``     ``test_mode`` ``scan_en`` Timed

@@ -99,4 +99,5 @@ route_42,global_route,cts_42 routed globally,,,,19.4,0.0,-0.8,none,,19461,cts.rs
 cts_43,cts,cts_42 repeated with the TAP mux checked against a lead on the mean (stopped at the trunk rule),,,,-63.3,,6.0,,,19412,cts.rst
 cts_44,cts,the release 1.3 candidate from its RTL in a fresh clone (gated banks and packed chains and TAP check and delay-cell hold repair),70907,,,-49.0,-724.3,3.5,,,19314,cts.rst
 route_44,global_route,cts_44 routed globally,,,,-51.4,-88.0,2.6,none,,19420,cts.rst
-signoff_15,signoff,release 1.2.1: the flow of e5998f9 in a fresh clone with an empty build folder and the sign-off of make signoff run by hand at 00ff17f (no verdict when the work landed: routing and clocks not ended),71544,95980,50.4,13.9,0.0,5.6,none,0 router markers in the flow,,signoff.rst
+signoff_15,signoff,release 1.2.1: the flow of e5998f9 in a fresh clone with an empty build folder then make signoff and make handoff at 65b8f53 on that build (SIGNOFF FAIL on clocks: port skew 46.3 ps at SS against 44.4 ps),71544,95980,50.4,13.9,0.0,5.6,none,0 router markers,13740,signoff.rst
+signoff_16,signoff,release 1.2.1: the clock and hold ECOs of 6813e02 on signoff_15's build then make signoff and make handoff (SIGNOFF PASS: port skew 28.6 ps at SS),71532,95989,50.4,13.9,0.0,5.6,none,0 router markers,13740,signoff.rst

@@ -9,10 +9,11 @@ request and 64 bytes each way per cycle. The block is one flat level, `greywacke
 1.125 GHz (888.8 ps) at the slow corner (SS, 0.63 V, 100 C), with 12 SRAM macros, full scan, and MBIST
 run through an IEEE 1149.1 TAP.
 
-<img src="runs/route_layout.png" width="600" alt="Routed greywacke_psp of run signoff_15, signal wires on M2 to M7 by layer, SRAM row along the north edge">
+<img src="runs/route_layout.png" width="600" alt="Routed greywacke_psp of run signoff_16, signal wires on M2 to M7 by layer, SRAM row along the north edge">
 
 Release 1.2.1 is the design on this branch. It is release 1.2 with five mends in the RTL and the
-constraints, and its flow and scripts are release 1.2's:
+constraints, and its flow is release 1.2's with a clock ECO and a hold ECO after the timing ECO. The
+mends:
 
 - The release check also marks the queue position at each decoder write, so a queued request is
   poisoned after any number of writes to its decoder, and every head slot, a replay too, is checked
@@ -25,19 +26,24 @@ constraints, and its flow and scripts are release 1.2's:
 - The setup and hold checks of the SRAMs take the 10% derate as well as their delays.
 
 You build release 1.2.1 with `make signoff SIGNOFF_ARGS=--record` and then `make handoff` in a fresh
-clone with an empty build folder. Its release run, signoff_15, built the flow in a fresh clone of
-e5998f9 with an empty build folder (`make place` and the back end), then ran the sign-off command and
-the six own scripts of `make signoff` by hand at commit 00ff17f on that build, and `make handoff`
-(`runs/signoff.rst`, section Release 1.2.1, repairs of release 1.2). The own scripts and the hand-off
-pass. When this README was written the sign-off command had passed 22 of its checks, with 3 having nothing to judge (antenna, frozen and rebuilt), and its routing, clocks, SDC, constraint, exception, levels, goals, faults and record checks had not ended, so release 1.2.1 is not signed off.
+clone with an empty build folder. Its release runs (`runs/signoff.rst`, section Release 1.2.1, repairs
+of release 1.2):
 
-Release 1.2 (commit 3f02dbc) is the last signed-off release. Run signoff_14 ran the same two commands
-in a fresh clone of 3f02dbc with an empty build folder and ended in SIGNOFF PASS. Setup met by 19.3 ps
-at SS and hold by 5.8 ps at FF (estimates, since the SRAM views are typical only), clock slew and
-port-register skew met in every mode, no pin exceeded the slew limit, and the project's own scripts
-passed. Release 1.2 added the BIConflictAck fence of the specification, section BIConflictAck fence,
-so the crossbar may return responses in any order. Release 1.1 (910529e, run signoff_10) stays
-buildable from its commit.
+| Run | What ran | Result |
+|---|---|---|
+| signoff_15 | the flow of e5998f9 in a fresh clone with an empty build folder, then `make signoff SIGNOFF_ARGS=--record` and `make handoff` at 65b8f53 on that build | SIGNOFF FAIL on clocks: 24 port registers, the header slots of the crossbar response buffer, up to 46.3 ps after the mean at SS against 44.4 ps |
+| signoff_16 | the clock ECO and hold ECO of 6813e02 on signoff_15's build, then the same two commands | SIGNOFF PASS, 28 checks passed. Setup +13.8 ps at SS, hold +5.6 ps at FF, port registers within 28.6 ps of the mean at SS. The six own scripts and `make handoff` pass |
+
+Run signoff_16 reused the stages of signoff_15 up to the timing ECO, whose inputs have the same
+content at 6813e02. No run has built 6813e02 from an empty build folder.
+
+Release 1.2.1 (commit 6813e02) is signed off by run signoff_16. Setup meets by 13.8 ps at SS and
+hold by 5.6 ps at FF (estimates, since the SRAM views are typical only), clock slew and port-register
+skew meet in every mode, no pin exceeds the slew limit, and the project's own scripts pass.
+
+Release 1.2 (commit 3f02dbc, run signoff_14) added the BIConflictAck fence of the specification,
+section BIConflictAck fence, so the crossbar may return responses in any order. It and release 1.1
+(910529e, run signoff_10) stay buildable from their commits.
 
 The column of earlier releases names the release and run of each figure. The figures of run
 signoff_10 were not measured again for release 1.2.
@@ -46,44 +52,44 @@ signoff_10 were not measured again for release 1.2.
 
 | Target | Bar | Release 1.2.1 | Earlier release | Check |
 |---|---|---|---|---|
-| Decisions per cycle (bench `test=workload`) | 1.0 | 1.000 (run signoff_15) | 1.000, release 1.1 (run signoff_10) | sign-off bench |
-| Write throughput (bench `test=workload`) | 72 GB/s | 72.0 GB/s (run signoff_15) | 72.0 GB/s, release 1.1 (run signoff_10) | sign-off bench |
-| Read throughput over 2,048 lines (bench `test=read`) | 72 GB/s | 72.0 GB/s (run signoff_15) | 72.0 GB/s, release 1.1 (run signoff_10) | sign-off bench |
+| Decisions per cycle (bench `test=workload`) | 1.0 | 1.000 (run signoff_16) | 1.000, release 1.1 (run signoff_10) | sign-off bench |
+| Write throughput (bench `test=workload`) | 72 GB/s | 72.0 GB/s (run signoff_16) | 72.0 GB/s, release 1.1 (run signoff_10) | sign-off bench |
+| Read throughput over 2,048 lines (bench `test=read`) | 72 GB/s | 72.0 GB/s (run signoff_16) | 72.0 GB/s, release 1.1 (run signoff_10) | sign-off bench |
 | Requests waiting in the queue behind pending invalidates | 64 | missed: 8 partial writes back to back, 20 waiting requests when one in three is a MemWrPtl | | the admission rule of the RTL (specification, section Admission), no bench run |
 | Ingress to egress register, no contention | at most 8 cycles | bench latency checks pass (run fn_r121) | 5 cycles (6th cycle after transfer on `xrq_`) | bench latency checks |
 | Crossbar response to `ltx_` register, no contention | at most 8 cycles | bench latency checks pass (run fn_r121) | 2 cycles (3rd cycle after transfer on `xrs_`) | bench latency checks |
 | Local response to `ltx_` register, no contention | at most 8 cycles | bench latency checks pass (run fn_r121) | 6 cycles (7th cycle after transfer on `lrx_`) | bench latency checks |
-| Decisions per cycle with BIConflicts and responses out of order (bench `test=scatter`) | 0.35 | 0.403 (run signoff_15) | 0.403, release 1.2 (run signoff_14) | sign-off bench |
-| Write and read throughput in the same run | 6.0 and 15.0 GB/s | 7.3 and 18.8 GB/s (run signoff_15) | 7.3 and 18.8 GB/s, release 1.2 (run signoff_14) | sign-off bench |
-| BIConflictAck after every earlier response, any crossbar order (bench `test=reorder`) | passes | passes (run signoff_15) | passes, release 1.2 (run signoff_14) | sign-off bench |
-| Bench runs on the RTL | all pass | 16 of 16 (run signoff_15) | 16 of 16, release 1.2 (run signoff_14) | sign-off bench |
-| Bench on the synthesized and the final netlist | all pass | 24 of 24 (run signoff_15) | 24 of 24, release 1.2 (run signoff_14) | sign-off gatesim |
+| Decisions per cycle with BIConflicts and responses out of order (bench `test=scatter`) | 0.35 | 0.403 (run signoff_16) | 0.403, release 1.2 (run signoff_14) | sign-off bench |
+| Write and read throughput in the same run | 6.0 and 15.0 GB/s | 7.3 and 18.8 GB/s (run signoff_16) | 7.3 and 18.8 GB/s, release 1.2 (run signoff_14) | sign-off bench |
+| BIConflictAck after every earlier response, any crossbar order (bench `test=reorder`) | passes | passes (run signoff_16) | passes, release 1.2 (run signoff_14) | sign-off bench |
+| Bench runs on the RTL | all pass | 16 of 16 (run signoff_16) | 16 of 16, release 1.2 (run signoff_14) | sign-off bench |
+| Bench on the synthesized and the final netlist | all pass | 24 of 24 (run signoff_16) | 24 of 24, release 1.2 (run signoff_14) | sign-off gatesim |
 | RTL line and branch coverage (in CI) | 90% | 99.59% of lines, 99.58% of branches (run fn_r121) | 99.59% of lines, 99.57% of branches, release 1.2 (run signoff_14) | sign-off coverage |
 | Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 (run fn_r121) | 29 of 30, 19 of 20, release 1.2 (run signoff_14) | sign-off mutants |
-| Equivalence, RTL match, structure, size, crossings | pass | pass, 14 crossings (run signoff_15) | pass, release 1.2 (run signoff_14) | sign-off |
-| Cells | the measured size, about 70,000 synthesized (ceiling 100,000) | 71,544 synthesized, 95,980 with taps (run signoff_15) | 71,182 synthesized, 89,298 placed, 94,731 with taps, release 1.2 (run signoff_14) | sign-off size and `scripts/check_floorplan.tcl` |
+| Equivalence, RTL match, structure, size, crossings | pass | pass, 14 crossings (run signoff_16) | pass, release 1.2 (run signoff_14) | sign-off |
+| Cells | the measured size, about 70,000 synthesized (ceiling 100,000) | 71,544 synthesized, 95,989 with taps and the hold ECO's 9 buffers (run signoff_16) | 71,182 synthesized, 89,298 placed, 94,731 with taps, release 1.2 (run signoff_14) | sign-off size and `scripts/check_floorplan.tcl` |
 | SRAMs | 12 | 12 | 12 | floorplan |
-| Die area | at most 40,084 um2 | 40,083.7 um2, the floorplan of release 1.1 (run signoff_15) | 40,083.7 um2 (315.198 x 127.170 um), release 1.1 (run signoff_10) | sign-off goals |
-| Utilization | 52% at RTL freeze | 50.4% final (run signoff_15) | 50.3% final without fill, release 1.2 (run signoff_14) | `scripts/check_floorplan.tcl` |
-| SLVT share | at most 35% | 6.8% of the final cells (run signoff_15) | 6.9% of the final cells, release 1.2 (run signoff_14) | `scripts/check_slvt` |
-| Scan chains | 32, lengths within 1%, hops at most 40 um | 32 chains of 525 or 526 flops, 3,083 lockup latches, longest hop 36.9 um, shift simulation passes (run signoff_15) | 32 chains of 521 or 522 flops, 3,364 lockup latches, longest hop 36.9 um, shift simulation passes, release 1.2 (run signoff_14) | `scripts/check_chains` and `scripts/check_scan_shift` |
-| MBIST through the TAP on the final netlist | passes | passes, all 12 memories clean (run signoff_15) | passes, all 12 memories clean, release 1.2 (run signoff_14) | `scripts/check_mbist_tap` |
-| Clock insertion at the registers | about 300 ps at SS | 306 ps at SS, 199 ps at FF (mean, flow's final views, run signoff_15) | 347 ps at SS, 266 ps at TT, 221 ps at FF (mean), release 1.2 (run signoff_14) | sign-off clocks |
-| Port-register clock arrival | within 30 ps of the mean in the flow, 44.4 ps in sign-off | sign-off's clocks check had not ended. The flow's final report reads 46.3 ps at SS in func and 46.2 ps in capture, 35.6 ps at FF (run signoff_15) | 25.6 ps at SS, 20.8 ps at TT, 20.4 ps at FF (29.6 ps at SS in capture), and 31.1 ps slow in the flow's report, over its 30 ps, release 1.2 (run signoff_14) | sign-off clocks and the flow's views |
-| Clock slew | at most 60 ps at TT | sign-off's clocks check had not ended (run signoff_15) | 54.3 ps, no pin over, release 1.2 (run signoff_14) | sign-off clocks |
-| Signal slew | at most 320 ps | no pin over (sign-off electrical, run signoff_15) | no pin over, worst 271.6 ps at SS, release 1.2 (run signoff_14) | sign-off electrical |
+| Die area | at most 40,084 um2 | 40,083.7 um2, the floorplan of release 1.1 (run signoff_16) | 40,083.7 um2 (315.198 x 127.170 um), release 1.1 (run signoff_10) | sign-off goals |
+| Utilization | 52% at RTL freeze | 50.4% final (run signoff_16) | 50.3% final without fill, release 1.2 (run signoff_14) | `scripts/check_floorplan.tcl` |
+| SLVT share | at most 35% | 6.8% of the final cells (run signoff_16) | 6.9% of the final cells, release 1.2 (run signoff_14) | `scripts/check_slvt` |
+| Scan chains | 32, lengths within 1%, hops at most 40 um | 32 chains of 525 or 526 flops, 3,083 lockup latches, longest hop 36.9 um, shift simulation passes (run signoff_16) | 32 chains of 521 or 522 flops, 3,364 lockup latches, longest hop 36.9 um, shift simulation passes, release 1.2 (run signoff_14) | `scripts/check_chains` and `scripts/check_scan_shift` |
+| MBIST through the TAP on the final netlist | passes | passes, all 12 memories clean (run signoff_16) | passes, all 12 memories clean, release 1.2 (run signoff_14) | `scripts/check_mbist_tap` |
+| Clock insertion at the registers | about 300 ps at SS | 306 ps at SS, 236 ps at TT, 199 ps at FF (mean, sign-off clocks, run signoff_16) | 347 ps at SS, 266 ps at TT, 221 ps at FF (mean), release 1.2 (run signoff_14) | sign-off clocks |
+| Port-register clock arrival | within 30 ps of the mean in the flow, 44.4 ps in sign-off | 28.6 ps at SS, 22.3 ps at TT, 21.6 ps at FF (28.5 ps at SS in capture), and 28.6 ps slow in the flow's report, inside its 30 ps (run signoff_16). Run signoff_15 failed at 46.3 ps at SS | 25.6 ps at SS, 20.8 ps at TT, 20.4 ps at FF (29.6 ps at SS in capture), and 31.1 ps slow in the flow's report, over its 30 ps, release 1.2 (run signoff_14) | sign-off clocks and the flow's views |
+| Clock slew | at most 60 ps at TT | 52.9 ps, no pin over (run signoff_16) | 54.3 ps, no pin over, release 1.2 (run signoff_14) | sign-off clocks |
+| Signal slew | at most 320 ps | no pin over (sign-off electrical, run signoff_16) | no pin over, worst 271.6 ps at SS, release 1.2 (run signoff_14) | sign-off electrical |
 | Protocol models | no error, each under 5 minutes | not run again, the models are release 1.2's | both pass, 40 s and 162 s | `doc/protocol_models.rst` |
 | Global routing | no overflow | none (run signoff_15) | none (run route_23) | `runs/cts.rst` |
 | Setup and hold after the clock tree, flow constraints, SS and FF | met | estimate: setup -38.6 ps, hold +6.0 ps, 5,309 and 65 hold buffers (run signoff_15) | estimate: setup -36.6 ps, hold +5.9 ps, 5,192 hold buffers (run cts_19) | `runs/cts.rst` |
 | Setup and hold on the global-route estimate, flow constraints | met | estimate: setup +16.0 ps (-9.6 ps on the scaled estimate), hold +4.2 ps, 1,395 more hold buffers (run signoff_15) | estimate: setup +16.4 ps (-7.9 ps on the scaled estimate), hold +5.5 ps (run route_23) | `runs/cts.rst` |
-| Detailed routing | no marker | none after 5 passes, and none after 5 passes of the ECO's route (run signoff_15) | none after 8 passes, and none after 7 passes of the ECO's route (runs route_24 and eco_13) | `runs/route.rst` |
-| Setup with extracted parasitics, every mode | met | estimate: met, +13.9 ps at SS and +191.7 ps at FF in the flow's final views (run signoff_15) | estimate: +19.3 ps at SS, +136.7 ps at TT, +193.1 ps at FF, release 1.2 (run signoff_14) | sign-off slack |
-| Hold with extracted parasitics, every mode | met | estimate: met, +5.6 ps at FF and +22.0 ps at SS in the flow's final views (run signoff_15) | estimate: +5.8 ps at FF the least, +16.5 ps at TT, +26.0 ps at SS, release 1.2 (run signoff_14) | sign-off slack |
-| Power at the workload (TT) | no goal | estimate: measured by sign-off power, which passed (run signoff_15) | estimate: 78.6 mW, 12.4 mW of it in the clock, release 1.2 (run signoff_14) | sign-off power |
-| Static IR drop | at most 2.4% at the workload | estimate: passes (run signoff_15) | estimate: 1.94% (13.6 mV) on the worse rail, release 1.2 (run signoff_14) | sign-off ir |
-| DRC and LVS | clean | clean (run signoff_15) | clean, release 1.2 (run signoff_14) | sign-off |
-| Hand-off views, each read back | all | 16 views, all read back (run signoff_15) | 16 views, all read back, release 1.2 (run signoff_14) | `make handoff` (327 s of steps in signoff_10, `runs/handoff.rst`) |
-| Liberty models against the block, every port, SS and FF | none optimistic by more than 1 ps | none optimistic by more than 1 ps at the 10,166 figures of each corner (run signoff_15) | none optimistic by more than 1 ps at the 10,166 figures of each corner, release 1.2 (run signoff_14), and pessimistic by 0.49 to 0.51 ps, release 1.1 (run signoff_10) | `make handoff`, `runs/handoff.rst` |
+| Detailed routing | no marker | none after 5 passes, none after 5 passes of the ECO's route (run signoff_15), and none after 3 and 4 passes of the clock and hold ECOs (run signoff_16) | none after 8 passes, and none after 7 passes of the ECO's route (runs route_24 and eco_13) | `runs/route.rst` |
+| Setup with extracted parasitics, every mode | met | estimate: met, +13.8 ps at SS (sign-off slack), and +13.9 ps at SS and +191.5 ps at FF in the flow's final views (run signoff_16) | estimate: +19.3 ps at SS, +136.7 ps at TT, +193.1 ps at FF, release 1.2 (run signoff_14) | sign-off slack |
+| Hold with extracted parasitics, every mode | met | estimate: met, +5.6 ps at FF (sign-off slack), and +22.0 ps at SS in the flow's final views (run signoff_16) | estimate: +5.8 ps at FF the least, +16.5 ps at TT, +26.0 ps at SS, release 1.2 (run signoff_14) | sign-off slack |
+| Power at the workload (TT) | no goal | estimate: 79.1 mW, 12.5 mW of it in the clock and 36.0 mW in the SRAMs (run signoff_16) | estimate: 78.6 mW, 12.4 mW of it in the clock, release 1.2 (run signoff_14) | sign-off power |
+| Static IR drop | at most 2.4% at the workload | estimate: 1.98% (13.9 mV) on the worse rail, VDD (run signoff_16) | estimate: 1.94% (13.6 mV) on the worse rail, release 1.2 (run signoff_14) | sign-off ir |
+| DRC and LVS | clean | clean (run signoff_16) | clean, release 1.2 (run signoff_14) | sign-off |
+| Hand-off views, each read back | all | 16 views, all read back (run signoff_16) | 16 views, all read back, release 1.2 (run signoff_14) | `make handoff` (327 s of steps in signoff_10, `runs/handoff.rst`) |
+| Liberty models against the block, every port, SS and FF | none optimistic by more than 1 ps | none optimistic by more than 1 ps at the 10,166 figures of each corner (run signoff_16) | none optimistic by more than 1 ps at the 10,166 figures of each corner, release 1.2 (run signoff_14), and pessimistic by 0.49 to 0.51 ps, release 1.1 (run signoff_10) | `make handoff`, `runs/handoff.rst` |
 | CI time | about 20 minutes | not run on the release line | 16 min 11 s for 910529e (release 1.1), and 31 min 47 s for 3f02dbc (release 1.2) beside the tree and global route of run signoff_14, each in a fresh clone with an empty HOME on the same 15 cores as a release run | `.ci/run` |
 
 Rows marked estimate rest on the SRAM macros' timing and power views, which are typical only
@@ -103,7 +109,7 @@ run of `make signoff` that judged it.
 | 1.0 | e38d674 | signoff_6, a clean checkout of f1565f0 | SIGNOFF OPEN | The first release of the full layout. Setup missed by 49.6 ps at SS on 14 endpoints, clock slew and port-register skew were over their limits, and 53 pins were over the slew limit. |
 | 1.1 | 910529e | signoff_10, a fresh clone with an empty build folder | SIGNOFF PASS | The ownership table judges the owner in each row and takes its host and write-back term from a C1 register. Each clock gate's cluster is split again after scan stitching by its estimated slew. The ECO keeps the route stage's guides for every net that its repairs leave unchanged, and reads its constraints after the extraction. The Liberty models are margined to the block's own timing, so that no model figure is optimistic. |
 | 1.2 | 3f02dbc | signoff_14, a fresh clone with an empty build folder | SIGNOFF PASS | The BIConflictAck fence drains the port, so the crossbar may return responses in any order. The tree stage balances the first register of each scan chain with the port registers. Commit 8af4412 (run signoff_13) had failed clocks in capture at SS on 5 chain heads, 51.8 ps early against 44.4 ps. |
-| 1.2.1 | b033c57 and its records | signoff_15, a fresh clone with an empty build folder for the flow | no verdict: the run had not ended its routing and clocks checks when the work landed | Release 1.2 with the mends listed above: the queue mark in the release check, admission that lets 64 requests wait, the MBIST start armed by a Test-Logic-Reset after the core reset, the MBIST fail mask kept through a core reset, and the derate on the SRAM checks. |
+| 1.2.1 | 6813e02 | signoff_16, on the stages of signoff_15 up to the timing ECO, which built them in a fresh clone with an empty build folder | SIGNOFF PASS | Release 1.2 with the mends listed above: the queue mark in the release check, admission that lets 64 requests wait, the MBIST start armed by a Test-Logic-Reset after the core reset, the MBIST fail mask kept through a core reset, and the derate on the SRAM checks. The clock and hold ECOs clock the response buffer's header slots one buffer higher. Run signoff_15, without them, had failed clocks at 46.3 ps against 44.4 ps. |
 
 You build a release by checking out its commit in a fresh clone and running `make signoff` with an
 empty build folder.
@@ -118,7 +124,7 @@ OpenROAD-flow-scripts under `$FLOW_HOME`, and Debian's `rumur` for the protocol 
 |---|---|
 | `make ci` | The test command. Sign-off's lock, design, bench, coverage and mutant checks, the flow through placement with its constraint, macro and supply checks on the global placement and the floorplan rules on the legalized placement, sign-off's early constraint and tap check on the placed database, the bump feed points against their generator and the built grid, and the project's own checks with their bad inputs. CI runs it through `.ci/run`. |
 | `make place` and `make timing-place` | Synthesis to detailed placement in `build/greywacke_psp/`, then placed timing in every mode. |
-| `make -f flow/backend.mk backend` | Scan stitching, clock tree, routing, ECO, fill, GDS and hand-off views. |
+| `make -f flow/backend.mk backend` | Scan stitching, clock tree, routing, the timing, clock and hold ECOs, fill, GDS and hand-off views. |
 | `make signoff` | The whole flow from a clean checkout, `signoff run` at this level, and the project's own scripts on the final netlist and database. It takes hours and runs outside CI. |
 | `make handoff` | The hand-off views of the final database in `build/greywacke_psp/handoff/`, each read back by an installed tool, and the late and early Liberty models margined to the block and compared with it. It fails if any model figure is optimistic by more than 1 ps (`doc/integration.rst`, section Hand-off views). |
 | `make routed-picture` | The layout picture of a routed build, its signal wires by layer (`runs/route_layout.png`). |
@@ -149,16 +155,12 @@ OpenROAD-flow-scripts under `$FLOW_HOME`, and Debian's `rumur` for the protocol 
   8 of them are held. Eight MemWrPtl back to back fill the store, and with one request in three a
   MemWrPtl `lrx_ready` stays low with 20 requests waiting. MemWr and BIConflict still pass under
   `lrx_wb_ready` (specification, section Admission).
-- Release 1.2.1 is not signed off. Run signoff_15 passed 22 checks, the own scripts and the hand-off,
-  but its routing, clocks and project checks had not ended when the work landed. The routing check had
-  found markers in one strip on its first pass and was checking it again. The flow's port-register
-  report reads 46.3 ps at SS, over its 30 ps target and close to sign-off's 44.4 ps, on the header slots
-  of the crossbar response buffer. Run `make signoff SIGNOFF_ARGS=--record` again from this line.
 - The stricter chain rule of the release 1.3 work, which counts each copy of a clock gate as its own
   branch, is not part of release 1.2.1. Run on its final database it finds 3,458 hops between copies of
   one gate without a lockup latch (run signoff_15). Sign-off times those hops in `shift`.
-- The flow's own port-skew report was at 31.1 ps at SS in func and capture in release 1.2, over its
-  30 ps target and under sign-off's 44.4 ps (run signoff_14).
+- Release 1.2.1's clock ECO moved four gates up the tree on a routed database. The tree stage itself
+  still places the response buffer's header slots 46 ps after the mean at SS (run signoff_15), and
+  the clock ECO, not the tree, brings them inside the band.
 - Hold at FF met by 5.8 ps in release 1.2 (run signoff_14), and by 3.3 ps in run signoff_10 on port
   inputs such as `lrx_hdr[152]`. The port budgets count from the register nearest the mean clock
   arrival, which the SDC picks when it is read. The ECO reads it after the extraction, but the tree and
@@ -170,6 +172,10 @@ OpenROAD-flow-scripts under `$FLOW_HOME`, and Debian's `rumur` for the protocol 
   so each scan flop takes half its activity from its chain predecessor (runs r12_rebuild and trace_1).
 - The integration notes and `runs/handoff.rst` still give release 1.1's figures (run signoff_10) in
   their detailed sections.
+- The timing, clock and hold ECO scripts (`flow/eco.tcl`, `flow/clock_eco.tcl` and
+  `flow/hold_eco.tcl`) each carry their own copy of the cell and net snapshot, the legalization of new
+  cells and the router's retry on pins without access. A shared file would change every ECO stage's
+  inputs and run them all again.
 - The ECO routes all 89,097 signal nets again in detail, on the route stage's guides, for 909 changed
   nets, in about 28 minutes (run eco_13).
 - The Liberty models match the block within 0.51 ps, pessimistic, only at the conditions of their
