@@ -617,6 +617,10 @@ insertion (221 ps at FF) take about 22 ps of the budget. Repair uses the RVT del
 gives 12 ps, so an input that took five buffers takes one delay cell. A second repair with the plain
 buffers takes any endpoint whose setup cannot carry a delay cell.
 
+After the ECO, a port register that the routed tree clocks more than 30 ps after the mean of all
+registers at SS takes its clock, or its clock gate's, one buffer higher. A hold repair with a 5 ps
+margin then follows, and each of these two ECOs routes only the nets that it changed.
+
 =========== ============ =========== ============= =========== =============================================
 Mode        ``core_clk`` ``tck``     ``test_mode`` ``scan_en`` Timed
 =========== ============ =========== ============= =========== =============================================

@@ -101,4 +101,5 @@ cts_44,cts,the release 1.3 candidate from its RTL in a fresh clone (gated banks 
 route_44,global_route,cts_44 routed globally,,,,-51.4,-88.0,2.6,none,,19420,cts.rst
 cts_45,cts,f744a43: the power work with the RTL mends of release 1.2.1 in a fresh clone,70972,84544,,-125.0,-2216.1,5.2,,,19484,cts.rst
 route_45,global_route,cts_45 routed globally (stopped in its hold repair),,,,-48.6,-322.9,,none,,,cts.rst
-signoff_15,signoff,release 1.2.1: the flow of e5998f9 in a fresh clone with an empty build folder and the sign-off of make signoff run by hand at 00ff17f (no verdict when the work landed: routing and clocks not ended),71544,95980,50.4,13.9,0.0,5.6,none,0 router markers in the flow,,signoff.rst
+signoff_15,signoff,release 1.2.1: the flow of e5998f9 in a fresh clone with an empty build folder then make signoff and make handoff at 65b8f53 on that build (SIGNOFF FAIL on clocks: port skew 46.3 ps at SS against 44.4 ps),71544,95980,50.4,13.9,0.0,5.6,none,0 router markers,13740,signoff.rst
+signoff_16,signoff,release 1.2.1: the clock and hold ECOs of 6813e02 on signoff_15's build then make signoff and make handoff (SIGNOFF PASS: port skew 28.6 ps at SS),71532,95989,50.4,13.9,0.0,5.6,none,0 router markers,13740,signoff.rst

@@ -9,7 +9,7 @@ request and 64 bytes each way per cycle. The block is one flat level, `greywacke
 1.125 GHz (888.8 ps) at the slow corner (SS, 0.63 V, 100 C), with 12 SRAM macros, full scan, and MBIST
 run through an IEEE 1149.1 TAP.
 
-<img src="runs/route_layout.png" width="600" alt="Routed greywacke_psp of run signoff_15 (release 1.2.1), signal wires on M2 to M7 by layer, SRAM row along the north edge">
+<img src="runs/route_layout.png" width="600" alt="Routed greywacke_psp of run signoff_16 (release 1.2.1), signal wires on M2 to M7 by layer, SRAM row along the north edge">
 
 Release 1.2 of the block is signed off at this level. Run signoff_14 ran
 `make signoff SIGNOFF_ARGS=--record` and then `make handoff` in a fresh clone of commit 3f02dbc
@@ -20,9 +20,10 @@ pass. Release 1.2 adds the BIConflictAck fence of the specification, section BIC
 the crossbar may return responses in any order. Release 1.1 (910529e, run signoff_10) stays buildable
 from its commit.
 
-Release 1.2.1 is release 1.2 with five repairs in its RTL and constraints. It is commit b720d37, on a
-line of history that starts from 3f02dbc and that merge 8245df1 joins to this one. Its flow and scripts
-are release 1.2's. The same repairs sit on this line beside the unfinished release 1.3 work:
+Release 1.2.1 is release 1.2 with five repairs in its RTL and constraints. It is commit 6813e02, on a
+line of history that starts from 3f02dbc and that the merges 8245df1 and 2f06ad7 join to this one. Its flow
+is release 1.2's with a clock ECO and a hold ECO after the timing ECO. The same repairs and the two
+ECO stages sit on this line beside the unfinished release 1.3 work:
 
 - The release check marks the queue position at each decoder write, so a queued request is poisoned
   after any number of writes to its decoder, and every head slot, a replay too, is checked against its
@@ -34,11 +35,13 @@ are release 1.2's. The same repairs sit on this line beside the unfinished relea
 - A core reset keeps the MBIST fail mask and first failing address until the next start.
 - The setup and hold checks of the SRAMs take the 10% derate as well as their delays.
 
-Release 1.2.1 is not signed off. Its release run, signoff_15, built the flow in a fresh clone with an
-empty build folder, and the sign-off command and the own scripts of `make signoff` then ran by hand on
-that build. The own scripts and `make handoff` passed, and sign-off had passed 22 checks, but its
-routing, clocks and project checks had not ended when this work landed (`runs/signoff.rst`, section
-Release 1.2.1, repairs of release 1.2). No release run was made of this line.
+Release 1.2.1 is signed off. Run signoff_16 took the stages of run signoff_15, built in a fresh clone
+with an empty build folder, up to the timing ECO, added the clock and hold ECOs, and ran
+`make signoff SIGNOFF_ARGS=--record` and `make handoff`. It ended in SIGNOFF PASS: setup +13.8 ps at
+SS, hold +5.6 ps at FF, port registers within 28.6 ps of the mean at SS, and the own scripts and the
+hand-off pass. Run signoff_15 without the two ECOs had failed clocks at 46.3 ps against 44.4 ps
+(`runs/signoff.rst`, section Release 1.2.1, repairs of release 1.2). The clock and hold ECOs have not
+run on this line's flow.
 
 The figures below are those of run signoff_14 where a row names it. Rows that name signoff_10 were
 not measured again for release 1.2 and are release 1.1's.
@@ -111,7 +114,7 @@ run of `make signoff` that judged it.
 | 1.0 | e38d674 | signoff_6, a clean checkout of f1565f0 | SIGNOFF OPEN | The first release of the full layout. Setup missed by 49.6 ps at SS on 14 endpoints, clock slew and port-register skew were over their limits, and 53 pins were over the slew limit. |
 | 1.1 | 910529e | signoff_10, a fresh clone with an empty build folder | SIGNOFF PASS | The ownership table judges the owner in each row and takes its host and write-back term from a C1 register. Each clock gate's cluster is split again after scan stitching by its estimated slew. The ECO keeps the route stage's guides for every net that its repairs leave unchanged, and reads its constraints after the extraction. The Liberty models are margined to the block's own timing, so that no model figure is optimistic. |
 | 1.2 | 3f02dbc | signoff_14, a fresh clone with an empty build folder | SIGNOFF PASS | The BIConflictAck fence drains the port, so the crossbar may return responses in any order. The tree stage balances the first register of each scan chain with the port registers. Commit 8af4412 (run signoff_13) had failed clocks in capture at SS on 5 chain heads, 51.8 ps early against 44.4 ps. |
-| 1.2.1 | b720d37 | signoff_15, a fresh clone with an empty build folder for the flow | no verdict: routing and clocks had not ended when the work landed | The release check marks the queue position at each decoder write, admission lets 64 requests wait, a Test-Logic-Reset after the core reset arms the MBIST start, the MBIST fail mask holds through a core reset, and the SRAM checks take the 10% derate. |
+| 1.2.1 | 6813e02 | signoff_16, on the stages of signoff_15 up to the timing ECO, which built them in a fresh clone with an empty build folder | SIGNOFF PASS | The release check marks the queue position at each decoder write, admission lets 64 requests wait, a Test-Logic-Reset after the core reset arms the MBIST start, the MBIST fail mask holds through a core reset, and the SRAM checks take the 10% derate. |
 
 You build a release by checking out its commit in a fresh clone and running `make signoff` with an
 empty build folder.
@@ -152,14 +155,10 @@ OpenROAD-flow-scripts under `$FLOW_HOME`, and Debian's `rumur` for the protocol 
 
 ## Open items
 
-- Release 1.2.1 (b720d37) is not signed off. Run signoff_15 passed 22 sign-off checks, the six own
-  scripts and the hand-off, but its routing, clocks and project checks had not ended when the work
-  landed. The routing check had found markers in one strip on its first pass. The flow's port-register
-  report reads 46.3 ps at SS against sign-off's 44.4 ps, on the header slots of the crossbar response
-  buffer. Run `make signoff SIGNOFF_ARGS=--record` and `make handoff` again from b720d37.
 - The power work with the repairs (runs cts_45 and route_45) leaves 49.6 ps of port-register skew after
   the tree on the new gated banks, which begin or end chains, and -125 ps of setup on the window gates'
-  enables (`runs/cts.rst`).
+  enables (`runs/cts.rst`). The clock ECO moves late gates only, after routing, so it does not
+  answer early chain heads.
 - The queue misses the specification's target of 64 requests behind pending invalidates when partial
   writes wait. A waiting MemWrPtl holds one of 8 byte-mask slots, and `lrx_ready` is low while 7 or
   8 of them are held. Eight MemWrPtl back to back fill the store, and with one request in three a
