@@ -23,6 +23,8 @@ read_constraints
 set hold_eco_margin 5
 set setup_before [sta::worst_slack_cmd max]
 set hold_before [sta::worst_slack_cmd min]
+set hold_eco_drc $build_dir/hold_eco_drc.rpt
+file delete $hold_eco_drc
 if {$hold_before * 1e12 >= $hold_eco_margin} {
     puts [format "hold_eco: hold WNS %.1f ps is within the margin, the database goes on unchanged" [sta::time_sta_ui $hold_before]]
     file copy -force $build_dir/11_clock_eco.odb $build_dir/12_hold_eco.odb
@@ -106,8 +108,6 @@ if {$overflow} {
 }
 puts "hold_eco: global routing has no overflow"
 set_thread_count $route_threads
-set hold_eco_drc $build_dir/hold_eco_drc.rpt
-file delete $hold_eco_drc
 for {set attempt 1} {1} {incr attempt} {
     if {![catch {detailed_route -output_drc $hold_eco_drc -verbose 1 -droute_end_iter 20} message]} {
         break
