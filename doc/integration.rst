@@ -272,12 +272,13 @@ BIConflictAck fence
 
 A BIConflictAck leaves once every crossbar request that the port issued before the BIConflict
 reached C4 has had its response sent on ``ltx_``, whatever order the crossbar returned them in
-(Greywacke-PSP specification, section BIConflictAck fence). A request that followed the BIConflict
-through C4 in the cycle of the last such response can still be outstanding then. From the sixth
-cycle after the BIConflict transfers until the cycle before its acknowledgement leaves, the block
-holds ``lrx_ready`` and ``lrx_wb_ready`` low and issues no new crossbar request. ``bir_ready``,
-``xrs_`` and ``ltx_`` keep running, so the host can answer snoops and the responses drain. A core
-reset drops a waiting acknowledgement with everything else in flight.
+(Greywacke-PSP specification, section BIConflictAck fence). A request that is on ``xrq_`` in the
+cycle before the BIConflictAck is on ``ltx_`` can still be outstanding then, since it passed C4 as
+the acknowledgement was made ready. From the sixth cycle after the BIConflict transfers until the
+cycle before its acknowledgement leaves, the block holds ``lrx_ready`` and ``lrx_wb_ready`` low and
+issues no new crossbar request. ``bir_ready``, ``xrs_`` and ``ltx_`` keep running, so the host can
+answer snoops and the responses drain. A core reset drops a waiting acknowledgement with everything
+else in flight.
 
 ==============================================  ==================================================
 What you see                                    When

@@ -398,24 +398,25 @@ host ID in the entry named by its BI tag. A BIRsp that matches no live entry, or
 outstanding, is accepted and dropped.
 
 An entry completes when every holder has answered. A MemRd or MemWrPtl that transfers in the cycle
-of the BIRsp that answers the entry's last holder, or later, does not wait on that entry, and one
-that transfers earlier does. The entry is freed when it is complete and no queued request is waiting
-on it. A freed index can be allocated again from the second cycle after it retires.
+after the BIRsp that answers the entry's last holder, or later, does not wait on that entry, and one
+that transfers in the cycle of that BIRsp or earlier does. The entry is freed when it is complete
+and no queued request is waiting on it. A freed index can be allocated again from the second cycle
+after it retires.
 
 Requests to a line with a live entry
 ------------------------------------
 
 The block decides each request three cycles after its ingress register, in arrival order:
 
-* BIConflict never waits. Its BIConflictAck is sent on ``ltx_`` after the responses to every
-  crossbar request that had left for the crossbar, straight from the issue stage (C4) or from the
-  queue, before the BIConflict reached C4, in whatever order the crossbar returns them. Requests
-  still waiting in the queue at that point are not included. While the BIConflictAck waits, the block
+* BIConflict never waits. Its BIConflictAck is sent on ``ltx_`` after the responses to every crossbar
+  request that had left for the crossbar, straight from the issue stage (C4) or from the queue,
+  before the BIConflict reached C4, in whatever order the crossbar returns them. Requests still
+  waiting in the queue at that point are not included. While the BIConflictAck waits, the block
   issues no new crossbar request and takes no request on ``lrx_``. It sends the acknowledgement once
   every crossbar request issued before the BIConflict reached C4 has been answered. A request that
-  followed the BIConflict through C4 in the cycle of the last such response can still be outstanding
-  when the acknowledgement leaves. A BIConflict that finds nothing outstanding is answered at the
-  latency of any local response.
+  is on ``xrq_`` in the cycle before the BIConflictAck is on ``ltx_`` can still be outstanding then,
+  since it passed C4 as the acknowledgement was made ready. A BIConflict that finds nothing
+  outstanding is answered at the latency of any local response.
 * MemWr never waits. It goes to the crossbar at once, even when its line has a live entry, and its
   tracker update is applied at decision time.
 * A MemRd or MemWrPtl whose line has a live entry takes its tracker update at decision time and
@@ -751,8 +752,8 @@ The table gives the outcome wherever two events can meet on one address or resou
      - ``lrx_ready`` and ``lrx_wb_ready`` are low from the sixth cycle after the BIConflict transfers,
        and the queue issues nothing, until every crossbar request issued before the BIConflict reached
        C4 has its response on ``ltx_``. Then the BIConflictAck leaves and both readies return. A
-       request that followed the BIConflict through C4 in the cycle of the last such response can
-       still be outstanding then. Responses, BISnps and BIRsps carry on meanwhile.
+       request on ``xrq_`` in the cycle before the BIConflictAck is on ``ltx_`` can still be
+       outstanding then. Responses, BISnps and BIRsps carry on meanwhile.
    * - Write-back (MemWr) or BIConflict crossing a BISnp to its line
      - Both are accepted under ``lrx_wb_ready`` even while ``lrx_ready`` is low, except while a
        BIConflictAck waits. The MemWr goes to the crossbar and is completed with Cmp, and the entry

@@ -442,14 +442,15 @@ BIConflictAck fence
 The fence drains the port instead of tracking requests. The response path counts the crossbar
 requests issued in C4 and the crossbar responses sent on ``ltx_``. A BIConflictAck is made ready by
 a register that is set in a cycle in which the responses sent, that cycle's included, equal the
-requests issued before that cycle, and it can leave from the next cycle. It therefore leaves once
-every crossbar request issued before the BIConflict reached C4 has been answered, and a request that
-followed it through C4 in the cycle of the last such response can still be outstanding when it
-leaves. While a BIConflictAck waits in the local responses, the fence hold is on: ``lrx_ready`` and
-``lrx_wb_ready`` are low and the queue head enters no slot, so after the requests already in C0 to
-C3 have passed C4, no crossbar request is issued until the acknowledgement has left. Every request
-issued before the BIConflict reached C4 is then answered before the count can come level, whatever
-the order of the responses, since a response answers exactly one request.
+requests issued before that cycle, and it can leave from the next cycle. The register is evaluated
+again in every cycle, so the acknowledgement leaves once every crossbar request issued before the
+BIConflict reached C4 has been answered. A request that passed C4 as the acknowledgement was made
+ready, which is on ``xrq_`` in the cycle before the BIConflictAck is on ``ltx_``, can still be
+outstanding when it leaves. While a BIConflictAck waits in the local responses, the fence hold is
+on: ``lrx_ready`` and ``lrx_wb_ready`` are low and the queue head enters no slot, so after the
+requests already in C0 to C3 have passed C4, no crossbar request is issued until the acknowledgement
+has left. Every request issued before the BIConflict reached C4 is then answered before the count
+can come level, whatever the order of the responses, since a response answers exactly one request.
 
 The hold also rises while 1,000 crossbar requests are outstanding, so that the 10-bit counts never
 wrap past each other. The requests in C0 to C4 when it rises add at most 6, and the crossbar's
