@@ -6,17 +6,32 @@ once for each host, with its south edge against the host's link layer and, acros
 crossbar. It is delivered as one hard macro in ASAP7 for 1.125 GHz at the SS corner (0.63 V, 100 C),
 with hold also timed at FF.
 
-These notes describe release 1.2, whose BIConflictAck fence lets the crossbar return responses in
-any order. Run signoff_14 ran ``make signoff`` in a fresh clone of commit 3f02dbc with an empty build
-folder, followed by ``make handoff``, and ended SIGNOFF PASS. Its views are the ones handed off. Setup
-and hold meet in every mode and corner (setup +19.3 ps at SS, hold +5.8 ps at FF, estimates since
-the SRAM views are typical only), and so do the clock slew, the skew at the port registers and the
-slew at every pin. Section Open items at the end lists what you must still allow for.
+These notes describe release 1.2.1. It is release 1.2, whose BIConflictAck fence lets the crossbar
+return responses in any order, with five repairs:
 
-Every figure in these notes names the run that produced it, and each run has its record in the
-project's run records. Many come from run signoff_10 of release 1.1 and were not measured again
-for release 1.2. Where run signoff_14 gave a figure, the notes name it. The ports, the pin order
-and the outline are frozen and will not change.
+* The release check also marks the queue position at each decoder write, so a queued request is
+  poisoned after any number of writes to its decoder.
+* Admission lets 64 requests wait in the queue, at most 8 of them partial writes.
+* After a core reset the core takes an MBIST start only once the TAP has been in Test-Logic-Reset
+  since the core reset ended.
+* A core reset keeps the MBIST fail mask and first failing address.
+* The setup and hold checks of the SRAMs take the 10% derate.
+
+Release 1.2.1 is commit 6813e02, signed off by run signoff_16. That run took the stages of run
+signoff_15, built in a fresh clone with an empty build folder, up to the timing ECO, and added a clock
+ECO and a hold ECO. It then ran ``make signoff`` and ``make handoff``, ended SIGNOFF PASS, and wrote
+the 16 hand-off views, each read back. Setup meets by 13.8 ps at SS and hold by 5.6 ps at FF
+(estimates, since the SRAM views are typical only). The clock slew and the skew at the port registers
+meet in every mode, the port registers within 28.6 ps of their mean at SS, and no pin exceeds the slew
+limit. Run signoff_15 without the two ECOs failed at 46.3 ps on the header slots of the crossbar
+response buffer. These are the views to integrate.
+
+Release 1.2 (commit 3f02dbc, run signoff_14) lacks the repairs. Its views are superseded by release
+1.2.1's. Section Open items at the end lists what you must still allow for.
+
+Every figure in these notes names the run that produced it. Many come from run signoff_10 of release
+1.1 and were not measured again for release 1.2. Where run signoff_14 of release 1.2 gave a figure,
+the notes name it. The ports, the pin order and the outline are frozen and will not change.
 
 Instantiation
 -------------
@@ -606,12 +621,14 @@ and the block has no path from them either. Time scan with the netlist and the `
 Open items
 ----------
 
-Run signoff_14 (commit 3f02dbc) met setup, hold, clock slew, port-register skew and signal slew
-in every mode and corner, so sign-off holds no open item for the block. These points still affect how
-you integrate it.
+The release run of 1.2.1 is signoff_16, given at the start of these notes. It and run signoff_14
+(release 1.2, commit 3f02dbc) met setup, hold, clock slew, port-register skew and signal slew in every
+mode and corner, so sign-off holds no open item for either release. These points still affect how you
+integrate the block.
 
-* Hold at FF meets by only 5.8 ps (run signoff_14), and by 3.3 ps on port inputs such as
-  ``lrx_hdr[152]`` in run signoff_10. Drive the inputs no earlier than the budgets of section Port budgets allow.
+* Hold at FF meets by only 5.6 ps (run signoff_16), and by 3.3 ps on port inputs such as
+  ``lrx_hdr[152]`` in run signoff_10. Drive the inputs no earlier than the budgets of section Port
+  budgets allow.
 * Release 1.1's BIConflictAck fence counts responses and does not look at their tags, so with its
   views the crossbar must return this port's responses in request order (design review row T1).
-  Release 1.2 removes that obligation and is signed off (run signoff_14).
+  Releases 1.2 and 1.2.1 remove that obligation, and both are signed off (runs signoff_14 and signoff_16).

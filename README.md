@@ -11,19 +11,10 @@ run through an IEEE 1149.1 TAP.
 
 <img src="runs/route_layout.png" width="600" alt="Routed greywacke_psp of run signoff_16 (release 1.2.1), signal wires on M2 to M7 by layer, SRAM row along the north edge">
 
-Release 1.2 of the block is signed off at this level. Run signoff_14 ran
-`make signoff SIGNOFF_ARGS=--record` and then `make handoff` in a fresh clone of commit 3f02dbc
-with an empty build folder, and ended in SIGNOFF PASS (`runs/signoff.rst`). Setup meets by 19.3 ps at
-SS and hold by 5.8 ps at FF (estimates, since the SRAM views are typical only), clock slew and
-port-register skew meet in every mode, no pin exceeds the slew limit, and the project's own scripts
-pass. Release 1.2 adds the BIConflictAck fence of the specification, section BIConflictAck fence, so
-the crossbar may return responses in any order. Release 1.1 (910529e, run signoff_10) stays buildable
-from its commit.
-
-Release 1.2.1 is release 1.2 with five repairs in its RTL and constraints. It is commit 6813e02, on a
-line of history that starts from 3f02dbc and that the merges 8245df1 and 2f06ad7 join to this one. Its flow
-is release 1.2's with a clock ECO and a hold ECO after the timing ECO. The same repairs and the two
-ECO stages sit on this line beside the unfinished release 1.3 work:
+Release 1.2.1 of the block is signed off at this level. It is commit 6813e02, on a line of history
+that starts from 3f02dbc (release 1.2) and that the merges 8245df1 and 2f06ad7 join to this one. It is
+release 1.2 with five repairs in its RTL and constraints, and its flow is release 1.2's with a clock
+ECO and a hold ECO after the timing ECO. The repairs:
 
 - The release check marks the queue position at each decoder write, so a queued request is poisoned
   after any number of writes to its decoder, and every head slot, a replay too, is checked against its
@@ -35,67 +26,79 @@ ECO stages sit on this line beside the unfinished release 1.3 work:
 - A core reset keeps the MBIST fail mask and first failing address until the next start.
 - The setup and hold checks of the SRAMs take the 10% derate as well as their delays.
 
-Release 1.2.1 is signed off. Run signoff_16 took the stages of run signoff_15, built in a fresh clone
-with an empty build folder, up to the timing ECO, added the clock and hold ECOs, and ran
-`make signoff SIGNOFF_ARGS=--record` and `make handoff`. It ended in SIGNOFF PASS: setup +13.8 ps at
-SS, hold +5.6 ps at FF, port registers within 28.6 ps of the mean at SS, and the own scripts and the
-hand-off pass. Run signoff_15 without the two ECOs had failed clocks at 46.3 ps against 44.4 ps
-(`runs/signoff.rst`, section Release 1.2.1, repairs of release 1.2). The clock and hold ECOs have not
-run on this line's flow.
+Its release runs (`runs/signoff.rst`, section Release 1.2.1, repairs of release 1.2):
 
-The figures below are those of run signoff_14 where a row names it. Rows that name signoff_10 were
-not measured again for release 1.2 and are release 1.1's.
+| Run | What ran | Result |
+|---|---|---|
+| signoff_15 | the flow of e5998f9 in a fresh clone with an empty build folder, then `make signoff SIGNOFF_ARGS=--record` and `make handoff` at 65b8f53 on that build | SIGNOFF FAIL on clocks: 24 port registers, the header slots of the crossbar response buffer, up to 46.3 ps after the mean at SS against 44.4 ps |
+| signoff_16 | the clock ECO and hold ECO of 6813e02 on signoff_15's build, then the same two commands | SIGNOFF PASS, 28 checks passed. Setup +13.8 ps at SS, hold +5.6 ps at FF, port registers within 28.6 ps of the mean at SS. The six own scripts and `make handoff` pass |
+
+Run signoff_16 reused the stages of signoff_15 up to the timing ECO, whose inputs have the same
+content at 6813e02. No run has built 6813e02 from an empty build folder. Setup meets by 13.8 ps at SS
+and hold by 5.6 ps at FF (estimates, since the SRAM views are typical only), clock slew and
+port-register skew meet in every mode, no pin exceeds the slew limit, and the project's own scripts
+pass.
+
+Release 1.2 (commit 3f02dbc, run signoff_14) added the BIConflictAck fence of the specification,
+section BIConflictAck fence, so the crossbar may return responses in any order. It and release 1.1
+(910529e, run signoff_10) stay buildable from their commits.
+
+This line carries the same repairs and the two ECO stages beside the unfinished release 1.3 work. The
+clock and hold ECOs have not run on this line's flow.
 
 Release 1.3, which cuts the block's power at the workload and its hold cells, is in progress and is not
 signed off. Its flow changes were judged at the tree and at global route only (`runs/cts.rst`, section
 Release 1.3, hold repair on delay cells), and its RTL clock gates in the function checks. No release run
-of it was made, so no figure in the table below is of release 1.3. What release 1.2 draws, class by
-class and unit by unit, is in `runs/power.rst`.
+of it was made, so no figure in the table below is of release 1.3 unless its row says so. What release
+1.2 draws, class by class and unit by unit, is in `runs/power.rst`.
+
+The column of earlier releases names the release and run of each figure. The figures of run
+signoff_10 were not measured again for release 1.2.
 
 ## Targets and results
 
-| Target | Bar | Measured | Run |
-|---|---|---|---|
-| Decisions per cycle (bench `test=workload`) | 1.0 | 1.000 | sign-off bench, run signoff_10 |
-| Write throughput (bench `test=workload`) | 72 GB/s | 72.0 GB/s | sign-off bench, run signoff_10 |
-| Read throughput over 2,048 lines (bench `test=read`) | 72 GB/s | 72.0 GB/s | sign-off bench, run signoff_10 |
-| Requests waiting in the queue behind pending invalidates | 64 | missed: 8 partial writes back to back, 20 waiting requests when one in three is a MemWrPtl | the admission rule of the RTL (specification, section Admission), no bench run |
-| Ingress to egress register, no contention | at most 8 cycles | 5 cycles (6th cycle after transfer on `xrq_`) | bench latency checks |
-| Crossbar response to `ltx_` register, no contention | at most 8 cycles | 2 cycles (3rd cycle after transfer on `xrs_`) | bench latency checks |
-| Local response to `ltx_` register, no contention | at most 8 cycles | 6 cycles (7th cycle after transfer on `lrx_`) | bench latency checks |
-| Decisions per cycle with BIConflicts and responses out of order (bench `test=scatter`) | 0.35 | 0.403 | sign-off bench, run signoff_14 |
-| Write and read throughput in the same run | 6.0 and 15.0 GB/s | 7.3 and 18.8 GB/s | sign-off bench, run signoff_14 |
-| BIConflictAck after every earlier response, any crossbar order (bench `test=reorder`) | passes | passes | sign-off bench, run signoff_14 |
-| Bench runs on the RTL | all pass | 16 of 16 | sign-off bench, run signoff_14 |
-| Bench on the synthesized and the final netlist | all pass | 24 of 24 | sign-off gatesim, run signoff_14 |
-| RTL line and branch coverage (in CI) | 90% | 99.59% of lines, 99.57% of branches | sign-off coverage, run signoff_14 |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | sign-off mutants, run signoff_14 (`runs/mutants.rst`) |
-| Equivalence, RTL match, structure, size, crossings | pass | pass | sign-off, run signoff_14 |
-| Cells | the measured size, about 70,000 synthesized (ceiling 100,000) | 71,182 synthesized, 89,298 placed, 94,731 with taps | sign-off size and `scripts/check_floorplan.tcl`, run signoff_14 |
-| SRAMs | 12 | 12 | floorplan |
-| Die area | at most 40,084 um2 | 40,083.7 um2 (315.198 x 127.170 um) | sign-off goals, run signoff_10 |
-| Utilization | 52% at RTL freeze | 50.3% final without fill | `scripts/check_floorplan.tcl`, run signoff_14 |
-| SLVT share | at most 35% | 6.9% of the final cells | `scripts/check_slvt`, run signoff_14 |
-| Scan chains | 32, lengths within 1%, hops at most 40 um | 32 chains of 521 or 522 flops, 3,364 lockup latches, longest hop 36.9 um, shift simulation passes | `scripts/check_chains` and `scripts/check_scan_shift`, run signoff_14 |
-| MBIST through the TAP on the final netlist | passes | passes, all 12 memories clean | `scripts/check_mbist_tap`, run signoff_14 |
-| Clock insertion at the registers | about 300 ps at SS | 347 ps at SS, 266 ps at TT, 221 ps at FF (mean) | sign-off clocks, run signoff_14 |
-| Port-register clock arrival | within 30 ps of the mean in the flow, 44.4 ps in sign-off | 25.6 ps at SS, 20.8 ps at TT, 20.4 ps at FF (29.6 ps at SS in capture), and 31.1 ps slow in the flow's report, over its 30 ps | sign-off clocks and the flow's views, run signoff_14 |
-| Clock slew | at most 60 ps at TT | 54.3 ps, no pin over | sign-off clocks, run signoff_14 |
-| Signal slew | at most 320 ps | no pin over, worst 271.6 ps at SS | sign-off electrical, run signoff_14 |
-| Protocol models | no error, each under 5 minutes | both pass, 40 s and 162 s | `doc/protocol_models.rst` |
-| Global routing | no overflow | none | `runs/cts.rst`, run route_23 |
-| Setup and hold after the clock tree, flow constraints, SS and FF | met | estimate: setup -36.6 ps, hold +5.9 ps, 5,192 hold buffers | `runs/cts.rst`, run cts_19 |
-| Hold cells, tree plus global route plus ECO | at most half of release 1.2's 7,132 | 1.2: 5,107 + 669 + 1,356. The 1.3 flow on 1.2's placement: 1,715 + 731 through global route (runs cts_42, route_42). The 1.3 candidate: 1,788 at the tree and 2,785 after global route (runs cts_44, route_44). ECO not run | `runs/power.rst` (r12_rebuild), `runs/cts.rst` |
-| Setup and hold on the global-route estimate, flow constraints | met | estimate: setup +16.4 ps (-7.9 ps on the scaled estimate), hold +5.5 ps | `runs/cts.rst`, run route_23 |
-| Detailed routing | no marker | none after 8 passes, and none after 7 passes of the ECO's route | `runs/route.rst`, runs route_24 and eco_13 |
-| Setup with extracted parasitics, every mode | met | estimate: +19.3 ps at SS, +136.7 ps at TT, +193.1 ps at FF | `runs/signoff.rst`, `runs/signoff_paths.txt`, run signoff_14 |
-| Hold with extracted parasitics, every mode | met | estimate: +5.8 ps at FF the least, +16.5 ps at TT, +26.0 ps at SS | `runs/signoff.rst`, run signoff_14 |
-| Power at the workload (TT) | at most 74.7 mW | estimate: 78.6 mW, 12.4 mW of it in the clock (release 1.2) | sign-off power, run signoff_14, split in `runs/power.rst` |
-| Static IR drop | at most 2.4% at the workload | estimate: 1.94% (13.6 mV) on the worse rail | sign-off ir, run signoff_14 |
-| DRC and LVS | clean | clean | sign-off, run signoff_14 |
-| Hand-off views, each read back | all | 16 views, all read back | `make handoff`, run signoff_14 (327 s of steps in signoff_10, `runs/handoff.rst`) |
-| Liberty models against the block, every port, SS and FF | none optimistic by more than 1 ps | none optimistic by more than 1 ps at the 10,166 figures of each corner (run signoff_14), pessimistic by 0.49 to 0.51 ps (run signoff_10) | `make handoff`, `runs/handoff.rst` |
-| CI time | about 20 minutes | 16 min 11 s for 910529e, and 31 min 47 s for 3f02dbc beside the tree and global route of run signoff_14, each in a fresh clone with an empty HOME on the same 15 cores as a release run, and 38 min 57 s for 1bb5449 (release 1.3 work) on 7 cores beside a flow run | `.ci/run` |
+| Target | Bar | Release 1.2.1 | Earlier release | Check |
+|---|---|---|---|---|
+| Decisions per cycle (bench `test=workload`) | 1.0 | 1.000 (run signoff_16) | 1.000, release 1.1 (run signoff_10) | sign-off bench |
+| Write throughput (bench `test=workload`) | 72 GB/s | 72.0 GB/s (run signoff_16) | 72.0 GB/s, release 1.1 (run signoff_10) | sign-off bench |
+| Read throughput over 2,048 lines (bench `test=read`) | 72 GB/s | 72.0 GB/s (run signoff_16) | 72.0 GB/s, release 1.1 (run signoff_10) | sign-off bench |
+| Requests waiting in the queue behind pending invalidates | 64 | missed: 8 partial writes back to back, 20 waiting requests when one in three is a MemWrPtl | | the admission rule of the RTL (specification, section Admission), no bench run |
+| Ingress to egress register, no contention | at most 8 cycles | bench latency checks pass (run fn_r121) | 5 cycles (6th cycle after transfer on `xrq_`) | bench latency checks |
+| Crossbar response to `ltx_` register, no contention | at most 8 cycles | bench latency checks pass (run fn_r121) | 2 cycles (3rd cycle after transfer on `xrs_`) | bench latency checks |
+| Local response to `ltx_` register, no contention | at most 8 cycles | bench latency checks pass (run fn_r121) | 6 cycles (7th cycle after transfer on `lrx_`) | bench latency checks |
+| Decisions per cycle with BIConflicts and responses out of order (bench `test=scatter`) | 0.35 | 0.403 (run signoff_16) | 0.403, release 1.2 (run signoff_14) | sign-off bench |
+| Write and read throughput in the same run | 6.0 and 15.0 GB/s | 7.3 and 18.8 GB/s (run signoff_16) | 7.3 and 18.8 GB/s, release 1.2 (run signoff_14) | sign-off bench |
+| BIConflictAck after every earlier response, any crossbar order (bench `test=reorder`) | passes | passes (run signoff_16) | passes, release 1.2 (run signoff_14) | sign-off bench |
+| Bench runs on the RTL | all pass | 16 of 16 (run signoff_16) | 16 of 16, release 1.2 (run signoff_14) | sign-off bench |
+| Bench on the synthesized and the final netlist | all pass | 24 of 24 (run signoff_16) | 24 of 24, release 1.2 (run signoff_14) | sign-off gatesim |
+| RTL line and branch coverage (in CI) | 90% | 99.59% of lines, 99.58% of branches (run fn_r121) | 99.59% of lines, 99.57% of branches, release 1.2 (run signoff_14) | sign-off coverage |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 (run fn_r121) | 29 of 30, 19 of 20, release 1.2 (run signoff_14) | sign-off mutants |
+| Equivalence, RTL match, structure, size, crossings | pass | pass, 14 crossings (run signoff_16) | pass, release 1.2 (run signoff_14) | sign-off |
+| Cells | the measured size, about 70,000 synthesized (ceiling 100,000) | 71,544 synthesized, 95,989 with taps and the hold ECO's 9 buffers (run signoff_16) | 71,182 synthesized, 89,298 placed, 94,731 with taps, release 1.2 (run signoff_14) | sign-off size and `scripts/check_floorplan.tcl` |
+| SRAMs | 12 | 12 | 12 | floorplan |
+| Die area | at most 40,084 um2 | 40,083.7 um2, the floorplan of release 1.1 (run signoff_16) | 40,083.7 um2 (315.198 x 127.170 um), release 1.1 (run signoff_10) | sign-off goals |
+| Utilization | 52% at RTL freeze | 50.4% final (run signoff_16) | 50.3% final without fill, release 1.2 (run signoff_14) | `scripts/check_floorplan.tcl` |
+| SLVT share | at most 35% | 6.8% of the final cells (run signoff_16) | 6.9% of the final cells, release 1.2 (run signoff_14) | `scripts/check_slvt` |
+| Scan chains | 32, lengths within 1%, hops at most 40 um | 32 chains of 525 or 526 flops, 3,083 lockup latches, longest hop 36.9 um, shift simulation passes (run signoff_16) | 32 chains of 521 or 522 flops, 3,364 lockup latches, longest hop 36.9 um, shift simulation passes, release 1.2 (run signoff_14) | `scripts/check_chains` and `scripts/check_scan_shift` |
+| MBIST through the TAP on the final netlist | passes | passes, all 12 memories clean (run signoff_16) | passes, all 12 memories clean, release 1.2 (run signoff_14) | `scripts/check_mbist_tap` |
+| Clock insertion at the registers | about 300 ps at SS | 306 ps at SS, 236 ps at TT, 199 ps at FF (mean, sign-off clocks, run signoff_16) | 347 ps at SS, 266 ps at TT, 221 ps at FF (mean), release 1.2 (run signoff_14) | sign-off clocks |
+| Port-register clock arrival | within 30 ps of the mean in the flow, 44.4 ps in sign-off | 28.6 ps at SS, 22.3 ps at TT, 21.6 ps at FF (28.5 ps at SS in capture), and 28.6 ps slow in the flow's report, inside its 30 ps (run signoff_16). Run signoff_15 failed at 46.3 ps at SS | 25.6 ps at SS, 20.8 ps at TT, 20.4 ps at FF (29.6 ps at SS in capture), and 31.1 ps slow in the flow's report, over its 30 ps, release 1.2 (run signoff_14) | sign-off clocks and the flow's views |
+| Clock slew | at most 60 ps at TT | 52.9 ps, no pin over (run signoff_16) | 54.3 ps, no pin over, release 1.2 (run signoff_14) | sign-off clocks |
+| Signal slew | at most 320 ps | no pin over (sign-off electrical, run signoff_16) | no pin over, worst 271.6 ps at SS, release 1.2 (run signoff_14) | sign-off electrical |
+| Protocol models | no error, each under 5 minutes | not run again, the models are release 1.2's | both pass, 40 s and 162 s | `doc/protocol_models.rst` |
+| Global routing | no overflow | none (run signoff_15) | none (run route_23) | `runs/cts.rst` |
+| Setup and hold after the clock tree, flow constraints, SS and FF | met | estimate: setup -38.6 ps, hold +6.0 ps, 5,309 and 65 hold buffers (run signoff_15) | estimate: setup -36.6 ps, hold +5.9 ps, 5,192 hold buffers (run cts_19) | `runs/cts.rst` |
+| Setup and hold on the global-route estimate, flow constraints | met | estimate: setup +16.0 ps (-9.6 ps on the scaled estimate), hold +4.2 ps, 1,395 more hold buffers (run signoff_15) | estimate: setup +16.4 ps (-7.9 ps on the scaled estimate), hold +5.5 ps (run route_23) | `runs/cts.rst` |
+| Hold cells, tree plus global route plus ECOs | at most half of release 1.2's 7,132 | 5,309 and 65 at the tree, 1,395 at global route, 809 in the timing ECO (run signoff_15) and 9 in the hold ECO (run signoff_16) | release 1.2: 5,107 + 669 + 1,356 (run r12_rebuild). Release 1.3 work, not released: 1,715 + 731 through global route on release 1.2's placement (runs cts_42, route_42), and 1,788 at the tree and 2,785 after global route on its own placement (runs cts_44, route_44), ECO not run | `runs/power.rst`, `runs/cts.rst` |
+| Detailed routing | no marker | none after 5 passes, none after 5 passes of the ECO's route (run signoff_15), and none after 3 and 4 passes of the clock and hold ECOs (run signoff_16) | none after 8 passes, and none after 7 passes of the ECO's route (runs route_24 and eco_13) | `runs/route.rst` |
+| Setup with extracted parasitics, every mode | met | estimate: met, +13.8 ps at SS (sign-off slack), and +13.9 ps at SS and +191.5 ps at FF in the flow's final views (run signoff_16) | estimate: +19.3 ps at SS, +136.7 ps at TT, +193.1 ps at FF, release 1.2 (run signoff_14) | sign-off slack |
+| Hold with extracted parasitics, every mode | met | estimate: met, +5.6 ps at FF (sign-off slack), and +22.0 ps at SS in the flow's final views (run signoff_16) | estimate: +5.8 ps at FF the least, +16.5 ps at TT, +26.0 ps at SS, release 1.2 (run signoff_14) | sign-off slack |
+| Power at the workload (TT) | at most 74.7 mW | estimate: missed, 79.1 mW, 12.5 mW of it in the clock and 36.0 mW in the SRAMs (run signoff_16) | estimate: 78.6 mW, 12.4 mW of it in the clock, release 1.2 (run signoff_14) | sign-off power, split of release 1.2 in `runs/power.rst` |
+| Static IR drop | at most 2.4% at the workload | estimate: 1.98% (13.9 mV) on the worse rail, VDD (run signoff_16) | estimate: 1.94% (13.6 mV) on the worse rail, release 1.2 (run signoff_14) | sign-off ir |
+| DRC and LVS | clean | clean (run signoff_16) | clean, release 1.2 (run signoff_14) | sign-off |
+| Hand-off views, each read back | all | 16 views, all read back (run signoff_16) | 16 views, all read back, release 1.2 (run signoff_14) | `make handoff` (327 s of steps in signoff_10, `runs/handoff.rst`) |
+| Liberty models against the block, every port, SS and FF | none optimistic by more than 1 ps | none optimistic by more than 1 ps at the 10,166 figures of each corner (run signoff_16) | none optimistic by more than 1 ps at the 10,166 figures of each corner, release 1.2 (run signoff_14), and pessimistic by 0.49 to 0.51 ps, release 1.1 (run signoff_10) | `make handoff`, `runs/handoff.rst` |
+| CI time | about 20 minutes | not run on 6813e02 | 16 min 11 s for 910529e (release 1.1), and 31 min 47 s for 3f02dbc (release 1.2) beside the tree and global route of run signoff_14, each in a fresh clone with an empty HOME on the same 15 cores as a release run. On this line with the release 1.3 work: 38 min 57 s for 1bb5449 on 7 cores beside a flow run, and 36 min 18 s for ec198d9 | `.ci/run` |
 
 Rows marked estimate rest on the SRAM macros' timing and power views, which are typical only
 (specification, section Memories).
@@ -175,9 +178,13 @@ OpenROAD-flow-scripts under `$FLOW_HOME`, and Debian's `rumur` for the protocol 
   Global route met setup at +19.4 ps there. On the candidate's own placement (run route_44) global route
   ended at -51.35 ps on three head-select paths into the response stage (-153.8 ps on the scaled
   estimate), against -8.8 ps for release 1.2. The ECO was not run on it.
-- The flow's own port-skew report is at 31.1 ps at SS in func and capture, over its 30 ps target and
-  under sign-off's 44.4 ps (run signoff_14).
-- Hold at FF meets by 5.8 ps (run signoff_14), and by 3.3 ps in run signoff_10 on port inputs such
+- The stricter chain rule of the release 1.3 work, which counts each copy of a clock gate as its own
+  branch, is not part of release 1.2.1. Run on its final database it finds 3,458 hops between copies of
+  one gate without a lockup latch (run signoff_15). Sign-off times those hops in `shift`.
+- Release 1.2.1's clock ECO moved four gates up the tree on a routed database. The tree stage itself
+  still places the response buffer's header slots 46 ps after the mean at SS (run signoff_15), and
+  the clock ECO, not the tree, brings them inside the band.
+- Hold at FF meets by 5.6 ps (run signoff_16), and by 3.3 ps in run signoff_10 on port inputs such
   as `lrx_hdr[152]`. The port budgets count from the register nearest the mean clock arrival, which
   the SDC picks when it is read. The ECO reads it after the extraction, but the tree and global-route
   stages read it before any wire estimate (`runs/route.rst`, section Constraints read after the extraction).
@@ -186,6 +193,9 @@ OpenROAD-flow-scripts under `$FLOW_HOME`, and Debian's `rumur` for the protocol 
   1.2 rebuilt).
 - The integration notes and `runs/handoff.rst` still give release 1.1's figures (run signoff_10) in
   their detailed sections. They are rewritten with the release run of 1.3.
+- The timing, clock and hold ECO scripts (`flow/eco.tcl`, `flow/clock_eco.tcl` and
+  `flow/hold_eco.tcl`) each carry their own copy of the cell and net snapshot, the legalization of new
+  cells and the router's retry on pins without access.
 - The ECO routes all 89,097 signal nets again in detail, on the route stage's guides, for 909 changed
   nets, in about 28 minutes (run eco_13).
 - The Liberty models match the block within 0.51 ps, pessimistic, only at the conditions of their
