@@ -7,16 +7,10 @@
 
 source flow/settings.tcl
 source flow/backend_settings.tcl
+source flow/eco_steps.tcl
 set_thread_count $thread_count
-read_db $build_dir/10_eco.odb
-read_corners
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+read_routed 10_eco
 set block [ord::get_db_block]
-foreach corner $corner_names {
-    read_spef -corner $corner $build_dir/10_eco.spef
-}
-set ::clock_tree_built 1
-read_constraints
 set setup_before [sta::worst_slack_cmd max]
 set hold_before [sta::worst_slack_cmd min]
 set skew_before [report_port_skew $port_skew_limit]
@@ -84,73 +78,17 @@ foreach name [dict keys $emptied] {
 puts "clock_eco: [dict size $touched] clock nets changed, $removed buffers left driving nothing removed"
 
 # Route the changed nets again around the kept wires
-# The global router routes only the nets without wires and counts the kept wires as used tracks, so the
-# layer adjustment is dropped, as in the ECO stage.
-proc clear_wires {names} {
-    foreach name $names {
-        set net [[ord::get_db_block] findNet $name]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-}
-clear_wires [dict keys $touched]
-set congestion_report $build_dir/clock_eco_congestion.rpt
-set overflow [route_globally $congestion_report 0]
-if {$overflow} {
-    error "clock_eco: global routing overflows in $overflow places, see $congestion_report"
-}
-puts "clock_eco: global routing has no overflow"
-set_thread_count $route_threads
-
-# Route in detail, clearing the nets of any pin without an access point
+route_changed clock_eco [dict keys $touched]
 set clock_eco_drc $build_dir/clock_eco_drc.rpt
 file delete $clock_eco_drc
-for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $clock_eco_drc -verbose 1 -droute_end_iter 20} message]} {
-        break
-    }
-    if {$attempt > 4 || ![string match *DRT-1231* $message]} {
-        error $message
-    }
-    set log [open $build_dir/logs/clock_eco.log]
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
-    close $log
-    set blocked {}
-    foreach {- pin} $pins {
-        set split [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-        if {$inst eq "NULL"} continue
-        set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
-        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-            lappend blocked [[$iterm getNet] getName]
-        }
-    }
-    set blocked [lsort -unique $blocked]
-    if {![llength $blocked]} {
-        error "clock_eco: DRT-1231 named no pin on a net that could be cleared"
-    }
-    puts "clock_eco: clearing [llength $blocked] nets behind DRT-1231 and routing again"
-    clear_wires $blocked
-}
-set source [open $clock_eco_drc]
-set markers [regexp -all -line {^\s*violation type} [read $source]]
-close $source
-puts "clock_eco: $markers routing markers left by the detailed router"
+route_in_detail clock_eco $clock_eco_drc 20
+report_markers clock_eco $clock_eco_drc
 
 # Report the result on freshly extracted wires
-write_db $build_dir/11_clock_eco.odb
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/11_clock_eco.spef
-foreach corner $corner_names {
-    read_spef -corner $corner $build_dir/11_clock_eco.spef
-}
+write_extracted 11_clock_eco
 set skew_after [report_port_skew $port_skew_limit]
 report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
-puts [format "clock_eco: setup WNS %.1f to %.1f ps, hold WNS %.1f to %.1f ps, port skew %.1f to %.1f ps" \
-    [sta::time_sta_ui $setup_before] [sta::time_sta_ui [sta::worst_slack_cmd max]] \
-    [sta::time_sta_ui $hold_before] [sta::time_sta_ui [sta::worst_slack_cmd min]] $skew_before $skew_after]
+puts [format "clock_eco: %s, port skew %.1f to %.1f ps" [slack_change $setup_before $hold_before] $skew_before $skew_after]

@@ -2,43 +2,14 @@
 
 source flow/settings.tcl
 source flow/backend_settings.tcl
+source flow/eco_steps.tcl
 set_thread_count $thread_count
-read_db $build_dir/9_route.odb
-read_corners
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set block [ord::get_db_block]
-
-# Record every cell's place and every net's pins
-proc snapshot {{with_nets 1}} {
-    set cells {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        dict set cells [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
-    }
-    set nets {}
-    if {!$with_nets} {
-        return [list $cells $nets]
-    }
-    foreach net [[ord::get_db_block] getNets] {
-        dict set nets [$net getName] [lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
-    }
-    return [list $cells $nets]
-}
-lassign [snapshot] cells_before nets_before
 
 # Time the routed wires
 # The routing stage extracted them after writing its database, since extraction drops the router's patches.
-# One extraction serves both corners, because the kit has a single set of rules.
-foreach corner $corner_names {
-    read_spef -corner $corner $build_dir/9_route.spef
-}
-
-# Read the constraints on the extracted wires
-# The port budgets count from the register nearest the mean clock arrival, picked when the SDC is read.
-# Read before the extraction, the SDC picked that register on a clock without wires, whose clock came
-# 8.8 ps later at FF than the register that sign-off picks, and the ECO passed port hold misses of up to
-# 3.6 ps at FF (run eco_11).
-set ::clock_tree_built 1
-read_constraints
+read_routed 9_route
+set block [ord::get_db_block]
+lassign [snapshot] cells_before nets_before
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -125,57 +96,14 @@ foreach name [dict keys [slew_violators $build_dir/eco_slew_after.rpt]] {
 puts "eco: [dict size $slew_before] nets over the slew limit on the routed wires, [dict size $slew_nets] still over after repair and buffered"
 
 # Legalize only the new and resized cells
-# Each keeps a site clear on both sides, so that no new cell abuts the pins of a routed one. The first ECO's
-# router stopped three times on flop pins without an access point (DRT-1231).
-lassign [snapshot 0] cells_repaired
-dict for {name place} $cells_repaired {
-    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $place} {
-        set inst [$block findInst $name]
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-        }
-    }
-}
-set_placement_padding -global -left 1 -right 1
-detailed_placement
-set_placement_padding -global -left 0 -right 0
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
-}
-check_placement -verbose
+legalize_new_cells $cells_before
 
 # Find the nets whose pins changed or moved
 lassign [snapshot] cells_after nets_after
-set touched {}
-dict for {name pins} $nets_after {
-    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
-        dict set touched $name 1
-        continue
-    }
-    foreach pin $pins {
-        set cell [lindex [split $pin /] 0]
-        if {![dict exists $cells_before $cell] || [dict get $cells_before $cell] ne [dict get $cells_after $cell]} {
-            dict set touched $name 1
-            break
-        }
-    }
-}
+set touched [changed_nets $cells_before $nets_before $cells_after $nets_after]
 puts "eco: [dict size $touched] nets changed"
 
-# Clear the wires of a net so the router draws it again
-proc clear_wires {names} {
-    foreach name $names {
-        set net [[ord::get_db_block] findNet $name]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-}
-
 # Route again
-set congestion_report $build_dir/eco_congestion.rpt
 set signal_nets {}
 set clock_nets 0
 foreach net [$block getNets] {
@@ -188,12 +116,9 @@ foreach net [$block getNets] {
 }
 if {$eco_reroute eq "guides"} {
     # Give only the changed nets new guides
-    # The global router routes only the nets without wires and counts the kept wires as used tracks, so
-    # the layer adjustment is dropped here. With the route stage's 0.25 it was still iterating after two
-    # minutes (run eco_7). Every other net keeps the guide of the route stage.
+    # Every other net keeps the guide of the route stage.
     puts "eco: routing [dict size $touched] changed nets globally around the kept wires"
-    clear_wires [dict keys $touched]
-    set overflow [route_globally $congestion_report 0]
+    route_changed eco [dict keys $touched]
     set unguided [llength [lmap name $signal_nets {
         set net [$block findNet $name]
         expr {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0 ? $name : [continue]}
@@ -214,61 +139,18 @@ if {$eco_reroute eq "guides"} {
     # The clock nets keep their wires, since the ECO changes none of them. Rerouted, one branch of the
     # response data's clock came 78 ps later at the fast corner, which undid the hold repair there (run eco_5).
     puts "eco: rerouting [llength $signal_nets] signal nets, keeping the wires of $clock_nets clock nets"
-    clear_wires $signal_nets
-    set overflow [route_globally $congestion_report]
+    route_changed eco $signal_nets ""
 }
-if {$overflow} {
-    error "eco: global routing overflows in $overflow places, see $congestion_report"
-}
-puts "eco: global routing has no overflow"
-set_thread_count $route_threads
 
-# Clear the nets of any pin that the router finds no access to, and route again
-# A routed block can stop the router with DRT-1231 on nets that the ECO never touched. The passes are
-# capped because markers on fixed shapes alone stay through every pass, as in the main route.
+# Route in detail
+# The passes are capped because markers on fixed shapes alone stay through every pass, as in the main route.
 set eco_route_passes 20
-for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $eco_drc -verbose 1 -droute_end_iter $eco_route_passes} message]} {
-        break
-    }
-    if {$attempt > 4 || ![string match *DRT-1231* $message]} {
-        error $message
-    }
-    # Read the pins from the stage's log, since the Tcl error holds only the message's code
-    set log [open $build_dir/logs/eco.log]
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
-    close $log
-    set blocked {}
-    foreach {- pin} $pins {
-        set split [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-        if {$inst eq "NULL"} continue
-        set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
-        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-            lappend blocked [[$iterm getNet] getName]
-        }
-    }
-    set blocked [lsort -unique $blocked]
-    if {![llength $blocked]} {
-        error "eco: DRT-1231 named no pin on a net that could be cleared"
-    }
-    puts "eco: clearing [llength $blocked] nets behind DRT-1231 and routing again"
-    clear_wires $blocked
-}
+route_in_detail eco $eco_drc $eco_route_passes
 
 # Report the result on freshly extracted wires
-# The database is written first, since extraction drops the router's patches.
-write_db $build_dir/10_eco.odb
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/10_eco.spef
-foreach corner $corner_names {
-    read_spef -corner $corner $build_dir/10_eco.spef
-}
+write_extracted 10_eco
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_tns -min
-puts [format "eco: setup WNS %.1f to %.1f ps, hold WNS %.1f to %.1f ps" \
-    [sta::time_sta_ui $setup_before] [sta::time_sta_ui [sta::worst_slack_cmd max]] \
-    [sta::time_sta_ui $hold_before] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+puts "eco: [slack_change $setup_before $hold_before]"

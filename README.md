@@ -193,9 +193,6 @@ OpenROAD-flow-scripts under `$FLOW_HOME`, and Debian's `rumur` for the protocol 
   1.2 rebuilt).
 - The integration notes and `runs/handoff.rst` still give release 1.1's figures (run signoff_10) in
   their detailed sections. They are rewritten with the release run of 1.3.
-- The timing, clock and hold ECO scripts (`flow/eco.tcl`, `flow/clock_eco.tcl` and
-  `flow/hold_eco.tcl`) each carry their own copy of the cell and net snapshot, the legalization of new
-  cells and the router's retry on pins without access.
 - The ECO routes all 89,097 signal nets again in detail, on the route stage's guides, for 909 changed
   nets, in about 28 minutes (run eco_13).
 - The Liberty models match the block within 0.51 ps, pessimistic, only at the conditions of their
