@@ -71,7 +71,7 @@ $(BACKEND_BUILD)/8_global_route.odb: $(BACKEND_STAMPS)/global_route.sum
 $(BACKEND_BUILD)/9_route.odb $(BACKEND_BUILD)/9_route.spef &: $(BACKEND_STAMPS)/detail_route.sum
 	$(call backend_run,detail_route,flow/route.tcl,ROUTE_STEP=detail,$(BACKEND_ROUTE_CPUS))
 
-$(BACKEND_BUILD)/10_eco.odb: $(BACKEND_STAMPS)/eco.sum
+$(BACKEND_BUILD)/10_eco.odb $(BACKEND_BUILD)/10_eco.spef &: $(BACKEND_STAMPS)/eco.sum
 	$(call backend_run,eco,flow/eco.tcl)
 
 $(BACKEND_BUILD)/11_clock_eco.odb $(BACKEND_BUILD)/11_clock_eco.spef &: $(BACKEND_STAMPS)/clock_eco.sum

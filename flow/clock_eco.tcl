@@ -49,6 +49,12 @@ dict for {pin corners} $latencies {
     dict set moves [[$load getInst] getName]/[[$load getMTerm] getName] [list $load $parent]
 }
 puts "clock_eco: $late port registers over $port_skew_limit ps after the mean at the slow corner, [dict size $moves] clock pins to move"
+set clock_eco_drc $build_dir/clock_eco_drc.rpt
+file delete $clock_eco_drc
+if {![dict size $moves]} {
+    puts "clock_eco: the database goes on unchanged"
+    pass_on 10_eco 11_clock_eco
+}
 
 # Move each clock pin up one buffer
 set touched {}
@@ -79,8 +85,6 @@ puts "clock_eco: [dict size $touched] clock nets changed, $removed buffers left 
 
 # Route the changed nets again around the kept wires
 route_changed clock_eco [dict keys $touched]
-set clock_eco_drc $build_dir/clock_eco_drc.rpt
-file delete $clock_eco_drc
 route_in_detail clock_eco $clock_eco_drc 20
 report_markers clock_eco $clock_eco_drc
 

@@ -47,8 +47,7 @@ set eco_drc $build_dir/eco_drc.rpt
 file delete $eco_drc
 if {$setup_before >= 0 && $hold_before >= 0 && ![dict size $slew_before]} {
     puts "eco: no setup, hold or slew violations, the routed database goes on unchanged"
-    file copy -force $build_dir/9_route.odb $build_dir/10_eco.odb
-    exit
+    pass_on 9_route 10_eco
 }
 
 # Repair on the extracted wires

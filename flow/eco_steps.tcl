@@ -17,6 +17,14 @@ proc read_routed {name} {
     read_constraints
 }
 
+# Pass the routed database and its extraction on unchanged, and end the stage
+proc pass_on {from to} {
+    global build_dir
+    file copy -force $build_dir/$from.odb $build_dir/$to.odb
+    file copy -force $build_dir/$from.spef $build_dir/$to.spef
+    exit
+}
+
 # Record every cell's place and every net's pins
 proc snapshot {{with_nets 1}} {
     set cells {}

@@ -20,9 +20,7 @@ set hold_eco_drc $build_dir/hold_eco_drc.rpt
 file delete $hold_eco_drc
 if {$hold_before * 1e12 >= $hold_eco_margin} {
     puts [format "hold_eco: hold WNS %.1f ps is within the margin, the database goes on unchanged" [sta::time_sta_ui $hold_before]]
-    file copy -force $build_dir/11_clock_eco.odb $build_dir/12_hold_eco.odb
-    file copy -force $build_dir/11_clock_eco.spef $build_dir/12_hold_eco.spef
-    exit
+    pass_on 11_clock_eco 12_hold_eco
 }
 
 # Record every cell's place and every net's pins
