@@ -93,6 +93,100 @@ set_load 4 [get_ports {tdo tdo_en scan_out*}]
 
 # Port budgets
 source /opt/signoff/sdc.tcl
+
+# The register clock pins that a clock port reaches through buffers and the test clock mux
+proc port_clock_pins {port} {
+    set registers {}
+    foreach pin [sta::all_registers -clock_pins] {
+        dict set registers [get_full_name $pin] 1
+    }
+    set found {}
+    set nets [get_nets -quiet $port]
+    if {![llength $nets]} {
+        error "greywacke_psp.sdc: no net on the port $port"
+    }
+    for {set depth 0} {$depth < 40 && [llength $nets]} {incr depth} {
+        set next {}
+        foreach load [get_pins -quiet -of_objects $nets -filter "direction == input"] {
+            if {[dict exists $registers [get_full_name $load]]} {
+                lappend found [get_full_name $load]
+                continue
+            }
+            foreach output [get_pins -quiet -of_objects [get_cells -of_objects $load] -filter "direction == output"] {
+                lappend next [get_nets -quiet -of_objects $output]
+            }
+        }
+        set nets [lsort -unique [concat {*}$next]]
+    }
+    return [lsort -unique $found]
+}
+
+# The words '-clock CLOCK -reference_pin PIN' for the register of a group nearest the group's own mean at
+# every corner, and '-clock CLOCK' before the tree
+proc group_mean_arrival {clock names} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    if {![dict size $means]} {
+        return [list -clock $name]
+    }
+    set wanted {}
+    foreach pin_name $names {
+        dict set wanted $pin_name 1
+    }
+    set group [dict filter $pins script {pin corners} {dict exists $wanted [sta::get_full_name $pin]}]
+    if {![dict size $group]} {
+        error "greywacke_psp.sdc: none of [llength $names] register clock pins is on $name"
+    }
+    set sums {}
+    dict for {pin corners} $group {
+        dict for {corner time} $corners {
+            dict set sums $corner [expr {([dict exists $sums $corner] ? [dict get $sums $corner] : 0.0) + $time}]
+        }
+    }
+    set ranked {}
+    dict for {pin corners} $group {
+        set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {![dict exists $rising $name]} continue
+        set off 0.0
+        dict for {corner time} [dict get $rising $name] {
+            set off [expr {max($off, abs($time - [dict get $sums $corner] / [dict size $group]))}]
+        }
+        lappend ranked [list $off [sta::get_full_name $pin] $pin]
+    }
+    if {![llength $ranked]} {
+        error "greywacke_psp.sdc: no register of the group takes the rising edge of $name"
+    }
+    return [list -clock $name -reference_pin [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]]
+}
+
+# How much later the first reference pin's clock arrives than the second's on the late side, at the corner
+# where the first arrives latest, and 0 before the tree
+proc arrival_lead {later earlier} {
+    if {[llength $later] < 4 || [llength $earlier] < 4} {
+        return 0.0
+    }
+    set clock [lindex $later 1]
+    set times {}
+    foreach {index words} [list 0 $later 1 $earlier] {
+        dict for {key time} [::clock_arrival::edges [lindex [[lindex $words 3] vertices] 0] rise max] {
+            lassign $key name corner edge
+            if {$name eq $clock && $edge eq "rise"} {
+                dict set times $corner $index $time
+            }
+        }
+    }
+    set lead 0.0
+    set latest -1.0
+    dict for {corner pair} $times {
+        if {[dict size $pair] == 2 && [dict get $pair 0] > $latest} {
+            set latest [dict get $pair 0]
+            set lead [expr {[dict get $pair 0] - [dict get $pair 1]}]
+        }
+    }
+    if {$latest < 0} {
+        error "greywacke_psp.sdc: no late rising arrival of $clock at both reference pins"
+    }
+    return [sta::time_sta_ui $lead]
+}
 set core_arrival [at_mean_arrival core_clk]
 set link_inputs [get_ports -filter "direction == input" {lrx_* ltx_* bis_* bir_*}]
 set link_outputs [get_ports -filter "direction == output" {lrx_* ltx_* bis_* bir_*}]
@@ -126,8 +220,21 @@ if {$tap_clocked} {
     set tap_arrival $core_arrival
     set tap_budget [expr {$core_period / 2}]
 }
-set_input_delay {*}$tap_arrival -max $tap_budget [get_ports {tms tdi}]
-set_input_delay {*}$tap_arrival -min 0 [get_ports {tms tdi}]
+# In func and mbist the hold of tms and tdi counts from the TAP registers' own mean on tck. The flow times
+# the TAP on core_clk, whose mean can lie far from theirs, so a stage that reads these constraints on
+# extracted wires counts both budgets from the TAP register nearest their mean, and moves the max budget by
+# the late lead at the slow corner to keep the setup of capture. The tree and global-route stages pick
+# their reference pins before any wire estimate, and there the same pick cost 127 ps of setup from tdi
+# (run cts_47).
+if {$mode eq "flow" && [info exists ::extracted_wires] && $::extracted_wires} {
+    set tap_input_arrival [group_mean_arrival core_clk [port_clock_pins tck]]
+    set tap_input_budget [expr {$tap_budget + [arrival_lead $core_arrival $tap_input_arrival]}]
+} else {
+    set tap_input_arrival $tap_arrival
+    set tap_input_budget $tap_budget
+}
+set_input_delay {*}$tap_input_arrival -max $tap_input_budget [get_ports {tms tdi}]
+set_input_delay {*}$tap_input_arrival -min 0 [get_ports {tms tdi}]
 set_output_delay {*}$tap_arrival -max $tap_budget [get_ports {tdo tdo_en}]
 set_output_delay {*}$tap_arrival -min 0 [get_ports {tdo tdo_en}]
 

@@ -622,6 +622,11 @@ After the ECO, a port register that the routed tree clocks more than 30 ps after
 registers at SS takes its clock, or its clock gate's, one buffer higher. A hold repair with a 5 ps
 margin then follows, and each of these two ECOs routes only the nets that it changed.
 
+The ECOs read the constraints on extracted wires, and there the hold of ``tms`` and ``tdi`` counts
+from the TAP registers' own mean, as in ``func``, with the max budget moved so that setup stays that of
+``capture``. The tree and global-route stages pick the budgets' reference pins before any wire
+estimate and keep the mean of all registers.
+
 =========== ============ =========== ============= =========== =============================================
 Mode        ``core_clk`` ``tck``     ``test_mode`` ``scan_en`` Timed
 =========== ============ =========== ============= =========== =============================================

@@ -14,6 +14,7 @@ proc read_routed {name} {
         read_spef -corner $corner $build_dir/$name.spef
     }
     set ::clock_tree_built 1
+    set ::extracted_wires 1
     read_constraints
 }
 
