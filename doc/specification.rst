@@ -639,6 +639,13 @@ Mode        ``core_clk`` ``tck``     ``test_mode`` ``scan_en`` Timed
 In ``shift`` and ``capture`` the test clock mux feeds ``core_clk`` to the TAP registers, so every
 flip-flop shifts from one pin. In ``mbist`` the MBIST select register is set by case analysis.
 
+In ``func`` the pins ``tms``, ``tdi``, ``tdo`` and ``tdo_en`` count from the mean of the registers
+behind the mux, and in ``capture`` from the mean of all registers. The tree stage therefore moves the
+TAP registers only together: it picks the level of the mux on the tree, and then puts up to eight
+``BUFx8`` at the root of the TAP tree while a TAP port register leads the mean by more than 20 ps at SS
+or 13 ps at FF and none is late at SS. Leaf buffers on the TAP port registers alone had put them 75 ps
+after the other TAP registers and failed hold from ``tms`` in ``func``.
+
 Three signals cross between the clocks, each through a ``sync_2ff``: the MBIST start bit and the
 TAP's Test-Logic-Reset flag into ``core_clk``, and the done bit into ``tck``. The TAP holds
 Test-Logic-Reset in a flop of its own (``in_reset``), and after a core reset the MBIST controller

@@ -73,6 +73,8 @@ set memory_clock_pins {clk rclk wclk}
 set memory_clock_buffer BUFx12f_ASAP7_75t_L
 set port_skew_limit 30.0
 set port_skew_target 20.0
+# Most buffers that the tree stage puts at the root of the TAP tree
+set tap_skew_buffers 8
 # Lead of the TAP registers on the mean at SS when the tree stage sets the TAP clock mux, in ps
 set tap_mux_lead 90.0
 # A BUFx4 drove its registers with up to 120 ps of slew at the slow corner on routed wires (run signoff_3)
@@ -217,6 +219,55 @@ proc register_mean {latencies corner} {
     return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
+# The net that the test clock mux drives, and the registers and latches below it by name
+# The walk starts at the tck port, passes its tree's buffers to the mux, and then follows the buffers below.
+proc tap_clock_tree {} {
+    set block [ord::get_db_block]
+    set net [[$block findBTerm tck] getNet]
+    set root NULL
+    for {set depth 0} {$depth < 20 && $root eq "NULL"} {incr depth} {
+        set next NULL
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set output [lindex [lmap other [$inst getITerms] {expr {[$other isOutputSignal] ? $other : [continue]}}] 0]
+            if {$output eq "" || [$output getNet] eq "NULL"} continue
+            if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+                set next [$output getNet]
+            } else {
+                set root [$output getNet]
+            }
+            break
+        }
+        if {$root eq "NULL"} {
+            if {$next eq "NULL"} break
+            set net $next
+        }
+    }
+    if {$root eq "NULL"} {
+        error "tap_clock_tree: no test clock mux found below tck"
+    }
+    set registers {}
+    set nets [list $root]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(SDF|DFF|DLL|DHL)} $master]} {
+                dict set registers [string map {\\ ""} [$inst getName]] 1
+            } elseif {[regexp {^(BUF|INV)} $master]} {
+                lappend nets [[lindex [lmap other [$inst getITerms] {expr {[$other isOutputSignal] ? $other : [continue]}}] 0] getNet]
+            }
+        }
+    }
+    if {![dict size $registers]} {
+        error "tap_clock_tree: no register below [$root getName]"
+    }
+    return [list $root $registers]
+}
+
 # Balance the port registers against the mean of all registers
 # A port register clocked more than the target after the mean at the slow corner, from a net that a clock
 # buffer drives, first takes its clock from that buffer's input instead. The scan-out latches along the
@@ -227,7 +278,7 @@ proc register_mean {latencies corner} {
 # among its registers, which delays it toward the mean. Two more rounds stack another buffer where one
 # was not enough.
 proc balance_port_registers {tag} {
-    global port_skew_target port_skew_buffer fast_share latch_clock_buffer
+    global port_skew_target port_skew_buffer fast_share latch_clock_buffer tap_skew_buffers
     set block [ord::get_db_block]
     set ports {}
     foreach name [port_registers] {
@@ -300,6 +351,42 @@ proc balance_port_registers {tag} {
     }
     puts "$tag: drove the scan-out latches on $index trunk nets from a buffer among them"
 
+    # Delay the TAP registers together
+    # Their pins count from their own mean in func, and a leaf buffer on the TAP port registers alone put
+    # them 75 ps after the other TAP registers at SS and failed hold from tms (run cts_46). A buffer at the
+    # root of the TAP tree delays them all, one at a time while the earliest TAP port register is early at
+    # either corner and the latest is not late at SS. Three rounds left them 75 ps early at FF (run cts_48).
+    lassign [tap_clock_tree] tap_root tap_registers
+    for {set step 1} {$step <= $tap_skew_buffers} {incr step} {
+        set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
+        set mean [register_mean $latencies slow]
+        set fast_mean [register_mean $latencies fast]
+        set lead 0.0
+        set fast_lead 0.0
+        set lag -1e9
+        dict for {pin corners} $latencies {
+            set cell [lindex [split [sta::get_full_name $pin] /] 0]
+            if {![dict exists $ports $cell] || ![dict exists $tap_registers $cell]} continue
+            set lead [expr {max($lead, ($mean - [dict get $corners slow]) * 1e12)}]
+            set fast_lead [expr {max($fast_lead, ($fast_mean - [dict get $corners fast]) * 1e12)}]
+            set lag [expr {max($lag, ([dict get $corners slow] - $mean) * 1e12)}]
+        }
+        puts [format "%s: TAP port registers lead the mean by up to %.1f ps at SS and %.1f ps at FF" $tag $lead $fast_lead]
+        if {($lead <= $port_skew_target && $fast_lead <= $port_skew_target * $fast_share) || $lag > 0.0} break
+        set loads [lmap iterm [$tap_root getITerms] {expr {[$iterm isInputSignal] ?
+            [string cat [string map {\\ ""} [[$iterm getInst] getName]] / [[$iterm getMTerm] getName]] : [continue]}}]
+        set place [[net_driver_inst $tap_root] getLocation]
+        set probe [lindex $loads 0]
+        insert_buffer -buffer_cell $port_skew_buffer -net [string map {\\ ""} [$tap_root getName]] \
+            -load_pins [get_pins $loads] -buffer_name ${tag}_tap_skew_$step -net_name ${tag}_tap_skew_$step
+        set tap_root [[sta::sta_to_db_pin [lindex [get_pins $probe] 0]] getNet]
+        set buffer [net_driver_inst $tap_root]
+        $buffer setLocation {*}$place
+        $buffer setPlacementStatus PLACED
+        estimate_parasitics -placement
+    }
+    puts "$tag: delayed the [dict size $tap_registers] TAP registers by [expr {$step - 1}] buffers at the root of their tree"
+
     # Delay early registers
     for {set round 1} {$round <= 3} {incr round} {
         set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
@@ -308,7 +395,8 @@ proc balance_port_registers {tag} {
         set early {}
         dict for {pin corners} $latencies {
             set name [sta::get_full_name $pin]
-            if {![dict exists $ports [lindex [split $name /] 0]]} continue
+            set cell [lindex [split $name /] 0]
+            if {![dict exists $ports $cell] || [dict exists $tap_registers $cell]} continue
             if {($mean - [dict get $corners slow]) * 1e12 > $port_skew_target
                 || ($fast_mean - [dict get $corners fast]) * 1e12 > $port_skew_target * $fast_share} {
                 dict lappend early [get_full_name [get_nets -of_objects [get_pins $name]]] $name
