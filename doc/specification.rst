@@ -619,8 +619,11 @@ gives 12 ps, so an input that took five buffers takes one delay cell. A second r
 buffers takes any endpoint whose setup cannot carry a delay cell.
 
 After the ECO, a port register that the routed tree clocks more than 30 ps after the mean of all
-registers at SS takes its clock, or its clock gate's, one buffer higher. A hold repair with a 5 ps
-margin then follows, and each of these two ECOs routes only the nets that it changed.
+registers at SS takes its clock, or its clock gate's, one buffer higher. The same clock ECO reads the
+typical corner too, where sign-off judges clock slew. A clock gate whose registers see more than 56 ps
+there gets a ``BUFx16f`` among them, where they can launch 20 ps later with 40 ps to spare, and a leaf
+buffer that does takes the next size. A hold repair with a 5 ps margin then follows, and each of these
+two ECOs routes only the nets that it changed.
 
 The ECOs read the constraints on extracted wires, and there the hold of ``tms`` and ``tdi`` counts
 from the TAP registers' own mean, as in ``func``, with the max budget moved so that setup stays that of

@@ -1,25 +1,110 @@
-# Port-register clock ECO on the routed database
-# A port register that the routed tree clocks more than the flow's port-skew limit after the mean of all
-# registers at the slow corner takes its clock one buffer higher. Behind a clock gate the gate moves, since
-# the register must keep its gated clock. In run signoff_15 the header slots of the crossbar response
-# buffer came 46.3 ps after the mean on four gates under one leaf buffer, against sign-off's 44.4 ps.
+# Clock ECO on the routed database
+# Two repairs, judged on the extracted wires before any change and routed together:
+# - A port register that the routed tree clocks more than the flow's port-skew limit after the mean of all
+#   registers at the slow corner takes its clock one buffer higher. Behind a clock gate the gate moves,
+#   since the register must keep its gated clock. In run signoff_15 the header slots of the crossbar
+#   response buffer came 46.3 ps after the mean on four gates under one leaf buffer, against sign-off's
+#   44.4 ps.
+# - A register clock pin over the slew target at the typical corner, where sign-off judges clock slew,
+#   gets a buffer among the loads of its gate, or a larger leaf buffer.
 # Only the clock nets that change are routed again, and every other wire stays.
 
 source flow/settings.tcl
 source flow/backend_settings.tcl
 source flow/eco_steps.tcl
 set_thread_count $thread_count
-read_routed 10_eco
+read_routed_typical 10_eco
 set block [ord::get_db_block]
 set setup_before [sta::worst_slack_cmd max]
 set hold_before [sta::worst_slack_cmd min]
 set skew_before [report_port_skew $port_skew_limit]
+lassign [snapshot] cells_before nets_before
 
-# Find the late port registers and what clocks them
+# Slew settings, in ps
+# Sign-off's limit is 60 ps at the typical corner, and routing a changed net moves slew by a few ps. A gate
+# is buffered only where its registers keep this much launch slack after the buffer's delay at SS.
+set clock_slew_target 56.0
+set slew_buffer BUFx16f_ASAP7_75t_L
+set slew_buffer_delay_slow 20.0
+set launch_keep 40.0
+
+# Port registers by cell name
 set ports {}
 foreach name [port_registers] {
     dict set ports [string map {\\ ""} $name] 1
 }
+
+# Slack in ps of a pin, or an empty string where no path is timed
+proc pin_slack {pin side} {
+    set value [get_property $pin slack_$side]
+    if {$value eq "INF" || $value eq "" || $value > 1e6} {
+        return ""
+    }
+    return $value
+}
+
+# Worst slack over a list of pins, in ps, and 1e9 where none is timed
+proc worst_slack {pins side} {
+    set worst 1e9
+    foreach pin $pins {
+        set value [pin_slack $pin $side]
+        if {$value ne "" && $value < $worst} {
+            set worst $value
+        }
+    }
+    return $worst
+}
+
+# Cells on a clock net, except its driver
+proc net_loads {net} {
+    lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}
+}
+
+# A cell's name as the timer spells it
+proc sta_name {inst} {
+    string map {\\ ""} [$inst getName]
+}
+
+# Whether any of the cells is a port register or a memory
+proc holds_port_or_memory {insts} {
+    foreach inst $insts {
+        if {[dict exists $::ports [sta_name $inst]] || [[$inst getMaster] isBlock]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Worst launch slack of the registers behind a clock net
+proc launch_slack {insts} {
+    worst_slack [get_pins -of_objects [get_cells [lmap inst $insts {sta_name $inst}]] -filter "direction == output"] max
+}
+
+# The clock input pins of cells by the timer's names
+proc clock_pins_of {insts} {
+    set names {}
+    foreach inst $insts {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+                lappend names [sta_name $inst]/[[$iterm getMTerm] getName]
+            }
+        }
+    }
+    return [get_pins $names]
+}
+
+# Slew in ps at a pin at the typical corner
+proc typical_slew {pin} {
+    sta::redirect_string_begin
+    report_slews -corner typical -digits 3 $pin
+    set text [sta::redirect_string_end]
+    if {![regexp {\^ [-0-9.]+:([-0-9.]+) v [-0-9.]+:([-0-9.]+)} $text -> rise fall]} {
+        error "clock_eco: no typical slew read at [get_full_name $pin]: $text"
+    }
+    return [expr {max($rise, $fall)}]
+}
+
+# Find the late port registers and what clocks them
 set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
 set mean [register_mean $latencies slow]
 set moves {}
@@ -49,9 +134,55 @@ dict for {pin corners} $latencies {
     dict set moves [[$load getInst] getName]/[[$load getMTerm] getName] [list $load $parent]
 }
 puts "clock_eco: $late port registers over $port_skew_limit ps after the mean at the slow corner, [dict size $moves] clock pins to move"
+# Find the clock pins over the slew target at the typical corner
+set slew_fixes {}
+set slew_left {}
+set worst_slew 0.0
+foreach pin [sta::all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    set slew [typical_slew $pin]
+    set worst_slew [expr {max($worst_slew, $slew)}]
+    if {$slew <= $clock_slew_target} continue
+    set driver [net_driver_inst [$iterm getNet]]
+    if {$driver eq "NULL"} {
+        error "clock_eco: no driver on the clock of [get_full_name $pin]"
+    }
+    if {![dict exists $slew_fixes $driver] || [dict get $slew_fixes $driver] < $slew} {
+        dict set slew_fixes $driver $slew
+    }
+}
+puts [format "clock_eco: worst register clock slew %.1f ps at the typical corner, %d drivers over %.0f ps" \
+    $worst_slew [dict size $slew_fixes] $clock_slew_target]
+set buffered {}
+set resized {}
+dict for {driver slew} $slew_fixes {
+    set master [[$driver getMaster] getName]
+    set out [lindex [lmap iterm [$driver getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getNet] : [continue]}}] 0]
+    set loads [net_loads $out]
+    set size [lsearch -exact $cts_buffers $master]
+    if {$size >= 0 && $size + 1 < [llength $cts_buffers]} {
+        set larger [lindex $cts_buffers [expr {$size + 1}]]
+        puts [format "clock_eco: %s (%s) drives %.1f ps, resized to %s" [$driver getName] $master $slew $larger]
+        dict set resized $driver $larger
+        continue
+    }
+    if {[string match ICG* $master] && ![holds_port_or_memory $loads]} {
+        set launch [launch_slack $loads]
+        if {$launch - $slew_buffer_delay_slow >= $launch_keep} {
+            puts [format "clock_eco: %s drives %.1f ps to %d loads, buffered among them" [$driver getName] $slew [llength $loads]]
+            dict set buffered $driver 1
+            continue
+        }
+    }
+    puts [format "clock_eco: %s (%s) drives %.1f ps, left" [$driver getName] $master $slew]
+    lappend slew_left [$driver getName]
+}
+
+# End here when nothing is to change
 set clock_eco_drc $build_dir/clock_eco_drc.rpt
 file delete $clock_eco_drc
-if {![dict size $moves]} {
+if {![dict size $moves] && ![dict size $buffered] && ![dict size $resized]} {
     puts "clock_eco: the database goes on unchanged"
     pass_on 10_eco 11_clock_eco
 }
@@ -81,7 +212,42 @@ foreach name [dict keys $emptied] {
         incr removed
     }
 }
-puts "clock_eco: [dict size $touched] clock nets changed, $removed buffers left driving nothing removed"
+
+# Put a buffer among the loads of each gate over the slew target
+set index 0
+dict for {inst -} $buffered {
+    set net [[$inst findITerm GCLK] getNet]
+    set loads [net_loads $net]
+    set x 0
+    set y 0
+    foreach load $loads {
+        lassign [$load getLocation] load_x load_y
+        incr x $load_x
+        incr y $load_y
+    }
+    set name clock_eco_slew_[incr index]
+    set pins [clock_pins_of $loads]
+    insert_buffer -buffer_cell $slew_buffer -net [get_nets [string map {\\ ""} [$net getName]]] \
+        -load_pins $pins -buffer_name $name -net_name ${name}_clk
+    set out [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+    set buffer [net_driver_inst $out]
+    $buffer setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
+    $buffer setPlacementStatus PLACED
+    $out setSigType CLOCK
+}
+dict for {inst master} $resized {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+}
+puts "clock_eco: [dict size $moves] clock pins moved and $removed buffers left driving nothing removed,\
+    [dict size $buffered] gates buffered and [dict size $resized] leaf buffers resized for slew"
+
+# Legalize the new and resized cells and find the nets that changed
+legalize_new_cells $cells_before
+lassign [snapshot] cells_after nets_after
+foreach name [dict keys [changed_nets $cells_before $nets_before $cells_after $nets_after]] {
+    dict set touched $name 1
+}
+puts "clock_eco: [dict size $touched] nets changed"
 
 # Route the changed nets again around the kept wires
 route_changed clock_eco [dict keys $touched]
@@ -91,8 +257,17 @@ report_markers clock_eco $clock_eco_drc
 # Report the result on freshly extracted wires
 write_extracted 11_clock_eco
 set skew_after [report_port_skew $port_skew_limit]
+set worst_after 0.0
+foreach pin [sta::all_registers -clock_pins] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+    set worst_after [expr {max($worst_after, [typical_slew $pin])}]
+}
 report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
-puts [format "clock_eco: %s, port skew %.1f to %.1f ps" [slack_change $setup_before $hold_before] $skew_before $skew_after]
+puts [format "clock_eco: %s, port skew %.1f to %.1f ps, register clock slew at the typical corner %.1f to %.1f ps" \
+    [slack_change $setup_before $hold_before] $skew_before $skew_after $worst_slew $worst_after]
+if {[llength $slew_left]} {
+    puts "clock_eco: slew left over the target on the clocks of [join $slew_left {, }]"
+}

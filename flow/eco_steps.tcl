@@ -18,6 +18,30 @@ proc read_routed {name} {
     read_constraints
 }
 
+# Open a routed database with the typical corner beside the slow and fast ones
+# Sign-off judges clock slew at the typical corner, which the flow's corners leave out.
+proc read_routed_typical {name} {
+    global build_dir signal_layers clock_layers slow_libs fast_libs macro_libs dont_use_cells platform_dir corner_names
+    read_db $build_dir/$name.odb
+    define_corners slow fast typical
+    set typical_libs [lmap lib $slow_libs {string map {_SS_ _TT_} $lib}]
+    foreach corner {slow fast typical} libs [list $slow_libs $fast_libs $typical_libs] {
+        foreach lib [concat $libs $macro_libs] {
+            read_liberty -corner $corner $lib
+        }
+    }
+    source flow/wire_rc.tcl
+    set_dont_use $dont_use_cells
+    set corner_names {slow fast typical}
+    set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+    foreach corner $corner_names {
+        read_spef -corner $corner $build_dir/$name.spef
+    }
+    set ::clock_tree_built 1
+    set ::extracted_wires 1
+    read_constraints
+}
+
 # Pass the routed database and its extraction on unchanged, and end the stage
 proc pass_on {from to} {
     global build_dir
