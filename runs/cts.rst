@@ -670,3 +670,44 @@ endpoint of the repair's own estimate) and the repair took it to -48.57 ps with 
 found 1,117 endpoints, to free the cores for the release run of 1.2.1. Its port-register skew at
 global route was not reported. The port-register skew of 49.6 ps after the tree is over sign-off's
 44.4 ps, so the power work needs the gated banks balanced as port registers before a release run.
+
+Sign-off misses of the power work (runs cts_46 to cts_48, route_46)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run cts_46 built commit 47792bc from its RTL in a fresh clone with an empty build folder on eight threads,
+and run route_46 routed it. Both repeat runs cts_45 and route_45 to the printed figure: -125.0 ps setup
+and +5.2 ps hold after the tree, port registers 49.6 ps from the mean at SS, and -48.57 ps after the
+repair at global route. Route_46 went on: the hold repair put in 270 buffers, global route ended at
+-65.93 ps setup and -2.11 ps hold with the port registers 47.2 ps (SS) and 40.9 ps (FF) from the mean,
+and detailed routing left no marker after 7 passes in 2,266 s.
+
+Sessions on these databases, with the constraints read after the wire estimate or the extraction, gave
+the causes of three of the sign-off misses of 47792bc:
+
+- Hold from ``tms`` in ``func``. The tree stage had put three leaf buffers in front of the 13 TAP
+  registers on the TAP pins, which are port registers of the flow, since they led the mean of all
+  registers. In ``func`` these pins count from the mean of the registers behind the test clock mux
+  instead, and the 13 sat 75 ps after the other TAP registers at SS (277 to 288 ps against 203 to 247
+  ps). Hold from ``tms`` read -21.1 ps at FF in ``func`` on the tree database, and +38.2 ps in the flow.
+- Port registers early at FF. On the routed database the same 13 TAP registers led the mean by up to
+  61.1 ps at FF and 28.1 ps at SS, against sign-off's 44.4 ps.
+- Clock slew. The slew at the typical corner reached 60.0 ps on the routed database, on the 8 registers
+  of ``address_decoder.g_decoder[6].gate.gate_copy_2``, which sign-off failed at 60.4 ps.
+
+The fourth miss, setup into the window gates' enables, has two causes that add up. The enable comes from
+``lrx_valid`` across the block to copies that sit among the window registers, and each copy sees the
+clock about 107 ps ahead of the mean, as in release 1.2.1. On the routed database the path to
+``egress.window_stage.gate.gate_copy_6/ENA`` took 377 ps against 337 ps in run signoff_16, and its last
+wire ended at 128 ps of slew, which raised the gate's setup time to 60.2 ps. The window registers behind
+the failing copies launch with only 22 to 37 ps to spare, so a later clock on those copies cannot
+answer it.
+
+Run cts_47 took the TAP hold into the flow's constraints for every stage. The tree stage picks the
+budgets' reference pins before any wire estimate, and its hold repair put two delay cells on the TAP
+inputs that cost 127 ps of setup from ``tdi`` to ``tdo_reg`` on the estimate. It was stopped at
+global route. Run cts_48 ran the tree stage alone on cts_46's stitched database, first with three
+rounds of a buffer at the root of the TAP tree, which left the TAP port registers 75 ps ahead at FF, and
+then with the loop that the flow now has. That loop put in 3 buffers and stopped when no TAP port
+register led the mean at SS, at 35.6 ps ahead at FF. Hold from ``tms`` then read +10.5 ps in ``func`` and
+the setup from ``tdi`` +5.5 ps in ``capture``, with the tree stage's other figures unchanged (-125.0 ps
+setup, +6.0 ps hold).

@@ -103,3 +103,7 @@ cts_45,cts,f744a43: the power work with the RTL mends of release 1.2.1 in a fres
 route_45,global_route,cts_45 routed globally (stopped in its hold repair),,,,-48.6,-322.9,,none,,,cts.rst
 signoff_15,signoff,release 1.2.1: the flow of e5998f9 in a fresh clone with an empty build folder then make signoff and make handoff at 65b8f53 on that build (SIGNOFF FAIL on clocks: port skew 46.3 ps at SS against 44.4 ps),71544,95980,50.4,13.9,0.0,5.6,none,0 router markers,13740,signoff.rst
 signoff_16,signoff,release 1.2.1: the clock and hold ECOs of 6813e02 on signoff_15's build then make signoff and make handoff (SIGNOFF PASS: port skew 28.6 ps at SS),71532,95989,50.4,13.9,0.0,5.6,none,0 router markers,13740,signoff.rst
+cts_46,cts,47792bc in a fresh clone with an empty build folder (repeats cts_45),70972,84544,,-125.0,-2216.1,5.2,,,19484,cts.rst
+route_46,detail_route,cts_46 routed globally and in detail (TAP port registers 61.1 ps early at FF and clock slew 60.0 ps at TT on the extraction),,85380,50,-65.9,-199.5,-2.1,none,0 router markers,19571,cts.rst
+cts_47,cts,the TAP hold from the TAP registers' mean in every stage (stopped at global route: 127 ps of setup lost from tdi),70972,,,,,,,,,cts.rst
+cts_48,cts,cts_46's stitch with the TAP registers delayed together at the root of their tree,,84533,,-125.0,-2233.0,6.0,,,19483,cts.rst
