@@ -1,10 +1,13 @@
 # Clock ECO on the routed database
-# Two repairs, judged on the extracted wires before any change and routed together:
+# Three repairs, judged on the extracted wires before any change and routed together:
 # - A port register that the routed tree clocks more than the flow's port-skew limit after the mean of all
 #   registers at the slow corner takes its clock one buffer higher. Behind a clock gate the gate moves,
 #   since the register must keep its gated clock. In run signoff_15 the header slots of the crossbar
 #   response buffer came 46.3 ps after the mean on four gates under one leaf buffer, against sign-off's
 #   44.4 ps.
+# - When the TAP port registers lead the mean by more than the limit, buffers at the root of the TAP tree
+#   delay all TAP registers together, as the tree stage does. In func the TAP pins count from the TAP
+#   registers' own mean, so they must not move apart.
 # - A register clock pin over the slew target at the typical corner, where sign-off judges clock slew,
 #   gets a buffer among the loads of its gate, or a larger leaf buffer.
 # Only the clock nets that change are routed again, and every other wire stays.
@@ -19,6 +22,11 @@ set setup_before [sta::worst_slack_cmd max]
 set hold_before [sta::worst_slack_cmd min]
 set skew_before [report_port_skew $port_skew_limit]
 lassign [snapshot] cells_before nets_before
+
+# TAP settings, in ps
+# Each buffer at the root of the TAP tree adds about this much at SS and at FF (run cts_48)
+set tap_step_slow 17.0
+set tap_step_fast 11.0
 
 # Slew settings, in ps
 # Sign-off's limit is 60 ps at the typical corner, and routing a changed net moves slew by a few ps. A gate
@@ -134,6 +142,38 @@ dict for {pin corners} $latencies {
     dict set moves [[$load getInst] getName]/[[$load getMTerm] getName] [list $load $parent]
 }
 puts "clock_eco: $late port registers over $port_skew_limit ps after the mean at the slow corner, [dict size $moves] clock pins to move"
+
+# Offsets of the port registers from the mean at SS and FF, in ps, by cell
+set fast_mean [register_mean $latencies fast]
+set port_offsets {}
+dict for {pin corners} $latencies {
+    set cell [lindex [split [sta::get_full_name $pin] /] 0]
+    if {![dict exists $ports $cell]} continue
+    dict set port_offsets $cell [list [expr {([dict get $corners slow] - $mean) * 1e12}] \
+        [expr {([dict get $corners fast] - $fast_mean) * 1e12}]]
+}
+
+# Find how far the TAP registers lead the mean
+# The tree stage delays them together at the root of their tree, and they can drift ahead on routed wires.
+# In run signoff_17 they led by up to 51.4 ps at FF after the timing ECO. Buffers at the root delay them
+# all, as far as the latest TAP port register stays within the limit at SS.
+lassign [tap_clock_tree] tap_root tap_registers
+set tap_lead -1e9
+set tap_fast_lead -1e9
+set tap_lag -1e9
+dict for {cell offsets} $port_offsets {
+    if {![dict exists $tap_registers $cell]} continue
+    lassign $offsets slow fast
+    set tap_lead [expr {max($tap_lead, -$slow)}]
+    set tap_fast_lead [expr {max($tap_fast_lead, -$fast)}]
+    set tap_lag [expr {max($tap_lag, $slow)}]
+}
+set tap_wanted [expr {max(0, int(ceil(($tap_fast_lead - $port_skew_limit) / $tap_step_fast)),
+    int(ceil(($tap_lead - $port_skew_limit) / $tap_step_slow)))}]
+set tap_count [tcl::mathfunc::min $tap_wanted [expr {max(0, int(floor(($port_skew_limit - $tap_lag) / $tap_step_slow)))}]]
+puts [format "clock_eco: TAP port registers lead the mean by up to %.1f ps at SS and %.1f ps at FF, %d of %d buffers at the root of their tree" \
+    $tap_lead $tap_fast_lead $tap_count $tap_wanted]
+
 # Find the clock pins over the slew target at the typical corner
 set slew_fixes {}
 set slew_left {}
@@ -182,7 +222,7 @@ dict for {driver slew} $slew_fixes {
 # End here when nothing is to change
 set clock_eco_drc $build_dir/clock_eco_drc.rpt
 file delete $clock_eco_drc
-if {![dict size $moves] && ![dict size $buffered] && ![dict size $resized]} {
+if {![dict size $moves] && !$tap_count && ![dict size $buffered] && ![dict size $resized]} {
     puts "clock_eco: the database goes on unchanged"
     pass_on 10_eco 11_clock_eco
 }
@@ -213,6 +253,22 @@ foreach name [dict keys $emptied] {
     }
 }
 
+# Put the buffers at the root of the TAP tree, beside the mux
+set place [[net_driver_inst $tap_root] getLocation]
+for {set index 1} {$index <= $tap_count} {incr index} {
+    set loads [lmap iterm [$tap_root getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set probe [lindex $loads 0]
+    dict set touched [$tap_root getName] 1
+    insert_buffer -buffer_cell $port_skew_buffer -net [get_nets [string map {\\ ""} [$tap_root getName]]] \
+        -load_pins [get_pins [lmap iterm $loads {string cat [sta_name [$iterm getInst]] / [[$iterm getMTerm] getName]}]] \
+        -buffer_name clock_eco_tap_$index -net_name clock_eco_tap_$index
+    set tap_root [$probe getNet]
+    set buffer [net_driver_inst $tap_root]
+    $buffer setLocation {*}$place
+    $buffer setPlacementStatus PLACED
+    $tap_root setSigType CLOCK
+}
+
 # Put a buffer among the loads of each gate over the slew target
 set index 0
 dict for {inst -} $buffered {
@@ -239,7 +295,8 @@ dict for {inst master} $resized {
     $inst swapMaster [[ord::get_db] findMaster $master]
 }
 puts "clock_eco: [dict size $moves] clock pins moved and $removed buffers left driving nothing removed,\
-    [dict size $buffered] gates buffered and [dict size $resized] leaf buffers resized for slew"
+    $tap_count buffers at the TAP root, [dict size $buffered] gates buffered and\
+    [dict size $resized] leaf buffers resized for slew"
 
 # Legalize the new and resized cells and find the nets that changed
 legalize_new_cells $cells_before
