@@ -619,16 +619,20 @@ gives 12 ps, so an input that took five buffers takes one delay cell. A second r
 buffers takes any endpoint whose setup cannot carry a delay cell.
 
 After the ECO, a port register that the routed tree clocks more than 30 ps after the mean of all
-registers at SS takes its clock, or its clock gate's, one buffer higher. The same clock ECO reads the
-typical corner too, where sign-off judges clock slew. A clock gate whose registers see more than 56 ps
-there gets a ``BUFx16f`` among them, where they can launch 20 ps later with 40 ps to spare, and a leaf
-buffer that does takes the next size. A hold repair with a 5 ps margin then follows, and each of these
-two ECOs routes only the nets that it changed.
+registers at SS takes its clock, or its clock gate's, one buffer higher. The same clock ECO puts more
+``BUFx8`` at the root of the TAP tree while the TAP port registers lead the mean by more than 30 ps at
+SS or FF, as far as none comes more than 30 ps late at SS. It reads the typical corner too, where
+sign-off judges clock slew. A clock gate whose registers see more than 56 ps there gets a ``BUFx16f``
+among them, where they can launch 20 ps later with 40 ps to spare, and a leaf buffer that does takes the
+next size. A hold repair with a 5 ps margin then follows, and each of these two ECOs routes only the
+nets that it changed.
 
-The ECOs read the constraints on extracted wires, and there the hold of ``tms`` and ``tdi`` counts
-from the TAP registers' own mean, as in ``func``, with the max budget moved so that setup stays that of
-``capture``. The tree and global-route stages pick the budgets' reference pins before any wire
-estimate and keep the mean of all registers.
+The timing ECO and the clock ECO read the constraints on extracted wires with the hold of ``tms`` and
+``tdi`` counted from the TAP registers' own mean, as in ``func``, and the max budget moved so that setup
+stays that of ``capture``. The hold ECO counts it from the mean of all registers, as ``capture`` and
+``shift`` do, since the clock ECO moves the TAP registers only together and leaves their ``func`` hold as
+it was. The tree and global-route stages pick the budgets' reference pins before any wire estimate and
+keep the mean of all registers.
 
 =========== ============ =========== ============= =========== =============================================
 Mode        ``core_clk`` ``tck``     ``test_mode`` ``scan_en`` Timed
