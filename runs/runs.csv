@@ -107,3 +107,5 @@ cts_46,cts,47792bc in a fresh clone with an empty build folder (repeats cts_45),
 route_46,detail_route,cts_46 routed globally and in detail (TAP port registers 61.1 ps early at FF and clock slew 60.0 ps at TT on the extraction),,85380,50,-65.9,-199.5,-2.1,none,0 router markers,19571,cts.rst
 cts_47,cts,the TAP hold from the TAP registers' mean in every stage (stopped at global route: 127 ps of setup lost from tdi),70972,,,,,,,,,cts.rst
 cts_48,cts,cts_46's stitch with the TAP registers delayed together at the root of their tree,,84533,,-125.0,-2233.0,6.0,,,19483,cts.rst
+signoff_17,signoff,the flow of 8b6b314 (clock ECO of 735438a) in a fresh clone with an empty build folder then make signoff --record (stopped after 25 minutes of sign-off: setup -17.3 ps and hold -3.6 ps at SS),70972,,50,-17.3,-28.7,-3.6,none,0 router markers,19559,signoff.rst
+signoff_18,signoff,the hold ECO of f7a5743 on signoff_17's build then make signoff --record (SIGNOFF FAIL on the setup miss that signoff/pending now lists and goals open at 77.6 mW),70960,90723,50.0,-17.3,-28.7,7.3,none,0 router markers,19559,signoff.rst

@@ -43,14 +43,17 @@ Release 1.2 (commit 3f02dbc, run signoff_14) added the BIConflictAck fence of th
 section BIConflictAck fence, so the crossbar may return responses in any order. It and release 1.1
 (910529e, run signoff_10) stay buildable from their commits.
 
-This line carries the same repairs and the two ECO stages beside the unfinished release 1.3 work. The
-clock and hold ECOs have not run on this line's flow.
+This line carries the same repairs and the two ECO stages beside the unfinished release 1.3 work. Its
+own flow ran from an empty build folder in run signoff_17, and run signoff_18 ran the mended hold ECO and
+sign-off on that build (`runs/signoff.rst`, section Power work, runs signoff_17 and signoff_18). Its
+`make signoff` ends SIGNOFF FAIL: setup misses at SS on two window-gate enables and the chain rules miss
+one scan hop, and the pending list, which the specification locks, holds neither. The open items
+below give both, and the power goal stays open at 77.6 mW.
 
 Release 1.3, which cuts the block's power at the workload and its hold cells, is in progress and is not
-signed off. Its flow changes were judged at the tree and at global route only (`runs/cts.rst`, section
-Release 1.3, hold repair on delay cells), and its RTL clock gates in the function checks. No release run
-of it was made, so no figure in the table below is of release 1.3 unless its row says so. What release
-1.2 draws, class by class and unit by unit, is in `runs/power.rst`.
+signed off. Its flow ran to sign-off in runs signoff_17 and signoff_18. No release run of it was made,
+so no figure in the table below is of release 1.3 unless its row says so. What release 1.2 draws, class by
+class and unit by unit, is in `runs/power.rst`.
 
 The column of earlier releases names the release and run of each figure. The figures of run
 signoff_10 were not measured again for release 1.2.
@@ -89,7 +92,7 @@ signoff_10 were not measured again for release 1.2.
 | Global routing | no overflow | none (run signoff_15) | none (run route_23) | `runs/cts.rst` |
 | Setup and hold after the clock tree, flow constraints, SS and FF | met | estimate: setup -38.6 ps, hold +6.0 ps, 5,309 and 65 hold buffers (run signoff_15) | estimate: setup -36.6 ps, hold +5.9 ps, 5,192 hold buffers (run cts_19) | `runs/cts.rst` |
 | Setup and hold on the global-route estimate, flow constraints | met | estimate: setup +16.0 ps (-9.6 ps on the scaled estimate), hold +4.2 ps, 1,395 more hold buffers (run signoff_15) | estimate: setup +16.4 ps (-7.9 ps on the scaled estimate), hold +5.5 ps (run route_23) | `runs/cts.rst` |
-| Hold cells, tree plus global route plus ECOs | at most half of release 1.2's 7,132 | 5,309 and 65 at the tree, 1,395 at global route, 809 in the timing ECO (run signoff_15) and 9 in the hold ECO (run signoff_16) | release 1.2: 5,107 + 669 + 1,356 (run r12_rebuild). Release 1.3 work, not released: 1,715 + 731 through global route on release 1.2's placement (runs cts_42, route_42), and 1,788 at the tree and 2,785 after global route on its own placement (runs cts_44, route_44), ECO not run | `runs/power.rst`, `runs/cts.rst` |
+| Hold cells, tree plus global route plus ECOs | at most half of release 1.2's 7,132 | 5,309 and 65 at the tree, 1,395 at global route, 809 in the timing ECO (run signoff_15) and 9 in the hold ECO (run signoff_16) | release 1.2: 5,107 + 669 + 1,356 (run r12_rebuild). Release 1.3 work, not released: 1,715 + 731 through global route on release 1.2's placement (runs cts_42, route_42), 1,788 at the tree and 2,785 after global route on its own placement (runs cts_44, route_44), and 2,186 through the hold ECO with the mends, 1,587 + 207 + 385 + 7 (runs signoff_17 and signoff_18) | `runs/power.rst`, `runs/cts.rst`, `runs/signoff.rst` |
 | Detailed routing | no marker | none after 5 passes, none after 5 passes of the ECO's route (run signoff_15), and none after 3 and 4 passes of the clock and hold ECOs (run signoff_16) | none after 8 passes, and none after 7 passes of the ECO's route (runs route_24 and eco_13) | `runs/route.rst` |
 | Setup with extracted parasitics, every mode | met | estimate: met, +13.8 ps at SS (sign-off slack), and +13.9 ps at SS and +191.5 ps at FF in the flow's final views (run signoff_16) | estimate: +19.3 ps at SS, +136.7 ps at TT, +193.1 ps at FF, release 1.2 (run signoff_14) | sign-off slack |
 | Hold with extracted parasitics, every mode | met | estimate: met, +5.6 ps at FF (sign-off slack), and +22.0 ps at SS in the flow's final views (run signoff_16) | estimate: +5.8 ps at FF the least, +16.5 ps at TT, +26.0 ps at SS, release 1.2 (run signoff_14) | sign-off slack |
@@ -158,22 +161,29 @@ OpenROAD-flow-scripts under `$FLOW_HOME`, and Debian's `rumur` for the protocol 
 
 ## Open items
 
-- The power work with the repairs (runs cts_45 and route_45) leaves 49.6 ps of port-register skew after
-  the tree on the new gated banks, which begin or end chains, and -125 ps of setup on the window gates'
-  enables (`runs/cts.rst`). The clock ECO moves late gates only, after routing, so it does not
-  answer early chain heads.
+- Setup misses by 17.3 ps at SS in `func`, `capture` and `mbist` on two endpoints, the enables of the
+  ingress window gates' copies `ingress.window_stage.gate.gate_copy_4` and `gate_copy_5` (run
+  signoff_18). The enable comes from the link pins across the block to copies among the window
+  registers, and each copy sees the clock about one gate delay ahead of its registers. A later clock
+  on those copies does not answer it, since the window registers launch with only 35 to 52 ps to spare
+  and take `lrx_hdr` as port registers (`runs/cts.rst`, section Sign-off misses of the power work).
 - The queue misses the specification's target of 64 requests behind pending invalidates when partial
   writes wait. A waiting MemWrPtl holds one of 8 byte-mask slots, and `lrx_ready` is low while 7 or
   8 of them are held. Eight MemWrPtl back to back fill the store, and with one request in three a
   MemWrPtl `lrx_ready` stays low with 20 requests waiting. MemWr and BIConflict still pass under
   `lrx_wb_ready` (specification, section Admission).
-- Release 1.3 is not signed off, and its flow ran to global route only. Its power at the workload is
-  not measured. The specification's estimate for the measured size is about 76 mW against the goal of
-  74.7 mW (specification, section Power estimate), and `signoff/pending` lists the goal.
-- With the chains packed along clock-gate copies, the tree stage put the TAP clock mux one level lower
-  than release 1.2 did, and the 23 TAP registers came 66.7 ps after the mean at SS at global route (run
-  route_42), against the flow's 30 ps and sign-off's 44.4 ps. The stage's check of the level (run
-  cts_43) left it there. Sign-off's clocks check was not run on this flow.
+- Release 1.3 is not signed off. Its power at the workload was measured once, 77.6 mW in run
+  signoff_18, against the goal of 74.7 mW that `signoff/pending` lists. The specification's estimate
+  for the measured size was about 76 mW (specification, section Power estimate).
+- The chain rules of `make signoff` fail on this line's flow: `scripts/check_chains` finds a hop of
+  46.3 um against 40 um on chain 31, from `scan_lockup_31_8` to
+  `order_queue.g_data[0].ram.write_copy_reg` (runs signoff_18 and route_46). The scan stitch put both
+  cells there and measured chain 31's longest hop as 28.2 um. Its cause was not read.
+- The tree stage takes the TAP clock mux up to the clock port, which leaves the TAP registers far
+  ahead of the mean, and then delays them all by buffers at the root of their tree. On routed wires they
+  drift ahead again at FF: 51.4 ps after the timing ECO of run signoff_17, which its clock ECO brought to
+  24.2 ps with two more buffers. The mux level and the number of root buffers are chosen on estimates
+  that lead the routed result by about 16 ps at FF.
 - At the tree the packed chains cost setup: -63.3 ps against -47.9 ps (runs cts_42 and r12_rebuild).
   Global route met setup at +19.4 ps there. On the candidate's own placement (run route_44) global route
   ended at -51.35 ps on three head-select paths into the response stage (-153.8 ps on the scaled
