@@ -221,12 +221,12 @@ if {$tap_clocked} {
     set tap_budget [expr {$core_period / 2}]
 }
 # In func and mbist the hold of tms and tdi counts from the TAP registers' own mean on tck. The flow times
-# the TAP on core_clk, whose mean can lie far from theirs, so a stage that reads these constraints on
-# extracted wires counts both budgets from the TAP register nearest their mean, and moves the max budget by
-# the late lead at the slow corner to keep the setup of capture. The tree and global-route stages pick
-# their reference pins before any wire estimate, and there the same pick cost 127 ps of setup from tdi
-# (run cts_47).
-if {$mode eq "flow" && [info exists ::extracted_wires] && $::extracted_wires} {
+# the TAP on core_clk, whose mean can lie far from theirs, so a stage that sets tap_own_mean, which only
+# the ECOs do on extracted wires, counts both budgets from the TAP register nearest their mean, and moves
+# the max budget by the late lead at the slow corner to keep the setup of capture. The tree and
+# global-route stages pick their reference pins before any wire estimate, and there the same pick cost
+# 127 ps of setup from tdi (run cts_47).
+if {$mode eq "flow" && [info exists ::tap_own_mean] && $::tap_own_mean} {
     set tap_input_arrival [group_mean_arrival core_clk [port_clock_pins tck]]
     set tap_input_budget [expr {$tap_budget + [arrival_lead $core_arrival $tap_input_arrival]}]
 } else {

@@ -15,12 +15,17 @@ foreach vt $vt_names {
 }
 
 # Read both corners into one session
-# The hand-off views and final figures use one corner a session instead (see flow/views.tcl).
+# The hand-off views and final figures use one corner a session instead (see flow/views.tcl). A typical
+# corner, on the TT views of the slow libraries, serves the clock ECO's slew check, which sign-off makes
+# at TT.
 proc read_corners {{corners {slow fast}}} {
     global slow_libs fast_libs macro_libs platform_dir dont_use_cells
     define_corners {*}$corners
     foreach corner $corners {
         set libs [expr {$corner eq "slow" ? $slow_libs : $fast_libs}]
+        if {$corner eq "typical"} {
+            set libs [lmap lib $slow_libs {string map {_SS_ _TT_} $lib}]
+        }
         foreach lib [concat $libs $macro_libs] {
             read_liberty -corner $corner $lib
         }
@@ -268,6 +273,22 @@ proc tap_clock_tree {} {
     return [list $root $registers]
 }
 
+# Put a buffer at the root of the TAP tree, beside the mux, and return the clock net below it
+proc delay_tap_tree {root name} {
+    global port_skew_buffer
+    set loads [lmap iterm [$root getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set place [[net_driver_inst $root] getLocation]
+    insert_buffer -buffer_cell $port_skew_buffer -net [string map {\\ ""} [$root getName]] \
+        -load_pins [get_pins [lmap iterm $loads {string cat [string map {\\ ""} [[$iterm getInst] getName]] / \
+            [[$iterm getMTerm] getName]}]] -buffer_name $name -net_name $name
+    set below [[lindex $loads 0] getNet]
+    set buffer [net_driver_inst $below]
+    $buffer setLocation {*}$place
+    $buffer setPlacementStatus PLACED
+    $below setSigType CLOCK
+    return $below
+}
+
 # Balance the port registers against the mean of all registers
 # A port register clocked more than the target after the mean at the slow corner, from a net that a clock
 # buffer drives, first takes its clock from that buffer's input instead. The scan-out latches along the
@@ -373,16 +394,7 @@ proc balance_port_registers {tag} {
         }
         puts [format "%s: TAP port registers lead the mean by up to %.1f ps at SS and %.1f ps at FF" $tag $lead $fast_lead]
         if {($lead <= $port_skew_target && $fast_lead <= $port_skew_target * $fast_share) || $lag > 0.0} break
-        set loads [lmap iterm [$tap_root getITerms] {expr {[$iterm isInputSignal] ?
-            [string cat [string map {\\ ""} [[$iterm getInst] getName]] / [[$iterm getMTerm] getName]] : [continue]}}]
-        set place [[net_driver_inst $tap_root] getLocation]
-        set probe [lindex $loads 0]
-        insert_buffer -buffer_cell $port_skew_buffer -net [string map {\\ ""} [$tap_root getName]] \
-            -load_pins [get_pins $loads] -buffer_name ${tag}_tap_skew_$step -net_name ${tag}_tap_skew_$step
-        set tap_root [[sta::sta_to_db_pin [lindex [get_pins $probe] 0]] getNet]
-        set buffer [net_driver_inst $tap_root]
-        $buffer setLocation {*}$place
-        $buffer setPlacementStatus PLACED
+        set tap_root [delay_tap_tree $tap_root ${tag}_tap_skew_$step]
         estimate_parasitics -placement
     }
     puts "$tag: delayed the [dict size $tap_registers] TAP registers by [expr {$step - 1}] buffers at the root of their tree"

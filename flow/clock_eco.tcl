@@ -16,7 +16,7 @@ source flow/settings.tcl
 source flow/backend_settings.tcl
 source flow/eco_steps.tcl
 set_thread_count $thread_count
-read_routed_typical 10_eco
+read_routed 10_eco {slow fast typical}
 set block [ord::get_db_block]
 set setup_before [sta::worst_slack_cmd max]
 set hold_before [sta::worst_slack_cmd min]
@@ -254,19 +254,9 @@ foreach name [dict keys $emptied] {
 }
 
 # Put the buffers at the root of the TAP tree, beside the mux
-set place [[net_driver_inst $tap_root] getLocation]
 for {set index 1} {$index <= $tap_count} {incr index} {
-    set loads [lmap iterm [$tap_root getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    set probe [lindex $loads 0]
     dict set touched [$tap_root getName] 1
-    insert_buffer -buffer_cell $port_skew_buffer -net [get_nets [string map {\\ ""} [$tap_root getName]]] \
-        -load_pins [get_pins [lmap iterm $loads {string cat [sta_name [$iterm getInst]] / [[$iterm getMTerm] getName]}]] \
-        -buffer_name clock_eco_tap_$index -net_name clock_eco_tap_$index
-    set tap_root [$probe getNet]
-    set buffer [net_driver_inst $tap_root]
-    $buffer setLocation {*}$place
-    $buffer setPlacementStatus PLACED
-    $tap_root setSigType CLOCK
+    set tap_root [delay_tap_tree $tap_root clock_eco_tap_$index]
 }
 
 # Put a buffer among the loads of each gate over the slew target

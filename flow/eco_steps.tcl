@@ -5,40 +5,19 @@
 # Read before the extraction, the SDC picked that register on a clock without wires, whose clock came
 # 8.8 ps later at FF than the register that sign-off picks, and the ECO passed port hold misses of up to
 # 3.6 ps at FF (run eco_11). One extraction serves both corners, because the kit has a single set of rules.
-proc read_routed {name} {
+# With tap_own_mean the constraints time tms and tdi from the TAP registers' own mean, as func does, and
+# without it from the mean of all registers, as capture and shift do (see the constraints).
+proc read_routed {name {corners {slow fast}} {tap_own_mean 1}} {
     global build_dir signal_layers clock_layers corner_names
     read_db $build_dir/$name.odb
-    read_corners
+    read_corners $corners
+    set corner_names $corners
     set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
     foreach corner $corner_names {
         read_spef -corner $corner $build_dir/$name.spef
     }
     set ::clock_tree_built 1
-    set ::extracted_wires 1
-    read_constraints
-}
-
-# Open a routed database with the typical corner beside the slow and fast ones
-# Sign-off judges clock slew at the typical corner, which the flow's corners leave out.
-proc read_routed_typical {name} {
-    global build_dir signal_layers clock_layers slow_libs fast_libs macro_libs dont_use_cells platform_dir corner_names
-    read_db $build_dir/$name.odb
-    define_corners slow fast typical
-    set typical_libs [lmap lib $slow_libs {string map {_SS_ _TT_} $lib}]
-    foreach corner {slow fast typical} libs [list $slow_libs $fast_libs $typical_libs] {
-        foreach lib [concat $libs $macro_libs] {
-            read_liberty -corner $corner $lib
-        }
-    }
-    source flow/wire_rc.tcl
-    set_dont_use $dont_use_cells
-    set corner_names {slow fast typical}
-    set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-    foreach corner $corner_names {
-        read_spef -corner $corner $build_dir/$name.spef
-    }
-    set ::clock_tree_built 1
-    set ::extracted_wires 1
+    set ::tap_own_mean $tap_own_mean
     read_constraints
 }
 

@@ -14,15 +14,7 @@ set_thread_count $thread_count
 # mean, which the timing ECO repaired, stays as it was. Against the mean of all registers, as capture and
 # shift time them, it shrinks by the delay that the clock ECO put at the root of the TAP tree. In run
 # signoff_17 that left tdi to tap.ir_shift_reg[3] at -3.6 ps in capture and shift at SS.
-set ::extracted_wires 0
-read_db $build_dir/11_clock_eco.odb
-read_corners
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-foreach corner $corner_names {
-    read_spef -corner $corner $build_dir/11_clock_eco.spef
-}
-set ::clock_tree_built 1
-read_constraints
+read_routed 11_clock_eco {slow fast} 0
 
 # Hold margin in ps
 # In run signoff_16 the first ECO ended at +5.6 ps, so a margin of 5 ps touched only the endpoints that the
