@@ -319,4 +319,35 @@ global_connect
 detailed_placement
 check_placement -verbose
 
+# Measure each hop between consecutive cells of a chain on the legal placement
+set longest {0.0 - -}
+set long_hops 0
+dict for {chain rows} $chain_rows {
+    set previous NULL
+    foreach row $rows {
+        set name [lindex $row 3]
+        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+        if {$inst eq "NULL"} {
+            error "scan: $name of chain $chain is not in the database"
+        }
+        set here [pin_center $inst]
+        if {$previous ne "NULL"} {
+            set hop [expr {abs([lindex $here 0] - [lindex $there 0]) + abs([lindex $here 1] - [lindex $there 1])}]
+            if {$hop > $scan_max_hop} {
+                puts "scan: chain $chain: hop of [format %.1f $hop] um from [$previous getName] to $name"
+                incr long_hops
+            }
+            if {$hop > [lindex $longest 0]} {
+                set longest [list $hop [$previous getName] $name]
+            }
+        }
+        set previous $inst
+        set there $here
+    }
+}
+puts "scan: longest hop [format %.1f [lindex $longest 0]] um, from [lindex $longest 1] to [lindex $longest 2] (limit $scan_max_hop um)"
+if {$long_hops} {
+    error "scan: $long_hops hops longer than $scan_max_hop um on the legal placement"
+}
+
 write_db $build_dir/6_scan_stitch.odb
