@@ -29,7 +29,7 @@ define backend_run
 endef
 
 # Inputs of each stage
-scan_stitch_inputs := $(BACKEND_BUILD)/5_detail_place.odb flow/scan_stitch.tcl scripts/write_chain_def $(BACKEND_COMMON)
+scan_stitch_inputs := $(BACKEND_BUILD)/5_detail_place.odb flow/scan_stitch.tcl flow/floorplan_settings.tcl scripts/write_chain_def $(BACKEND_COMMON)
 cts_inputs := $(BACKEND_BUILD)/6_scan_stitch.odb flow/cts.tcl flow/clock_gates.tcl $(BACKEND_COMMON)
 global_route_inputs := $(BACKEND_BUILD)/7_cts.odb flow/route.tcl $(BACKEND_COMMON)
 detail_route_inputs := $(BACKEND_BUILD)/8_global_route.odb flow/route.tcl $(BACKEND_COMMON)

@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/backend_settings.tcl
+source flow/floorplan_settings.tcl
 set_thread_count $thread_count
 read_db $build_dir/5_detail_place.odb
 
@@ -135,14 +136,47 @@ foreach flop [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 close $table
 puts "scan: [llength $flops] scan flops, $synchronizers synchronizer first stages kept ahead of their second stage"
 
+# List where no lockup latch can stand
+# The legalizer moves a latch off a memory, with its halo, or a hard blockage to the nearest free row.
+set blocked_table $build_dir/scan_blocked.tsv
+set table [open $blocked_table w]
+puts $table "kind\tx0\ty0\tx1\ty1"
+set core [$block getCoreArea]
+puts $table [format "core\t%.3f\t%.3f\t%.3f\t%.3f" [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
+    [expr {[$core xMax] / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    puts $table [format "memory\t%.3f\t%.3f\t%.3f\t%.3f" [expr {[$box xMin] / double($dbu) - $macro_halo}] \
+        [expr {[$box yMin] / double($dbu) - $macro_halo}] [expr {[$box xMax] / double($dbu) + $macro_halo}] \
+        [expr {[$box yMax] / double($dbu) + $macro_halo}]]
+}
+foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] < 100} continue
+    set box [$blockage getBBox]
+    puts $table [format "blockage\t%.3f\t%.3f\t%.3f\t%.3f" [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+        [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+close $table
+
 # Order the chains
 # A run on one gate is cut by a lockup latch where it outgrows one copy of the gate. The cut leaves 2 ps of
 # the copy's slew budget for the legalization of the latches.
 set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
 lassign $gate_fits - per_pin per_um slew_budget
+set spot_table $build_dir/scan_lockup_spots.tsv
 puts [exec $python scripts/write_chain_def $flop_table $chain_file --chains $chain_count \
     --max-hop $scan_max_hop --target $scan_hop_target --penalties [join $scan_branch_penalties ,] \
-    --gate-size $gate_cluster_size --gate-slew $per_pin,$per_um,[expr {$slew_budget - 2.0}] 2>@1]
+    --gate-size $gate_cluster_size --gate-slew $per_pin,$per_um,[expr {$slew_budget - 2.0}] \
+    --blocked $blocked_table --lockup-spots $spot_table 2>@1]
+set lockup_spots {}
+set source [open $spot_table]
+gets $source
+while {[gets $source line] >= 0} {
+    lassign [split $line \t] name x y
+    dict set lockup_spots $name [list $x $y]
+}
+close $source
 
 # Place a new cell near a point
 proc place_near {inst x y} {
@@ -252,13 +286,15 @@ dict for {chain rows} $chain_rows {
                 error "scan: $name is not in the database"
             }
 
-            # Place a lockup latch halfway between its two flops
+            # Place a lockup latch between its two flops, where the chain order put it
             # Placed beside the flop ahead of it, a latch made the whole hop to the next flop alone, and the
             # tree stage's legalization stretched one such hop to 40.5 um (run signoff_3).
             if {$pending_latch ne "NULL"} {
-                lassign [pin_center [$last_flop findITerm QN]] x1 y1
-                lassign [pin_center [$flop findITerm SI]] x2 y2
-                place_near $pending_latch [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]
+                set latch_name [$pending_latch getName]
+                if {![dict exists $lockup_spots $latch_name]} {
+                    error "scan: $spot_table gives no place for $latch_name"
+                }
+                place_near $pending_latch {*}[dict get $lockup_spots $latch_name]
                 set pending_latch NULL
             }
             [$flop findITerm SI] connect $chain_net
