@@ -91,16 +91,20 @@ proc gate_slew_fits {per_pin per_um budget count span} {
     expr {$per_pin * $count + $per_um * $span <= $budget}
 }
 
-# Place a cell at the centroid of its pins and return that point
-proc place_among {inst points} {
+# Centroid of placed pins
+proc group_center {points} {
     set x 0
     set y 0
     foreach point $points {
         incr x [lindex $point 1]
         incr y [lindex $point 2]
     }
-    set x [expr {$x / [llength $points]}]
-    set y [expr {$y / [llength $points]}]
+    return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+
+# Place a cell at the centroid of its pins and return that point
+proc place_among {inst points} {
+    lassign [group_center $points] x y
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     return [list $x $y]
@@ -243,22 +247,46 @@ proc clone_clock_gates {size master_name {fits ""}} {
             set groups [pack_runs [chain_runs $sinks] $size $fits]
         }
 
-        # Place a gate among each cluster, reusing the gate and its copies before making new copies
-        set template [lindex $live 0]
-        foreach group $groups {
-            if {![group_fits $group $size $fits]} {
+        # Give each cluster the nearest gate of the family, the gate itself first, and copy the nearest for the rest
+        # A gate keeps the enable and scan-enable wires buffered for its old place, so a gate moved far from it
+        # waits on a wire that runs out to that place and back.
+        set centers [lmap group $groups {group_center $group}]
+        set origins [lmap gate $live {$gate getLocation}]
+        set pairs {}
+        for {set gate 0} {$gate < [llength $live]} {incr gate} {
+            lassign [lindex $origins $gate] x y
+            for {set group 0} {$group < [llength $groups]} {incr group} {
+                lassign [lindex $centers $group] cx cy
+                lappend pairs [list [expr {abs($x - $cx) + abs($y - $cy)}] $gate $group]
+            }
+        }
+        set pairs [lsort -real -index 0 $pairs]
+        set chosen [dict create]
+        set used [dict create]
+        foreach pair [concat [lsearch -all -inline -index 1 -exact $pairs 0] $pairs] {
+            lassign $pair - gate group
+            if {[dict exists $used $gate] || [dict exists $chosen $group]} continue
+            dict set chosen $group [lindex $live $gate]
+            dict set used $gate 1
+        }
+        for {set group 0} {$group < [llength $groups]} {incr group} {
+            set points [lindex $groups $group]
+            if {![group_fits $points $size $fits]} {
                 incr over
             }
-            if {[llength $live]} {
-                set copy [lindex $live 0]
-                set live [lrange $live 1 end]
+            if {[dict exists $chosen $group]} {
+                set copy [dict get $chosen $group]
                 set out [[$copy findITerm GCLK] getNet]
             } else {
+                lassign [lindex $centers $group] cx cy
+                set nearest [lindex [lsort -real -index 0 [lmap gate $live origin $origins {
+                    list [expr {abs([lindex $origin 0] - $cx) + abs([lindex $origin 1] - $cy)}] $gate
+                }]] 0 1]
                 dict incr last_copy $base
                 set name ${base}_copy_[dict get $last_copy $base]
                 set copy [odb::dbInst_create $block $master $name]
                 foreach pin {CLK ENA SE} {
-                    [$copy findITerm $pin] connect [[$template findITerm $pin] getNet]
+                    [$copy findITerm $pin] connect [[$nearest findITerm $pin] getNet]
                 }
                 set out [odb::dbNet_create $block ${name}_clk]
                 $out setSigType CLOCK
@@ -269,18 +297,20 @@ proc clone_clock_gates {size master_name {fits ""}} {
                 $copy swapMaster $master
                 incr resized
             }
-            foreach sink $group {
+            foreach sink $points {
                 set iterm [lindex $sink 0]
                 if {[$iterm getNet] ne $out} {
                     $iterm disconnect
                     $iterm connect $out
                 }
             }
-            place_among $copy $group
+            place_among $copy $points
         }
 
         # Remove copies left without registers
-        foreach copy $live {
+        for {set gate 0} {$gate < [llength $live]} {incr gate} {
+            if {[dict exists $used $gate]} continue
+            set copy [lindex $live $gate]
             set out [[$copy findITerm GCLK] getNet]
             odb::dbInst_destroy $copy
             odb::dbNet_destroy $out
