@@ -694,7 +694,10 @@ placement into 32 chains, whose lengths differ by at most 1% and in which no hop
 one band of the die and returns.
 
 A ``DLLx1`` lockup latch is placed wherever a chain passes from one clock-gate branch to another or
-into the TCK domain, and at every scan-out. The scan-out latch opens when the shift clock falls, so
+into the TCK domain, and at every scan-out. A latch between two flops stands halfway between them, or,
+where halfway lies in a memory or its halo, just outside it on the side that keeps the longer of its two
+wires shortest. The 40 um limit holds for every hop between consecutive cells of a chain, latches
+included, and the scan stitch stops on a longer hop after it legalizes the latches. The scan-out latch opens when the shift clock falls, so
 the shift clock is high for 4 ns of its 10 ns. No chain ends on a TAP register, so each scan-out
 latch takes its bit from the ``core_clk`` domain. Every register bank with an enable is clock gated by a
 ``clock_gate`` wrapper (``ICGx1``) whose SE pin is ``scan_en``.
@@ -702,7 +705,9 @@ latch takes its bit from the ``core_clk`` domain. Every register bank with an en
 The flow copies a gate for each local cluster of its registers, and each copy is a clock-gate branch of
 its own, since the tree hangs copies on leaves that can lie far apart. The tree stage packs a gate's
 registers into its copies along the chains, so that a chain runs through one copy and leaves it only at
-a lockup latch.
+a lockup latch. Each new cluster takes the nearest gate of its family, the gate itself first, so a copy
+stays near the enable wire that placement buffered for it, and a new copy takes the enable and scan
+enable of the nearest gate.
 
 Synthesis gives 421 gates (run synth_g1), 40 more than release 1.2, for the victim pointer groups,
 the back-invalidate entries and the local response slots. Each new branch adds lockup latches where

@@ -108,4 +108,5 @@ route_46,detail_route,cts_46 routed globally and in detail (TAP port registers 6
 cts_47,cts,the TAP hold from the TAP registers' mean in every stage (stopped at global route: 127 ps of setup lost from tdi),70972,,,,,,,,,cts.rst
 cts_48,cts,cts_46's stitch with the TAP registers delayed together at the root of their tree,,84533,,-125.0,-2233.0,6.0,,,19483,cts.rst
 signoff_17,signoff,the flow of 8b6b314 (clock ECO of 735438a) in a fresh clone with an empty build folder then make signoff --record (stopped after 25 minutes of sign-off: setup -17.3 ps and hold -3.6 ps at SS),70972,,50,-17.3,-28.7,-3.6,none,0 router markers,19559,signoff.rst
-signoff_18,signoff,the hold ECO of f7a5743 on signoff_17's build then make signoff --record (SIGNOFF FAIL on the setup miss that signoff/pending now lists and goals open at 77.6 mW),70960,90723,50.0,-17.3,-28.7,7.3,none,0 router markers,19559,signoff.rst
+signoff_18,signoff,the hold ECO of f7a5743 on signoff_17's build then make signoff --record (SIGNOFF FAIL on a setup miss at SS that signoff/pending did not list and goals open at 77.6 mW),70960,90723,50.0,-17.3,-28.7,7.3,none,0 router markers,19559,signoff.rst
+cts_49,cts,the scan stitch of 877e09c and of b956b17 and the tree stage of 0d3e827 on signoff_18's placement (stitch of 877e09c stops on two hops of chain 31 over 40 um),,84325,50,-45.1,-1106.3,5.9,,,19422,cts.rst

@@ -166,3 +166,38 @@ arrival before the repairs.
 Not run: global route, detailed route, ECO and sign-off on this flow, and power. The TAP mux level of
 cts_36 is a fault of the tree stage's estimate that this change exposed on r12's placement, and it must be
 fixed there before the flow gives cts_37's figures on its own.
+
+Latches out of the memories (run cts_49)
+----------------------------------------
+
+The chain rules of ``make signoff`` failed run signoff_18 on one hop of chain 31, 46.3 um from
+``scan_lockup_31_8`` to ``order_queue.g_data[0].ram.write_copy_reg``, while the stitch had reported
+28.2 um as that chain's longest hop. The chain rules measure the distance between consecutive cells of a
+chain, latches included, and that is the hop that the limit bounds. The stitch reported the order's
+estimate, which counted a hop with a latch as two wires of half its length.
+
+The two flops of that hop stand on both sides of the data memory ``order_queue.g_data[0]``, 55 um apart.
+Halfway lies inside the memory, and the legalizer put the latch 19 um east of halfway, in the channel
+beside the memory, 46.2 um from the flop after it. No place outside the memory leaves both wires within
+40 um, so the order must not change branch there at all.
+
+Run cts_49 took run signoff_18's placement (its ``5_detail_place.odb``):
+
+=======================================================  ======================  ======================
+Scan stitch                                               877e09c                 b956b17
+=======================================================  ======================  ======================
+Hops over 40 um after legalization                        2 on chain 31           0
+Longest hop after legalization                            46.2 um                 38.1 um
+Longest planned wire                                      (28.2 um on chain 31)   37.0 um
+Lockup latches (within runs on one gate)                  3,868 (294)             3,773 (306)
+Hops, flop to flop                                        67,466 um               69,944 um
+Stitch time                                               33 s                    111 s
+=======================================================  ======================  ======================
+
+The stitch of 877e09c measures every hop on the legal placement and stops on the two of chain 31, 45.5 um
+and 46.2 um. The stitch of b956b17 passes the memories, their halos and the core to
+``scripts/write_chain_def``, which places a latch whose halfway point lies in a memory just outside it
+on the side that keeps its longer wire shortest, and judges and bridges each hop by that wire.
+``scripts/check_chains`` on the stitched database of b956b17 gives 38.1 um as the longest hop, the same
+as the stitch. It reports the hops between copies of one gate without a lockup latch too, which the tree
+stage removes by splitting the clusters again.
