@@ -9,7 +9,8 @@
 #   delay all TAP registers together, as the tree stage does. In func the TAP pins count from the TAP
 #   registers' own mean, so they must not move apart.
 # - A register clock pin over the slew target at the typical corner, where sign-off judges clock slew,
-#   gets a buffer among the loads of its gate, or a larger leaf buffer.
+#   gets a buffer among the loads of its gate, a larger gate or leaf buffer, or, where the leaf buffer is
+#   already the largest, a copy of it that takes half its loads.
 # Only the clock nets that change are routed again, and every other wire stays.
 
 source flow/settings.tcl
@@ -35,6 +36,8 @@ set clock_slew_target 56.0
 set slew_buffer BUFx16f_ASAP7_75t_L
 set slew_buffer_delay_slow 20.0
 set launch_keep 40.0
+# A gate that can take no buffer among its loads takes the next size
+set slew_gates {ICGx5_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
 
 # Port registers by cell name
 set ports {}
@@ -99,6 +102,45 @@ proc clock_pins_of {insts} {
         }
     }
     return [get_pins $names]
+}
+
+# Width plus height in dbu of the box round cells
+proc cells_span {insts} {
+    set xs [lmap inst $insts {lindex [$inst getLocation] 0}]
+    set ys [lmap inst $insts {lindex [$inst getLocation] 1}]
+    expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+
+# Centre of cells in dbu
+proc cells_center {insts} {
+    set x 0
+    set y 0
+    foreach inst $insts {
+        lassign [$inst getLocation] inst_x inst_y
+        incr x $inst_x
+        incr y $inst_y
+    }
+    list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]
+}
+
+# Cut cells in two along the longer side of their box, where the larger part spans least
+proc split_cells {insts} {
+    set xs [lmap inst $insts {lindex [$inst getLocation] 0}]
+    set ys [lmap inst $insts {lindex [$inst getLocation] 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -command [list apply {{axis a b} {
+        expr {[lindex [$a getLocation] $axis] - [lindex [$b getLocation] $axis]}
+    }} $axis] $insts]
+    set best ""
+    for {set cut 1} {$cut < [llength $sorted]} {incr cut} {
+        set first [lrange $sorted 0 [expr {$cut - 1}]]
+        set second [lrange $sorted $cut end]
+        set span [expr {max([cells_span $first], [cells_span $second])}]
+        if {$best eq "" || $span < [lindex $best 0]} {
+            set best [list $span $first $second]
+        }
+    }
+    lrange $best 1 2
 }
 
 # Slew in ps at a pin at the typical corner
@@ -196,6 +238,7 @@ puts [format "clock_eco: worst register clock slew %.1f ps at the typical corner
     $worst_slew [dict size $slew_fixes] $clock_slew_target]
 set buffered {}
 set resized {}
+set split {}
 dict for {driver slew} $slew_fixes {
     set master [[$driver getMaster] getName]
     set out [lindex [lmap iterm [$driver getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getNet] : [continue]}}] 0]
@@ -215,6 +258,19 @@ dict for {driver slew} $slew_fixes {
             continue
         }
     }
+    set size [lsearch -exact $slew_gates $master]
+    if {$size >= 0 && $size + 1 < [llength $slew_gates]} {
+        set larger [lindex $slew_gates [expr {$size + 1}]]
+        puts [format "clock_eco: %s (%s) drives %.1f ps, resized to %s" [$driver getName] $master $slew $larger]
+        dict set resized $driver $larger
+        continue
+    }
+    if {[string match BUF* $master] && [llength $loads] >= 2} {
+        puts [format "clock_eco: %s (%s) drives %.1f ps to %d loads, split with a copy" [$driver getName] $master \
+            $slew [llength $loads]]
+        dict set split $driver 1
+        continue
+    }
     puts [format "clock_eco: %s (%s) drives %.1f ps, left" [$driver getName] $master $slew]
     lappend slew_left [$driver getName]
 }
@@ -222,7 +278,7 @@ dict for {driver slew} $slew_fixes {
 # End here when nothing is to change
 set clock_eco_drc $build_dir/clock_eco_drc.rpt
 file delete $clock_eco_drc
-if {![dict size $moves] && !$tap_count && ![dict size $buffered] && ![dict size $resized]} {
+if {![dict size $moves] && !$tap_count && ![dict size $buffered] && ![dict size $resized] && ![dict size $split]} {
     puts "clock_eco: the database goes on unchanged"
     pass_on 10_eco 11_clock_eco
 }
@@ -284,9 +340,52 @@ dict for {inst -} $buffered {
 dict for {inst master} $resized {
     $inst swapMaster [[ord::get_db] findMaster $master]
 }
+
+# Split the loads of each leaf buffer that is already the largest
+# A copy of the buffer, on the same input, takes the part of its loads farther from it, so each wire spans
+# about half the box. A gate is never copied here, since a chain may leave a copy of a gate only at a lockup
+# latch. The loads are read after the clock pins moved.
+set index 0
+dict for {driver -} $split {
+    set out [lindex [lmap iterm [$driver getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    set net [$out getNet]
+    lassign [split_cells [net_loads $net]] first second
+    lassign [$driver getLocation] x y
+    set far $second
+    lassign [cells_center $first] first_x first_y
+    lassign [cells_center $second] second_x second_y
+    if {abs($first_x - $x) + abs($first_y - $y) > abs($second_x - $x) + abs($second_y - $y)} {
+        set far $first
+    }
+    set name clock_eco_split_[incr index]
+    set copy [odb::dbInst_create $block [$driver getMaster] $name]
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+    }
+    set copy_net [odb::dbNet_create $block ${name}_clk]
+    $copy_net setSigType CLOCK
+    [$copy findITerm [[$out getMTerm] getName]] connect $copy_net
+    foreach load $far {
+        foreach iterm [$load getITerms] {
+            if {[$iterm getNet] eq $net} {
+                $iterm disconnect
+                $iterm connect $copy_net
+            }
+        }
+    }
+    $copy setLocation {*}[cells_center $far]
+    $copy setPlacementStatus PLACED
+    puts "clock_eco: [$driver getName] keeps [expr {[llength $first] + [llength $second] - [llength $far]}] loads,\
+        $name takes [llength $far]"
+}
+if {[dict size $split]} {
+    global_connect
+}
 puts "clock_eco: [dict size $moves] clock pins moved and $removed buffers left driving nothing removed,\
-    $tap_count buffers at the TAP root, [dict size $buffered] gates buffered and\
-    [dict size $resized] leaf buffers resized for slew"
+    $tap_count buffers at the TAP root, [dict size $buffered] gates buffered,\
+    [dict size $resized] gates and leaf buffers resized and [dict size $split] leaf buffers split for slew"
 
 # Legalize the new and resized cells and find the nets that changed
 legalize_new_cells $cells_before
