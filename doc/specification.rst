@@ -623,9 +623,10 @@ registers at SS takes its clock, or its clock gate's, one buffer higher. The sam
 ``BUFx8`` at the root of the TAP tree while the TAP port registers lead the mean by more than 30 ps at
 SS or FF, as far as none comes more than 30 ps late at SS. It reads the typical corner too, where
 sign-off judges clock slew. A clock gate whose registers see more than 56 ps there gets a ``BUFx16f``
-among them, where they can launch 20 ps later with 40 ps to spare, and a leaf buffer that does takes the
-next size. A hold repair with a 5 ps margin then follows, and each of these two ECOs routes only the
-nets that it changed.
+among them, where they can launch 20 ps later with 40 ps to spare, and otherwise takes the next size,
+``ICGx8DC``. A leaf buffer over 56 ps takes the next size, and a ``BUFx16f`` shares its loads with a copy
+of itself on the same input, placed among the part of its loads farther from it. A hold repair with a 5
+ps margin then follows, and each of these two ECOs routes only the nets that it changed.
 
 The timing ECO and the clock ECO read the constraints on extracted wires with the hold of ``tms`` and
 ``tdi`` counted from the TAP registers' own mean, as in ``func``, and the max budget moved so that setup

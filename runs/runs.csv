@@ -110,3 +110,6 @@ cts_48,cts,cts_46's stitch with the TAP registers delayed together at the root o
 signoff_17,signoff,the flow of 8b6b314 (clock ECO of 735438a) in a fresh clone with an empty build folder then make signoff --record (stopped after 25 minutes of sign-off: setup -17.3 ps and hold -3.6 ps at SS),70972,,50,-17.3,-28.7,-3.6,none,0 router markers,19559,signoff.rst
 signoff_18,signoff,the hold ECO of f7a5743 on signoff_17's build then make signoff --record (SIGNOFF FAIL on a setup miss at SS that signoff/pending did not list and goals open at 77.6 mW),70960,90723,50.0,-17.3,-28.7,7.3,none,0 router markers,19559,signoff.rst
 cts_49,cts,the scan stitch of 877e09c and of b956b17 and the tree stage of 0d3e827 on signoff_18's placement (stitch of 877e09c stops on two hops of chain 31 over 40 um),,84325,50,-45.1,-1106.3,5.9,,,19422,cts.rst
+signoff_19,signoff,the flow of 62e8344 in a fresh clone with an empty build folder then make signoff --record (stopped after 21 minutes of sign-off: the clock ECO had left 87.9 ps of clock slew at TT),70972,,50,5.4,,5.1,none,0 router markers,19518,signoff.rst
+eco_14,clock_eco,the clock ECO of d2f17db on a copy of signoff_19's build (clock slew at TT 87.9 to 55.8 ps),,,,5.4,,-5.5,,0 router markers,,signoff.rst
+signoff_20,signoff,the clock ECO of d2f17db and the stages after it on a copy of signoff_19's build then make signoff --record at 5091bef (SIGNOFF FAIL on rtl and goals open at 77.4 mW),70960,90650,49.9,6.3,0.0,5.0,none,0 router markers,19519,signoff.rst

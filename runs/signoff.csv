@@ -11,16 +11,16 @@ greywacke_psp,bench_scatter_write_gbps,7.337
 greywacke_psp,bench_window_end_ns,5177.3
 greywacke_psp,bench_window_start_ns,733.3
 greywacke_psp,bench_write_gbps,72
-greywacke_psp,cell_area_um2,13573.5
+greywacke_psp,cell_area_um2,13533
 greywacke_psp,core_area_um2,39132.9
 greywacke_psp,die_area_um2,40083.7
-greywacke_psp,excepted_endpoints,188
+greywacke_psp,excepted_endpoints,172
 greywacke_psp,exceptions,13
-greywacke_psp,hold_slack_ns,0.007323
+greywacke_psp,hold_slack_ns,0.005033
 greywacke_psp,max_delays_ns,0.8888
 greywacke_psp,period_ns,0.8888
-greywacke_psp,power_mw,77.5524
-greywacke_psp,setup_slack_ns,-0.01728
+greywacke_psp,power_mw,77.3838
+greywacke_psp,setup_slack_ns,0.005379
 greywacke_psp,synth_cells,70960
-greywacke_psp,timed_endpoints,184044
-greywacke_psp,wire_length_um,1.06244e+06
+greywacke_psp,timed_endpoints,183719
+greywacke_psp,wire_length_um,1.02585e+06

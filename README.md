@@ -43,15 +43,16 @@ Release 1.2 (commit 3f02dbc, run signoff_14) added the BIConflictAck fence of th
 section BIConflictAck fence, so the crossbar may return responses in any order. It and release 1.1
 (910529e, run signoff_10) stay buildable from their commits.
 
-This line carries the same repairs and the two ECO stages beside the unfinished release 1.3 work. Its
-own flow ran from an empty build folder in run signoff_17, and run signoff_18 ran the mended hold ECO and
-sign-off on that build (`runs/signoff.rst`, section Power work, runs signoff_17 and signoff_18). Its
-`make signoff` ends SIGNOFF FAIL: setup misses at SS on two window-gate enables and the chain rules miss
-one scan hop, and the pending list, which the specification locks, holds neither. The open items
-below give both, and the power goal stays open at 77.6 mW.
+This line carries the same repairs and the ECO stages beside the unfinished release 1.3 work. Its flow
+ran from an empty build folder in run signoff_19, and run signoff_20 ran the mended clock ECO and the
+stages after it on that build, then sign-off (`runs/signoff.rst`, section Scan hop and window-gate
+enables, runs signoff_19 and signoff_20). Setup meets at SS in every mode (+5.4 ps) and the chain rules
+pass with a longest scan hop of 38.1 um. Its `make signoff` still ends SIGNOFF FAIL, and this line is
+not signed off: sign-off's check of the final netlist against the RTL fails, and the pending list
+cannot hold that check. The open items give it, and the power goal stays open at 77.4 mW.
 
 Release 1.3, which cuts the block's power at the workload and its hold cells, is in progress and is not
-signed off. Its flow ran to sign-off in runs signoff_17 and signoff_18. No release run of it was made,
+signed off. Its flow ran to sign-off in runs signoff_19 and signoff_20. No release run of it was made,
 so no figure in the table below is of release 1.3 unless its row says so. What release 1.2 draws, class by
 class and unit by unit, is in `runs/power.rst`.
 
@@ -92,7 +93,7 @@ signoff_10 were not measured again for release 1.2.
 | Global routing | no overflow | none (run signoff_15) | none (run route_23) | `runs/cts.rst` |
 | Setup and hold after the clock tree, flow constraints, SS and FF | met | estimate: setup -38.6 ps, hold +6.0 ps, 5,309 and 65 hold buffers (run signoff_15) | estimate: setup -36.6 ps, hold +5.9 ps, 5,192 hold buffers (run cts_19) | `runs/cts.rst` |
 | Setup and hold on the global-route estimate, flow constraints | met | estimate: setup +16.0 ps (-9.6 ps on the scaled estimate), hold +4.2 ps, 1,395 more hold buffers (run signoff_15) | estimate: setup +16.4 ps (-7.9 ps on the scaled estimate), hold +5.5 ps (run route_23) | `runs/cts.rst` |
-| Hold cells, tree plus global route plus ECOs | at most half of release 1.2's 7,132 | 5,309 and 65 at the tree, 1,395 at global route, 809 in the timing ECO (run signoff_15) and 9 in the hold ECO (run signoff_16) | release 1.2: 5,107 + 669 + 1,356 (run r12_rebuild). Release 1.3 work, not released: 1,715 + 731 through global route on release 1.2's placement (runs cts_42, route_42), 1,788 at the tree and 2,785 after global route on its own placement (runs cts_44, route_44), and 2,186 through the hold ECO with the mends, 1,587 + 207 + 385 + 7 (runs signoff_17 and signoff_18) | `runs/power.rst`, `runs/cts.rst`, `runs/signoff.rst` |
+| Hold cells, tree plus global route plus ECOs | at most half of release 1.2's 7,132 | 5,309 and 65 at the tree, 1,395 at global route, 809 in the timing ECO (run signoff_15) and 9 in the hold ECO (run signoff_16) | release 1.2: 5,107 + 669 + 1,356 (run r12_rebuild). Release 1.3 work, not released: 1,715 + 731 through global route on release 1.2's placement (runs cts_42, route_42), 1,788 at the tree and 2,785 after global route on its own placement (runs cts_44, route_44), and 2,186 through the hold ECO with the mends, 1,587 + 207 + 385 + 7 (runs signoff_17 and signoff_18), and 2,291 on the flow of this line, 1,697 at the tree, 155 at global route, 437 in the timing ECO and 2 in the hold ECO, counted in the databases of runs signoff_19 and signoff_20 | `runs/power.rst`, `runs/cts.rst`, `runs/signoff.rst` |
 | Detailed routing | no marker | none after 5 passes, none after 5 passes of the ECO's route (run signoff_15), and none after 3 and 4 passes of the clock and hold ECOs (run signoff_16) | none after 8 passes, and none after 7 passes of the ECO's route (runs route_24 and eco_13) | `runs/route.rst` |
 | Setup with extracted parasitics, every mode | met | estimate: met, +13.8 ps at SS (sign-off slack), and +13.9 ps at SS and +191.5 ps at FF in the flow's final views (run signoff_16) | estimate: +19.3 ps at SS, +136.7 ps at TT, +193.1 ps at FF, release 1.2 (run signoff_14) | sign-off slack |
 | Hold with extracted parasitics, every mode | met | estimate: met, +5.6 ps at FF (sign-off slack), and +22.0 ps at SS in the flow's final views (run signoff_16) | estimate: +5.8 ps at FF the least, +16.5 ps at TT, +26.0 ps at SS, release 1.2 (run signoff_14) | sign-off slack |
@@ -161,24 +162,29 @@ OpenROAD-flow-scripts under `$FLOW_HOME`, and Debian's `rumur` for the protocol 
 
 ## Open items
 
-- Setup misses by 17.3 ps at SS in `func`, `capture` and `mbist` on two endpoints, the enables of the
-  ingress window gates' copies `ingress.window_stage.gate.gate_copy_4` and `gate_copy_5` (run
-  signoff_18). The enable comes from the link pins across the block to copies among the window
-  registers, and each copy sees the clock about one gate delay ahead of its registers. A later clock
-  on those copies does not answer it, since the window registers launch with only 35 to 52 ps to spare
-  and take `lrx_hdr` as port registers (`runs/cts.rst`, section Sign-off misses of the power work).
+- Sign-off's check of the final netlist against the RTL fails in runs signoff_19 and signoff_20. It
+  finds no partner for 7,405 registers of the RTL, among them `decision.way_entry` and
+  `ownership_table.g_granule[*].held_owner`, whose instances keep their names, and reports that 1,591
+  registers' next states, 467 memory inputs and the output `bis_hdr[0]` differ through them. In the same
+  runs the check of the final netlist against the synthesised one passes on every register, and the
+  synthesised netlist is the same file as in run signoff_18, whose final netlist passed both checks.
+  The check fails the same way on signoff_19's final netlist, so the clock ECO of signoff_20 is not its
+  cause. The cause was not found. The scan stitch and the tree stage changed between signoff_18 and
+  signoff_19 (`runs/scan_stitch.rst`, section Latches out of the memories, and `runs/cts.rst`, section
+  Gate copies near their enable wires).
 - The queue misses the specification's target of 64 requests behind pending invalidates when partial
   writes wait. A waiting MemWrPtl holds one of 8 byte-mask slots, and `lrx_ready` is low while 7 or
   8 of them are held. Eight MemWrPtl back to back fill the store, and with one request in three a
   MemWrPtl `lrx_ready` stays low with 20 requests waiting. MemWr and BIConflict still pass under
   `lrx_wb_ready` (specification, section Admission).
-- Release 1.3 is not signed off. Its power at the workload was measured once, 77.6 mW in run
-  signoff_18, against the goal of 74.7 mW that `signoff/pending` lists. The specification's estimate
+- Release 1.3 is not signed off. Its power at the workload is 77.4 mW in run signoff_20 (77.6 mW in
+  run signoff_18), against the goal of 74.7 mW that `signoff/pending` lists. The specification's estimate
   for the measured size was about 76 mW (specification, section Power estimate).
-- The chain rules of `make signoff` fail on this line's flow: `scripts/check_chains` finds a hop of
-  46.3 um against 40 um on chain 31, from `scan_lockup_31_8` to
-  `order_queue.g_data[0].ram.write_copy_reg` (runs signoff_18 and route_46). The scan stitch put both
-  cells there and measured chain 31's longest hop as 28.2 um. Its cause was not read.
+- The tree stage can leave a clock leaf that the routed wires take over sign-off's 60 ps of slew at the
+  typical corner, and the clock ECO mends it. In run signoff_19 the TAP leaf
+  `clkbuf_3_6__f_tap.done_sync.clk` reached 87.9 ps, with 7 loads in four channels between the tracker
+  memories, and `response_path.g_buffer[1].gate.gate_copy_7` 65.8 ps, with a lockup latch 38 um from
+  its other loads. The clock ECO split the leaf and resized the gate, to 55.8 ps (run signoff_20).
 - The tree stage takes the TAP clock mux up to the clock port, which leaves the TAP registers far
   ahead of the mean, and then delays them all by buffers at the root of their tree. On routed wires they
   drift ahead again at FF: 51.4 ps after the timing ECO of run signoff_17, which its clock ECO brought to
