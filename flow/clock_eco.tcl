@@ -10,7 +10,7 @@
 #   registers' own mean, so they must not move apart.
 # - A register clock pin over the slew target at the typical corner, where sign-off judges clock slew,
 #   gets a buffer among the loads of its gate, a larger gate or leaf buffer, or, where the leaf buffer is
-#   already the largest, a copy of it that takes half its loads.
+#   already the largest, a copy of it that takes the part of its loads farther from it.
 # Only the clock nets that change are routed again, and every other wire stays.
 
 source flow/settings.tcl
@@ -143,6 +143,15 @@ proc split_cells {insts} {
     lrange $best 1 2
 }
 
+# The next larger cell of a size list, or an empty string
+proc next_size {sizes master} {
+    set size [lsearch -exact $sizes $master]
+    if {$size < 0} {
+        return ""
+    }
+    lindex $sizes [expr {$size + 1}]
+}
+
 # Slew in ps at a pin at the typical corner
 proc typical_slew {pin} {
     sta::redirect_string_begin
@@ -243,9 +252,8 @@ dict for {driver slew} $slew_fixes {
     set master [[$driver getMaster] getName]
     set out [lindex [lmap iterm [$driver getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getNet] : [continue]}}] 0]
     set loads [net_loads $out]
-    set size [lsearch -exact $cts_buffers $master]
-    if {$size >= 0 && $size + 1 < [llength $cts_buffers]} {
-        set larger [lindex $cts_buffers [expr {$size + 1}]]
+    set larger [next_size $cts_buffers $master]
+    if {$larger ne ""} {
         puts [format "clock_eco: %s (%s) drives %.1f ps, resized to %s" [$driver getName] $master $slew $larger]
         dict set resized $driver $larger
         continue
@@ -258,9 +266,8 @@ dict for {driver slew} $slew_fixes {
             continue
         }
     }
-    set size [lsearch -exact $slew_gates $master]
-    if {$size >= 0 && $size + 1 < [llength $slew_gates]} {
-        set larger [lindex $slew_gates [expr {$size + 1}]]
+    set larger [next_size $slew_gates $master]
+    if {$larger ne ""} {
         puts [format "clock_eco: %s (%s) drives %.1f ps, resized to %s" [$driver getName] $master $slew $larger]
         dict set resized $driver $larger
         continue
@@ -320,20 +327,14 @@ set index 0
 dict for {inst -} $buffered {
     set net [[$inst findITerm GCLK] getNet]
     set loads [net_loads $net]
-    set x 0
-    set y 0
-    foreach load $loads {
-        lassign [$load getLocation] load_x load_y
-        incr x $load_x
-        incr y $load_y
-    }
+    set center [cells_center $loads]
     set name clock_eco_slew_[incr index]
     set pins [clock_pins_of $loads]
     insert_buffer -buffer_cell $slew_buffer -net [get_nets [string map {\\ ""} [$net getName]]] \
         -load_pins $pins -buffer_name $name -net_name ${name}_clk
     set out [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
     set buffer [net_driver_inst $out]
-    $buffer setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
+    $buffer setLocation {*}$center
     $buffer setPlacementStatus PLACED
     $out setSigType CLOCK
 }
